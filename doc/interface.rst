@@ -181,11 +181,11 @@ Output packets
      - payload words
    * - 1
      - corrected frame
-     - [59:52] tag, [51:46] iterations, [45:42] rounds, [41:34] released
+     - [59:52] tag, [51:46] iterations, [45:42] rounds, [41:34] released, [25:18] stalls
      - 144
    * - 2
      - status
-     - [59:52] tag, [51:48] code, [41:34] released, [33:26] unmatched
+     - [59:52] tag, [51:48] code, [41:34] released, [33:26] unmatched, [25:18] stalls
      - 0
    * - 3
      - reveal request
@@ -194,7 +194,10 @@ Output packets
 
 A corrected frame carries the decoded bits in the same order as the frame
 payload. ``iterations`` is the number of iterations of the decode that
-succeeded and ``rounds`` the reveal rounds used. ``released`` and
+succeeded and ``rounds`` the reveal rounds used. ``stalls`` is the stall
+count of the longest iteration of the last decode, saturated at 255, so that
+iteration took 3,072 + ``stalls`` cycles; it is set in corrected frames and in
+DECODE_FAILED and WATCHDOG status, and zero elsewhere. ``released`` and
 ``unmatched`` are running counts modulo 256, cleared by core_rst_n.
 
 .. list-table:: Status codes
@@ -414,6 +417,8 @@ corrected-frame words, ``rs_last`` on the last word sent.
      - tag
    * - [19:14]
      - iterations run
+   * - [11:4]
+     - stall cycles of the longest iteration, saturated at 255
    * - [3:0]
      - outcome: 0 success, 1 failed at the cap, 2 watchdog, 3 no valid table
 
