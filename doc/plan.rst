@@ -1,0 +1,252 @@
+Seashore-LDPC plan
+==================
+
+Seashore-LDPC is the syndrome reconciliation decoder of the QKD receiver
+chip. The sifting engine on the west side sends 9,216-bit receiver frames
+with the transmitter's 2,304-bit syndrome. Four decoder cores correct each
+frame by layered offset min-sum on a 6 x 24 quasi-cyclic code with 384-bit
+circulants, and the corrected frames go north to the key store. The process
+is IHP SG13G2. The block is about 76,000 placed cells and 18 SRAM macros.
+
+The ports, packets, registers and reset rules are in the interface
+specification (doc/interface.rst). This document covers the structure, the
+clocks, the floorplan and the budgets, and derives the main sizes.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+   * - ``seashore_ldpc``
+     - west stream register and input FIFO, packet parser, staging
+       (u_stage0, u_stage1), dispatcher, reconciliation controller, result
+       arbiter, output FIFO and north stream register, TAP, staging BIST,
+       reset synchronizers, clock muxes; four ``ldpc_core`` instances
+   * - ``ldpc_core``
+     - port registers, job control, corner turn, initialization, reveal
+       writes, decode engine, unload, core BIST; u_post_lo, u_post_hi,
+       u_msg, u_ctrl
+
+The decode engine is described in doc/core_engine.rst, the rest of the core
+in doc/core_shell.rst and the top units in doc/top_units.rst. The code table,
+the fixed-point rules and the reference model are in doc/code_and_model.rst.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - used
+     - contents
+   * - u_post_lo, u_post_hi
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 576 words
+     - posterior LLRs, 8 bits, lanes 0-7 and 8-15
+   * - u_msg
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - 1,536 words
+     - check messages, 4 bits x 16 lanes
+   * - u_ctrl
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 424 words
+     - table (64), syndrome by row group (72), received bits (288)
+   * - u_stage0, u_stage1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 360 + 128 words
+     - one staged frame and syndrome each, two base-matrix tables each
+
+Every macro sits behind a wrapper with registered pins and a capture
+register at its output, with no logic between the macro and either. A_DLY is
+tied high as the datasheet asks. The BIST port of each macro is driven by its
+level's March C- engine.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - core_clk
+     - 11.36 ns (88 MHz)
+     - cores, parser, staging, dispatcher, controller, arbiter, BIST
+   * - link_clk
+     - 16 ns (62.5 MHz)
+     - west and north stream registers, link sides of the FIFOs
+   * - tck
+     - 50 ns (20 MHz)
+     - TAP; every flop in scan shift
+
+The three clocks are asynchronous. Every crossing goes through a two-flop
+synchronizer or an asynchronous FIFO with Gray pointers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - clocks
+   * - func
+     - 0
+     - core_clk, link_clk and tck as above
+   * - shift
+     - 1
+     - the clock muxes put tck on the core_clk and link_clk trees
+   * - bist
+     - 0
+     - as func, with the March C- engines running at core_clk
+
+In shift, test_mode also holds every reset synchronizer released and forces
+the clock gates open. There are ten chains: two in each core and two at the
+top, one for each top clock domain. Each chain starts and ends in a top-level
+flop near the west edge on the TAP's tck branch, with lockup latches into the
+muxed trees, so the test pins' registers stay inside the port-skew window.
+
+SRAM clock pins are scheduled about 0.8 ns ahead of their registers at the
+slow corner. The data input hold of these macros is worst at the slow corner
+(1.03 ns against 0.40 ns at the fast one), and the early clock also gives the
+read path its margin.
+
+Throughput
+----------
+
+One core takes one 16-row edge-word every two cycles, because the memories
+are single-port and the posterior loop reads and writes them in alternate
+cycles. An iteration has 64 x 24 x 2 = 3,072 slots. Layer hazards add stalls
+(a read of a posterior word that is still in flight waits), and the loop takes
+at most 9 cycles beyond a layer's 2d-cycle row scan, so the worst case over
+any legal table is 3,072 + sum over layers of (2d + 9) = 3,072 + 128 + 54 =
+3,254 cycles. The hard cap is 3,300, enforced by the watchdog.
+
+About 98 Mb/s is 36,864 bits (four frames) every 33,000 cycles at 88 MHz,
+that is 98.3 Mb/s. Load and unload cannot hide behind decoding, because two
+frames need 1,152 posterior words of 1,024. A frame's ten iterations plus
+about 1,200 cycles of load and unload must then fit 33,000 cycles, so the
+workload's iterations must average at most about 3,180 cycles, or 108 stall
+cycles. The code table orders each layer's edges to stay under that.
+
+Floorplan
+---------
+
+Utilization is counted as standard cells plus macros over the core area,
+as the floorplan and placement reports count it.
+
+Decoder core
+~~~~~~~~~~~~
+
+The four macros cover 2 x 784.48 x 336.46 + 784.48 x 626.70 + 416.64 x
+191.34 um2, which is 1.10 mm2. The plan's estimate of the logic is about
+4,300 flops (row buffer, corner turn, macro registers, lane state,
+scoreboard, ports) at 63.5 um2 as scan flops, and about 0.48 mm2 of cells in
+all. At 52% starting utilization that gives 1.58 / 0.52 = 3.04 mm2, about
+1,640 x 1,860 um. The final outline comes from the first synthesis, as
+recorded in flow/ldpc_core/README.rst.
+
+- South row: u_post_lo and u_post_hi side by side, mirrored so that their
+  pins face north.
+- North row: u_msg and u_ctrl at the east end, pins facing south, leaving a
+  window of about 400 um at the west end where the logic reaches the north
+  edge. The core's ports sit in that window.
+- Between the rows, the logic band: lanes 0-7 over u_post_lo, lanes 8-15 over
+  u_post_hi, the rotators between the posterior capture registers and the
+  lanes, u_msg's capture registers at its pins, the sequencer near u_ctrl.
+- Signals on Metal1 to Metal5. Grid on Metal1 rails, Metal5 straps (which
+  cross the macros' Metal4 supply pins) and TopMetal1 straps. Supply pins on
+  TopMetal1.
+
+Top
+~~~
+
+::
+
+   north edge: out_* at the north-east, VDD/VSS taps at 1/4 and 3/4
+   +----------------+--+----------------+--------+
+   | u_core0 (MX)   |ch| u_core1 (MX)   | output |
+   |  ports south   |  |  ports south   | FIFO,  |
+   +----------------+--+----------------+ stream |
+   |  logic band: input FIFO, parser, staging,    |
+   |  dispatcher, controller, TAP, BIST           |
+   +----------------+--+----------------+--------+
+   | u_core2 (R0)   |ch| u_core3 (R0)   | keep-  |
+   |  ports north   |  |  ports north   | out    |
+   +----------------+--+----------------+--------+
+   south edge: taps at 1/8 and 3/8; west edge (in_*, test pins): tap at 1/2
+
+- The channels between the cores of a row are plain and at most 40 um. Both
+  rows of cores face the band, so every core port meets top logic directly.
+- The south-east keep-out, about 6% of the die, is reserved for the chip's
+  OTP fuse bank. It has placement and routing blockages on Metal1 to
+  TopMetal1, and only TopMetal2 crosses it.
+- Grid: Metal1 rails in the band and the north-east area; Metal5, TopMetal1
+  (vertical) and TopMetal2 (horizontal) straps; a TopMetal2 ring. The cores
+  join it by TopMetal1-to-TopMetal2 vias only.
+- VDD and VSS each enter at five taps on the ring, side by side: two on the
+  north edge, two on the west half of the south edge, one on the west edge.
+  Sign-off's IR analysis is fed at those points.
+
+The die is about 3.95 x 3.95 mm, set from the first synthesis, as recorded
+in flow/seashore_ldpc/README.rst.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+- Setup at the slow corner (1.08 V, 125 C) with 5% OCV, early and late, on
+  cells and nets, and 3% of the period as setup uncertainty: 0.341 ns on
+  core_clk, 0.48 ns on link_clk, 1.5 ns on tck.
+- Hold with 50 ps of uncertainty at the fast and at the slow corner.
+- The 2048x64 read path binds core_clk. Its 9.1 ns slow-corner access leaves
+  about 1.1 ns at a plain clock, so its capture flops sit at its pins and its
+  clock pin is scheduled early.
+- Placed timing must come within about 5% of the period (WNS no worse than
+  -0.57 ns on core_clk) before detailed routing starts.
+- Every port is registered, at the top and at the core boundary. Top port
+  budgets are those of the interface table; the core's are derived in
+  flow/ldpc_core/README.rst.
+
+IR drop and current density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows 2% static drop per rail at 1.25 times peak power.
+We check at the workload's power, so the limit there is 2% / 1.25 = 1.6%. It
+is shared between the levels because their drops add: 0.4% in the core and
+1.2% at the top. The core's own drop is estimated under 0.1%, so the top's
+grid is the hard part. A resistor model of the top at about 200 mW puts the
+north-east core's drop at 13 mV with TopMetal2 covering 20% of the area for
+each net and a 30 um ring, and 7 mV at 35% and 50 um. The first grid starts
+from about 25% and is sized from the first IR run.
+
+Current density in every strap and via stays under 70% of the technology
+LEF's DC limit at 1.25 times peak power. TopMetal2 lines wider than 5 um keep
+5 um apart where they run side by side for more than 50 um (the kit's rule
+TM2.bR), straps and ring included.
+
+Size
+~~~~
+
+- Core: 16,000 cells planned. The locked sign-off limit plans 32,000 for the
+  partition, which leaves room for buffers, ties and scan.
+- Top: 12,000 cells of its own.
+- LANES is 16. Trial synthesis decides whether 12 lanes comes nearer the
+  core estimate (runs/ records it).
+
+Resets
+~~~~~~
+
+The minimum reset lengths of doc/interface.rst cover the longest path that
+each reset must clear. A core or link reset must reach the other domain
+through a two-flop synchronizer, stop that side's FIFO accesses and clear its
+pointer there. At 62.5 MHz that is three link_clk edges (48 ns) after the
+synchronizer's two, 80 ns in all, plus the same again for the release
+handshake; 200 ns leaves margin over both. trst_n clears only flops on tck
+and needs one tck period; 100 ns is two.
