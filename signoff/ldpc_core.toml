@@ -1,0 +1,60 @@
+include = "signoff/ldpc_core.limits.toml"
+design = "designs/ldpc_core.json"
+patience = 2
+
+[files]
+synth = "build/ldpc_core/results/base/1_2_yosys.v"
+def = "build/ldpc_core/results/base/6_final.def"
+gds = "build/ldpc_core/results/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_core_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ldpc_core_bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 5.68]
+output_ns = [0.0, 5.68]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["core_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
