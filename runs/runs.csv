@@ -1,0 +1,1 @@
+run,commit,level,stage,WNS,TNS,hold,overflow,DRC,area,utilization,notes
