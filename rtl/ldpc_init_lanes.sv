@@ -1,0 +1,81 @@
+// Per-lane sequence-index registers and initial posterior values.
+module ldpc_init_lanes (
+  input  logic         clk,
+  input  logic         test_mode,
+
+  // index registers
+  input  logic         load,           // every lane takes base
+  input  logic         spread,         // lane i adds delta when bit stage of i is set
+  input  logic [1:0]   stage,
+  input  logic         step,           // every lane adds step_value
+  input  logic [13:0]  base,
+  input  logic [13:0]  delta,
+  input  logic [13:0]  step_value,
+
+  // position classes
+  input  logic [13:0]  punctured_end,  // P
+  input  logic [14:0]  shortened_end,  // P + S
+  input  logic [14:0]  revealed_end,   // P + S + R
+  input  logic [6:0]   magnitude,
+  input  logic [15:0]  bits,           // stored bit of each lane
+  output logic [127:0] llr
+);
+
+  localparam logic [14:0] MODULUS = 15'd9216;
+
+  logic gated_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (load | spread | step),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  for (genvar i = 0; i < 16; i++) begin : g_lane
+    localparam logic [3:0] LANE = 4'(i);
+
+    logic [13:0] index;               // sequence index of this lane's column
+    logic [13:0] operand;
+    logic [14:0] sum;
+    logic [13:0] wrapped;
+    logic [7:0]  value;
+
+    // STEPPER
+    // Both operands are below 9216, so one conditional subtract brings the
+    // sum back into range.
+    always_comb begin
+      if (spread)
+        operand = LANE[stage] ? delta : 14'd0;
+      else
+        operand = step_value;
+    end
+
+    assign sum     = {1'b0, index} + {1'b0, operand};
+    assign wrapped = sum[13:0] - MODULUS[13:0];
+
+    always_ff @(posedge gated_clk) begin
+      if (load)
+        index <= base;
+      else if (sum >= MODULUS)
+        index <= wrapped;
+      else
+        index <= sum[13:0];
+    end
+
+    // CLASS AND VALUE
+    always_comb begin
+      if ({1'b0, index} < {1'b0, punctured_end})
+        value = 8'd0;
+      else if ({1'b0, index} < shortened_end)
+        value = 8'd127;
+      else if ({1'b0, index} < revealed_end)
+        value = bits[i] ? 8'h81 : 8'd127;
+      else
+        value = bits[i] ? -{1'b0, magnitude} : {1'b0, magnitude};
+    end
+
+    assign llr[8*i +: 8] = value;
+  end
+
+endmodule
