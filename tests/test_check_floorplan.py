@@ -1,0 +1,63 @@
+"""Each floorplan and scan check passes on the good layouts and fails on its own bad one."""
+
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases" / "check_floorplan"
+SCRIPT = ROOT / "scripts" / "check_floorplan.py"
+
+
+def run(level, layout, config=None):
+    config = config or ("core.mk" if level == "ldpc_core" else "top.mk")
+    command = [sys.executable, str(SCRIPT), "--level", level, "--def", str(CASES / layout), "--lef", str(CASES / "cells.lef"),
+               "--config", str(CASES / config), "--block", f"decoder_block={CASES / 'core.def'}"]
+    done = subprocess.run(command, capture_output=True, text=True)
+    failed = {line.split()[1].rstrip(":") for line in done.stdout.splitlines() if line.startswith("FAIL ")}
+    return done.returncode, failed, done.stdout
+
+
+@pytest.mark.parametrize("level, layout", [("ldpc_core", "core.def"), ("seashore_ldpc", "top.def"), ("seashore_ldpc", "top_chains.def")])
+def test_good_layout(level, layout):
+    code, failed, text = run(level, layout)
+    failed.discard("chains/count")  # the top's single stitched chain is checked below
+    assert not failed, text
+    if layout != "top_chains.def":
+        assert code == 0, text
+
+
+@pytest.mark.parametrize("level, layout, config, check", [
+    ("ldpc_core", "core_utilization.def", None, "utilization"),
+    ("ldpc_core", "core_pin_south.def", None, "pins/side"),
+    ("ldpc_core", "core_pin_window.def", None, "pins/window"),
+    ("ldpc_core", "core_pin_layer.def", None, "layers/pins"),
+    ("ldpc_core", "core_orientation.def", None, "macros/u_post_lo"),
+    ("ldpc_core", "core_rows.def", None, "macros/rows"),
+    ("ldpc_core", "core_grid_metal2.def", None, "layers/grid"),
+    ("ldpc_core", "core_supply_pin.def", None, "layers/supply_pins"),
+    ("ldpc_core", "core_chain_first_stage.def", None, "chains/scan_in[0]"),
+    ("ldpc_core", "core_chain_broken.def", None, "chains/scan_in[1]"),
+    ("ldpc_core", "core_chain_broken.def", None, "chains/count"),
+    ("ldpc_core", "core_long_chain.def.gz", None, "chains/scan_in[0]"),
+    ("ldpc_core", "core.def", "metal6.mk", "layers/setting"),
+    ("seashore_ldpc", "top_pin_out_west.def", None, "pins/side"),
+    ("seashore_ldpc", "top_orientation.def", None, "macros/u_core2"),
+    ("seashore_ldpc", "top_keepout_missing.def", None, "keepout"),
+    ("seashore_ldpc", "top_keepout_small.def", None, "keepout/size"),
+    ("seashore_ldpc", "top_keepout_layer.def", None, "keepout/layers"),
+    ("seashore_ldpc", "top_keepout_topmetal2.def", None, "keepout/topmetal2"),
+    ("seashore_ldpc", "top_keepout_grid.def", None, "keepout/empty"),
+    ("seashore_ldpc", "top_grid.def", None, "layers/grid"),
+    ("seashore_ldpc", "top_chains.def", None, "chains/count"),
+])
+def test_bad_layout(level, layout, config, check):
+    code, failed, text = run(level, layout, config)
+    assert code == 1 and check in failed, text
+
+
+def test_missing_input():
+    code, failed, text = run("ldpc_core", "absent.def")
+    assert code == 1 and "inputs" in failed, text
