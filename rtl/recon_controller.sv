@@ -1,0 +1,438 @@
+// Reconciliation controller: registers, per-core frame records, reveal rounds and status packets.
+module recon_controller
+  import seashore_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                clear,
+
+  // configuration
+  input  logic                config_valid,
+  input  logic [7:0]          config_address,
+  input  logic [34:0]         config_value,
+  output logic                config_bad,
+  input  logic [3:0]          rate_index,
+  output logic [6:0]          rate_magnitude,
+  output logic [13:0]         rate_shortened,
+  output logic [13:0]         rate_punctured,
+  output logic [5:0]          iteration_cap,
+  output logic [3:0]          reveal_rounds,
+  output logic [13:0]         reveal_block,
+  output logic [15:0]         reveal_timeout,
+
+  // parser
+  input  logic                parser_event_valid,
+  input  logic [3:0]          parser_event_code,
+  input  logic [7:0]          parser_event_tag,
+  output logic                parser_event_ready,
+  input  logic [7:0]          reveal_tag,
+  input  logic [3:0]          reveal_round,
+  input  logic [13:0]         reveal_count,
+  output logic                reveal_match,
+  output logic [1:0]          reveal_match_core,
+  input  logic                reveal_accept,
+  input  logic                reveal_poison,
+  input  logic                reveal_done,
+  input  logic                reveal_unmatched,
+  input  logic [1:0]          forward_core,
+  output frame_record_t       reveal_record,
+  output logic [13:0]         reveal_old,
+  output logic [13:0]         reveal_total,
+  output logic                input_enable,
+
+  // dispatcher
+  output logic [3:0]          core_free,
+  output logic [3:0]          core_table_lost,
+  input  logic                assign_valid,
+  input  logic [1:0]          assign_core,
+  input  frame_record_t       assign_record,
+  input  logic                dispatched,
+  input  logic                dispatch_event_valid,
+  input  logic [7:0]          dispatch_event_tag,
+  output logic                dispatch_event_ready,
+
+  // result arbiter
+  input  logic                result_done,
+  input  logic [1:0]          result_core,
+  input  logic [3:0]          result_outcome,
+  output logic [7:0]          core_tag [4],
+  output logic [3:0]          core_rounds [4],
+  output logic [3:0]          core_poisoned,
+  output logic [7:0]          released,
+
+  // status and request packets
+  output logic                packet_valid,
+  output logic [63:0]         packet_data,
+  input  logic                packet_ready,
+
+  output logic                idle
+);
+
+  // REGISTERS
+  logic [6:0]  rate_magnitude_table [16];
+  logic [13:0] rate_shortened_table [16];
+  logic [13:0] rate_punctured_table [16];
+  logic [5:0]  cap_register;
+  logic [3:0]  rounds_register;
+  logic [13:0] block_register;
+  logic [15:0] timeout_register;
+  logic [14:0] config_sum;
+
+  assign config_sum = {1'b0, config_value[27:14]} + {1'b0, config_value[13:0]};
+
+  always_comb begin
+    config_bad = 1'b1;
+    if (config_address < 8'h10)
+      config_bad = (config_value[34:28] == 7'd0) || (config_sum > {1'b0, FRAME_BITS});
+    else if (config_address == 8'h40)
+      config_bad = (config_value[34:6] != '0) || (config_value[5:0] == 6'd0);
+    else if (config_address == 8'h41)
+      config_bad = config_value[34:4] != '0;
+    else if (config_address == 8'h42)
+      config_bad = (config_value[34:14] != '0) || (config_value[13:0] == 14'd0)
+                   || (config_value[13:0] > FRAME_BITS);
+    else if (config_address == 8'h43)
+      config_bad = (config_value[34:16] != '0) || (config_value[15:0] == 16'd0);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 16; e++) begin
+        rate_magnitude_table[e] <= 7'd3;
+        rate_shortened_table[e] <= '0;
+        rate_punctured_table[e] <= '0;
+      end
+      cap_register     <= 6'd10;
+      rounds_register  <= 4'd2;
+      block_register   <= 14'd256;
+      timeout_register <= 16'd1024;
+    end else if (config_valid && !config_bad) begin
+      if (config_address < 8'h10) begin
+        rate_magnitude_table[config_address[3:0]] <= config_value[34:28];
+        rate_shortened_table[config_address[3:0]] <= config_value[27:14];
+        rate_punctured_table[config_address[3:0]] <= config_value[13:0];
+      end
+      if (config_address == 8'h40)
+        cap_register <= config_value[5:0];
+      if (config_address == 8'h41)
+        rounds_register <= config_value[3:0];
+      if (config_address == 8'h42)
+        block_register <= config_value[13:0];
+      if (config_address == 8'h43)
+        timeout_register <= config_value[15:0];
+    end
+  end
+
+  assign rate_magnitude = rate_magnitude_table[rate_index];
+  assign rate_shortened = rate_shortened_table[rate_index];
+  assign rate_punctured = rate_punctured_table[rate_index];
+  assign iteration_cap  = cap_register;
+  assign reveal_rounds  = rounds_register;
+  assign reveal_block   = block_register;
+  assign reveal_timeout = timeout_register;
+
+  // CORE RECORDS
+  typedef enum logic [2:0] {
+    C_FREE,
+    C_BUSY,
+    C_REPORT,
+    C_WAIT,
+    C_REVEAL
+  } core_state_t;
+
+  core_state_t   core_state [4];
+  frame_record_t record [4];
+  logic [13:0]   revealed_old [4];
+  logic [13:0]   revealed [4];
+  logic [13:0]   next_start [4];
+  logic [13:0]   request_count [4];
+  logic [3:0]    rounds_used [4];
+  logic [3:0]    poisoned;
+  logic [3:0]    report_code [4];
+  logic [3:0]    report_request;
+  logic [16:0]   waited [4];
+  logic [9:0]    prescaler;
+  logic          tick;
+
+  // Time-outs count whole units of 1,024 cycles after the request leaves,
+  // so a request never expires early.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      prescaler <= '0;
+    else
+      prescaler <= prescaler + 10'd1;
+  end
+
+  assign tick = prescaler == 10'h3FF;
+
+  // REVEAL MATCH
+  always_comb begin
+    reveal_match      = 1'b0;
+    reveal_match_core = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (core_state[i] == C_WAIT && record[i].tag == reveal_tag
+          && rounds_used[i] + 4'd1 == reveal_round && request_count[i] == reveal_count) begin
+        reveal_match      = 1'b1;
+        reveal_match_core = 2'(i);
+      end
+    end
+  end
+
+  assign reveal_record = record[forward_core];
+  assign reveal_old    = revealed_old[forward_core];
+  assign reveal_total  = revealed[forward_core];
+
+  // RESULT DECISION
+  logic [13:0] remaining;
+  logic [13:0] result_count;
+  logic        result_request;
+  logic [3:0]  result_code;
+
+  assign remaining    = FRAME_BITS - next_start[result_core];
+  assign result_count = (record[result_core].block < remaining) ? record[result_core].block : remaining;
+
+  always_comb begin
+    result_request = 1'b0;
+    result_code    = STATUS_DECODE_FAILED;
+    case (result_outcome)
+      OUTCOME_SUCCESS: result_code = STATUS_DECODE_FAILED;
+      OUTCOME_FAILED: begin
+        result_request = !poisoned[result_core]
+                         && rounds_used[result_core] < record[result_core].rounds
+                         && next_start[result_core] < FRAME_BITS;
+      end
+      OUTCOME_WATCHDOG: result_code = STATUS_WATCHDOG;
+      OUTCOME_NO_TABLE: result_code = STATUS_NO_TABLE;
+      default: ;
+    endcase
+  end
+
+  // PACKET SELECTION
+  // Selected items wait in one register, then the word is built with the
+  // counts as they stand after the selection took effect.
+  logic        resync_pending;
+  logic        resync_sent;
+  logic        credit_pending;
+  logic [7:0]  unmatched;
+  logic        selected_valid;
+  logic        selected_request;
+  logic [7:0]  selected_tag;
+  logic [3:0]  selected_code;
+  logic [3:0]  selected_round;
+  logic [13:0] selected_count;
+  logic [13:0] selected_start;
+  logic        selected_resync;
+  logic        packet_resync;
+  logic        load_packet;
+  logic        select;
+  logic [3:0]  report_ready;
+  logic        have_report;
+  logic [1:0]  report_core;
+  logic        pick_resync;
+  logic        pick_parser;
+  logic        pick_dispatch;
+  logic        pick_report;
+  logic        pick_credit;
+  logic        parser_release;
+  logic [1:0]  release_count;
+
+  assign load_packet = selected_valid && (!packet_valid || packet_ready);
+  assign select      = !selected_valid || load_packet;
+
+  always_comb begin
+    have_report = 1'b0;
+    report_core = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      report_ready[i] = core_state[i] == C_REPORT;
+      if (report_ready[i]) begin
+        have_report = 1'b1;
+        report_core = 2'(i);
+      end
+    end
+  end
+
+  assign pick_resync   = select && resync_pending;
+  assign pick_parser   = select && !resync_pending && parser_event_valid;
+  assign pick_dispatch = select && !resync_pending && !parser_event_valid && dispatch_event_valid;
+  assign pick_report   = select && !resync_pending && !parser_event_valid && !dispatch_event_valid
+                         && have_report;
+  assign pick_credit   = select && !resync_pending && !parser_event_valid && !dispatch_event_valid
+                         && !have_report && credit_pending;
+
+  assign parser_event_ready   = pick_parser;
+  assign dispatch_event_ready = pick_dispatch;
+  assign parser_release       = pick_parser && (parser_event_code == STATUS_NO_CREDIT
+                                                || parser_event_code == STATUS_BAD_FRAME);
+  assign release_count        = 2'(dispatched) + 2'(parser_release) + 2'(pick_dispatch);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resync_pending   <= 1'b1;
+      resync_sent      <= 1'b0;
+      credit_pending   <= 1'b0;
+      released         <= '0;
+      unmatched        <= '0;
+      selected_valid   <= 1'b0;
+      selected_request <= 1'b0;
+      selected_resync  <= 1'b0;
+      selected_tag     <= '0;
+      selected_code    <= '0;
+      selected_round   <= '0;
+      selected_count   <= '0;
+      selected_start   <= '0;
+      packet_valid     <= 1'b0;
+      packet_resync    <= 1'b0;
+      packet_data      <= '0;
+    end else begin
+      // counts
+      if (clear) begin
+        released       <= '0;
+        unmatched      <= '0;
+        credit_pending <= 1'b0;
+        resync_pending <= 1'b1;
+        resync_sent    <= 1'b0;
+      end else begin
+        released <= released + 8'(release_count);
+        if (release_count != 2'd0)
+          credit_pending <= 1'b1;
+        else if (pick_credit)
+          credit_pending <= 1'b0;
+        if (reveal_unmatched)
+          unmatched <= unmatched + 8'd1;
+        if (pick_resync)
+          resync_pending <= 1'b0;
+        if (packet_valid && packet_ready && packet_resync)
+          resync_sent <= 1'b1;
+      end
+
+      // selection
+      if (select) begin
+        selected_valid   <= pick_resync || pick_parser || pick_dispatch || pick_report || pick_credit;
+        selected_request <= pick_report && report_request[report_core];
+        selected_resync  <= pick_resync;
+        selected_round   <= rounds_used[report_core] + 4'd1;
+        selected_count   <= request_count[report_core];
+        selected_start   <= next_start[report_core];
+        if (pick_parser) begin
+          selected_tag  <= parser_event_tag;
+          selected_code <= parser_event_code;
+        end else if (pick_dispatch) begin
+          selected_tag  <= dispatch_event_tag;
+          selected_code <= STATUS_NO_TABLE;
+        end else if (pick_report) begin
+          selected_tag  <= record[report_core].tag;
+          selected_code <= report_code[report_core];
+        end else begin
+          selected_tag  <= '0;
+          selected_code <= pick_resync ? STATUS_RESYNC : STATUS_CREDIT;
+        end
+      end
+
+      // packet word
+      if (load_packet) begin
+        packet_valid  <= 1'b1;
+        packet_resync <= selected_resync;
+        if (selected_request)
+          packet_data <= {OUTPUT_REQUEST, selected_tag, selected_round, selected_count,
+                          6'd0, selected_start, 14'd0};
+        else
+          packet_data <= {OUTPUT_STATUS, selected_tag, selected_code, 6'd0,
+                          released, unmatched, 26'd0};
+      end else if (packet_ready) begin
+        packet_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign input_enable = resync_sent;
+
+  // CORE STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        core_state[i]     <= C_FREE;
+        revealed_old[i]   <= '0;
+        revealed[i]       <= '0;
+        next_start[i]     <= '0;
+        request_count[i]  <= '0;
+        rounds_used[i]    <= '0;
+        report_code[i]    <= '0;
+        waited[i]         <= '0;
+      end
+      poisoned       <= '0;
+      report_request <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        case (core_state[i])
+          C_WAIT: begin
+            if (tick)
+              waited[i] <= waited[i] + 17'd1;
+            if (reveal_accept && reveal_match_core == 2'(i)) begin
+              core_state[i]   <= C_REVEAL;
+              revealed_old[i] <= revealed[i];
+              revealed[i]     <= revealed[i] + reveal_count;
+              next_start[i]   <= next_start[i] + reveal_count;
+              rounds_used[i]  <= rounds_used[i] + 4'd1;
+            end else if (waited[i] > {1'b0, record[i].timeout}) begin
+              core_state[i]     <= C_REPORT;
+              report_request[i] <= 1'b0;
+              report_code[i]    <= STATUS_REVEAL_TIMEOUT;
+            end
+          end
+          C_REVEAL: begin
+            if (reveal_poison && forward_core == 2'(i))
+              poisoned[i] <= 1'b1;
+            if (reveal_done && forward_core == 2'(i))
+              core_state[i] <= C_BUSY;
+          end
+          C_REPORT: begin
+            if (pick_report && report_core == 2'(i)) begin
+              core_state[i] <= report_request[i] ? C_WAIT : C_FREE;
+              waited[i]     <= '0;
+            end
+          end
+          C_BUSY: begin
+            if (result_done && result_core == 2'(i)) begin
+              if (result_outcome == OUTCOME_SUCCESS && !poisoned[i]) begin
+                core_state[i] <= C_FREE;
+              end else begin
+                core_state[i]     <= C_REPORT;
+                report_request[i] <= result_request;
+                report_code[i]    <= result_code;
+                request_count[i]  <= result_count;
+              end
+            end
+          end
+          default: begin
+            if (assign_valid && assign_core == 2'(i)) begin
+              core_state[i]   <= C_BUSY;
+              revealed_old[i] <= '0;
+              revealed[i]     <= '0;
+              next_start[i]   <= assign_record.punctured + assign_record.shortened;
+              rounds_used[i]  <= '0;
+              poisoned[i]     <= 1'b0;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (assign_valid)
+      record[assign_core] <= assign_record;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      core_free[i]       = core_state[i] == C_FREE;
+      core_tag[i]        = record[i].tag;
+      core_rounds[i]     = rounds_used[i];
+      core_table_lost[i] = result_done && result_core == 2'(i) && result_outcome == OUTCOME_NO_TABLE;
+    end
+  end
+
+  assign core_poisoned = poisoned;
+  assign idle          = core_free == 4'hF;
+
+endmodule
