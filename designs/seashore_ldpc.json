@@ -2,7 +2,42 @@
   "top": "seashore_ldpc",
   "files": [
     "rtl/seashore_pkg.sv",
-    "rtl/seashore_ldpc.sv"
+    "rtl/seashore_ldpc.sv",
+    "rtl/async_fifo.sv",
+    "rtl/bist_control.sv",
+    "rtl/clock_mux.sv",
+    "rtl/dispatcher.sv",
+    "rtl/frame_staging.sv",
+    "rtl/jtag_tap.sv",
+    "rtl/link_rx.sv",
+    "rtl/link_tx.sv",
+    "rtl/packet_parser.sv",
+    "rtl/recon_controller.sv",
+    "rtl/reset_sync.sv",
+    "rtl/result_arbiter.sv",
+    "rtl/skid_buffer.sv",
+    "rtl/stage_bist.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/ldpc_core.sv",
+    "rtl/ldpc_core_bist.sv",
+    "rtl/ldpc_core_ports.sv",
+    "rtl/ldpc_corner_turn.sv",
+    "rtl/ldpc_corner_turn_control.sv",
+    "rtl/ldpc_decoder.sv",
+    "rtl/ldpc_init_lanes.sv",
+    "rtl/ldpc_init_multiplier.sv",
+    "rtl/ldpc_lane.sv",
+    "rtl/ldpc_load_control.sv",
+    "rtl/ldpc_mem_mux.sv",
+    "rtl/ldpc_rotator.sv",
+    "rtl/ldpc_row_buffer.sv",
+    "rtl/ldpc_scoreboard.sv",
+    "rtl/ldpc_sequencer.sv",
+    "rtl/ldpc_walker.sv",
+    "rtl/sram_1024x64.sv",
+    "rtl/sram_2048x64.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/clock_gate.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,7 +84,13 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reveal",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=reset_sweep",
+      "+test=tap"
     ]
   },
   "spec": "doc/interface.rst",
