@@ -1,0 +1,241 @@
+import functools
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+import code_table
+import cycle_model
+import gen_vectors
+import ldpc_model as model
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+@functools.lru_cache(maxsize=None)
+def shipped():
+    return code_table.shipped_layers()
+
+
+def random_frame(layers, seed):
+    rng = np.random.default_rng(seed)
+    bits = rng.integers(0, 2, model.FRAME_BITS).astype(np.uint8)
+    return bits, model.syndrome(layers, bits)
+
+
+# CHECK-NODE ARITHMETIC
+
+# Row 0: first iteration, syndrome 0, one wrong-looking bit.
+# Row 1: saturation of Q, Q = 0 taken as positive, syndrome 1, clip to 7 and floor at 0.
+HAND_POSTERIOR = np.array([[5, 120], [-3, -126], [10, 2]])
+HAND_MESSAGE = np.array([[0, -7], [0, 5], [0, 2]])
+HAND_SYNDROME = np.array([0, 1])
+HAND_NEW_MESSAGE = np.array([[-2, 0], [4, 0], [-2, 7]])
+HAND_NEW_POSTERIOR = np.array([[3, 127], [1, -127], [8, 7]])
+
+
+def test_hand_worked_rows():
+    message, posterior = model.row_update(HAND_POSTERIOR, HAND_MESSAGE, HAND_SYNDROME)
+    assert message.tolist() == HAND_NEW_MESSAGE.tolist()
+    assert posterior.tolist() == HAND_NEW_POSTERIOR.tolist()
+
+
+def test_offset_zero_breaks_the_pinned_rows():
+    message, posterior = model.row_update(HAND_POSTERIOR, HAND_MESSAGE, HAND_SYNDROME, offset=0)
+    assert message.tolist() != HAND_NEW_MESSAGE.tolist()
+    assert posterior.tolist() != HAND_NEW_POSTERIOR.tolist()
+
+
+def test_single_edge_row_takes_min2_as_127():
+    message, posterior = model.row_update(np.array([[-4]]), np.array([[0]]), np.array([0]))
+    assert message.tolist() == [[7]]
+    assert posterior.tolist() == [[3]]
+
+
+def test_posterior_never_reaches_minus_128():
+    message, posterior = model.row_update(np.array([[-127], [-127]]), np.array([[7], [7]]), np.array([0]))
+    assert posterior.min() >= -127
+
+
+# DECODING
+
+def test_zero_error_frame_stops_at_once():
+    layers = shipped()
+    bits, syndrome_bits = random_frame(layers, 11)
+    llr = model.initial_llr(bits, 1, 0, 0, 0, 0, 4)
+    result = model.decode(layers, syndrome_bits, llr, 10)
+    assert result.success and result.iterations == 1
+    assert np.array_equal(result.bits, bits)
+
+
+def test_zero_error_frame_with_punctured_bits_stops_within_two():
+    layers = shipped()
+    bits, syndrome_bits = random_frame(layers, 12)
+    a, b = 5, 77
+    llr = model.initial_llr(bits, model.inverse_mod(a), b, 32, 0, 0, 4)
+    result = model.decode(layers, syndrome_bits, llr, 10)
+    assert result.success and result.iterations <= 2
+    assert np.array_equal(result.bits, bits)
+
+
+def test_wrong_syndrome_fails_at_the_cap():
+    layers = shipped()
+    bits, syndrome_bits = random_frame(layers, 13)
+    syndrome_bits[5] ^= 1
+    result = model.decode(layers, syndrome_bits, model.initial_llr(bits, 1, 0, 0, 0, 0, 4), 3)
+    assert not result.success and result.iterations == 3
+
+
+# POSITION CLASSES
+
+@pytest.mark.parametrize("a, b", [(1, 0), (5, 9215), (9215, 4608), (4097, 123)])
+def test_permutation_inverse(a, b):
+    a_inv = model.inverse_mod(a)
+    assert a * a_inv % model.FRAME_BITS == 1
+    order = model.positions(a, b)
+    index = model.sequence_indices(a_inv, b)
+    assert np.array_equal(index[order], np.arange(model.FRAME_BITS))
+    assert np.array_equal(np.sort(order), np.arange(model.FRAME_BITS))
+
+
+def test_illegal_multipliers_have_no_inverse():
+    for a in (2, 3, 9, 4608):
+        assert not model.legal_multiplier(a)
+        with pytest.raises(ValueError):
+            model.inverse_mod(a)
+
+
+def test_initial_classes():
+    a, b = 7, 3
+    bits = np.ones(model.FRAME_BITS, dtype=np.uint8)
+    llr = model.initial_llr(bits, model.inverse_mod(a), b, 2, 3, 4, 5)
+    order = model.positions(a, b)
+    assert llr[order[:2]].tolist() == [0, 0]
+    assert llr[order[2:5]].tolist() == [127] * 3
+    assert llr[order[5:9]].tolist() == [-127] * 4
+    assert set(llr[order[9:]].tolist()) == {-5}
+
+
+# RECONCILIATION
+
+def test_reveal_rounds_stop_at_the_frame_end():
+    layers = shipped()
+    bits, syndrome_bits = random_frame(layers, 15)
+    syndrome_bits ^= 1
+    config = model.Config(rate_table={0: (3, 9100, 0)}, iteration_cap=2, reveal_rounds=3)
+    rounds = model.reconcile(layers, config, 0, 1, 0, bits, syndrome_bits, bits)
+    assert [(r.reveal_start, r.reveal_count, r.status) for r in rounds] == [
+        (9100, 116, 0), (0, 0, model.DECODE_FAILED)]
+
+
+def test_reveal_writes_transmitter_bits():
+    layers = shipped()
+    transmitted, syndrome_bits = random_frame(layers, 16)
+    received = transmitted.copy()
+    order = model.positions(5, 0)
+    received[order[:200]] ^= 1
+    config = model.Config(rate_table={0: (3, 0, 0)}, iteration_cap=1, reveal_rounds=1, reveal_block=256)
+    rounds = model.reconcile(layers, config, 0, 5, 0, received, syndrome_bits, transmitted)
+    assert not rounds[0].success and rounds[0].reveal_start == 0 and rounds[0].reveal_count == 256
+    assert rounds[1].success and np.array_equal(rounds[1].bits, transmitted)
+
+
+def test_word_packing_round_trip():
+    bits = np.random.default_rng(3).integers(0, 2, 640).astype(np.uint8)
+    words = model.bits_to_words(bits)
+    assert words[0] & 1 == bits[0] and (words[0] >> 63) & 1 == bits[63]
+    assert np.array_equal(model.words_to_bits(words), bits)
+
+
+# CODE TABLE
+
+def test_shipped_table_shape():
+    layers = shipped()
+    words = model.table_words(layers)
+    assert len(words) == 64 and model.table_error(words) is None
+    assert [len(edges) for edges in layers] == [11, 11, 11, 11, 10, 10]
+    assert sorted(code_table.column_degrees(layers).tolist()) == [2] * 8 + [3] * 16
+    assert model.parse_table(words) == layers
+
+
+def test_shipped_table_has_no_four_cycles():
+    # Brute force on the lifted graph: two rows may share at most one column.
+    rows = code_table.lifted_rows(shipped())
+    rows_of = {}
+    for row, columns in enumerate(rows):
+        for column in columns:
+            rows_of.setdefault(column, []).append(row)
+    for row, columns in enumerate(rows):
+        seen = set()
+        for column in columns:
+            for other in rows_of[column]:
+                if other != row:
+                    assert other not in seen
+                    seen.add(other)
+
+
+def test_shipped_table_girth():
+    assert code_table.girth(shipped()) >= 8
+
+
+def test_girth_search_finds_a_four_cycle():
+    layers = [[(0, 0), (1, 0)], [(0, 5), (1, 5)]] + [[(2, 0)]] * 4
+    assert code_table.girth(layers) == 4
+
+
+@pytest.mark.parametrize("name, rule", [
+    ("entries_65", "entry count"), ("five_layers", "layer count"), ("seven_layers", "layer count"),
+    ("layer_17_edges", "layer degree"), ("empty", "entry count"), ("block_24", "block"),
+    ("shift_384", "shift"), ("block_twice", "block twice in a layer"),
+    ("last_without_end", "last entry without layer end")])
+def test_bad_tables_are_refused(name, rule):
+    assert model.table_error(gen_vectors.bad_tables(shipped())[name]) == rule
+
+
+# CYCLE MODEL
+
+def test_shipped_table_stalls():
+    timing = cycle_model.simulate(shipped(), 3)
+    assert max(timing.stalls) <= 108
+
+
+def test_adversarial_table_reaches_the_bound():
+    layers = cycle_model.adversarial_layers()
+    assert model.table_error(model.table_words(layers)) is None
+    timing = cycle_model.simulate(layers, 3)
+    assert timing.cycles == [3254] * 3
+    assert cycle_model.stall_bound(layers) == 182
+
+
+def test_unlinked_layers_stall_only_in_the_drain():
+    layers = [[(block, 0) for block in range(4 * layer, 4 * layer + 4)] for layer in range(6)]
+    timing = cycle_model.simulate(layers, 2, drain=False)
+    assert timing.stalls == [0, 2 * 4 + 9]
+
+
+# GENERATED VECTORS
+
+def read_words(path):
+    return [int(line, 16) for line in path.read_text().split()]
+
+
+def test_main_vectors_match_the_model():
+    words = read_words(CASES / "main" / "frames.hex")
+    assert (len(words) - 1) == words[0] * gen_vectors.RECORD_WORDS
+    table = read_words(CASES / "main" / "table.hex")
+    assert table[1:] == model.table_words(shipped())
+
+    record = words[1:1 + gen_vectors.RECORD_WORDS]
+    header = record[0]
+    q, a, b = (header >> 42) & 0xFF, (header >> 28) & 0x3FFF, header & 0x3FFF
+    received = model.words_to_bits(record[1:145])
+    syndrome_bits = model.words_to_bits(record[145:181])
+    transmitted = model.words_to_bits(record[181:325])
+    assert np.array_equal(model.syndrome(shipped(), transmitted), syndrome_bits)
+
+    rounds = model.reconcile(shipped(), gen_vectors.CONFIG, q, a, b, received, syndrome_bits, transmitted)
+    result = record[325]
+    assert (result >> 63) & 1 and ((result >> 62) & 1) == rounds[0].success
+    assert (result >> 56) & 0x3F == rounds[0].iterations
+    if rounds[0].success:
+        assert record[326:470] == model.bits_to_words(rounds[0].bits)
