@@ -133,9 +133,10 @@ module ldpc_decoder #(
 
   // READ PIPELINE
   // Stage 0 is the cycle the read is presented, stage 3 has the word in the
-  // capture registers (forward rotation) and stage 4 the compare-select.
-  // Reads are at least two cycles apart, so three copies of the edge fields suffice.
-  logic [4:0]               read_stage;
+  // capture registers (rotation), stage 4 subtracts the old message and stage 5
+  // does the compare-select. Reads are at least two cycles apart, so three
+  // copies of the edge fields suffice.
+  logic [5:0]               read_stage;
   logic [ROTATION_BITS-1:0] issued_rotation;
   logic [3:0]               issued_position;
   logic                     issued_group_last;
@@ -155,7 +156,7 @@ module ldpc_decoder #(
     else if (job_start || !busy)
       read_stage <= '0;
     else
-      read_stage <= {read_stage[3:0], issue};
+      read_stage <= {read_stage[4:0], issue};
   end
 
   always_ff @(posedge clk) begin
@@ -193,9 +194,10 @@ module ldpc_decoder #(
   );
 
   // WRITE SIDE CONTROL
-  // The first write of a row group follows its last compare-select by three
-  // cycles (update, idle slot, write), then one write every two cycles.
+  // The first update of a row group comes two cycles after its last
+  // compare-select so that its write falls on a write slot, then one every two cycles.
   logic       resolved;
+  logic       resolved_late;
   logic       write_step;
   logic       write_again;
   logic       check_step;
@@ -208,23 +210,26 @@ module ldpc_decoder #(
   logic       write_layer_last_unused;
   logic       write_iteration_last;
 
-  assign write_step    = resolved || write_again;
+  assign write_step    = resolved_late || write_again;
   assign write_request = check_step && busy && !overrun;
   assign write_now     = post_req && post_we;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      resolved    <= 1'b0;
-      write_again <= 1'b0;
-      check_step  <= 1'b0;
+      resolved      <= 1'b0;
+      resolved_late <= 1'b0;
+      write_again   <= 1'b0;
+      check_step    <= 1'b0;
     end else if (job_start || !busy) begin
-      resolved    <= 1'b0;
-      write_again <= 1'b0;
-      check_step  <= 1'b0;
+      resolved      <= 1'b0;
+      resolved_late <= 1'b0;
+      write_again   <= 1'b0;
+      check_step    <= 1'b0;
     end else begin
-      resolved    <= read_stage[4] && compare_group_last;
-      write_again <= check_step && !write_group_last;
-      check_step  <= write_step;
+      resolved      <= read_stage[5] && compare_group_last;
+      resolved_late <= resolved;
+      write_again   <= check_step && !write_group_last;
+      check_step    <= write_step;
     end
   end
 
@@ -262,7 +267,7 @@ module ldpc_decoder #(
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .clear     (job_start),
-    .push      (read_stage[4]),
+    .push      (read_stage[5]),
     .push_data ({compare_rotation, sign_read, extrinsic}),
     .pop       (write_step),
     .head      (head)
@@ -287,9 +292,10 @@ module ldpc_decoder #(
       .clk              (clk),
       .capture          (read_stage[3]),
       .rotated          (rotated[8*i+:8]),
-      .update           (read_stage[4]),
-      .first_pass       (compare_first_pass),
+      .subtract         (read_stage[4]),
       .message_old      (msg_rdata[4*i+:4]),
+      .first_pass       (compare_first_pass),
+      .update           (read_stage[5]),
       .position         (compare_position),
       .group_first      (compare_position == 4'd0),
       .group_last       (compare_group_last),

@@ -1,13 +1,14 @@
 // Check-node arithmetic of one row lane: forward compare-select and message and posterior update.
 module ldpc_lane (
   input  logic       clk,
-  // forward capture
+  // extrinsic
   input  logic       capture,
   input  logic [7:0] rotated,            // posterior of this row's edge, from the forward rotator
+  input  logic       subtract,
+  input  logic [3:0] message_old,        // sign and magnitude
+  input  logic       first_pass,
   // compare-select
   input  logic       update,
-  input  logic       first_pass,
-  input  logic [3:0] message_old,        // sign and magnitude
   input  logic [3:0] position,
   input  logic       group_first,
   input  logic       group_last,
@@ -29,7 +30,9 @@ module ldpc_lane (
   output logic       hard_changed        // valid with check_step
 );
 
-  // FORWARD CAPTURE
+  // EXTRINSIC
+  // Rotation, subtraction and compare-select take one cycle each, because
+  // the rotator spans all lanes and its select lines drive every one of them.
   logic [7:0] posterior_read;
 
   always_ff @(posedge clk) begin
@@ -37,12 +40,10 @@ module ldpc_lane (
       posterior_read <= rotated;
   end
 
-  assign sign_read = posterior_read[7];
-
-  // Q = sat(L - R_old), messages count as zero in the first iteration
   logic       message_negative;
   logic [2:0] message_magnitude;
   logic [8:0] difference;
+  logic [7:0] difference_saturated;
 
   assign message_negative  = message_old[3] && !first_pass;
   assign message_magnitude = first_pass ? 3'd0 : message_old[2:0];
@@ -51,11 +52,18 @@ module ldpc_lane (
 
   always_comb begin
     if (!difference[8] && difference[7])
-      extrinsic = 8'sd127;
+      difference_saturated = 8'sd127;
     else if (difference[8] && difference[7:0] <= 8'h80)
-      extrinsic = -8'sd127;
+      difference_saturated = -8'sd127;
     else
-      extrinsic = difference[7:0];
+      difference_saturated = difference[7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (subtract) begin
+      extrinsic <= difference_saturated;
+      sign_read <= posterior_read[7];
+    end
   end
 
   // Candidate magnitude min(max(|Q| - 1, 0), 7). Comparing these instead of |Q|
@@ -151,11 +159,16 @@ module ldpc_lane (
       sum_saturated = sum[7:0];
   end
 
+  // The row's syndrome bit is carried along because the next row group may
+  // overwrite the row result in the cycle of this group's last update.
+  logic check_syndrome;
+
   always_ff @(posedge clk) begin
     if (write_step) begin
-      posterior_new <= sum_saturated;
-      message_new   <= {new_negative && new_magnitude != 3'd0, new_magnitude};
-      hard_old      <= sign_stored;
+      posterior_new  <= sum_saturated;
+      message_new    <= {new_negative && new_magnitude != 3'd0, new_magnitude};
+      hard_old       <= sign_stored;
+      check_syndrome <= row_syndrome;
     end
   end
 
@@ -164,7 +177,7 @@ module ldpc_lane (
   logic hard_parity_next;
 
   assign hard_parity_next = (check_first ? 1'b0 : hard_parity) ^ posterior_new[7];
-  assign parity_error     = hard_parity_next ^ row_syndrome;
+  assign parity_error     = hard_parity_next ^ check_syndrome;
   assign hard_changed     = posterior_new[7] ^ hard_old;
 
   always_ff @(posedge clk) begin

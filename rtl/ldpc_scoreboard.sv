@@ -1,6 +1,6 @@
 // Posterior addresses read and not yet written back, in read order.
 module ldpc_scoreboard #(
-  parameter int DEPTH = 19
+  parameter int DEPTH = 20
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -30,13 +30,13 @@ module ldpc_scoreboard #(
       release_index  <= '0;
       valid          <= '0;
     end else begin
-      if (allocate) begin
-        allocate_index        <= allocate_index == INDEX'(DEPTH - 1) ? '0 : allocate_index + 1'b1;
-        valid[allocate_index] <= 1'b1;
-      end
       if (release_head) begin
         release_index        <= release_index == INDEX'(DEPTH - 1) ? '0 : release_index + 1'b1;
         valid[release_index] <= 1'b0;
+      end
+      if (allocate) begin
+        allocate_index        <= allocate_index == INDEX'(DEPTH - 1) ? '0 : allocate_index + 1'b1;
+        valid[allocate_index] <= 1'b1;
       end
     end
   end
@@ -58,7 +58,7 @@ module ldpc_scoreboard #(
 
   always_ff @(posedge clk) begin
     if (rst_n && allocate)
-      assert (!valid[allocate_index])
+      assert (!valid[allocate_index] || (release_head && release_index == allocate_index))
         else $error("ldpc_scoreboard: allocation into a busy entry");
   end
 

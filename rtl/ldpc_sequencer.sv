@@ -29,7 +29,7 @@ module ldpc_sequencer (
   output logic [7:0]      stalls
 );
 
-  localparam int FETCH_DEPTH = 3;
+  localparam int FETCH_DEPTH = 4;
   localparam logic [11:0] SLOT_CYCLES  = 12'd3072;
   localparam logic [11:0] CYCLE_LIMIT  = 12'd3300;
 
@@ -41,7 +41,7 @@ module ldpc_sequencer (
   logic        scan_request;
   logic        table_request;
   logic        syndrome_request;
-  logic [1:0]  reserved;
+  logic [2:0]  reserved;
   logic [5:0]  fetch_entry;
   logic [8:0]  syndrome_word;
   logic        syndrome_half;
@@ -56,7 +56,7 @@ module ldpc_sequencer (
 
   assign scan_request     = scanning;
   assign syndrome_request = issue && group_last;
-  assign table_request    = running && !scanning && !read_slot && reserved != 2'(FETCH_DEPTH);
+  assign table_request    = running && !scanning && !read_slot && reserved != 3'(FETCH_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,7 +156,7 @@ module ldpc_sequencer (
   logic [FETCH_DEPTH-1:0][13:0] fetched;
   logic [1:0]  fetch_write;
   logic [1:0]  fetch_read;
-  logic [1:0]  fetch_count;
+  logic [2:0]  fetch_count;
   logic        load;
 
   assign shift_high = ctrl_rdata[13:8];
@@ -175,11 +175,11 @@ module ldpc_sequencer (
       reserved    <= '0;
     end else begin
       if (table_pipe[2])
-        fetch_write <= fetch_write == 2'(FETCH_DEPTH - 1) ? '0 : fetch_write + 2'd1;
+        fetch_write <= fetch_write + 2'd1;
       if (load)
-        fetch_read <= fetch_read == 2'(FETCH_DEPTH - 1) ? '0 : fetch_read + 2'd1;
-      fetch_count <= fetch_count + 2'(table_pipe[2]) - 2'(load);
-      reserved    <= reserved + 2'(table_request) - 2'(load);
+        fetch_read <= fetch_read + 2'd1;
+      fetch_count <= fetch_count + 3'(table_pipe[2]) - 3'(load);
+      reserved    <= reserved + 3'(table_request) - 3'(load);
     end
   end
 
@@ -232,7 +232,10 @@ module ldpc_sequencer (
   assign word      = word_wrap ? 5'(word_sum - 6'd24) : word_sum[4:0];
   assign row_group = {5'd0, walk_layer} * 8'd24 + {3'd0, walk_group};
 
-  assign load = fetch_count != 2'd0 && !reads_done && (!candidate_valid || issue);
+  // The address stage refills in the cycle after an issue, which still keeps
+  // up with one read every two cycles and keeps the hazard check off the
+  // walker. Four fetched entries cover the control memory's latency then.
+  assign load = fetch_count != 3'd0 && !reads_done && !candidate_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -281,7 +284,9 @@ module ldpc_sequencer (
   logic       hit;
   logic [4:0] gap;
 
-  ldpc_scoreboard u_scoreboard (
+  ldpc_scoreboard #(
+    .DEPTH (20)
+  ) u_scoreboard (
     .clk              (clk),
     .rst_n            (rst_n),
     .clear            (start),
