@@ -4,6 +4,7 @@ module link_rx #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 core_rst_n,  // core reset, released in this clock
 
   input  logic                 in_valid,
   input  logic                 in_last,
@@ -40,10 +41,15 @@ module link_rx #(
   // READY
   // Ready is registered, so it is granted only while the FIFO has room for
   // the captured word and for one more that may arrive with ready high.
-  assign committed = FREE_BITS'(capture_valid) + FREE_BITS'(in_ready);
+  // The core reset clears it at once, because the FIFO learns of that reset
+  // only through its synchronizers.
+  logic ready_rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  assign committed   = FREE_BITS'(capture_valid) + FREE_BITS'(in_ready);
+  assign ready_rst_n = rst_n & core_rst_n;
+
+  always_ff @(posedge clk or negedge ready_rst_n) begin
+    if (!ready_rst_n)
       in_ready <= 1'b0;
     else
       in_ready <= fifo_open & (fifo_free > committed);
@@ -67,7 +73,7 @@ module link_rx #(
     end
   end
 
-  assign push_valid = capture_valid & fifo_open & ~dropping;
+  assign push_valid = capture_valid & fifo_open & ~dropping & core_rst_n;
   assign push_data  = {capture_last, capture_data};
 
 endmodule

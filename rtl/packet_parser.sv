@@ -92,6 +92,7 @@ module packet_parser
   logic        bad;
   logic [7:0]  tag;
   logic        slot;
+  logic [1:0]  table_target;
   logic        link_open_q;
   logic        cut;
   logic        packet_ended;            // reveal packet ended before its data
@@ -249,8 +250,8 @@ module packet_parser
       S_TABLE: begin
         word_ready    = word_valid;
         stage_write   = word_valid && !bad && !entry_bad;
-        stage_macro   = table_slot[1];
-        stage_address = {2'b11, table_slot[0], count[5:0]};
+        stage_macro   = table_target[1];
+        stage_address = {2'b11, table_target[0], count[5:0]};
         stage_data    = {17'd0, word_data[14:0]};
         if (word_valid && word_last) begin
           table_commit = table_good;
@@ -321,6 +322,7 @@ module packet_parser
       bad          <= 1'b0;
       tag          <= '0;
       slot         <= 1'b0;
+      table_target <= '0;
       link_open_q  <= 1'b0;
       packet_ended <= 1'b0;
       layers       <= '0;
@@ -359,6 +361,7 @@ module packet_parser
                 layers        <= '0;
                 layer_entries <= '0;
                 layer_blocks  <= '0;
+                table_target  <= table_slot;
                 if (!word_last)
                   state <= S_TABLE;
                 else

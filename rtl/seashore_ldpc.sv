@@ -64,6 +64,7 @@ module seashore_ldpc
   logic core_reset_n;
   /* verilator lint_on SYNCASYNCNET */
   logic link_reset_n;
+  logic core_reset_link_n;
   logic tap_reset_n;
 
   reset_sync u_core_reset_sync (
@@ -78,6 +79,14 @@ module seashore_ldpc
     .rst_n_in  (link_rst_n),
     .test_mode (test_mode),
     .rst_n_out (link_reset_n)
+  );
+
+  // The core reset also enters link_clk, where it drops in_ready at once.
+  reset_sync u_core_reset_link_sync (
+    .clk       (link_clock),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_link_n)
   );
 
   // The TAP is kept off the scan chains, so its reset is not bypassed in
@@ -104,6 +113,7 @@ module seashore_ldpc
   ) u_link_rx (
     .clk        (link_clock),
     .rst_n      (link_reset_n),
+    .core_rst_n (core_reset_link_n),
     .in_valid   (in_valid),
     .in_last    (in_last),
     .in_data    (in_data),
