@@ -78,13 +78,17 @@ def read_lefs(paths):
     """The masters and the sites, with their sizes in um."""
     masters, sites = {}, {}
     for path in paths:
-        master, pin, site = None, None, None
+        master, pin, site, properties = None, None, None, False
         with open(path) as lef:
             for line in lef:
                 words = line.replace(";", " ; ").split()
                 if not words:
                     continue
-                if words[0] == "SITE" and master is None:
+                if words[0] in ("PROPERTYDEFINITIONS", "END") and words[-1] == "PROPERTYDEFINITIONS":
+                    properties = words[0] != "END"
+                elif properties:
+                    continue
+                elif words[0] == "SITE" and master is None:
                     site = words[1]
                 elif site and words[0] == "SIZE":
                     sites[site] = (float(words[1]), float(words[3]))

@@ -3,9 +3,9 @@ design = "designs/ldpc_core.json"
 patience = 2
 
 [files]
-synth = "build/ldpc_core/results/base/1_2_yosys.v"
-def = "build/ldpc_core/results/base/6_final.def"
-gds = "build/ldpc_core/results/base/6_final.gds"
+synth = "build/ldpc_core/synth/ldpc_core.v"
+def = "build/ldpc_core/ldpc_core_final.def"
+gds = "build/ldpc_core/ldpc_core_final.gds"
 
 [[mode]]
 name = "func"

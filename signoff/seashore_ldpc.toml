@@ -30,9 +30,51 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 [[macro]]
 name = "ldpc_core"
-lef = "build/ldpc_core/views/ldpc_core.lef"
-gds = "build/ldpc_core/results/base/6_final.gds"
-lib = { slow = "build/ldpc_core/views/ldpc_core_slow.lib", typical = "build/ldpc_core/views/ldpc_core_typ.lib", fast = "build/ldpc_core/views/ldpc_core_fast.lib" }
+lef = "build/ldpc_core/abstract/ldpc_core.lef"
+gds = "build/ldpc_core/ldpc_core_final.gds"
+lib = { slow = "build/ldpc_core/abstract/ldpc_core_slow.lib", fast = "build/ldpc_core/abstract/ldpc_core_fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.wr_gray*", "u_input_fifo.rd_gray*", "u_output_fifo.wr_gray*", "u_output_fifo.rd_gray*"]
+reason = "Gray-coded FIFO pointers, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.wr_up", "u_input_fifo.rd_up", "u_output_fifo.wr_up", "u_output_fifo.rd_up"]
+reason = "a FIFO side's ready flag, a level that changes only around that side's reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input_fifo.storage*", "u_output_fifo.storage*"]
+reason = "FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.control[0]"]
+reason = "MBIST run request, a level that the engines must see low before a rising edge counts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.control*"]
+reason = "MBIST range and inject bits, taken at core_clk only as the synchronized run request rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_control.busy", "u_bist_control.finished", "u_bist_control.refused", "u_bist_control.core_failed*", "u_bist_control.stage_failed"]
+reason = "MBIST status levels, each through its own synchronizer into tck"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n", "trst_n"]
+modes = ["func"]
+reason = "reset ports, asserted asynchronously and released through a synchronizer in each domain that they clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n", "trst_n"]
+modes = ["bist"]
+reason = "memory BIST runs with test_mode low, so the reset synchronizers work as in functional use"
 
 [[inserted]]
 hold = { scan_en = 0 }
