@@ -89,7 +89,8 @@ def choose_shifts(sets, rng):
 # EDGE ORDER
 
 def order_cost(layers):
-    return cycle_model.longest_stall(layers, True) + cycle_model.longest_stall(layers, False)
+    """Stall cycles of three iterations, with and without the drain between iterations."""
+    return sum(sum(cycle_model.simulate(layers, 3, drain).stalls) for drain in (True, False))
 
 
 def order_edges(layers, rng, rounds=400):
@@ -107,13 +108,16 @@ def order_edges(layers, rng, rounds=400):
     return layers
 
 
-def shipped_layers():
-    rng = np.random.default_rng(SEED)
+def unordered_layers(rng):
     sets = row_sets(rng)
     shifts = choose_shifts(sets, rng)
-    layers = [[(block, shifts[(layer, block)]) for block in range(ldpc_model.BLOCKS) if (layer, block) in shifts]
-              for layer in range(LAYERS)]
-    return order_edges(layers, rng)
+    return [[(block, shifts[(layer, block)]) for block in range(ldpc_model.BLOCKS) if (layer, block) in shifts]
+            for layer in range(LAYERS)]
+
+
+def shipped_layers():
+    rng = np.random.default_rng(SEED)
+    return order_edges(unordered_layers(rng), rng)
 
 
 def shipped_words():
@@ -183,9 +187,16 @@ def main():
     print("layer degrees", [len(edges) for edges in layers])
     print("column degrees", column_degrees(layers).tolist())
     print("girth", girth(layers))
-    for drain in (True, False):
-        timing = cycle_model.simulate(layers, 3, drain)
-        print(f"drain={int(drain)} cycles {timing.cycles} stalls {timing.stalls} row buffer {timing.row_buffer}")
+
+    orders = {
+        "block order": unordered_layers(np.random.default_rng(SEED)),
+        "reversed": [edges[::-1] for edges in layers],
+        "shipped": layers,
+    }
+    for name, candidate in orders.items():
+        for drain in (True, False):
+            timing = cycle_model.simulate(candidate, 3, drain)
+            print(f"{name:12s} drain={int(drain)} stalls {timing.stalls} row buffer {timing.row_buffer}")
     if arguments.print:
         for layer, edges in enumerate(layers):
             print(layer, " ".join(f"{block}:{shift}" for block, shift in edges))

@@ -85,10 +85,6 @@ def simulate(layers, iterations=2, drain=True):
     return Timing(cycles, row_buffer, SLOTS * edges_total)
 
 
-def longest_stall(layers, drain=True):
-    return max(simulate(layers, 2, drain).stalls)
-
-
 # TABLES FOR THE FIGURES
 
 def adversarial_layers(seed=6, degrees=(11, 11, 11, 11, 10, 10)):

@@ -202,13 +202,35 @@ def bad_tables(layers):
     return tables
 
 
+def measure(layers, count, seed=99):
+    """First-decode frame success rate at 5 % on the configured rate-table entry."""
+    magnitude, shortened, punctured = CONFIG.rate_entry(ERROR_RATE_Q)
+    rng = np.random.default_rng(seed)
+    good, iterations = 0, []
+    for _ in range(count):
+        a, b, transmitted, received, syndrome_bits = draw_frame(rng, layers, ERROR_RATE_Q / 1024)
+        llr = model.initial_llr(received, model.inverse_mod(a), b, punctured, shortened, 0, magnitude)
+        result = model.decode(layers, syndrome_bits, llr, CONFIG.iteration_cap)
+        good += result.success and np.array_equal(result.bits, transmitted)
+        iterations.append(result.iterations)
+    print(f"magnitude {magnitude} S {shortened} P {punctured}: {good} of {count} frames decoded, "
+          f"{np.mean(iterations):.2f} iterations on average")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--measure", type=int, metavar="FRAMES", help="only measure the frame success rate")
+    parser.add_argument("--entry", help="rate-table entry to measure instead, as magnitude,S,P")
     arguments = parser.parse_args()
     root = Path(arguments.out)
 
     layers = code_table.shipped_layers()
+    if arguments.measure:
+        if arguments.entry:
+            CONFIG.rate_table[3] = tuple(int(field) for field in arguments.entry.split(","))
+        measure(layers, arguments.measure)
+        return
     words = model.table_words(layers)
 
     summary = write_set(root, "main", words, main_frames(layers), layers, "Main case set", """
