@@ -51,7 +51,7 @@ module ldpc_corner_turn_control (
 
   localparam logic [4:0] FRAME_BLOCKS = 5'd24;
   localparam logic [8:0] RECEIVED_BASE = 9'd136;
-  localparam logic [6:0] SYNDROME_BASE = 7'd64;
+  localparam logic [7:0] SYNDROME_BASE = 8'd64;
 
   typedef enum logic [1:0] {
     MODE_IDLE,
@@ -78,7 +78,7 @@ module ldpc_corner_turn_control (
 
   logic [9:0]  post_count;
   logic [8:0]  received_count;
-  logic [6:0]  syndrome_count;
+  logic [7:0]  syndrome_count;
   logic [2:0]  landing;
   logic [15:0] even_column;
 
@@ -162,7 +162,7 @@ module ldpc_corner_turn_control (
     if (emit_syndrome) begin
       ctrl_req   = 1'b1;
       ctrl_we    = 1'b1;
-      ctrl_addr  = {2'b00, syndrome_count};
+      ctrl_addr  = {1'b0, syndrome_count};
       ctrl_wdata = pair_out[emit_half];
     end
   end
@@ -262,7 +262,7 @@ module ldpc_corner_turn_control (
       if ((frame_fill && fill_block < FRAME_BLOCKS) || (issue && mode == MODE_REINIT))
         received_count <= received_count + 9'd1;
       if (emit_syndrome)
-        syndrome_count <= syndrome_count + 7'd1;
+        syndrome_count <= syndrome_count + 8'd1;
     end
   end
 
