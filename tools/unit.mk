@@ -12,7 +12,7 @@ KIT_SRAMS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
               RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
               RM_IHPSG13_1P_512x32_c2_bm_bist.v)
 
-.PHONY: unit-decoder unit-decoder-verilator
+.PHONY: unit-decoder unit-decoder-verilator unit-core unit-core-verilator
 
 unit-decoder:
 	mkdir -p $(UNIT_BUILD)
@@ -28,3 +28,18 @@ unit-decoder-verilator:
 	$(UNIT_BUILD)/ldpc_decoder_verilator/Vldpc_decoder_tb +seed=$(UNIT_SEED) > $(UNIT_BUILD)/ldpc_decoder_verilator.log 2>&1; \
 	  status=$$?; cat $(UNIT_BUILD)/ldpc_decoder_verilator.log; \
 	  test $$status -eq 0 && grep -v '^- ' $(UNIT_BUILD)/ldpc_decoder_verilator.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+unit-core:
+	mkdir -p $(UNIT_BUILD)
+	poppy sim -f tests/unit/ldpc_core.f +define+FUNCTIONAL $(KIT_CELLS) $(KIT_SRAMS) \
+	  --top ldpc_core_tb --seed $(UNIT_SEED) > $(UNIT_BUILD)/ldpc_core.log 2>&1; \
+	  status=$$?; cat $(UNIT_BUILD)/ldpc_core.log; \
+	  test $$status -eq 0 && tail -n 1 $(UNIT_BUILD)/ldpc_core.log | grep -qx 'BENCH PASS'
+
+unit-core-verilator:
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+	  +define+FUNCTIONAL --top-module ldpc_core_tb --Mdir $(UNIT_BUILD)/ldpc_core_verilator \
+	  -f tests/unit/ldpc_core.f $(KIT_CELLS) $(KIT_SRAMS)
+	$(UNIT_BUILD)/ldpc_core_verilator/Vldpc_core_tb +verilator+seed+$(UNIT_SEED) > $(UNIT_BUILD)/ldpc_core_verilator.log 2>&1; \
+	  status=$$?; cat $(UNIT_BUILD)/ldpc_core_verilator.log; \
+	  test $$status -eq 0 && grep -v '^- ' $(UNIT_BUILD)/ldpc_core_verilator.log | tail -n 1 | grep -qx 'BENCH PASS'
