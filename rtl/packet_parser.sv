@@ -90,6 +90,7 @@ module packet_parser
   logic [15:0] count;
   logic [15:0] expected;
   logic        bad;
+  logic        ignored;                 // configuration header with unused bits set
   logic [7:0]  tag;
   logic        slot;
   logic [1:0]  table_target;
@@ -244,7 +245,7 @@ module packet_parser
 
       S_CONFIG: begin
         word_ready   = word_valid;
-        config_valid = word_valid && !bad && (count < expected);
+        config_valid = word_valid && !ignored && (count < expected);
       end
 
       S_TABLE: begin
@@ -320,6 +321,7 @@ module packet_parser
       count        <= '0;
       expected     <= '0;
       bad          <= 1'b0;
+      ignored      <= 1'b0;
       tag          <= '0;
       slot         <= 1'b0;
       table_target <= '0;
@@ -349,7 +351,8 @@ module packet_parser
             expected <= header_count;
             case (header_type)
               INPUT_CONFIG: begin
-                bad <= header_unused_short;
+                bad     <= header_unused_short;
+                ignored <= header_unused_short;
                 if (!word_last)
                   state <= S_CONFIG;
                 else if (header_unused_short || header_count != 16'd0)

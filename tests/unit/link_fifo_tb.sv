@@ -298,15 +298,16 @@ module link_fifo_tb;
     $display("link_fifo_tb: %0d resets, %0d west words, %0d north packets, %0d fillers",
              resets, west_words, north_packets, fillers);
     if (errors == 0)
-      $display("link_fifo_tb: PASS");
+      $display("BENCH PASS");
     else
-      $display("link_fifo_tb: FAIL (%0d errors)", errors);
+      $display("BENCH FAIL");
     $finish;
   end
 
   initial begin
     #2ms;
     $error("link_fifo_tb: watchdog expired");
+    $display("BENCH FAIL");
     $finish;
   end
 
