@@ -119,6 +119,15 @@ previous one mod 24, so row group 0 of layer l + 1 needs the word that group
 3,072 + 128 + 54 = 3,254 cycles. Every random table stayed at least 70 cycles
 below its own bound of 2d + 9 per layer.
 
+The decode engine's own notes (Decode engine, sections Pipeline and Stalls)
+describe a shorter loop: writes 9 cycles after a group's last read, a read
+the cycle after the write it waited for, no drain, and a group's last read
+held 2d cycles after the previous group's. ``simulate_engine`` models that
+pipeline too. It gives 2 stall cycles an iteration for the shipped table, 164
+for the adversarial one (3,236 cycles) and at worst 86 for the random tables.
+The case sets carry the figures of the budget pipeline above, and the
+testbench checks stalls only as a bound.
+
 The generator orders each layer's edges by a local search of 400 swaps,
 scored by the stall cycles of three iterations with and without the drain. A
 block that the next layer reads in its first group from a word written by one

@@ -85,6 +85,47 @@ def simulate(layers, iterations=2, drain=True):
     return Timing(cycles, row_buffer, SLOTS * edges_total)
 
 
+def simulate_engine(layers, iterations=2):
+    """The same schedule with the pipeline of the decode engine's own notes.
+
+    Reads fall on even cycles and the writes of a group at R + 9 + 2e, where R
+    is the group's last read. A read of a word in flight goes out the cycle
+    after its write. The last read of a group waits until 2d cycles after the
+    previous group's last read, d being that group's count. There is no drain,
+    and an iteration runs from the cycle after the previous one's last read.
+    """
+    written = {}
+    last_read = -2
+    previous = None             # last read and count of the previous group
+    ends = []
+    first_read = None
+
+    for _ in range(iterations):
+        for edges in layers:
+            for group in range(GROUPS):
+                reads = []
+                for index, (block, shift) in enumerate(edges):
+                    word = (block, (group + shift) % WORDS)
+                    cycle = last_read + 2
+                    if word in written:
+                        cycle = max(cycle, written[word] + 1)
+                    if index == len(edges) - 1 and previous:
+                        cycle = max(cycle, previous[0] + 2 * previous[1])
+                    cycle += cycle % 2
+                    if first_read is None:
+                        first_read = cycle
+                    last_read = cycle
+                    reads.append(word)
+                for index, word in enumerate(reads):
+                    written[word] = last_read + 9 + 2 * index
+                previous = (last_read, len(edges))
+        ends.append(last_read + 1)
+
+    edges_total = sum(len(edges) for edges in layers)
+    cycles = [later - earlier for earlier, later in zip([first_read] + ends, ends)]
+    return Timing(cycles, 0, SLOTS * edges_total)
+
+
 # TABLES FOR THE FIGURES
 
 def adversarial_layers(seed=6, degrees=(11, 11, 11, 11, 10, 10)):
@@ -146,19 +187,23 @@ def main():
             timing = simulate(layers, 3, drain)
             print(f"{name:12s} drain={int(drain)} cycles {timing.cycles} "
                   f"stalls {timing.stalls} row buffer {timing.row_buffer}")
+        timing = simulate_engine(layers, 3)
+        print(f"{name:12s} engine  cycles {timing.cycles} stalls {timing.stalls}")
 
     rng = np.random.default_rng(arguments.seed)
-    worst, worst_buffer, least_margin = 0, 0, None
+    worst, worst_buffer, least_margin, worst_engine = 0, 0, None, 0
     for _ in range(arguments.random):
         layers = random_layers(rng)
         timing = simulate(layers, 2)
         stalls = max(timing.stalls)
+        worst_engine = max(worst_engine, max(simulate_engine(layers, 2).stalls))
         worst = max(worst, stalls)
         worst_buffer = max(worst_buffer, timing.row_buffer)
         margin = stall_bound(layers) - stalls
         least_margin = margin if least_margin is None else min(least_margin, margin)
     print(f"random       {arguments.random} tables of 64 entries: worst stalls {worst} "
           f"({3072 + worst} cycles), least margin to sum(2d + 9) {least_margin}, row buffer {worst_buffer}")
+    print(f"random       engine pipeline: worst stalls {worst_engine} ({3072 + worst_engine} cycles)")
 
 
 if __name__ == "__main__":

@@ -207,6 +207,11 @@ def test_adversarial_table_reaches_the_bound():
     assert cycle_model.stall_bound(layers) == 182
 
 
+def test_engine_pipeline_bound():
+    timing = cycle_model.simulate_engine(cycle_model.adversarial_layers(), 3)
+    assert timing.cycles[1:] == [3072 + 128 + 6 * 6] * 2
+
+
 def test_unlinked_layers_stall_only_in_the_drain():
     layers = [[(block, 0) for block in range(4 * layer, 4 * layer + 4)] for layer in range(6)]
     timing = cycle_model.simulate(layers, 2, drain=False)
