@@ -1,0 +1,48 @@
+lassign $argv netlist rtl_dir stages_dir
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_names {
+  RM_IHPSG13_1P_1024x64_c2_bm_bist
+  RM_IHPSG13_1P_2048x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+
+set_thread_count $::env(CORE_THREADS)
+
+# LIBRARIES
+# Flops are mapped plain and swapped for their scan twins after the floorplan.
+set dont_use {
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_sdf* sg13g2_dll* sg13g2_dlh* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+read_liberty -dont_use $dont_use $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach name $sram_names {
+  read_liberty $kit/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib
+}
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach name $sram_names {
+  read_lef $kit/sg13g2_sram/lef/$name.lef
+}
+
+# RULES
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Reset-less flops still have a reset pin here, so one tie cell serves many of them.
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -shared -group 16
+
+# DESIGN
+# Modules are found by name in the RTL folder, so the rest of the chip is not read.
+read_rtl -top ldpc_core -parameter LANES=16 -library_dir $rtl_dir $rtl_dir/ldpc_core.sv
+link_design ldpc_core
+read_sdc -read_dir /opt/signoff $::env(CORE_SDC)
+
+# BUILD
+synthesize -effort high -stages $stages_dir
+report_results
+report_cell_usage
+report_checks -path_count 5 -format end
+report_checks -path_count 1
+write_netlist $netlist
