@@ -170,10 +170,10 @@ module ldpc_core #(
   logic         lane_spread;
   logic [1:0]   lane_stage;
   logic [13:0]  lane_base;
-  logic [13:0]  lane_delta;
   logic [13:0]  lane_step_value;
   logic         lane_step;
   logic         lane_wrap;
+  logic         lane_wrap_next;
   logic [15:0]  lane_bits;
   logic [13:0]  punctured_end;
   logic [14:0]  shortened_end;
@@ -212,10 +212,10 @@ module ldpc_core #(
     .lane_spread       (lane_spread),
     .lane_stage        (lane_stage),
     .lane_base         (lane_base),
-    .lane_delta        (lane_delta),
     .lane_step_value   (lane_step_value),
     .lane_step         (lane_step),
     .lane_wrap         (lane_wrap),
+    .lane_wrap_next    (lane_wrap_next),
     .punctured_end     (punctured_end),
     .shortened_end     (shortened_end),
     .revealed_end      (revealed_end),
@@ -235,15 +235,12 @@ module ldpc_core #(
   );
 
   // CORNER TURN
-  logic [1:0]   turn_word_write;
-  logic [3:0]   turn_word_index;
-  logic [31:0]  turn_word_data;
-  logic [1:0]   turn_shift;
+  logic [1:0]   turn_word_shift;
+  logic [31:0]  turn_word_in;
+  logic [31:0]  turn_word_out [2];
+  logic [1:0]   turn_row_shift;
   logic [31:0]  turn_pair_in;
   logic [31:0]  turn_pair_out [2];
-  logic         turn_read_half;
-  logic [3:0]   turn_read_index;
-  logic [31:0]  turn_read_data;
 
   logic         stream_post_req;
   logic         stream_post_we;
@@ -269,17 +266,15 @@ module ldpc_core #(
     .head_valid   (head_valid),
     .head_data    (head_data),
     .head_pop     (stream_pop),
-    .word_write   (turn_word_write),
-    .word_index   (turn_word_index),
-    .word_data    (turn_word_data),
-    .shift        (turn_shift),
+    .word_shift   (turn_word_shift),
+    .word_in      (turn_word_in),
+    .word_out     (turn_word_out),
+    .row_shift    (turn_row_shift),
     .pair_in      (turn_pair_in),
     .pair_out     (turn_pair_out),
-    .read_half    (turn_read_half),
-    .read_index   (turn_read_index),
-    .read_data    (turn_read_data),
     .lane_step    (lane_step),
     .lane_wrap    (lane_wrap),
+    .lane_wrap_next (lane_wrap_next),
     .lane_bits    (lane_bits),
     .post_req     (stream_post_req),
     .post_we      (stream_post_we),
@@ -299,15 +294,12 @@ module ldpc_core #(
   ldpc_corner_turn u_corner_turn (
     .clk        (core_clk),
     .test_mode  (test_mode),
-    .word_write (turn_word_write),
-    .word_index (turn_word_index),
-    .word_data  (turn_word_data),
-    .shift      (turn_shift),
+    .word_shift (turn_word_shift),
+    .word_in    (turn_word_in),
+    .word_out   (turn_word_out),
+    .row_shift  (turn_row_shift),
     .pair_in    (turn_pair_in),
-    .pair_out   (turn_pair_out),
-    .read_half  (turn_read_half),
-    .read_index (turn_read_index),
-    .read_data  (turn_read_data)
+    .pair_out   (turn_pair_out)
   );
 
   // INITIAL POSTERIORS
@@ -321,7 +313,6 @@ module ldpc_core #(
     .stage         (lane_stage),
     .step          (lane_step),
     .base          (lane_base),
-    .delta         (lane_delta),
     .step_value    (lane_step_value),
     .punctured_end (punctured_end),
     .shortened_end (shortened_end),

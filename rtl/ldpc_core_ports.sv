@@ -65,51 +65,48 @@ module ldpc_core_ports (
     ld_data_q <= ld_data;
   end
 
-  // SKID BUFFER
-  // Ready is a register, so up to two words can still arrive after the
-  // sequencer stops popping. The buffer holds them, and the input register
-  // bypasses it while it is empty.
+  // INPUT FIFO
+  // Ready is a register, so two words can still arrive after the sequencer
+  // stops popping. Every arriving word is written without looking at the
+  // pop, which keeps the pop off the 33-bit write enables.
   logic        in_valid;
-  logic [31:0] buffer_data [2];
-  logic        buffer_last [2];
+  logic [32:0] fifo [3];             // {last, data}
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
   logic [1:0]  count;
   logic [1:0]  count_next;
-  logic        push;
-  logic        pop_buffer;
+  logic        pop;
 
   assign in_valid   = ld_valid_q & ready_d;
-  assign head_valid = (count != 2'd0) | in_valid;
-  assign head_data  = (count != 2'd0) ? buffer_data[0] : ld_data_q;
-  assign head_last  = (count != 2'd0) ? buffer_last[0] : ld_last_q;
+  assign head_valid = (count != 2'd0);
+  assign head_data  = fifo[read_pointer][31:0];
+  assign head_last  = fifo[read_pointer][32];
+  assign pop        = head_pop & head_valid;
+  assign count_next = count + {1'b0, in_valid} - {1'b0, pop};
 
-  assign pop_buffer = head_pop & (count != 2'd0);
-  assign push       = in_valid & ~(head_pop & (count == 2'd0));
-  assign count_next = count + {1'b0, push} - {1'b0, pop_buffer};
+  function automatic logic [1:0] advance(input logic [1:0] pointer);
+    return (pointer == 2'd2) ? 2'd0 : pointer + 2'd1;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count      <= 2'd0;
-      ld_ready_q <= 1'b0;
+      count         <= 2'd0;
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
+      ld_ready_q    <= 1'b0;
     end else begin
       count      <= count_next;
-      ld_ready_q <= ({1'b0, count_next} + {2'b0, ld_ready_q}) <= 3'd1;
+      ld_ready_q <= ({1'b0, count_next} + {2'b0, ld_ready_q}) <= 3'd2;
+      if (in_valid)
+        write_pointer <= advance(write_pointer);
+      if (pop)
+        read_pointer <= advance(read_pointer);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop_buffer) begin
-      buffer_data[0] <= buffer_data[1];
-      buffer_last[0] <= buffer_last[1];
-    end
-    if (push) begin
-      if (count_next == 2'd2) begin
-        buffer_data[1] <= ld_data_q;
-        buffer_last[1] <= ld_last_q;
-      end else begin
-        buffer_data[0] <= ld_data_q;
-        buffer_last[0] <= ld_last_q;
-      end
-    end
+    if (in_valid)
+      fifo[write_pointer] <= {ld_last_q, ld_data_q};
   end
 
   assign ld_ready = ld_ready_q;

@@ -16,19 +16,17 @@ module ldpc_corner_turn_control (
   output logic        head_pop,
 
   // corner turn
-  output logic [1:0]  word_write,
-  output logic [3:0]  word_index,
-  output logic [31:0] word_data,
-  output logic [1:0]  shift,
+  output logic [1:0]  word_shift,
+  output logic [31:0] word_in,
+  input  logic [31:0] word_out [2],
+  output logic [1:0]  row_shift,
   output logic [31:0] pair_in,
   input  logic [31:0] pair_out [2],
-  output logic        read_half,
-  output logic [3:0]  read_index,
-  input  logic [31:0] read_data,
 
   // index lanes
   output logic        lane_step,
   output logic        lane_wrap,
+  output logic        lane_wrap_next,
   output logic [15:0] lane_bits,
 
   // memory requests
@@ -100,8 +98,7 @@ module ldpc_corner_turn_control (
 
   assign head_pop   = frame_fill;
 
-  assign word_data  = (mode == MODE_FRAME) ? head_data : ctrl_rdata;
-  assign word_index = fill_index[3:0];
+  assign word_in    = (mode == MODE_FRAME) ? head_data : ctrl_rdata;
   assign pair_in    = {post_signs, even_column};
 
   // EMIT SIDE
@@ -120,27 +117,30 @@ module ldpc_corner_turn_control (
   assign emit_end       = emit_posterior ? (emit_index == 5'd23) : (emit_index == 5'd11);
 
   assign lane_step = emit_posterior;
-  assign lane_wrap = emit_index == 5'd23;
+  assign lane_wrap      = emit_index == 5'd23;
+  assign lane_wrap_next = emit_posterior ? (emit_index == 5'd22) : (emit_index == 5'd23);
   assign lane_bits = emit_index[0] ? pair_out[emit_half][31:16] : pair_out[emit_half][15:0];
 
-  assign read_half    = emit_half;
-  assign read_index   = emit_index[3:0];
   assign result_valid = emit_result;
-  assign result_data  = read_data;
+  assign result_data  = word_out[emit_half];
   assign result_last  = (emit_block == FRAME_BLOCKS - 5'd1) && (emit_index == 5'd11);
 
   // CORNER TURN CONTROL
+  // Words shift in on the fill side and out on the unload emit side; rows
+  // shift on the fill side of an unload and on the emit side otherwise.
   always_comb begin
-    word_write = 2'b00;
-    shift      = 2'b00;
+    word_shift = 2'b00;
+    row_shift  = 2'b00;
     if (fill_step && mode != MODE_UNLOAD)
-      word_write[fill_half] = 1'b1;
+      word_shift[fill_half] = 1'b1;
+    if (emit_result && result_pop)
+      word_shift[emit_half] = 1'b1;
     if (land && mode == MODE_UNLOAD && fill_index[0])
-      shift[fill_half] = 1'b1;
+      row_shift[fill_half] = 1'b1;
     if (emit_posterior && emit_index[0])
-      shift[emit_half] = 1'b1;
+      row_shift[emit_half] = 1'b1;
     if (emit_syndrome)
-      shift[emit_half] = 1'b1;
+      row_shift[emit_half] = 1'b1;
   end
 
   // MEMORY REQUESTS

@@ -5,11 +5,10 @@ module ldpc_init_lanes (
 
   // index registers
   input  logic         load,           // every lane takes base
-  input  logic         spread,         // lane i adds delta when bit stage of i is set
+  input  logic         spread,         // lane i adds step_value when bit stage of i is set
   input  logic [1:0]   stage,
   input  logic         step,           // every lane adds step_value
   input  logic [13:0]  base,
-  input  logic [13:0]  delta,
   input  logic [13:0]  step_value,
 
   // position classes
@@ -23,35 +22,27 @@ module ldpc_init_lanes (
 
   localparam logic [14:0] MODULUS = 15'd9216;
 
-  logic gated_clk;
-
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (load | spread | step),
-    .test_enable (test_mode),
-    .gated_clk   (gated_clk)
-  );
-
   for (genvar i = 0; i < 16; i++) begin : g_lane
     localparam logic [3:0] LANE = 4'(i);
 
     logic [13:0] index;               // sequence index of this lane's column
-    logic [13:0] operand;
     logic [14:0] sum;
     logic [13:0] wrapped;
     logic [7:0]  value;
+    logic        gated_clk;
 
     // STEPPER
-    // Both operands are below 9216, so one conditional subtract brings the
-    // sum back into range.
-    always_comb begin
-      if (spread)
-        operand = LANE[stage] ? delta : 14'd0;
-      else
-        operand = step_value;
-    end
+    // A lane's own clock gate selects it during the spread. Both operands
+    // are below 9216, so one conditional subtract brings the sum back into
+    // range.
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load | step | (spread & LANE[stage])),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
 
-    assign sum     = {1'b0, index} + {1'b0, operand};
+    assign sum     = {1'b0, index} + {1'b0, step_value};
     assign wrapped = sum[13:0] - MODULUS[13:0];
 
     always_ff @(posedge gated_clk) begin

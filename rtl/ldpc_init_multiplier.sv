@@ -10,12 +10,13 @@ module ldpc_init_multiplier (
   input  logic [14:0] y_in,
   output logic        busy,
   output logic [13:0] acc,
-  output logic [13:0] x
+  output logic [13:0] x_next
 );
 
   localparam logic [14:0] MODULUS = 15'd9216;
 
   logic [14:0] y;
+  logic [13:0] x;
   logic [14:0] acc_sum;
   logic [13:0] acc_wrapped;
   logic [13:0] acc_added;
@@ -46,20 +47,21 @@ module ldpc_init_multiplier (
     end
   end
 
+  always_comb begin
+    if (load)
+      x_next = x_in;
+    else if (busy || double)
+      x_next = x_doubled;
+    else
+      x_next = x;
+  end
+
   always_ff @(posedge clk) begin
-    if (load) begin
+    x <= x_next;
+    if (load)
       acc <= acc_in;
-      x   <= x_in;
-    end else if (busy) begin
-      if (y[0])
-        acc <= acc_added;
-      x <= x_doubled;
-    end else begin
-      if (step)
-        acc <= acc_added;
-      if (double)
-        x <= x_doubled;
-    end
+    else if ((busy && y[0]) || (!busy && step))
+      acc <= acc_added;
   end
 
 endmodule

@@ -36,10 +36,10 @@ module ldpc_load_control (
   output logic         lane_spread,
   output logic [1:0]   lane_stage,
   output logic [13:0]  lane_base,
-  output logic [13:0]  lane_delta,
   output logic [13:0]  lane_step_value,
   input  logic         lane_step,
   input  logic         lane_wrap,
+  input  logic         lane_wrap_next,
   output logic [13:0]  punctured_end,
   output logic [14:0]  shortened_end,
   output logic [14:0]  revealed_end,
@@ -139,7 +139,7 @@ module ldpc_load_control (
   logic [14:0] multiply_y_in;
   logic        multiply_busy;
   logic [13:0] multiply_acc;
-  logic [13:0] multiply_x;
+  logic [13:0] multiply_x_next;
 
   ldpc_init_multiplier u_multiplier (
     .clk    (clk),
@@ -152,7 +152,7 @@ module ldpc_load_control (
     .y_in   (multiply_y_in),
     .busy   (multiply_busy),
     .acc    (multiply_acc),
-    .x      (multiply_x)
+    .x_next (multiply_x_next)
   );
 
   // SETUP OF THE INDEX LANES
@@ -213,9 +213,23 @@ module ldpc_load_control (
   assign lane_load       = (setup == SETUP_LOAD);
   assign lane_spread     = (setup == SETUP_SPREAD);
   assign lane_stage      = spread_stage;
-  assign lane_base       = multiply_acc;
-  assign lane_delta      = multiply_x;
-  assign lane_step_value = lane_wrap ? multiply_acc : factor_a_inv;
+  assign lane_base = multiply_acc;
+
+  // The step operand is a register, one cycle ahead of the lanes' use, to
+  // keep its 16-lane fan-out out of the stepper's add. During the spread it
+  // follows the doubling x register.
+  logic spread_next;
+
+  assign spread_next = (setup == SETUP_DELTA_MOVE) || ((setup == SETUP_SPREAD) && (spread_stage != 2'd3));
+
+  always_ff @(posedge clk) begin
+    if (spread_next)
+      lane_step_value <= multiply_x_next;
+    else if (lane_wrap_next)
+      lane_step_value <= multiply_acc;
+    else
+      lane_step_value <= factor_a_inv;
+  end
 
   // Lanes start stepping before 361 A_inv is ready. The first wrap step
   // comes 23 steps later, and that product takes at most 10 cycles.
