@@ -1,0 +1,16 @@
+# DESIGN
+# One corner a session (CORNERS holds one name), because with several loaded
+# every view gets the slow corner's clock-to-output. The constraints carry no
+# driving cell, which would otherwise be counted into every arc of the model.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# VIEWS
+set corner $::env(CORNERS)
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ldpc_core_$corner $::env(ABSTRACT_DIR)/ldpc_core_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/ldpc_core.lef

@@ -1,0 +1,51 @@
+export DESIGN_NAME = ldpc_core
+export DESIGN_NICKNAME = ldpc_core
+export PLATFORM = ihp-sg13g2
+export DESIGN_HOME = $(abspath $(dir $(DESIGN_CONFIG))..)
+export SDC_FILE = $(DESIGN_HOME)/../constraints/ldpc_core_func.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+export ADDITIONAL_GDS = \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+export ADDITIONAL_SLOW_LIBS = \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+export LOAD_ADDITIONAL_FILES = 0
+export CORNERS = slow fast
+
+# FLOORPLAN
+export CORE_UTILIZATION = 52
+export CORE_MARGIN = 10
+export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/ldpc_core/floorplan.tcl
+export MAKE_TRACKS = $(DESIGN_HOME)/ldpc_core/tracks.tcl
+export FASTROUTE_TCL = $(DESIGN_HOME)/ldpc_core/fastroute.tcl
+export SKIP_REPAIR_TIE_FANOUT = 1
+export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/ldpc_core/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(DESIGN_HOME)/ldpc_core/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/ldpc_core/macros.tcl
+export MACRO_PLACE_HALO = 15 15
+export TAPCELL_TCL = $(DESIGN_HOME)/ldpc_core/rows.tcl
+export PDN_TCL = $(DESIGN_HOME)/ldpc_core/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/ldpc_core/scan_stitch.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
