@@ -166,10 +166,10 @@ module ldpc_core #(
   logic         bist_go;
 
   logic         lanes_ready;
-  logic         lane_load;
+  logic         lane_clear;
   logic         lane_spread;
-  logic [1:0]   lane_stage;
-  logic [13:0]  lane_base;
+  logic         lane_add;
+  logic [3:0]   lane_stage;
   logic [13:0]  lane_step_value;
   logic         lane_step;
   logic         lane_wrap;
@@ -208,10 +208,10 @@ module ldpc_core #(
     .stream_data       (stream_data),
     .stream_last       (stream_last),
     .lanes_ready       (lanes_ready),
-    .lane_load         (lane_load),
+    .lane_clear        (lane_clear),
     .lane_spread       (lane_spread),
+    .lane_add          (lane_add),
     .lane_stage        (lane_stage),
-    .lane_base         (lane_base),
     .lane_step_value   (lane_step_value),
     .lane_step         (lane_step),
     .lane_wrap         (lane_wrap),
@@ -308,11 +308,10 @@ module ldpc_core #(
   ldpc_init_lanes u_lanes (
     .clk           (core_clk),
     .test_mode     (test_mode),
-    .load          (lane_load),
+    .clear         (lane_clear),
     .spread        (lane_spread),
     .stage         (lane_stage),
-    .step          (lane_step),
-    .base          (lane_base),
+    .step          (lane_step | lane_add),
     .step_value    (lane_step_value),
     .punctured_end (punctured_end),
     .shortened_end (shortened_end),

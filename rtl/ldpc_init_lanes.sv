@@ -4,11 +4,10 @@ module ldpc_init_lanes (
   input  logic         test_mode,
 
   // index registers
-  input  logic         load,           // every lane takes base
-  input  logic         spread,         // lane i adds step_value when bit stage of i is set
-  input  logic [1:0]   stage,
+  input  logic         clear,
+  input  logic         spread,         // lane i adds step_value when bit stage of 24 i is set
+  input  logic [3:0]   stage,
   input  logic         step,           // every lane adds step_value
-  input  logic [13:0]  base,
   input  logic [13:0]  step_value,
 
   // position classes
@@ -23,7 +22,7 @@ module ldpc_init_lanes (
   localparam logic [14:0] MODULUS = 15'd9216;
 
   for (genvar i = 0; i < 16; i++) begin : g_lane
-    localparam logic [3:0] LANE = 4'(i);
+    localparam logic [15:0] OFFSET = 16'(24 * i);
 
     logic [13:0] index;               // sequence index of this lane's column
     logic [14:0] sum;
@@ -37,7 +36,7 @@ module ldpc_init_lanes (
     // range.
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (load | step | (spread & LANE[stage])),
+      .enable      (clear | step | (spread & OFFSET[stage])),
       .test_enable (test_mode),
       .gated_clk   (gated_clk)
     );
@@ -46,8 +45,8 @@ module ldpc_init_lanes (
     assign wrapped = sum[13:0] - MODULUS[13:0];
 
     always_ff @(posedge gated_clk) begin
-      if (load)
-        index <= base;
+      if (clear)
+        index <= 14'd0;
       else if (sum >= MODULUS)
         index <= wrapped;
       else

@@ -32,10 +32,10 @@ module ldpc_load_control (
 
   // index lanes
   output logic         lanes_ready,
-  output logic         lane_load,
+  output logic         lane_clear,
   output logic         lane_spread,
-  output logic [1:0]   lane_stage,
-  output logic [13:0]  lane_base,
+  output logic         lane_add,
+  output logic [3:0]   lane_stage,
   output logic [13:0]  lane_step_value,
   input  logic         lane_step,
   input  logic         lane_wrap,
@@ -156,52 +156,47 @@ module ldpc_load_control (
   );
 
   // SETUP OF THE INDEX LANES
-  // base = A_inv (9216 - B), lanes = base + 24 i A_inv, then 361 A_inv for
-  // the block wrap, which stays in the accumulator while the lanes step.
-  typedef enum logic [3:0] {
+  // Lane i starts at A_inv (24 i - B). The lanes are cleared while the
+  // multiplier takes A_inv (9216 - B), and at multiplier step k lane i adds
+  // 2^k A_inv where bit k of 24 i is set. The product is then added to every
+  // lane, and 361 A_inv for the block wrap stays in the accumulator.
+  typedef enum logic [2:0] {
     SETUP_IDLE,
-    SETUP_BASE,
-    SETUP_BASE_WAIT,
     SETUP_LOAD,
-    SETUP_DELTA,
-    SETUP_DELTA_WAIT,
-    SETUP_DELTA_MOVE,
     SETUP_SPREAD,
+    SETUP_BASE_WAIT,
+    SETUP_BASE_ADD,
     SETUP_WRAP,
     SETUP_WRAP_WAIT,
     SETUP_DONE
   } setup_t;
 
   setup_t      setup;
-  logic [1:0]  spread_stage;
+  logic [3:0]  spread_stage;
   logic        setup_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup        <= SETUP_IDLE;
-      spread_stage <= 2'd0;
+      spread_stage <= 4'd0;
     end else begin
       case (setup)
-        SETUP_IDLE:       if (setup_start) setup <= SETUP_BASE;
-        SETUP_BASE:       setup <= SETUP_BASE_WAIT;
-        SETUP_BASE_WAIT:  if (!multiply_busy) setup <= SETUP_LOAD;
-        SETUP_LOAD:       setup <= SETUP_DELTA;
-        SETUP_DELTA:      setup <= SETUP_DELTA_WAIT;
-        SETUP_DELTA_WAIT: if (!multiply_busy) setup <= SETUP_DELTA_MOVE;
-        SETUP_DELTA_MOVE: begin
+        SETUP_LOAD: begin
           setup        <= SETUP_SPREAD;
-          spread_stage <= 2'd0;
+          spread_stage <= 4'd0;
         end
         SETUP_SPREAD: begin
-          spread_stage <= spread_stage + 2'd1;
-          if (spread_stage == 2'd3)
-            setup <= SETUP_WRAP;
+          spread_stage <= spread_stage + 4'd1;
+          if (spread_stage == 4'd8)
+            setup <= SETUP_BASE_WAIT;
         end
-        SETUP_WRAP:       setup <= SETUP_WRAP_WAIT;
-        SETUP_WRAP_WAIT:  if (!multiply_busy) setup <= SETUP_DONE;
+        SETUP_BASE_WAIT: if (!multiply_busy) setup <= SETUP_BASE_ADD;
+        SETUP_BASE_ADD:  setup <= SETUP_WRAP;
+        SETUP_WRAP:      setup <= SETUP_WRAP_WAIT;
+        SETUP_WRAP_WAIT: if (!multiply_busy) setup <= SETUP_DONE;
         default: begin
           if (setup_start)
-            setup <= SETUP_BASE;
+            setup <= SETUP_LOAD;
           else if (state == S_IDLE)
             setup <= SETUP_IDLE;
         end
@@ -209,23 +204,23 @@ module ldpc_load_control (
     end
   end
 
-  assign lanes_ready     = (setup == SETUP_WRAP) || (setup == SETUP_WRAP_WAIT) || (setup == SETUP_DONE);
-  assign lane_load       = (setup == SETUP_LOAD);
-  assign lane_spread     = (setup == SETUP_SPREAD);
-  assign lane_stage      = spread_stage;
-  assign lane_base = multiply_acc;
+  assign lanes_ready = (setup == SETUP_WRAP) || (setup == SETUP_WRAP_WAIT) || (setup == SETUP_DONE);
+  assign lane_clear  = (setup == SETUP_LOAD);
+  assign lane_spread = (setup == SETUP_SPREAD);
+  assign lane_add    = (setup == SETUP_BASE_ADD);
+  assign lane_stage  = spread_stage;
 
   // The step operand is a register, one cycle ahead of the lanes' use, to
   // keep its 16-lane fan-out out of the stepper's add. During the spread it
   // follows the doubling x register.
   logic spread_next;
 
-  assign spread_next = (setup == SETUP_DELTA_MOVE) || ((setup == SETUP_SPREAD) && (spread_stage != 2'd3));
+  assign spread_next = (setup == SETUP_LOAD) || ((setup == SETUP_SPREAD) && (spread_stage != 4'd8));
 
   always_ff @(posedge clk) begin
     if (spread_next)
       lane_step_value <= multiply_x_next;
-    else if (lane_wrap_next)
+    else if ((setup == SETUP_BASE_WAIT) || lane_wrap_next)
       lane_step_value <= multiply_acc;
     else
       lane_step_value <= factor_a_inv;
@@ -248,18 +243,9 @@ module ldpc_load_control (
     multiply_x_in   = factor_a_inv;
     multiply_y_in   = 15'd0;
     case (setup)
-      SETUP_BASE: begin
+      SETUP_LOAD: begin
         multiply_load = 1'b1;
         multiply_y_in = MODULUS - {1'b0, offset_b};
-      end
-      SETUP_DELTA: begin
-        multiply_load = 1'b1;
-        multiply_y_in = 15'd24;
-      end
-      SETUP_DELTA_MOVE: begin
-        multiply_load   = 1'b1;
-        multiply_acc_in = multiply_acc;
-        multiply_x_in   = multiply_acc;
       end
       SETUP_SPREAD: begin
         multiply_double = 1'b1;
