@@ -3,6 +3,8 @@ module async_fifo #(
   parameter int WIDTH      = 65,
   parameter int DEPTH_LOG2 = 3
 ) (
+  input  logic                  test_mode,
+
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
   input  logic                  wr_valid,
@@ -115,9 +117,23 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (push)
-      storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+  // One clock gate an entry stands in for the write enable of its flops.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (push && wr_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(k)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge entry_clock)
+      entry <= wr_data;
+
+    assign storage[k] = entry;
   end
 
   // READ SIDE

@@ -4,6 +4,7 @@ module dispatcher
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                clear,
   input  logic                hold,
 
@@ -192,9 +193,22 @@ module dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      queue[queue_tail] <= {stage_last[2], arrived_word};
+  for (genvar k = 0; k < 4; k++) begin : g_queue
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && queue_tail == 2'(k)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [32:0] entry;
+
+    always_ff @(posedge entry_clock)
+      entry <= {stage_last[2], arrived_word};
+
+    assign queue[k] = entry;
   end
 
   // JOB SEQUENCE

@@ -4,6 +4,7 @@ module frame_staging
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                clear,
 
   // parser side
@@ -162,9 +163,22 @@ module frame_staging
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_open)
-      slot_record[frame_slot] <= frame_record;
+  for (genvar s = 0; s < 2; s++) begin : g_record
+    logic record_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (frame_open && frame_slot == 1'(s)),
+      .test_enable (test_mode),
+      .gated_clk   (record_clock)
+    );
+
+    frame_record_t value;
+
+    always_ff @(posedge record_clock)
+      value <= frame_record;
+
+    assign slot_record[s] = value;
   end
 
   assign ready      = (slot_state[0] == SLOT_READY) || (slot_state[1] == SLOT_READY);

@@ -4,6 +4,7 @@ module recon_controller
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                clear,
 
   // configuration
@@ -95,23 +96,49 @@ module recon_controller
       config_bad = (config_value[34:16] != '0) || (config_value[15:0] == 16'd0);
   end
 
+  logic config_write;
+
+  assign config_write = config_valid && !config_bad;
+
+  // Each rate-table entry has its own clock gate in place of a write enable.
+  for (genvar e = 0; e < 16; e++) begin : g_rate
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (config_write && config_address == 8'(e)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [6:0]  magnitude;
+    logic [13:0] shortened;
+    logic [13:0] punctured;
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        magnitude <= 7'd3;
+        shortened <= '0;
+        punctured <= '0;
+      end else begin
+        magnitude <= config_value[34:28];
+        shortened <= config_value[27:14];
+        punctured <= config_value[13:0];
+      end
+    end
+
+    assign rate_magnitude_table[e] = magnitude;
+    assign rate_shortened_table[e] = shortened;
+    assign rate_punctured_table[e] = punctured;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int e = 0; e < 16; e++) begin
-        rate_magnitude_table[e] <= 7'd3;
-        rate_shortened_table[e] <= '0;
-        rate_punctured_table[e] <= '0;
-      end
       cap_register     <= 6'd10;
       rounds_register  <= 4'd2;
       block_register   <= 14'd256;
       timeout_register <= 16'd1024;
-    end else if (config_valid && !config_bad) begin
-      if (config_address < 8'h10) begin
-        rate_magnitude_table[config_address[3:0]] <= config_value[34:28];
-        rate_shortened_table[config_address[3:0]] <= config_value[27:14];
-        rate_punctured_table[config_address[3:0]] <= config_value[13:0];
-      end
+    end else if (config_write) begin
       if (config_address == 8'h40)
         cap_register <= config_value[5:0];
       if (config_address == 8'h41)
@@ -183,23 +210,40 @@ module recon_controller
   assign reveal_total  = revealed[forward_core];
 
   // RESULT DECISION
+  // The arbiter's event is registered first, which keeps its round-robin
+  // choice out of the request arithmetic.
+  logic        done_valid;
+  logic [1:0]  done_core;
+  logic [3:0]  done_outcome;
   logic [13:0] remaining;
   logic [13:0] result_count;
   logic        result_request;
   logic [3:0]  result_code;
 
-  assign remaining    = FRAME_BITS - next_start[result_core];
-  assign result_count = (record[result_core].block < remaining) ? record[result_core].block : remaining;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_valid   <= 1'b0;
+      done_core    <= '0;
+      done_outcome <= '0;
+    end else begin
+      done_valid   <= result_done;
+      done_core    <= result_core;
+      done_outcome <= result_outcome;
+    end
+  end
+
+  assign remaining    = FRAME_BITS - next_start[done_core];
+  assign result_count = (record[done_core].block < remaining) ? record[done_core].block : remaining;
 
   always_comb begin
     result_request = 1'b0;
     result_code    = STATUS_DECODE_FAILED;
-    case (result_outcome)
+    case (done_outcome)
       OUTCOME_SUCCESS: result_code = STATUS_DECODE_FAILED;
       OUTCOME_FAILED: begin
-        result_request = !poisoned[result_core]
-                         && rounds_used[result_core] < record[result_core].rounds
-                         && next_start[result_core] < FRAME_BITS;
+        result_request = !poisoned[done_core]
+                         && rounds_used[done_core] < record[done_core].rounds
+                         && next_start[done_core] < FRAME_BITS;
       end
       OUTCOME_WATCHDOG: result_code = STATUS_WATCHDOG;
       OUTCOME_NO_TABLE: result_code = STATUS_NO_TABLE;
@@ -347,6 +391,15 @@ module recon_controller
   assign input_enable = resync_sent;
 
   // CORE STATE
+  // Only one core takes reveal data at a time, so one pair of adders serves all.
+  logic [13:0] revealed_sum;
+  logic [13:0] start_sum;
+  logic [13:0] first_start;
+
+  assign revealed_sum = revealed[reveal_match_core] + reveal_count;
+  assign start_sum    = next_start[reveal_match_core] + reveal_count;
+  assign first_start  = assign_record.punctured + assign_record.shortened;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
@@ -370,8 +423,8 @@ module recon_controller
             if (reveal_accept && reveal_match_core == 2'(i)) begin
               core_state[i]   <= C_REVEAL;
               revealed_old[i] <= revealed[i];
-              revealed[i]     <= revealed[i] + reveal_count;
-              next_start[i]   <= next_start[i] + reveal_count;
+              revealed[i]     <= revealed_sum;
+              next_start[i]   <= start_sum;
               rounds_used[i]  <= rounds_used[i] + 4'd1;
             end else if (waited[i] > {1'b0, record[i].timeout}) begin
               core_state[i]     <= C_REPORT;
@@ -392,8 +445,8 @@ module recon_controller
             end
           end
           C_BUSY: begin
-            if (result_done && result_core == 2'(i)) begin
-              if (result_outcome == OUTCOME_SUCCESS && !poisoned[i]) begin
+            if (done_valid && done_core == 2'(i)) begin
+              if (done_outcome == OUTCOME_SUCCESS && !poisoned[i]) begin
                 core_state[i] <= C_FREE;
               end else begin
                 core_state[i]     <= C_REPORT;
@@ -408,7 +461,7 @@ module recon_controller
               core_state[i]   <= C_BUSY;
               revealed_old[i] <= '0;
               revealed[i]     <= '0;
-              next_start[i]   <= assign_record.punctured + assign_record.shortened;
+              next_start[i]   <= first_start;
               rounds_used[i]  <= '0;
               poisoned[i]     <= 1'b0;
             end
@@ -418,9 +471,22 @@ module recon_controller
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (assign_valid)
-      record[assign_core] <= assign_record;
+  for (genvar i = 0; i < 4; i++) begin : g_record
+    logic record_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (assign_valid && assign_core == 2'(i)),
+      .test_enable (test_mode),
+      .gated_clk   (record_clock)
+    );
+
+    frame_record_t value;
+
+    always_ff @(posedge record_clock)
+      value <= assign_record;
+
+    assign record[i] = value;
   end
 
   always_comb begin
@@ -428,7 +494,7 @@ module recon_controller
       core_free[i]       = core_state[i] == C_FREE;
       core_tag[i]        = record[i].tag;
       core_rounds[i]     = rounds_used[i];
-      core_table_lost[i] = result_done && result_core == 2'(i) && result_outcome == OUTCOME_NO_TABLE;
+      core_table_lost[i] = done_valid && done_core == 2'(i) && done_outcome == OUTCOME_NO_TABLE;
     end
   end
 

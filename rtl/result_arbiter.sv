@@ -6,6 +6,7 @@ module result_arbiter
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   // result channels
   input  logic [3:0]           result_valid,
@@ -206,9 +207,16 @@ module result_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == A_BODY && fifo_open && !low_valid && result_valid[current])
-      low_word <= result_data[current];
-  end
+  logic low_clock;
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (state == A_BODY && fifo_open && !low_valid && result_valid[current]),
+    .test_enable (test_mode),
+    .gated_clk   (low_clock)
+  );
+
+  always_ff @(posedge low_clock)
+    low_word <= result_data[current];
 
 endmodule

@@ -34,7 +34,7 @@ module seashore_ldpc
   output logic [9:0]  scan_out
 );
 
-  localparam int FIFO_DEPTH_LOG2 = 3;
+  localparam int FIFO_DEPTH_LOG2 = 2;
   localparam int FREE_BITS       = FIFO_DEPTH_LOG2 + 1;
 
   // Chains are stitched after placement.
@@ -129,6 +129,7 @@ module seashore_ldpc
     .WIDTH      (65),
     .DEPTH_LOG2 (FIFO_DEPTH_LOG2)
   ) u_input_fifo (
+    .test_mode (test_mode),
     .wr_clk   (link_clock),
     .wr_rst_n (link_reset_n),
     .wr_valid (input_push),
@@ -286,6 +287,7 @@ module seashore_ldpc
   frame_staging u_staging (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .test_mode          (test_mode),
     .clear              (bist_clear),
     .frame_slot_free    (frame_slot_free),
     .frame_slot         (frame_slot),
@@ -382,6 +384,7 @@ module seashore_ldpc
   dispatcher u_dispatcher (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .test_mode          (test_mode),
     .clear              (bist_clear),
     .hold               (bist_hold),
     .ready              (staged_ready),
@@ -433,6 +436,7 @@ module seashore_ldpc
   recon_controller u_controller (
     .clk                  (core_clock),
     .rst_n                (core_reset_n),
+    .test_mode            (test_mode),
     .clear                (bist_clear),
     .config_valid         (config_valid),
     .config_address       (config_address),
@@ -525,6 +529,7 @@ module seashore_ldpc
     ) u_load (
       .clk       (core_clock),
       .rst_n     (core_reset_n),
+      .test_mode (test_mode),
       .in_valid  (load_valid[i]),
       .in_data   (load_word[i]),
       .in_ready  (load_ready[i]),
@@ -538,6 +543,7 @@ module seashore_ldpc
     ) u_result (
       .clk       (core_clock),
       .rst_n     (core_reset_n),
+      .test_mode (test_mode),
       .in_valid  (rs_valid[i]),
       .in_data   ({rs_last[i], rs_data[i]}),
       .in_ready  (rs_ready[i]),
@@ -653,6 +659,7 @@ module seashore_ldpc
   ) u_arbiter (
     .clk            (core_clock),
     .rst_n          (core_reset_n),
+    .test_mode      (test_mode),
     .result_valid   (result_valid),
     .result_data    (result_data),
     .result_last    (result_last),
@@ -678,6 +685,7 @@ module seashore_ldpc
     .WIDTH      (66),
     .DEPTH_LOG2 (FIFO_DEPTH_LOG2)
   ) u_output_fifo (
+    .test_mode (test_mode),
     .wr_clk   (core_clock),
     .wr_rst_n (core_reset_n),
     .wr_valid (output_push),

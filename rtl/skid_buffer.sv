@@ -4,6 +4,7 @@ module skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
@@ -39,11 +40,28 @@ module skid_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!out_valid || give)
-      out_data <= spare_valid ? spare_data : in_data;
-    if (take && out_valid && !give)
-      spare_data <= in_data;
-  end
+  // DATA
+  logic out_clock;
+  logic spare_clock;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (!out_valid || give),
+    .test_enable (test_mode),
+    .gated_clk   (out_clock)
+  );
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (take && out_valid && !give),
+    .test_enable (test_mode),
+    .gated_clk   (spare_clock)
+  );
+
+  always_ff @(posedge out_clock)
+    out_data <= spare_valid ? spare_data : in_data;
+
+  always_ff @(posedge spare_clock)
+    spare_data <= in_data;
 
 endmodule

@@ -31,13 +31,13 @@ module link_fifo_tb;
   logic        west_push;
   logic [64:0] west_push_data;
   logic        west_open;
-  logic [3:0]  west_free;
+  logic [2:0]  west_free;
   logic        core_valid;
   logic [64:0] core_word;
   logic        core_ready = 1'b0;
   logic        core_open;
 
-  link_rx u_link_rx (
+  link_rx #(.FREE_BITS(3)) u_link_rx (
     .clk (link_clk), .rst_n (link_reset_n), .core_rst_n (core_reset_link_n),
     .in_valid (in_valid), .in_last (in_last), .in_data (in_data), .in_ready (in_ready),
     .push_valid (west_push), .push_data (west_push_data),
@@ -45,7 +45,8 @@ module link_fifo_tb;
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(65), .DEPTH_LOG2(3)) u_west_fifo (
+  async_fifo #(.WIDTH(65), .DEPTH_LOG2(2)) u_west_fifo (
+    .test_mode (1'b0),
     .wr_clk (link_clk), .wr_rst_n (link_reset_n), .wr_valid (west_push), .wr_data (west_push_data),
     .wr_ready (), .wr_open (west_open), .wr_free (west_free),
     .rd_clk (core_clk), .rd_rst_n (core_reset_n), .rd_valid (core_valid), .rd_data (core_word),
@@ -57,7 +58,7 @@ module link_fifo_tb;
   logic [65:0] north_push_data = '0;
   logic        north_push_ready;
   logic        north_open;
-  logic [3:0]  north_free;
+  logic [2:0]  north_free;
   logic        pop_valid;
   logic [65:0] pop_data;
   logic        pop_ready;
@@ -68,7 +69,8 @@ module link_fifo_tb;
   logic [63:0] out_data;
   logic        out_ready = 1'b0;
 
-  async_fifo #(.WIDTH(66), .DEPTH_LOG2(3)) u_north_fifo (
+  async_fifo #(.WIDTH(66), .DEPTH_LOG2(2)) u_north_fifo (
+    .test_mode (1'b0),
     .wr_clk (core_clk), .wr_rst_n (core_reset_n), .wr_valid (north_push), .wr_data (north_push_data),
     .wr_ready (north_push_ready), .wr_open (north_open), .wr_free (north_free),
     .rd_clk (link_clk), .rd_rst_n (link_reset_n), .rd_valid (pop_valid), .rd_data (pop_data),

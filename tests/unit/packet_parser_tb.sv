@@ -121,7 +121,7 @@ module packet_parser_tb;
   );
 
   frame_staging u_staging (
-    .clk (clk), .rst_n (rst_n), .clear (1'b0),
+    .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .clear (1'b0),
     .frame_slot_free (frame_slot_free), .frame_slot (frame_slot), .frame_open (frame_open),
     .frame_record (frame_record), .frame_commit (frame_commit), .frame_abort (frame_abort),
     .table_slot (table_slot), .table_open (table_open), .table_commit (table_commit),
@@ -137,7 +137,7 @@ module packet_parser_tb;
   );
 
   recon_controller u_controller (
-    .clk (clk), .rst_n (rst_n), .clear (1'b0),
+    .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .clear (1'b0),
     .config_valid (config_valid), .config_address (config_address), .config_value (config_value),
     .config_bad (config_bad), .rate_index (rate_index), .rate_magnitude (rate_magnitude),
     .rate_shortened (rate_shortened), .rate_punctured (rate_punctured), .iteration_cap (iteration_cap),
