@@ -55,13 +55,13 @@ unit-top-verilator: $(addsuffix -verilator,$(addprefix unit-top-,$(TOP_UNITS)))
 
 unit-top-%:
 	mkdir -p $(UNIT_BUILD)
-	poppy sim -f tests/unit/$*.f --top $*_tb --seed $(UNIT_SEED) > $(UNIT_BUILD)/$*.log 2>&1; \
+	poppy sim -f tests/unit/$*.f $(KIT_CELLS) --top $*_tb --seed $(UNIT_SEED) > $(UNIT_BUILD)/$*.log 2>&1; \
 	  status=$$?; cat $(UNIT_BUILD)/$*.log; \
 	  test $$status -eq 0 && tail -n 1 $(UNIT_BUILD)/$*.log | grep -qx 'BENCH PASS'
 
 unit-top-%-verilator:
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module $*_tb --Mdir $(UNIT_BUILD)/$*_verilator -f tests/unit/$*.f
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+	  +define+FUNCTIONAL --top-module $*_tb --Mdir $(UNIT_BUILD)/$*_verilator -f tests/unit/$*.f $(KIT_CELLS)
 	$(UNIT_BUILD)/$*_verilator/V$*_tb +verilator+seed+$(UNIT_SEED) > $(UNIT_BUILD)/$*_verilator.log 2>&1; \
 	  status=$$?; cat $(UNIT_BUILD)/$*_verilator.log; \
 	  test $$status -eq 0 && grep -v '^- ' $(UNIT_BUILD)/$*_verilator.log | tail -n 1 | grep -qx 'BENCH PASS'
