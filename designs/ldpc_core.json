@@ -68,7 +68,7 @@
       "+test=config",
       "+test=reset_core",
       "+test=reset_link",
-      "+test=reset_sweep",
+      "+test=reset_sweep +verilator+rand+reset+2",
       "+test=tap"
     ]
   },

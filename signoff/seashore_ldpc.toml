@@ -3,9 +3,9 @@ design = "designs/seashore_ldpc.json"
 patience = 4
 
 [files]
-synth = "build/seashore_ldpc/results/base/1_2_yosys.v"
-def = "build/seashore_ldpc/results/base/6_final.def"
-gds = "build/seashore_ldpc/results/base/6_final.gds"
+synth = "build/seashore_ldpc/synth/seashore_ldpc.v"
+def = "build/seashore_ldpc/seashore_ldpc_final.def"
+gds = "build/seashore_ldpc/seashore_ldpc_final.gds"
 
 [[mode]]
 name = "func"
