@@ -369,6 +369,13 @@ module ldpc_core_tb;
   endtask
 
   // BIST RUN
+  bit bist_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (dut.bist_en)
+      bist_seen <= 1'b1;
+  end
+
   task automatic run_bist(input int range, input bit inject, input bit expect_fail);
     int begin_cycle;
     bist_range  <= 12'(range);
@@ -386,6 +393,56 @@ module ldpc_core_tb;
              cycle - begin_cycle);
     if (bist_fail != expect_fail)
       fail($sformatf("BIST range %0d inject %0b: fail %0b, expected %0b", range, inject, bist_fail, expect_fail));
+  endtask
+
+  // MALFORMED TABLES
+  task automatic send_words(input logic [31:0] words [$]);
+    for (int n = 0; n < words.size(); n++)
+      send(words[n], n == words.size() - 1);
+  endtask
+
+  task automatic refused_table(input string name, input int kind);
+    logic [31:0] words [$];
+    words = {};
+    words.push_back({4'd1, 28'd0});
+    for (int e = 0; e < table_entries; e++)
+      words.push_back({17'd0, table_end[e], 9'(table_shift[e]), 5'(table_block[e])});
+    case (kind)
+      0: words[3][4:0] = 5'd24;                        // block out of range
+      1: words[3][13:5] = 9'd384;                      // shift out of range
+      2: words.push_back({17'd0, 1'b1, 9'd3, 5'd7});    // entry after the sixth layer end
+      3: words[words.size() - 1][14] = 1'b0;           // five layer ends
+      default: begin                                   // seventeen edges in one layer
+        words = {};
+        words.push_back({4'd1, 28'd0});
+        for (int e = 0; e < 17; e++)
+          words.push_back({17'd0, 1'b0, 9'(e), 5'(e)});
+        words[17][14] = 1'b1;
+        for (int layer = 1; layer < 6; layer++)
+          words.push_back({17'd0, 1'b1, 9'd0, 5'(layer)});
+      end
+    endcase
+    send_words(words);
+    send_frame(8'h50 + 8'(kind));
+    check_result(name, 8'h50 + 8'(kind), 3, 0, 1'b0);
+  endtask
+
+  // RESET IN A JOB
+  task automatic reset_core(input int cycles);
+    core_rst_n <= 1'b0;
+    @(posedge core_clk);
+    send_queue = {};
+    ld_valid <= 1'b0;
+    ld_last  <= 1'b0;
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (ld_ready !== 1'b0)
+        fail("ld_ready high during reset");
+    end
+    core_rst_n <= 1'b1;
+    repeat (2) @(posedge core_clk);
+    result_words = {};
+    result_lasts = {};
   endtask
 
   // TESTS
@@ -412,6 +469,8 @@ module ldpc_core_tb;
     repeat (50) @(posedge core_clk);
     if (dut.bist_en || bist_done)
       fail("BIST started from a request that was high through reset");
+    if ($isunknown({ld_ready, rs_valid, rs_data, rs_last, bist_done, bist_fail, scan_out}))
+      fail("core output unknown after reset");
     bist_start <= 1'b0;
     repeat (5) @(posedge core_clk);
 
@@ -506,6 +565,58 @@ module ldpc_core_tb;
     param_r     = 0;
     send_frame(8'h41);
     check_result("frame after BIST", 8'h41, 3, 0, 1'b0);
+
+    // Malformed tables
+    for (int kind = 0; kind < 5; kind++)
+      refused_table($sformatf("refused table %0d", kind), kind);
+
+    // Unknown job, drained without an answer
+    for (int c = 0; c < MODULUS; c++) begin
+      received[c] = frame[c];
+      stored[c]   = frame[c];
+    end
+    words = {};
+    words.push_back({4'd9, 28'd0});
+    words.push_back(32'h1234_5678);
+    words.push_back(32'h9abc_def0);
+    send_words(words);
+    send_table(1'b0);
+    send_frame(8'h61);
+    check_result("frame after an unknown job", 8'h61, 0, 1, 1'b1);
+    check_init("frame after an unknown job");
+
+    // A reveal job without reveal words restarts the frame
+    param_r_old = 0;
+    param_r     = 0;
+    send_reveal(8'h62);
+    check_result("restart without reveal words", 8'h62, 0, 1, 1'b1);
+    check_init("restart without reveal words");
+
+    // A BIST request that rises during a job is ignored
+    bist_seen = 1'b0;
+    send_frame(8'h63);
+    while (!dut.engine_select)
+      @(posedge core_clk);
+    bist_start <= 1'b1;
+    check_result("BIST request during a job", 8'h63, 0, 1, 1'b1);
+    check_init("BIST request during a job");
+    repeat (20) @(posedge core_clk);
+    if (bist_seen)
+      fail("BIST started from a request during a job");
+    bist_start <= 1'b0;
+
+    // Core reset in the middle of a frame load
+    send_frame(8'h64);
+    repeat (300) @(posedge core_clk);
+    reset_core(20);
+    init_writes = 0;
+    init_errors = 0;
+    send_frame(8'h65);
+    check_result("frame after a reset", 8'h65, 3, 0, 1'b0);
+    send_table(1'b0);
+    send_frame(8'h66);
+    check_result("table and frame after a reset", 8'h66, 0, 1, 1'b1);
+    check_init("table and frame after a reset");
 
     if (errors == 0)
       $display("BENCH PASS");
