@@ -103,13 +103,14 @@ $(CORE_DIR)/ldpc_core_placed.png: $(CORE_PLACED_DEF) $(CORE_FLOW)/image.tcl
 	  || { tail -20 $(CORE_DIR)/image.log; exit 1; }
 
 # PARTITION VIEWS
+# The test pins stay free, so the views also carry the scan arcs that the top times in shift.
 $(CORE_DIR)/abstract/ldpc_core.lef: $(CORE_PLACED_DEF) $(CORE_FLOW)/abstract.tcl $(CORE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(CORE_SDC) > $(@D)/ldpc_core_views.sdc
 	for corner in slow fast; do \
 	  $(CORE_ORFS) run RUN_SCRIPT=$(abspath $(CORE_FLOW)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_SOURCE=3_place ABSTRACT_SDC=$(abspath $(@D))/ldpc_core_views.sdc \
-	    ABSTRACT_DIR=$(abspath $(@D)) SDC_TEST_PINS=held > $(abspath $(@D))/abstract_$$corner.log 2>&1 \
+	    ABSTRACT_DIR=$(abspath $(@D)) > $(abspath $(@D))/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(@D)/abstract_$$corner.log; exit 1; }; \
 	done
 
