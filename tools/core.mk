@@ -63,7 +63,7 @@ $(CORE_NETLIST): $(CORE_DIR)/synth.key
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
 
 # FLOORPLAN
-$(CORE_DIR)/floorplan.key: FORCE
+$(CORE_DIR)/floorplan.key: $(CORE_NETLIST) FORCE
 	$(call core_key,$(CORE_FLOORPLAN_INPUTS),)
 
 $(CORE_FLOORPLAN_DEF): $(CORE_DIR)/floorplan.key
@@ -76,7 +76,7 @@ $(CORE_FLOORPLAN_DEF): $(CORE_DIR)/floorplan.key
 	env LAYOUT_ODB=$(CORE_DIR)/ldpc_core_floorplan.odb LAYOUT_DEF=$@ $(CORE_LAYPNR) $(CORE_FLOW)/write_def.tcl
 
 # PLACEMENT
-$(CORE_DIR)/place.key: FORCE
+$(CORE_DIR)/place.key: $(CORE_DIR)/floorplan.key FORCE
 	$(call core_key,$(CORE_PLACE_INPUTS),)
 
 $(CORE_PLACED_DEF): $(CORE_DIR)/place.key $(CORE_FLOORPLAN_DEF)
