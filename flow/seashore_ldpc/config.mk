@@ -1,0 +1,42 @@
+# DESIGN
+export DESIGN_NAME     = seashore_ldpc
+export DESIGN_NICKNAME = seashore_ldpc
+export PLATFORM        = ihp-sg13g2
+
+export SDC_FILE = $(dir $(DESIGN_CONFIG))../../constraints/seashore_ldpc_func.sdc
+
+# MACRO VIEWS
+export ADDITIONAL_LEFS = $(dir $(DESIGN_CONFIG))../../build/ldpc_core/abstract/ldpc_core.lef \
+                         $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+export ADDITIONAL_SLOW_LIBS = $(dir $(DESIGN_CONFIG))../../build/ldpc_core/abstract/ldpc_core_slow.lib \
+                              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(dir $(DESIGN_CONFIG))../../build/ldpc_core/abstract/ldpc_core_fast.lib \
+                              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+
+# CORNERS
+export CORNERS        = slow fast
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL   = $(dir $(DESIGN_CONFIG))floorplan.tcl
+export MAKE_TRACKS         = $(dir $(DESIGN_CONFIG))tracks.tcl
+export POST_MACRO_PLACE_TCL = $(dir $(DESIGN_CONFIG))keepout.tcl
+export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))macros.tcl
+export MACRO_PLACE_HALO    = 10 10
+export TAPCELL_TCL         = $(dir $(DESIGN_CONFIG))rows.tcl
+export PDN_TCL             = $(dir $(DESIGN_CONFIG))pdn.tcl
+export POST_PDN_TCL        = $(dir $(DESIGN_CONFIG))taps.tcl
+
+# PLACEMENT
+export PLACE_DENSITY           = 0.55
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))regions.tcl
+export PRE_IO_PLACEMENT_TCL    = $(dir $(DESIGN_CONFIG))pins.tcl
+export HOLD_SLACK_MARGIN       = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(dir $(DESIGN_CONFIG))fastroute.tcl
