@@ -1,0 +1,128 @@
+# Top level seashore_ldpc: synthesis by gatesyn with the four decoder cores as
+# black boxes timed by the core's Liberty, then floorplan and placement by the
+# OpenROAD flow scripts running laypnr. Each stage keeps a key file, a hash of
+# its inputs, which is replaced only when the hash differs, so a stage runs
+# again only when the content of its inputs changes.
+
+TOP_DIR := build/seashore_ldpc
+TOP_THREADS ?= 8
+TOP_SDC := constraints/seashore_ldpc_func.sdc
+TOP_FLOW := flow/seashore_ldpc
+TOP_RESULTS := $(TOP_DIR)/results/base
+TOP_LOGS := $(TOP_DIR)/logs/base
+TOP_REPORTS := $(TOP_DIR)/reports/base
+TOP_OBJECTS := $(TOP_DIR)/objects/base
+
+# The core's RTL only gives the box its ports; its Liberty gives the timing.
+TOP_RTL_FILES ?= $(filter-out $(wildcard rtl/ldpc_*.sv),$(sort $(wildcard rtl/*.sv))) rtl/ldpc_core.sv
+
+# Views of the placed core partition, which core.mk builds first. A run may
+# name a folder with the same three files in TOP_CORE_VIEWS instead; they are
+# then taken as they are, and the core's stages are left alone.
+TOP_CORE_VIEWS ?=
+TOP_CORE_DIR = $(if $(TOP_CORE_VIEWS),$(TOP_CORE_VIEWS),$(CORE_DIR)/abstract)
+TOP_CORE_BUILD = $(if $(TOP_CORE_VIEWS),,$(CORE_DIR)/abstract/ldpc_core.lef)
+TOP_CORE_FILES = $(addprefix $(TOP_CORE_DIR)/,ldpc_core.lef ldpc_core_slow.lib ldpc_core_fast.lib)
+TOP_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_VIEW_OVERRIDES = $(if $(TOP_CORE_VIEWS), \
+  ADDITIONAL_LEFS="$(abspath $(TOP_CORE_DIR)/ldpc_core.lef) $(TOP_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" \
+  ADDITIONAL_SLOW_LIBS="$(abspath $(TOP_CORE_DIR)/ldpc_core_slow.lib) $(TOP_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib" \
+  ADDITIONAL_FAST_LIBS="$(abspath $(TOP_CORE_DIR)/ldpc_core_fast.lib) $(TOP_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib")
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+OPENROAD ?= openroad
+
+TOP_NETLIST := $(TOP_DIR)/synth/seashore_ldpc.v
+TOP_FLOORPLAN_DEF := $(TOP_DIR)/seashore_ldpc_floorplan.def
+TOP_GLOBAL_DEF := $(TOP_DIR)/seashore_ldpc_global_place.def
+TOP_PLACED_DEF := $(TOP_DIR)/seashore_ldpc_placed.def
+
+TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW)/config.mk $(TOP_CORE_FILES) \
+  $(addprefix $(TOP_FLOW)/,floorplan.tcl tracks.tcl fastroute.tcl macros.tcl keepout.tcl rows.tcl pdn.tcl taps.tcl tm2_check.tcl)
+TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.key $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/regions.tcl
+
+# The flow leaves test_mode and scan_en free, so repair also sees the shift paths.
+TOP_ORFS = cd $(TOP_DIR) && env SDC_TEST_PINS=free $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+  WORK_HOME=$(abspath $(TOP_DIR)) RESULTS_DIR=$(abspath $(TOP_RESULTS)) LOG_DIR=$(abspath $(TOP_LOGS)) \
+  REPORTS_DIR=$(abspath $(TOP_REPORTS)) OBJECTS_DIR=$(abspath $(TOP_OBJECTS)) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
+  $(TOP_VIEW_OVERRIDES)
+
+TOP_LAYPNR = $(LAYPNR) -no_splash -threads $(TOP_THREADS) -exit
+
+# $(1): input files, $(2): settings that also count
+define top_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+.PHONY: top-synth top-floorplan top-place top-report top-image top-clean FORCE
+
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_FLOORPLAN_DEF)
+top-place: $(TOP_PLACED_DEF)
+top-report: $(TOP_DIR)/reports/place_timing.rpt
+top-image: $(TOP_DIR)/seashore_ldpc_placed.png
+
+# SYNTHESIS
+$(TOP_DIR)/synth.key: $(TOP_CORE_BUILD) FORCE
+	$(call top_key,$(TOP_RTL_FILES) tools/top_synth.tcl $(TOP_SDC) $(TOP_CORE_DIR)/ldpc_core_slow.lib,)
+
+$(TOP_NETLIST): $(TOP_DIR)/synth.key
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	env TOP_THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_SDC) SDC_TEST_PINS=free \
+	  $(GATESYN) tools/top_synth.tcl $@.tmp rtl $(TOP_CORE_DIR)/ldpc_core_slow.lib $(@D)/stages > $(@D)/synth.log 2>&1 \
+	  || { tail -40 $(@D)/synth.log; exit 1; }
+	mv $@.tmp $@
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
+
+# FLOORPLAN
+$(TOP_DIR)/floorplan.key: $(TOP_NETLIST) FORCE
+	$(call top_key,$(TOP_FLOORPLAN_INPUTS),$(TOP_CORE_VIEWS))
+
+$(TOP_FLOORPLAN_DEF): $(TOP_DIR)/floorplan.key
+	rm -rf $(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS) $(TOP_OBJECTS)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+	env LAYOUT_ODB=$(TOP_RESULTS)/2_floorplan.odb $(TOP_LAYPNR) $(TOP_FLOW)/tm2_check.tcl > $(TOP_DIR)/tm2_check.log 2>&1 \
+	  || { grep -E '^TM2' $(TOP_DIR)/tm2_check.log | tail -20; exit 1; }
+	env LAYOUT_ODB=$(TOP_RESULTS)/2_floorplan.odb LAYOUT_DEF=$@ $(TOP_LAYPNR) $(TOP_FLOW)/write_def.tcl
+
+# PLACEMENT
+$(TOP_DIR)/place.key: $(TOP_DIR)/floorplan.key FORCE
+	$(call top_key,$(TOP_PLACE_INPUTS),)
+
+$(TOP_PLACED_DEF): $(TOP_DIR)/place.key $(TOP_FLOORPLAN_DEF)
+	$(TOP_ORFS) do-place
+	env LAYOUT_ODB=$(TOP_RESULTS)/3_3_place_gp.odb LAYOUT_DEF=$(TOP_GLOBAL_DEF) $(TOP_LAYPNR) $(TOP_FLOW)/write_def.tcl
+	env LAYOUT_ODB=$(TOP_RESULTS)/3_place.odb LAYOUT_DEF=$@ $(TOP_LAYPNR) $(TOP_FLOW)/write_def.tcl
+
+# REPORTS
+# Each corner is timed in a session of its own.
+$(TOP_DIR)/reports/place_timing.rpt: $(TOP_PLACED_DEF) $(TOP_FLOW)/report.tcl
+	@mkdir -p $(@D)
+	for corner in slow fast; do \
+	  ( $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report.tcl) RUN_LOG_NAME_STEM=place_report_$$corner \
+	    CORNERS=$$corner REPORT_FILE=$(abspath $(@D))/place_timing_$$corner.rpt > /dev/null 2>&1 ) \
+	    || { tail -30 $(TOP_LOGS)/place_report_$$corner.log; exit 1; }; \
+	done
+	cat $(@D)/place_timing_slow.rpt $(@D)/place_timing_fast.rpt > $@
+	grep -E '^(figure|hold)' $@
+
+$(TOP_DIR)/seashore_ldpc_placed.png: $(TOP_PLACED_DEF) $(TOP_FLOW)/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_PLACED_DEF) PICTURE_PNG=$@.full.png \
+	  PICTURE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(TOP_CORE_DIR)/ldpc_core.lef $(TOP_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" \
+	  $(OPENROAD) -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+	convert $@.full.png -resize 900x900 $@
+	rm $@.full.png
+
+top-clean:
+	rm -rf $(TOP_DIR)/results $(TOP_DIR)/logs $(TOP_DIR)/reports $(TOP_DIR)/objects $(TOP_DIR)/synth \
+	  $(TOP_DIR)/*.key $(TOP_DIR)/*.def $(TOP_DIR)/*.png
