@@ -235,10 +235,10 @@ module ldpc_core #(
   );
 
   // CORNER TURN
-  logic [1:0]   turn_word_shift;
+  logic [1:0]   turn_shift;
+  logic [1:0]   turn_by_rows;
   logic [31:0]  turn_word_in;
   logic [31:0]  turn_word_out [2];
-  logic [1:0]   turn_row_shift;
   logic [31:0]  turn_pair_in;
   logic [31:0]  turn_pair_out [2];
 
@@ -266,10 +266,10 @@ module ldpc_core #(
     .head_valid   (head_valid),
     .head_data    (head_data),
     .head_pop     (stream_pop),
-    .word_shift   (turn_word_shift),
+    .shift        (turn_shift),
+    .by_rows      (turn_by_rows),
     .word_in      (turn_word_in),
     .word_out     (turn_word_out),
-    .row_shift    (turn_row_shift),
     .pair_in      (turn_pair_in),
     .pair_out     (turn_pair_out),
     .lane_step    (lane_step),
@@ -294,10 +294,10 @@ module ldpc_core #(
   ldpc_corner_turn u_corner_turn (
     .clk        (core_clk),
     .test_mode  (test_mode),
-    .word_shift (turn_word_shift),
+    .shift      (turn_shift),
+    .by_rows    (turn_by_rows),
     .word_in    (turn_word_in),
     .word_out   (turn_word_out),
-    .row_shift  (turn_row_shift),
     .pair_in    (turn_pair_in),
     .pair_out   (turn_pair_out)
   );

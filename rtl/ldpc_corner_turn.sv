@@ -3,13 +3,14 @@ module ldpc_corner_turn (
   input  logic        clk,
   input  logic        test_mode,
 
+  input  logic [1:0]  shift,          // one a half
+  input  logic [1:0]  by_rows,        // kind of shift, one a half
+
   // natural-order side, one 32-bit word a shift
-  input  logic [1:0]  word_shift,     // one a half
   input  logic [31:0] word_in,
   output logic [31:0] word_out [2],
 
   // lane-order side, two columns a shift
-  input  logic [1:0]  row_shift,      // one a half
   input  logic [31:0] pair_in,        // [15:0] even column, [31:16] odd column
   output logic [31:0] pair_out [2]    // [15:0] row bits 0, [31:16] row bits 1
 );
@@ -38,13 +39,13 @@ module ldpc_corner_turn (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (word_shift[h] | row_shift[h]),
+      .enable      (shift[h]),
       .test_enable (test_mode),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      if (row_shift[h])
+      if (by_rows[h])
         store <= by_row;
       else
         store <= by_word;

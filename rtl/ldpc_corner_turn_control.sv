@@ -16,10 +16,10 @@ module ldpc_corner_turn_control (
   output logic        head_pop,
 
   // corner turn
-  output logic [1:0]  word_shift,
+  output logic [1:0]  shift,
+  output logic [1:0]  by_rows,
   output logic [31:0] word_in,
   input  logic [31:0] word_out [2],
-  output logic [1:0]  row_shift,
   output logic [31:0] pair_in,
   input  logic [31:0] pair_out [2],
 
@@ -126,22 +126,20 @@ module ldpc_corner_turn_control (
   assign result_last  = (emit_block == FRAME_BLOCKS - 5'd1) && (emit_index == 5'd11);
 
   // CORNER TURN CONTROL
-  // Words shift in on the fill side and out on the unload emit side; rows
-  // shift on the fill side of an unload and on the emit side otherwise.
+  // A full half is emitted and an open one filled. Loads fill by words and
+  // emit by rows, the unload the other way round, so the kind of shift of a
+  // half follows from registers alone and stays off the 384-way select.
   always_comb begin
-    word_shift = 2'b00;
-    row_shift  = 2'b00;
+    shift = 2'b00;
     if (fill_step && mode != MODE_UNLOAD)
-      word_shift[fill_half] = 1'b1;
-    if (emit_result && result_pop)
-      word_shift[emit_half] = 1'b1;
+      shift[fill_half] = 1'b1;
     if (land && mode == MODE_UNLOAD && fill_index[0])
-      row_shift[fill_half] = 1'b1;
-    if (emit_posterior && emit_index[0])
-      row_shift[emit_half] = 1'b1;
-    if (emit_syndrome)
-      row_shift[emit_half] = 1'b1;
+      shift[fill_half] = 1'b1;
+    if ((emit_posterior && emit_index[0]) || emit_syndrome || (emit_result && result_pop))
+      shift[emit_half] = 1'b1;
   end
+
+  assign by_rows = full ^ {2{mode == MODE_UNLOAD}};
 
   // MEMORY REQUESTS
   assign post_req  = emit_posterior || (issue && mode == MODE_UNLOAD);
