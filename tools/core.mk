@@ -86,15 +86,18 @@ $(CORE_PLACED_DEF): $(CORE_DIR)/place.key $(CORE_FLOORPLAN_DEF)
 	  $(CORE_LAYPNR) $(CORE_FLOW)/write_def.tcl
 
 # REPORTS
-# Each corner is timed in a session of its own.
+# Each mode and corner is timed in a session of its own.
+CORE_MODES := func bist shift
+
 $(CORE_DIR)/reports/place_timing.rpt: $(CORE_PLACED_DEF) $(CORE_FLOW)/report.tcl
 	@mkdir -p $(@D)
-	for corner in slow fast; do \
-	  $(CORE_ORFS) run RUN_SCRIPT=$(abspath $(CORE_FLOW)/report.tcl) RUN_LOG_NAME_STEM=place_report_$$corner \
-	    CORNERS=$$corner REPORT_STAGE=3_place SDC_TEST_PINS=held > $(abspath $(@D))/place_report_$$corner.log 2>&1 \
-	    || { tail -30 $(@D)/place_report_$$corner.log; exit 1; }; \
-	done
-	cat $(CORE_REPORTS)/3_place_timing_slow.rpt $(CORE_REPORTS)/3_place_timing_fast.rpt > $@
+	for mode in $(CORE_MODES); do for corner in slow fast; do \
+	  $(CORE_ORFS) run RUN_SCRIPT=$(abspath $(CORE_FLOW)/report.tcl) RUN_LOG_NAME_STEM=place_report_$${mode}_$$corner \
+	    CORNERS=$$corner REPORT_STAGE=3_place REPORT_MODE=$$mode REPORT_SDC=$(abspath constraints/ldpc_core_$$mode.sdc) \
+	    SDC_TEST_PINS=held > $(abspath $(@D))/place_report_$${mode}_$$corner.log 2>&1 \
+	    || { tail -30 $(@D)/place_report_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(foreach mode,$(CORE_MODES),$(CORE_REPORTS)/3_place_timing_$(mode)_slow.rpt $(CORE_REPORTS)/3_place_timing_$(mode)_fast.rpt) > $@
 	grep '^figure' $@
 
 $(CORE_DIR)/ldpc_core_placed.png: $(CORE_PLACED_DEF) $(CORE_FLOW)/image.tcl
