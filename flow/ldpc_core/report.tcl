@@ -1,16 +1,17 @@
 # DESIGN
-# One corner a session (CORNERS=slow or CORNERS=fast). The constraints are read
-# from their source, because the flow's copy names the slow library in its
-# driving cells.
+# One mode and one corner a session (CORNERS=slow or CORNERS=fast). The
+# constraints are read from their source, because the flow's copy names the
+# slow library in its driving cells.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+set mode $::env(REPORT_MODE)
 set corner $::env(CORNERS)
-set report $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_timing_$corner.rpt
+set report $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_timing_${mode}_$corner.rpt
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -44,6 +45,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set sram_inputs [get_pins -quiet {*/A_DIN* */A_ADDR* */A_BIST_*} -filter "direction == input"]
 set sram_inputs [lsearch -all -inline -not -glob [lmap pin $sram_inputs {get_full_name $pin}] */A_BIST_CLK]
 set handle [open $report w]
+puts $handle "figure mode $mode"
 puts $handle "figure corner $corner"
 puts $handle [format "figure setup_wns_ns %.3f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
 puts $handle [format "figure setup_tns_ns %.3f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
