@@ -117,6 +117,43 @@ staging SRAMs' inputs, worst at the slow corner, as the design review found
 The global placer's routing estimate puts the worst 1% of the layout at 1.05
 of its target and the worst 5% at 0.83 across and 0.80 up.
 
+Supply grid estimate
+--------------------
+
+To see whether the first grid is in the right range, we ran the router's
+static IR analysis on the placed DEF at the typical corner, fed only at the
+ten taps. Each core was given 45 mW at its instance, and the top's own cells
+took their power from a global switching activity of 0.2 (27 mW), 207 mW in
+all. This is an estimate, not the sign-off figure: the cores are single
+loads, the clocks are still ideal nets, and the activity is not the
+workload's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+   * - drop at the four cores
+     - 6.5 to 7.5 mV
+     - 5.2 to 6.0 mV
+   * - median over the top's cells
+     - 6.7 mV
+     - 5.8 mV
+   * - worst top cell, outside the clock-mux cluster
+     - 10.3 mV
+     - 9.7 mV
+   * - worst wire current (the west tap's ring)
+     - 42 mA
+     - 34 mA
+
+The top's share is 1.2% of 1.2 V, 14.4 mV, so 25% TopMetal2 a net and a
+40 um ring stand for now. The worst point, 107 mV on VDD and 188 mV on VSS,
+is a cluster of a few cells around the core_clk clock mux at the west end of
+the band, which drives every core_clk pin through an ideal net until the
+tree is built. It should be read again after the clock tree. The west tap
+carries current on both nets, so the ring bridges and jumpers work.
+
 Not checked
 -----------
 
@@ -129,8 +166,8 @@ Not checked
   stopped before its checks, because the sign-off configuration names the
   core's views under ``build/ldpc_core/views`` with a typical Liberty, and
   the core flow writes slow and fast views under ``build/ldpc_core/abstract``.
-- No global routing, IR drop or current density analysis was run. The
-  TopMetal2 coverage (25% a net, 40 um ring) comes from the plan's resistor
-  estimate only.
+- No global routing was run, and the IR figures above are the estimate
+  described there. Current density against the technology LEF's limits was
+  not checked.
 - Scan chains are not stitched at the top yet, so the floorplan check of the
   project reports its chain rule as not applicable; its other rules pass.
