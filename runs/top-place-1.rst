@@ -135,7 +135,7 @@ workload's.
      - VDD
      - VSS
    * - drop at the four cores
-     - 6.5 to 7.5 mV
+     - 5.7 to 7.5 mV
      - 5.2 to 6.0 mV
    * - median over the top's cells
      - 6.7 mV
