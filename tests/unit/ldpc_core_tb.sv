@@ -79,14 +79,16 @@ module ldpc_core_tb;
   int table_shift [64];
   bit table_end [64];
 
-  task automatic make_table(input int degree);
+  task automatic make_table(input int degree, input int extra = 0);
     int entry;
+    int edges;
     entry = 0;
     for (int layer = 0; layer < 6; layer++) begin
-      for (int e = 0; e < degree; e++) begin
+      edges = degree + ((layer < extra) ? 1 : 0);
+      for (int e = 0; e < edges; e++) begin
         table_block[entry] = (4 * layer + 5 * e) % 24;
         table_shift[entry] = (97 * layer + 131 * e + 5) % 384;
-        table_end[entry]   = (e == degree - 1);
+        table_end[entry]   = (e == edges - 1);
         entry++;
       end
     end
@@ -263,7 +265,7 @@ module ldpc_core_tb;
   int done_cycle;
 
   always @(posedge core_clk) begin
-    if (dut.post_req && dut.post_we && !dut.engine_select) begin
+    if (core_rst_n && dut.post_req && dut.post_we && !dut.engine_select) begin
       for (int i = 0; i < 16; i++) begin
         int column;
         logic [7:0] expected;
@@ -617,6 +619,16 @@ module ldpc_core_tb;
     send_frame(8'h66);
     check_result("table and frame after a reset", 8'h66, 0, 1, 1'b1);
     check_init("table and frame after a reset");
+
+    // Full table of 64 entries
+    make_table(10, 4);
+    make_syndrome();
+    send_table(1'b0);
+    send_frame(8'h71);
+    check_result("full table", 8'h71, 0, 1, 1'b1);
+    check_init("full table");
+    check_ctrl("full table");
+    $display("FIGURE full_table_decode_cycles %0d", done_cycle - start_cycle);
 
     if (errors == 0)
       $display("BENCH PASS");
