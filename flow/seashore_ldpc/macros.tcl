@@ -1,4 +1,3 @@
-# CORE AND SRAM PLACEMENT
 set block [ord::get_db_block]
 set core_box [$block getCoreArea]
 set core_llx [ord::dbu_to_microns [$core_box xMin]]
@@ -26,7 +25,7 @@ proc place_fixed {inst x y orient} {
   puts "placed [$inst getName] at $x $y $orient"
 }
 
-# Decoder cores
+# DECODER CORES
 # u_core0 and u_core1 form the north row, mirrored so that their ports face
 # the band, and u_core2 and u_core3 the south row. The west gap is as wide as
 # the channel between the cores of a row, so the supply spines in both fall
@@ -56,17 +55,26 @@ foreach inst $cores {
   }
 }
 
-# Staging SRAMs
-# Both sit against the north side of the band, between the port windows of
-# the west and east cores, pins facing south into the band.
-set band_top   $north_y
-set port_window 400.0
-set sram_gap   20.0
+# STAGING SRAMS
+# Both sit against the north side of the band, pins facing south into it,
+# east of the port window of the west cores with room for the cells that
+# serve that window.
+set window_east 0
+foreach mterm [$core_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set window_east [expr {max($window_east, [[$mterm getBBox] xMax])}]
+}
+set window_east [ord::dbu_to_microns $window_east]
+set window_clearance 140.0
+set sram_gap 20.0
+
 set srams [macros_of RM_IHPSG13_1P_512x32*]
 set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
 set sram_width  [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getWidth]]
-set sram_y [snap [expr {$band_top - $sram_gap - $sram_height}] 0.42]
-set sram_x [snap [expr {$west_x + $port_window + 2 * $sram_gap + 100.0}] 0.48]
+set sram_y [snap [expr {$north_y - $sram_gap - $sram_height}] 0.42]
+set sram_x [snap [expr {$west_x + $window_east + $window_clearance}] 0.48]
 foreach inst $srams {
   place_fixed $inst $sram_x $sram_y R0
   set sram_x [snap [expr {$sram_x + $sram_width + $sram_gap}] 0.48]

@@ -1,8 +1,8 @@
 # STREAM REGISTER REGIONS
 # The west stream registers stay at the west end of the band, next to the
-# in_* pins, and the north stream registers with the read side of the output
-# FIFO stay in the north-east column, under the out_* pins. The regions hold
-# their members in; other cells may use the space too.
+# in_* pins, and the north stream registers with the output FIFO stay at the
+# top of the north-east column, under the out_* pins. The regions hold their
+# members in; other cells may use the space too.
 set block [ord::get_db_block]
 set die  [$block getDieArea]
 set core [$block getCoreArea]
