@@ -56,21 +56,31 @@ module link_rx #(
   end
 
   // PACKET RECORD
-  // A restart of the far side loses the packet head, so the rest of a packet
-  // that was open at the port is dropped up to its last word.
-  assign next_open = capture_valid ? ~capture_last : packet_open;
+  // A restart of either side loses the packet head, so the rest of a packet
+  // that was open at the port is dropped up to its last word. The record is
+  // taken at the port and cleared only when both resets are asserted, so it
+  // outlives a reset of either side alone.
+  logic accepted;
+  logic record_rst_n;
+
+  assign accepted     = in_valid & in_ready;
+  assign next_open    = accepted ? ~in_last : packet_open;
+  assign record_rst_n = rst_n | core_rst_n;
+
+  always_ff @(posedge clk or negedge record_rst_n) begin
+    if (!record_rst_n)
+      packet_open <= 1'b0;
+    else
+      packet_open <= next_open;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      packet_open <= 1'b0;
-      dropping    <= 1'b0;
-    end else begin
-      packet_open <= next_open;
-      if (!fifo_open && next_open)
-        dropping <= 1'b1;
-      else if (capture_valid && capture_last)
-        dropping <= 1'b0;
-    end
+    if (!rst_n)
+      dropping <= 1'b0;
+    else if (!fifo_open && next_open)
+      dropping <= 1'b1;
+    else if (capture_valid && capture_last)
+      dropping <= 1'b0;
   end
 
   assign push_valid = capture_valid & fifo_open & ~dropping & core_rst_n;

@@ -102,10 +102,12 @@ module link_fifo_tb;
   endfunction
 
   // WEST DRIVER
-  // The upstream abandons its packet when the link side is reset.
+  // The upstream goes on with its packet through a reset of one side, and
+  // abandons it after a reset of both.
   int   next_packet = 1;
   int   open_packet = 0;         // packet open at the port, 0 when none
   int   drop_packet = -1;        // rest of this packet must never arrive
+  bit   abandon = 0;             // upstream drops its packet after a joint reset
   logic [63:0] expected [$];
   bit          optional [$];
 
@@ -133,13 +135,15 @@ module link_fifo_tb;
           if (took && (!core_rst_n || !link_rst_n))
             fail("west port took a word during a reset");
           @(posedge link_clk);
-          if (took || !link_rst_n)
+          if (took || abandon)
             break;
           @(negedge link_clk);
         end
-        if (!link_rst_n) begin
+        abandon = 0;
+        if (!took) begin
+          open_packet = 0;
+          @(negedge link_clk);
           in_valid <= 1'b0;
-          wait (link_rst_n);
           break;
         end
         west_words++;
@@ -265,15 +269,16 @@ module link_fifo_tb;
       kind = $urandom % 3;
       resets++;
       make_unsure();
-      if (kind != 1 && open_packet != 0)
+      if (kind != 2 && open_packet != 0)
         drop_packet = open_packet;
+      if (kind == 2 && open_packet != 0)
+        abandon = 1;
       if (kind == 0) begin
         core_rst_n = 1'b0;
         #200;
         core_rst_n = 1'b1;
       end else if (kind == 1) begin
         link_rst_n = 1'b0;
-        drop_packet = -1;
         #200;
         link_rst_n = 1'b1;
       end else begin
