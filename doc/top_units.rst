@@ -206,11 +206,14 @@ each side needs to see the other go down.
 
 After a one-sided reset:
 
-- core reset alone: the west port drops input words up to ``in_last`` if a
-  packet was open at the port when the reset came; its record survives
-  because it is on link_clk. If a north packet was open at the port, the north
-  port ends it with a filler word carrying ``out_last`` and ``out_abort``.
-  RESYNC follows.
+- either reset alone: the west port drops input words up to ``in_last`` if a
+  packet was open at the port when the reset came. The record is taken at the
+  port and is cleared only while both resets are asserted, so it survives a
+  reset of either side alone. After both resets together nothing is dropped,
+  and the upstream must start with a new packet.
+- core reset alone: if a north packet was open at the port, the north port
+  ends it with a filler word carrying ``out_last`` and ``out_abort``, even when
+  ``out_ready`` stays low until the core side is back. RESYNC follows.
 - link reset alone: the parser abandons the packet in progress. A frame is
   refused with BAD_FRAME and releases its credit, a table is refused with
   TABLE_ERROR, and a reveal job is padded as above. If the arbiter had a packet
