@@ -116,10 +116,10 @@ module ldpc_corner_turn_control (
   assign emit_step      = emit_posterior || emit_syndrome || (emit_result && result_pop);
   assign emit_end       = emit_posterior ? (emit_index == 5'd23) : (emit_index == 5'd11);
 
-  assign lane_step = emit_posterior;
+  assign lane_step      = emit_posterior;
   assign lane_wrap      = emit_index == 5'd23;
   assign lane_wrap_next = emit_posterior ? (emit_index == 5'd22) : (emit_index == 5'd23);
-  assign lane_bits = emit_index[0] ? pair_out[emit_half][31:16] : pair_out[emit_half][15:0];
+  assign lane_bits      = emit_index[0] ? pair_out[emit_half][31:16] : pair_out[emit_half][15:0];
 
   assign result_valid = emit_result;
   assign result_data  = word_out[emit_half];

@@ -21,6 +21,13 @@ module ldpc_init_lanes (
 
   localparam logic [14:0] MODULUS = 15'd9216;
 
+  // CHANNEL VALUES
+  logic [7:0] plus_magnitude;
+  logic [7:0] minus_magnitude;
+
+  assign plus_magnitude  = {1'b0, magnitude};
+  assign minus_magnitude = -plus_magnitude;
+
   for (genvar i = 0; i < 16; i++) begin : g_lane
     localparam logic [15:0] OFFSET = 16'(24 * i);
 
@@ -62,7 +69,7 @@ module ldpc_init_lanes (
       else if ({1'b0, index} < revealed_end)
         value = bits[i] ? 8'h81 : 8'd127;
       else
-        value = bits[i] ? -{1'b0, magnitude} : {1'b0, magnitude};
+        value = bits[i] ? minus_magnitude : plus_magnitude;
     end
 
     assign llr[8*i +: 8] = value;
