@@ -249,8 +249,10 @@ each load, the status word and the returned frame.
    * - reveal job without reveal words, unknown job, BIST request during a
        job, core reset in mid-load
      - as specified
-   * - BIST over 40 words, without and with inject, and over whole macros
-     - pass, fail, pass
+   * - BIST over 40 words without and with inject, over whole macros, over
+       1,500 words (clipped to 512 and 1,024 in the smaller macros), and over
+       40 words with one bit of u_msg flipped by the testbench mid-run
+     - pass, fail, pass, pass, fail
 
 .. list-table:: Cycle counts (test table of 30 entries, B = 0)
    :header-rows: 1

@@ -378,7 +378,7 @@ module ldpc_core_tb;
       bist_seen <= 1'b1;
   end
 
-  task automatic run_bist(input int range, input bit inject, input bit expect_fail);
+  task automatic run_bist(input int range, input bit inject, input bit expect_fail, input bit fault = 1'b0);
     int begin_cycle;
     bist_range  <= 12'(range);
     bist_inject <= inject;
@@ -387,6 +387,11 @@ module ldpc_core_tb;
     bist_start  <= 1'b1;
     begin_cycle = cycle;
     repeat (4) @(posedge core_clk);
+    // A bit of u_msg word 3 flips after the march has written ones there.
+    if (fault) begin
+      repeat (60) @(posedge core_clk);
+      dut.u_msg.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[3][17] = 1'b0;
+    end
     if (bist_done)
       fail("bist_done still high after the start");
     while (!bist_done)
@@ -561,6 +566,8 @@ module ldpc_core_tb;
     run_bist(40, 1'b0, 1'b0);
     run_bist(40, 1'b1, 1'b1);
     run_bist(0, 1'b0, 1'b0);
+    run_bist(1500, 1'b0, 1'b0);
+    run_bist(40, 1'b0, 1'b1, 1'b1);
 
     // BIST leaves no valid table
     param_r_old = 0;
