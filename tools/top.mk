@@ -38,12 +38,16 @@ TOP_FLOORPLAN_DEF := $(TOP_DIR)/seashore_ldpc_floorplan.def
 TOP_GLOBAL_DEF := $(TOP_DIR)/seashore_ldpc_global_place.def
 TOP_PLACED_DEF := $(TOP_DIR)/seashore_ldpc_placed.def
 
-TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW)/config.mk $(TOP_CORE_FILES) \
+TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) tools/top.mk $(TOP_FLOW)/config.mk $(TOP_CORE_FILES) \
   $(addprefix $(TOP_FLOW)/,floorplan.tcl tracks.tcl fastroute.tcl macros.tcl keepout.tcl rows.tcl pdn.tcl taps.tcl tm2_check.tcl)
 TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.key $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/regions.tcl
 
-# The flow leaves test_mode and scan_en free, so repair also sees the shift paths.
-TOP_ORFS = cd $(TOP_DIR) && env SDC_TEST_PINS=free $(MAKE) --no-print-directory \
+# Floorplan and placement see the functional view, test_mode and scan_en held
+# at 0. With both free, paths from the test_mode port through the reset
+# bypass miss core_clk by some 15 ns and steer timing-driven placement, though
+# test_mode is static in every mode. Hold repair, which needs the shift paths
+# and so the free pins, comes with the clock tree; the reports show both views.
+TOP_ORFS = cd $(TOP_DIR) && $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
   WORK_HOME=$(abspath $(TOP_DIR)) RESULTS_DIR=$(abspath $(TOP_RESULTS)) LOG_DIR=$(abspath $(TOP_LOGS)) \
   REPORTS_DIR=$(abspath $(TOP_REPORTS)) OBJECTS_DIR=$(abspath $(TOP_OBJECTS)) \
@@ -108,7 +112,7 @@ $(TOP_PLACED_DEF): $(TOP_DIR)/place.key $(TOP_FLOORPLAN_DEF)
 $(TOP_DIR)/reports/place_timing.rpt: $(TOP_PLACED_DEF) $(TOP_FLOW)/report.tcl
 	@mkdir -p $(@D)
 	for corner in slow fast; do \
-	  ( $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report.tcl) RUN_LOG_NAME_STEM=place_report_$$corner \
+	  ( export SDC_TEST_PINS=free; $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report.tcl) RUN_LOG_NAME_STEM=place_report_$$corner \
 	    CORNERS=$$corner REPORT_FILE=$(abspath $(@D))/place_timing_$$corner.rpt > /dev/null 2>&1 ) \
 	    || { tail -30 $(TOP_LOGS)/place_report_$$corner.log; exit 1; }; \
 	done
