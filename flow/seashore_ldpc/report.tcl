@@ -1,6 +1,6 @@
-# Run once a corner, with only that corner loaded (CORNERS=slow or fast). The
-# constraints are read from their source, since the flow's own copy names the
-# slow library in its driving cells.
+# Run once a corner, with only that corner loaded (CORNERS=slow or fast), and
+# with SDC_TEST_PINS=free. The constraints are read from their source, since
+# the flow's own copy names the slow library in its driving cells.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
@@ -74,9 +74,9 @@ puts $handle [format "figure cell_area_um2 %.0f" $cell_area]
 puts $handle [format "figure utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # SETUP
-# The flow view leaves test_mode and scan_en free, as repair saw them. The
-# functional view holds both at 0, as in functional use.
-setup_figures $handle flow
+# The constraints are read with test_mode and scan_en free, as hold repair
+# will see them, and then with both held at 0, as in functional use.
+setup_figures $handle free
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 setup_figures $handle func
 
