@@ -41,12 +41,13 @@ define core_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: core-synth core-floorplan core-place core-report core-image core-abstract core-clean FORCE
+.PHONY: core-synth core-floorplan core-place core-report core-ir core-image core-abstract core-clean FORCE
 
 core-synth: $(CORE_NETLIST)
 core-floorplan: $(CORE_FLOORPLAN_DEF)
 core-place: $(CORE_PLACED_DEF)
 core-report: $(CORE_DIR)/reports/place_timing.rpt
+core-ir: $(CORE_DIR)/reports/place_ir.rpt
 core-image: $(CORE_DIR)/ldpc_core_placed.png
 core-abstract: $(CORE_DIR)/abstract/ldpc_core.lef
 
@@ -99,6 +100,14 @@ $(CORE_DIR)/reports/place_timing.rpt: $(CORE_PLACED_DEF) $(CORE_FLOW)/report.tcl
 	done; done
 	cat $(foreach mode,$(CORE_MODES),$(CORE_REPORTS)/3_place_timing_$(mode)_slow.rpt $(CORE_REPORTS)/3_place_timing_$(mode)_fast.rpt) > $@
 	grep '^figure' $@
+
+$(CORE_DIR)/reports/place_ir.rpt: $(CORE_PLACED_DEF) $(CORE_FLOW)/ir.tcl
+	@mkdir -p $(@D)
+	$(CORE_ORFS) run RUN_SCRIPT=$(abspath $(CORE_FLOW)/ir.tcl) RUN_LOG_NAME_STEM=place_ir CORNERS= \
+	  REPORT_STAGE=3_place SDC_TEST_PINS=held > $(abspath $(@D))/place_ir.log 2>&1 \
+	  || { tail -30 $(@D)/place_ir.log; exit 1; }
+	sed -n '/^Group  /,/^ *[0-9.]*% *[0-9.]*% *[0-9.]*%$$/p; /IR report/,/^Percentage/p' $(@D)/place_ir.log > $@
+	grep -E '^(Net|Total|Worstcase IR|Percentage)' $@
 
 $(CORE_DIR)/ldpc_core_placed.png: $(CORE_PLACED_DEF) $(CORE_FLOW)/image.tcl
 	env QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(CORE_LEFS)" LAYOUT_DEF=$(abspath $(CORE_PLACED_DEF)) LAYOUT_IMAGE=$(abspath $@) \
