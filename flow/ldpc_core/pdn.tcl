@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rails and TopMetal1 straps, which are also the supply pins that the top joins from TopMetal2.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0 -spacing 33.8
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 37.8 -offset 10.0 -spacing 14.9
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 
 # SRAM GRID
