@@ -114,6 +114,12 @@ module dispatcher
   logic [2:0]  stage_macro;
   logic [2:0]  stage_last;
   logic [31:0] stage_word [3];
+  logic [32:0] queue [4];
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic        push;
+  logic        pop;
+  logic [31:0] arrived_word;
 
   always_comb begin
     issue_pending = 1'b0;
@@ -141,9 +147,15 @@ module dispatcher
     endcase
   end
 
-  assign in_flight = 3'(stage_valid[0]) + 3'(stage_valid[1]) + 3'(stage_valid[2]) + queue_count;
-  assign read      = issue_pending && issue_memory && !hold && in_flight < 3'd4;
-  assign issue     = issue_pending && !hold && in_flight < 3'd4 && (!issue_memory || read_grant);
+  // A word leaving the queue makes room in the same cycle, so the loop from
+  // a pop to the next word's arrival is four cycles and the queue never runs
+  // dry while the core keeps taking words.
+  logic [2:0] room_taken;
+
+  assign in_flight  = 3'(stage_valid[0]) + 3'(stage_valid[1]) + 3'(stage_valid[2]) + queue_count;
+  assign room_taken = in_flight - 3'(pop);
+  assign read       = issue_pending && issue_memory && !hold && room_taken < 3'd4;
+  assign issue      = issue_pending && !hold && room_taken < 3'd4 && (!issue_memory || read_grant);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,12 +178,6 @@ module dispatcher
   end
 
   // OUTPUT QUEUE
-  logic [32:0] queue [4];
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
-  logic        push;
-  logic        pop;
-  logic [31:0] arrived_word;
 
   assign arrived_word = stage_memory[2] ? read_data[stage_macro[2]] : stage_word[2];
   assign push         = stage_valid[2];
