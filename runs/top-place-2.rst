@@ -52,6 +52,15 @@ top-place-1), with an edit to ``dispatcher.sv`` in progress.
    * - hold into the staging SRAMs (slow / fast)
      - -0.652 / -0.277 ns
      - -0.655 / -0.279 ns
+   * - hold into A_DIN, pins below 0 of 64 (slow / fast)
+     -
+     - -0.640 ns, 55 / -0.273 ns, 59
+   * - hold into A_ADDR, pins below 0 of 18 (slow / fast)
+     -
+     - none / none
+   * - hold into A_BIST_*, pins below 0 of 156 (slow / fast)
+     -
+     - -0.655 ns, 79 / -0.279 ns, 82
    * - placed cells (without ties)
      - 15,747 (15,505)
      - 16,054 (15,808)

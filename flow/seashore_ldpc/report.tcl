@@ -86,6 +86,15 @@ setup_figures $handle func
 set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
 set worst [lindex [find_timing_paths -path_delay min -to $sram_inputs -group_path_count 1 -sort_by_slack] 0]
 puts $handle [format "hold sram_inputs_ns %.3f at %s" [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+foreach {group pattern} {din A_DIN* addr A_ADDR* bist A_BIST_*} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ $pattern"]
+  set paths [find_timing_paths -path_delay min -to $pins -group_path_count [llength $pins] -endpoint_path_count 1 -slack_max 0]
+  set worst_slack 0.0
+  foreach path $paths {
+    set worst_slack [expr {min($worst_slack, [get_property $path slack])}]
+  }
+  puts $handle [format "hold sram_%s_ns %.3f, %d of %d pins below 0" $group $worst_slack [llength $paths] [llength $pins]]
+}
 set worst [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
 puts $handle [format "hold all_ns %.3f at %s" [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
 close $handle
