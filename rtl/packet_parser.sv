@@ -89,6 +89,7 @@ module packet_parser
   logic        half;                    // high half of the word is next
   logic [15:0] count;
   logic [15:0] expected;
+  logic [15:0] last_index;              // expected - 1, the index of the last payload word
   logic        bad;
   logic        ignored;                 // configuration header with unused bits set
   logic [7:0]  tag;
@@ -181,7 +182,7 @@ module packet_parser
                      || (count >= 16'd64)
                      || (layer_entries == 5'd16);
   assign table_good  = !bad && !entry_bad && entry_end && (layers == 3'd5)
-                     && (count + 16'd1 == expected);
+                     && (count == last_index);
 
   // FRAME CHECK
   logic frame_good;
@@ -197,7 +198,7 @@ module packet_parser
   assign cut          = link_open_q && !link_open;
   assign idle         = (state == S_HEADER) && !event_valid;
 
-  assign table_entries = 7'(count + 16'd1);
+  assign table_entries = expected[6:0];
 
   always_comb begin
     word_ready       = 1'b0;
@@ -320,6 +321,7 @@ module packet_parser
       half         <= 1'b0;
       count        <= '0;
       expected     <= '0;
+      last_index   <= '0;
       bad          <= 1'b0;
       ignored      <= 1'b0;
       tag          <= '0;
@@ -348,7 +350,8 @@ module packet_parser
             tag      <= header_tag;
             count    <= '0;
             half     <= 1'b0;
-            expected <= header_count;
+            expected   <= header_count;
+            last_index <= header_count - 16'd1;
             case (header_type)
               INPUT_CONFIG: begin
                 bad     <= header_unused_short;
@@ -411,7 +414,7 @@ module packet_parser
               bad <= 1'b1;
             if (word_last) begin
               state <= S_HEADER;
-              if (bad || (config_valid && config_bad) || count + 16'd1 != expected)
+              if (bad || (config_valid && config_bad) || count != last_index)
                 raise(STATUS_BAD_CONFIG, tag);
             end
           end else if (cut) begin

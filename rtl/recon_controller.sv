@@ -391,14 +391,38 @@ module recon_controller
   assign input_enable = resync_sent;
 
   // CORE STATE
-  // Only one core takes reveal data at a time, so one pair of adders serves all.
+  // The sums that follow a new frame or a reveal match are taken one cycle
+  // later from registered operands, which keeps the header compare and the
+  // adders out of one cycle. Nothing reads them sooner, because the reveal
+  // job sends R_old and R in its third word at the earliest.
+  logic        assign_pending;
+  logic [1:0]  assign_pending_core;
+  logic        reveal_pending;
+  logic [1:0]  reveal_pending_core;
+  logic [13:0] reveal_pending_count;
   logic [13:0] revealed_sum;
   logic [13:0] start_sum;
   logic [13:0] first_start;
 
-  assign revealed_sum = revealed[reveal_match_core] + reveal_count;
-  assign start_sum    = next_start[reveal_match_core] + reveal_count;
-  assign first_start  = assign_record.punctured + assign_record.shortened;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assign_pending       <= 1'b0;
+      assign_pending_core  <= '0;
+      reveal_pending       <= 1'b0;
+      reveal_pending_core  <= '0;
+      reveal_pending_count <= '0;
+    end else begin
+      assign_pending       <= assign_valid;
+      assign_pending_core  <= assign_core;
+      reveal_pending       <= reveal_accept;
+      reveal_pending_core  <= reveal_match_core;
+      reveal_pending_count <= reveal_count;
+    end
+  end
+
+  assign revealed_sum = revealed[reveal_pending_core] + reveal_pending_count;
+  assign start_sum    = next_start[reveal_pending_core] + reveal_pending_count;
+  assign first_start  = record[assign_pending_core].punctured + record[assign_pending_core].shortened;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -416,16 +440,24 @@ module recon_controller
       report_request <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
+        if (assign_pending && assign_pending_core == 2'(i)) begin
+          revealed_old[i] <= '0;
+          revealed[i]     <= '0;
+          next_start[i]   <= first_start;
+        end
+        if (reveal_pending && reveal_pending_core == 2'(i)) begin
+          revealed_old[i] <= revealed[i];
+          revealed[i]     <= revealed_sum;
+          next_start[i]   <= start_sum;
+        end
+
         case (core_state[i])
           C_WAIT: begin
             if (tick)
               waited[i] <= waited[i] + 17'd1;
             if (reveal_accept && reveal_match_core == 2'(i)) begin
-              core_state[i]   <= C_REVEAL;
-              revealed_old[i] <= revealed[i];
-              revealed[i]     <= revealed_sum;
-              next_start[i]   <= start_sum;
-              rounds_used[i]  <= rounds_used[i] + 4'd1;
+              core_state[i]  <= C_REVEAL;
+              rounds_used[i] <= rounds_used[i] + 4'd1;
             end else if (waited[i] > {1'b0, record[i].timeout}) begin
               core_state[i]     <= C_REPORT;
               report_request[i] <= 1'b0;
@@ -458,12 +490,9 @@ module recon_controller
           end
           default: begin
             if (assign_valid && assign_core == 2'(i)) begin
-              core_state[i]   <= C_BUSY;
-              revealed_old[i] <= '0;
-              revealed[i]     <= '0;
-              next_start[i]   <= first_start;
-              rounds_used[i]  <= '0;
-              poisoned[i]     <= 1'b0;
+              core_state[i]  <= C_BUSY;
+              rounds_used[i] <= '0;
+              poisoned[i]    <= 1'b0;
             end
           end
         endcase
