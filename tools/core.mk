@@ -8,6 +8,9 @@ CORE_LOGS := $(CORE_DIR)/logs/base
 CORE_REPORTS := $(CORE_DIR)/reports/base
 CORE_OBJECTS := $(CORE_DIR)/objects/base
 
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= openroad
