@@ -240,8 +240,9 @@ request, when the word is in the wrapper's capture register.
 Area
 ----
 
-Trial synthesis of the top alone (cores as black boxes, slow corner) gives
-about 14,100 cells, 4,260 of them flops. The controller holds 5,400 of them,
-mostly the rate table and the four core records. Clock gates stand in for the
-write enables of the rate table, the records, the FIFO entries and the skid
-registers.
+Trial synthesis of the top alone (cores as black boxes, slow corner, flops
+kept) gives about 13,600 cells, 4,300 of them flops. The controller holds
+about 5,500 of them, mostly the rate table and the four core records. Clock
+gates stand in for the write enables of the rate table, the records, the FIFO
+entries and the skid registers, which saved about 8,000 cells against plain
+enables and eight-entry FIFOs. The longest paths are about 28 cells deep.
