@@ -47,7 +47,7 @@ reason = "a FIFO side's ready flag, a level that changes only around that side's
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_input_fifo.storage*", "u_output_fifo.storage*"]
+from = ["u_input_fifo.g_entry*", "u_output_fifo.g_entry*"]
 reason = "FIFO words, read only once the synchronized write pointer shows them"
 
 [[crossing]]
