@@ -513,7 +513,8 @@ def check_chains(results, design, masters, level, blocks):
     results.check("chains/count", len(whole) == wanted, f"{len(whole)} chains from scan_in to scan_out (plan: {wanted})")
     for port, count, last, end in chains:
         broken = not (end and re.match(r"scan_out", end))
-        first_stage = bool(last and re.search(r"(^|[/.])meta(_reg)?(\[\d+\])?$", last.replace("\\", "")))
+        register = re.sub(r"\$.*", "", (last or "").replace("\\", ""))
+        first_stage = bool(re.search(r"(^|[/.])meta(_reg)?(\[\d+\])?$", register))
         results.check(f"chains/{port}", not broken and count <= CHAIN_MOST_FLOPS and not first_stage,
                       f"{count} flops, ending on {last} at {end}" + (" (a synchronizer's first stage)" if first_stage else "")
                       + (f" (at most {CHAIN_MOST_FLOPS})" if count > CHAIN_MOST_FLOPS else ""))

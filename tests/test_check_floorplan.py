@@ -39,6 +39,7 @@ def test_good_layout(level, layout):
     ("ldpc_core", "core_grid_metal2.def", None, "layers/grid"),
     ("ldpc_core", "core_supply_pin.def", None, "layers/supply_pins"),
     ("ldpc_core", "core_chain_first_stage.def", None, "chains/scan_in[0]"),
+    ("ldpc_core", "core_chain_first_stage_netlist.def", None, "chains/scan_in[0]"),
     ("ldpc_core", "core_chain_broken.def", None, "chains/scan_in[1]"),
     ("ldpc_core", "core_chain_broken.def", None, "chains/count"),
     ("ldpc_core", "core_long_chain.def.gz", None, "chains/scan_in[0]"),
