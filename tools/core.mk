@@ -122,7 +122,7 @@ $(CORE_DIR)/ldpc_core_placed.png: $(CORE_PLACED_DEF) $(CORE_FLOW)/image.tcl
 $(CORE_DIR)/abstract/ldpc_core.lef: $(CORE_PLACED_DEF) $(CORE_FLOW)/abstract.tcl $(CORE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(CORE_SDC) > $(@D)/ldpc_core_views.sdc
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 	  $(CORE_ORFS) run RUN_SCRIPT=$(abspath $(CORE_FLOW)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_SOURCE=3_place ABSTRACT_SDC=$(abspath $(@D))/ldpc_core_views.sdc \
 	    ABSTRACT_DIR=$(abspath $(@D)) > $(abspath $(@D))/abstract_$$corner.log 2>&1 \
