@@ -93,7 +93,8 @@ $(CORE_PLACED_DEF): $(CORE_DIR)/place.key $(CORE_FLOORPLAN_DEF)
 # Each mode and corner is timed in a session of its own.
 CORE_MODES := func bist shift
 
-$(CORE_DIR)/reports/place_timing.rpt: $(CORE_PLACED_DEF) $(CORE_FLOW)/report.tcl
+$(CORE_DIR)/reports/place_timing.rpt: $(CORE_PLACED_DEF) $(CORE_FLOW)/report.tcl \
+  $(foreach mode,$(CORE_MODES),constraints/ldpc_core_$(mode).sdc)
 	@mkdir -p $(@D)
 	for mode in $(CORE_MODES); do for corner in slow fast; do \
 	  $(CORE_ORFS) run RUN_SCRIPT=$(abspath $(CORE_FLOW)/report.tcl) RUN_LOG_NAME_STEM=place_report_$${mode}_$$corner \
