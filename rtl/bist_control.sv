@@ -140,16 +140,20 @@ module bist_control (
           end
           if (core_finished == 4'hF && stage_finished) begin
             core_start <= 1'b0;
-            busy       <= 1'b0;
-            finished   <= 1'b1;
             clear      <= 1'b1;
             wait_count <= '0;
             state      <= B_FINISH;
           end
         end
 
+        // busy and done change a cycle after fail has settled, so a status
+        // read across the crossing never shows done without its fail bits.
         default: begin
           wait_count <= wait_count + 4'd1;
+          if (wait_count == 4'd0) begin
+            busy     <= 1'b0;
+            finished <= 1'b1;
+          end
           if (wait_count == 4'd2) begin
             hold  <= 1'b0;
             state <= B_IDLE;
@@ -159,6 +163,12 @@ module bist_control (
     end
   end
 
-  assign failed = |core_failed || stage_failed;
+  // Registered, because it crosses to tck through a synchronizer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      failed <= 1'b0;
+    else
+      failed <= |core_failed || stage_failed;
+  end
 
 endmodule
