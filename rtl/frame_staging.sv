@@ -190,8 +190,8 @@ module frame_staging
   assign view_table_entries = table_length[slot_table[view_slot]];
 
   // MACRO PORTS
-  // The parser writes without waiting, because the input FIFO cannot hold
-  // it back inside a word. The dispatcher reads when its macro is free.
+  // The parser writes at once. The dispatcher, which can wait, reads only
+  // when the parser leaves its macro free.
   assign read_grant = read && !(write && write_macro == read_macro);
 
   always_comb begin

@@ -1,4 +1,4 @@
-// West stream port register with input dropping after a core-side restart.
+// West stream port register with input dropping after a restart of either side.
 module link_rx #(
   parameter int FREE_BITS = 4
 ) (

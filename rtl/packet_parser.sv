@@ -184,7 +184,7 @@ module packet_parser
   assign table_good  = !bad && !entry_bad && entry_end && (layers == 3'd5)
                      && (count == last_index);
 
-  // FRAME CHECK
+  // FRAME RESULT
   logic frame_good;
 
   assign frame_good = !check_busy && (check_sum == 14'd1) && (frame_b < FRAME_BITS);

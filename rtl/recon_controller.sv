@@ -181,7 +181,7 @@ module recon_controller
   logic [9:0]    prescaler;
   logic          tick;
 
-  // Time-outs count whole units of 1,024 cycles after the request leaves,
+  // Time-outs count whole units of 1,024 cycles after the request is selected,
   // so a request never expires early.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
