@@ -56,6 +56,7 @@ module recon_controller
   input  logic                result_done,
   input  logic [1:0]          result_core,
   input  logic [3:0]          result_outcome,
+  input  logic                link_restart,
   output logic [7:0]          core_tag [4],
   output logic [3:0]          core_rounds [4],
   output logic [3:0]          core_poisoned,
@@ -337,7 +338,7 @@ module recon_controller
         resync_sent    <= 1'b0;
       end else begin
         released <= released + 8'(release_count);
-        if (release_count != 2'd0)
+        if (release_count != 2'd0 || link_restart)
           credit_pending <= 1'b1;
         else if (pick_credit)
           credit_pending <= 1'b0;
