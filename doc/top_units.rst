@@ -140,7 +140,9 @@ Credit counting
 ``released`` increases by one for each frame packet that leaves staging: at the
 end of its frame job, or when it is refused (NO_CREDIT, BAD_FRAME, NO_TABLE).
 Up to two releases can fall in one cycle. Every change sets a pending CREDIT,
-and several changes merge into one packet. ``released`` and ``unmatched`` are
+and several changes merge into one packet. A CREDIT is also queued when the
+output FIFO opens again after a link-side restart, because one lost in that
+FIFO would leave the upstream waiting for credit it already has. ``released`` and ``unmatched`` are
 cleared by a core reset and at the end of a memory BIST run.
 
 Clock domain crossings
