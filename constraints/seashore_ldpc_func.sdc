@@ -84,3 +84,13 @@ set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks link_
 set_false_path -hold -from [get_clocks tck] -to [get_clocks link_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks tck] 16.0
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks tck]
+
+# TEST PINS IN THE LAYOUT FLOW
+# With the test pins free, test_mode only switches the clock muxes and the
+# reset bypass and never moves while a clock runs, so its paths are left
+# untimed. scan_en moves only in shift, where tck clocks every flop, so it is
+# timed against tck alone.
+if {[info exists ::env(SDC_TEST_PINS)] && $::env(SDC_TEST_PINS) eq "free"} {
+  set_false_path -from [get_ports test_mode]
+  set_false_path -from [get_ports scan_en] -to [get_clocks {core_clk link_clk}]
+}
