@@ -56,6 +56,7 @@ module recon_controller
   input  logic                result_done,
   input  logic [1:0]          result_core,
   input  logic [3:0]          result_outcome,
+  input  logic [7:0]          result_stalls,
   input  logic                link_restart,
   output logic [7:0]          core_tag [4],
   output logic [3:0]          core_rounds [4],
@@ -178,6 +179,7 @@ module recon_controller
   logic [3:0]    poisoned;
   logic [3:0]    report_code [4];
   logic [3:0]    report_request;
+  logic [7:0]    report_stalls [4];
   logic [16:0]   waited [4];
   logic [9:0]    prescaler;
   logic          tick;
@@ -216,6 +218,7 @@ module recon_controller
   logic        done_valid;
   logic [1:0]  done_core;
   logic [3:0]  done_outcome;
+  logic [7:0]  done_stalls;
   logic [13:0] remaining;
   logic [13:0] result_count;
   logic        result_request;
@@ -226,10 +229,12 @@ module recon_controller
       done_valid   <= 1'b0;
       done_core    <= '0;
       done_outcome <= '0;
+      done_stalls  <= '0;
     end else begin
       done_valid   <= result_done;
       done_core    <= result_core;
       done_outcome <= result_outcome;
+      done_stalls  <= result_stalls;
     end
   end
 
@@ -266,6 +271,7 @@ module recon_controller
   logic [3:0]  selected_round;
   logic [13:0] selected_count;
   logic [13:0] selected_start;
+  logic [7:0]  selected_stalls;
   logic        selected_resync;
   logic        packet_resync;
   logic        load_packet;
@@ -325,6 +331,7 @@ module recon_controller
       selected_round   <= '0;
       selected_count   <= '0;
       selected_start   <= '0;
+      selected_stalls  <= '0;
       packet_valid     <= 1'b0;
       packet_resync    <= 1'b0;
       packet_data      <= '0;
@@ -358,6 +365,7 @@ module recon_controller
         selected_round   <= rounds_used[report_core] + 4'd1;
         selected_count   <= request_count[report_core];
         selected_start   <= next_start[report_core];
+        selected_stalls  <= pick_report ? report_stalls[report_core] : 8'd0;
         if (pick_parser) begin
           selected_tag  <= parser_event_tag;
           selected_code <= parser_event_code;
@@ -382,7 +390,7 @@ module recon_controller
                           6'd0, selected_start, 14'd0};
         else
           packet_data <= {OUTPUT_STATUS, selected_tag, selected_code, 6'd0,
-                          released, unmatched, 26'd0};
+                          released, unmatched, selected_stalls, 18'd0};
       end else if (packet_ready) begin
         packet_valid <= 1'b0;
       end
@@ -435,6 +443,7 @@ module recon_controller
         request_count[i]  <= '0;
         rounds_used[i]    <= '0;
         report_code[i]    <= '0;
+        report_stalls[i]  <= '0;
         waited[i]         <= '0;
       end
       poisoned       <= '0;
@@ -463,6 +472,7 @@ module recon_controller
               core_state[i]     <= C_REPORT;
               report_request[i] <= 1'b0;
               report_code[i]    <= STATUS_REVEAL_TIMEOUT;
+              report_stalls[i]  <= 8'd0;
             end
           end
           C_REVEAL: begin
@@ -485,6 +495,8 @@ module recon_controller
                 core_state[i]     <= C_REPORT;
                 report_request[i] <= result_request;
                 report_code[i]    <= result_code;
+                report_stalls[i]  <= (result_code == STATUS_DECODE_FAILED || result_code == STATUS_WATCHDOG)
+                                     ? done_stalls : 8'd0;
                 request_count[i]  <= result_count;
               end
             end

@@ -25,6 +25,7 @@ module result_arbiter
   output logic                 result_done,
   output logic [1:0]           result_core,
   output logic [3:0]           result_outcome,
+  output logic [7:0]           result_stalls,
   output logic                 link_restart,
 
   // output FIFO
@@ -72,15 +73,18 @@ module result_arbiter
   // STATUS WORD
   logic [5:0]  status_iterations;
   logic [3:0]  status_outcome;
+  logic [7:0]  status_stalls;
   logic        status_forward;
   logic [63:0] header_word;
 
   assign status_iterations = result_data[chosen][19:14];
   assign status_outcome    = result_data[chosen][3:0];
+  assign status_stalls     = result_data[chosen][11:4];
+  assign result_stalls     = status_stalls;
   assign status_forward = status_outcome == OUTCOME_SUCCESS && !core_poisoned[chosen]
                           && !result_last[chosen];
   assign header_word    = {OUTPUT_FRAME, core_tag[chosen], status_iterations,
-                           core_rounds[chosen], released, 34'd0};
+                           core_rounds[chosen], released, 8'd0, status_stalls, 18'd0};
 
   // CONTROL
   logic idle_turn;

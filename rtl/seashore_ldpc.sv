@@ -424,6 +424,7 @@ module seashore_ldpc
   logic        result_done;
   logic [1:0]  result_core;
   logic [3:0]  result_outcome;
+  logic [7:0]  result_stalls;
   logic        link_restart;
   logic [7:0]  core_tag [4];
   logic [3:0]  core_rounds [4];
@@ -481,6 +482,7 @@ module seashore_ldpc
     .result_done          (result_done),
     .result_core          (result_core),
     .result_outcome       (result_outcome),
+    .result_stalls        (result_stalls),
     .link_restart         (link_restart),
     .core_tag             (core_tag),
     .core_rounds          (core_rounds),
@@ -676,6 +678,7 @@ module seashore_ldpc
     .result_done    (result_done),
     .result_core    (result_core),
     .result_outcome (result_outcome),
+    .result_stalls  (result_stalls),
     .link_restart   (link_restart),
     .push_valid     (output_push),
     .push_data      (output_push_data),
