@@ -23,16 +23,27 @@ ci-tests:
 	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_flow.py model
 
 # SIGN-OFF ON THE SOURCES
-# Both levels run the same bench, so they run side by side.
+# Both levels run the same bench, so they run side by side. Mutants start
+# once the bench passes at a level, since every run must pass unmutated.
+CI_LEVELS := seashore_ldpc ldpc_core
+CI_BENCH_PASSED = python3 -c "import json, sys; sys.exit(json.load(open('$(1)/report.json'))['checks']['bench']['status'] != 'pass')"
+
 ci-signoff:
 	@mkdir -p $(CI_DIR)/signoff
-	signoff run signoff/seashore_ldpc.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/seashore_ldpc \
-	  > $(CI_DIR)/signoff/seashore_ldpc.log 2>&1 & top=$$!; \
-	signoff run signoff/ldpc_core.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/ldpc_core \
-	  > $(CI_DIR)/signoff/ldpc_core.log 2>&1 & core=$$!; \
-	wait $$top; top_status=$$?; wait $$core; core_status=$$?; \
-	cat $(CI_DIR)/signoff/seashore_ldpc.log $(CI_DIR)/signoff/ldpc_core.log; \
-	test $$top_status -eq 0 -a $$core_status -eq 0
+	pids=""; for level in $(CI_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$$level \
+	    > $(CI_DIR)/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for level in $(CI_LEVELS); do cat $(CI_DIR)/signoff/$$level.log; done; \
+	test $$failed -eq 0
+	for level in $(CI_LEVELS); do \
+	  if $(call CI_BENCH_PASSED,$(CI_DIR)/signoff/$$level); then \
+	    signoff run signoff/$$level.toml --only mutants -j $(CI_JOBS) --out $(CI_DIR)/mutants/$$level || exit 1; \
+	  else \
+	    echo "$$level: mutants not run, since the bench does not pass yet (see signoff/pending)"; \
+	  fi; \
+	done
 
 # CORE PARTITION THROUGH PLACEMENT
 ci-core-place:
