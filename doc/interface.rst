@@ -83,8 +83,12 @@ Input packets
 -------------
 
 Every packet starts with a header word. Bits 63:60 give the type and bits
-59:52 the frame tag. Unused header bits must be zero; a packet with an unknown
-type is drained up to ``in_last`` and reported with status ``BAD_PACKET``.
+59:52 the frame tag. A packet with an unknown type is drained up to
+``in_last`` and reported with status ``BAD_PACKET``. Unused header bits must be
+zero. A configuration header that breaks this is ignored whole with
+``BAD_CONFIG``, a base-matrix header gives ``TABLE_ERROR``, a frame header
+``BAD_FRAME`` and a reveal header is drained and counted as unmatched. Bits
+above 14 of a table entry are ignored.
 
 .. list-table:: Input header word
    :header-rows: 1
@@ -118,7 +122,8 @@ b`` is bit ``b`` of word ``144 + m``. Syndrome bit ``384 l + r`` belongs to row
 The error rate ``q`` is in units of 1/1024. The frame's parameters come from
 rate-table entry ``min(q >> 4, 15)``. ``A`` and ``A_inv`` define the position
 permutation (see Initialization); a frame with ``A * A_inv mod 9216 != 1`` or
-``B >= 9216`` is refused with ``BAD_FRAME``. A frame packet whose ``in_last``
+``B >= 9216`` is refused with ``BAD_FRAME``. ``A`` and ``A_inv`` may be 9,216
+or more, and are reduced modulo 9,216 before use. A frame packet whose ``in_last``
 does not fall on payload word 180 is refused with ``BAD_FRAME``; the rest up to
 ``in_last`` is drained.
 
@@ -257,6 +262,18 @@ NO_CREDIT; the upstream then sends it again.
 Configuration, base-matrix and reveal packets are always taken, whatever the
 staging state. They need no credit and do not change ``released``.
 
+- A frame counts as dispatched when its last word has entered the core's
+  load register.
+- The ``released`` count in a BAD_FRAME, NO_CREDIT or NO_TABLE status already
+  includes that frame.
+- A frame whose header was taken while no valid table was in force never
+  reaches a core. It is released with NO_TABLE when its turn to be
+  dispatched comes.
+- After a link reset the block sends CREDIT once more, because one may have
+  been lost in the output FIFO. The upstream must accept repeated counts.
+- After a reset the parser takes no input until RESYNC has entered the
+  output FIFO.
+
 Ordering
 --------
 
@@ -286,6 +303,14 @@ which writes the revealed bits at their positions, sets R to R + count and
 decodes again from the start. When no rounds remain, DECODE_FAILED is sent.
 When reveal data has not arrived within the time-out, REVEAL_TIMEOUT is sent.
 Either way the core is freed.
+
+The time-out counts whole units of 1,024 core_clk cycles from the moment the
+reveal request is chosen for output, and expires after the programmed count
+plus one units, so it is never early and at most one unit late. ``rounds``
+goes up when reveal data matches. Reveal data shorter than its count, or cut
+by a reset, is padded with zero bits so the core's job still ends, and that
+frame's next result is reported as DECODE_FAILED. Extra payload words are
+drained.
 
 Decoding
 --------
@@ -364,7 +389,8 @@ on core_clk.
      - test_mode, scan_en, scan_in[1:0], scan_out[1:0], bist_start,
        bist_range[11:0], bist_inject, bist_done, bist_fail
 
-A load-channel job starts with header word 0, bits 31:28 giving the job.
+A load-channel job starts with header word 0, bits 31:28 giving the job. A
+table job's header carries n in bits 15:0, which the core does not need.
 
 .. list-table:: Load-channel jobs
    :header-rows: 1
@@ -490,7 +516,10 @@ every core and both staging slots are idle; otherwise ``refused`` is set and
 nothing else happens. A request that is already high when core_rst_n or
 trst_n ends does not start a run, because the engines must see it low first.
 After a run the block is as after a core reset: staging is empty, tables are
-invalid and RESYNC is sent.
+invalid and RESYNC is sent. The configuration registers keep their values.
+Besides idle cores and staging slots, a start needs the parser between
+packets and the dispatcher empty; the block holds traffic for four cycles
+before it tests for idle.
 
 Resets
 ------
@@ -517,8 +546,25 @@ FIFOs: the other side stops its reads and writes, clears its pointer in its
 own clock and resumes once both sides are out of reset. ``in_ready`` is low
 while either domain is in reset.
 
+``in_ready`` falls at once when core_rst_n is asserted, through its own
+link_clk reset synchronizer.
+
 After a reset of one side, input words are dropped up to ``in_last`` only if
-a packet was open at the west port when the reset came; the link side keeps
-that record through a core reset. A north packet cut by either reset ends
-with ``out_last`` and ``out_abort`` on a filler word, and the key store
-discards it. trst_n alone does not disturb traffic and does not start BIST.
+a packet was open at the west port when the reset came. The link side keeps
+that record through a reset of either side alone and clears it only when
+both resets are asserted together, which serves as the power-on reset; after
+that nothing is dropped and the upstream starts a new packet. A link reset
+alone makes the parser abandon the packet it was reading: a frame gives
+BAD_FRAME and releases its credit, a table gives TABLE_ERROR, and
+configuration words already applied stay.
+
+A north packet cut by either reset ends with ``out_last`` and ``out_abort`` on
+a filler word, and the key store discards it. After a link reset the rest of
+the cut result is discarded and the filler word leaves once the FIFO
+reopens, which can take a few hundred core_clk cycles. ``out_ready`` goes
+straight to the north register's load enable.
+
+trst_n alone does not disturb traffic and does not start BIST. MBIST_CTRL
+takes its new value when the TAP leaves Update-DR. Test-Logic-Reset selects
+IDCODE but leaves MBIST_CTRL, which only trst_n clears. ``tdo`` is 0 outside
+the Shift-IR and Shift-DR states.
