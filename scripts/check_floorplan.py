@@ -16,6 +16,7 @@ KEEPOUT_SHARE_PCT = 6.0
 KEEPOUT_TOLERANCE_PCT = 2.0
 SIGNAL_TOP_LAYER = "Metal5"
 CHAIN_MOST_FLOPS = 3500
+CHANNEL_MOST_UM = 40.0
 
 LEVELS = {
     "ldpc_core": {
@@ -41,6 +42,7 @@ LEVELS = {
             "u_core3": ("N", "north", "south"),
         },
         "chains": 10,
+        "channels": [("u_core0", "u_core1"), ("u_core2", "u_core3")],
         "keepout": True,
         "utilization": False,
     },
@@ -350,7 +352,7 @@ def check_macros(results, design, masters, level):
             for short in targets:
                 if re.search(rf"(^|[/.]){short}([/.]|$)", name.replace("\\", "")):
                     found.setdefault(short, []).append(name)
-    centres = {}
+    centres, boxes = {}, {}
     for short, (orient, face, row) in targets.items():
         names = found.get(short, [])
         if len(names) != 1:
@@ -358,6 +360,7 @@ def check_macros(results, design, masters, level):
             continue
         master, status, x, y, placed = design.components[names[0]]
         box = outline(design, masters, names[0])
+        boxes[short] = box
         centres[short] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, row)
         facing = pins_face(masters, master, placed)
         results.check(f"macros/{short}", placed == orient and facing == face and status in ("PLACED", "FIXED"),
@@ -367,6 +370,16 @@ def check_macros(results, design, masters, level):
         north = min(y for _, y, row in centres.values() if row == "north")
         results.check("macros/rows", south < north, "south-row macros lie below the north row" if south < north else
                       "a south-row macro lies above a north-row one")
+    for west, east in LEVELS[level].get("channels", []):
+        if west not in boxes or east not in boxes:
+            results.check(f"channels/{west}-{east}", False, "a macro of the pair is missing")
+            continue
+        one, other = sorted((boxes[west], boxes[east]))
+        channel = other[0] - one[2]
+        side_by_side = min(one[3], other[3]) - max(one[1], other[1]) > 0
+        results.check(f"channels/{west}-{east}", side_by_side and 0 <= channel <= CHANNEL_MOST_UM,
+                      f"{channel:.1f} um between them" + ("" if side_by_side else ", not side by side")
+                      + f" (at most {CHANNEL_MOST_UM:g} um)")
 
 
 def check_keepout(results, design):

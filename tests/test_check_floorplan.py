@@ -46,6 +46,7 @@ def test_good_layout(level, layout):
     ("ldpc_core", "core.def", "metal6.mk", "layers/setting"),
     ("seashore_ldpc", "top_pin_out_west.def", None, "pins/side"),
     ("seashore_ldpc", "top_orientation.def", None, "macros/u_core2"),
+    ("seashore_ldpc", "top_channel_wide.def", None, "channels/u_core0-u_core1"),
     ("seashore_ldpc", "top_keepout_missing.def", None, "keepout"),
     ("seashore_ldpc", "top_keepout_small.def", None, "keepout/size"),
     ("seashore_ldpc", "top_keepout_layer.def", None, "keepout/layers"),
