@@ -235,13 +235,13 @@ def via_distance(via, point):
     return math.hypot((box[0] + box[2]) / 2 - point[0], (box[1] + box[3]) / 2 - point[1])
 
 
-def worst_drop(net, path, supply):
+def worst_drop(path, supply):
     """The worst static drop in volts on a rail, from the solver's voltage at each cell pin."""
     with open(path) as file:
         volts = [float(row["Voltage"]) for row in csv.DictReader(file)]
     if not volts:
         raise ValueError(f"{path} has no voltages")
-    ground = abs(max(volts)) < abs(supply - min(volts)) and max(volts) < supply / 2
+    ground = max(volts) < supply / 2
     return max(volts) if ground else supply - min(volts)
 
 
@@ -303,7 +303,7 @@ def main():
             check_density(results, f"{level}/{net}", current, layers, shapes, vias, all_vias, factor)
             voltage = current.replace(".current.csv", ".voltage.csv")
             try:
-                drop = worst_drop(net, voltage, arguments.supply) * factor
+                drop = worst_drop(voltage, arguments.supply) * factor
             except (OSError, ValueError, KeyError) as error:
                 results.check(f"drop/{level}/{net}", False, f"no voltages: {error}")
                 continue

@@ -43,7 +43,7 @@ foreach lib $::env(FLAT_LIBS) {
 }
 read_verilog $::env(FLAT_CORE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design seashore_ldpc
+link_design -hier seashore_ldpc
 
 # PARASITICS
 # The top's file covers its own nets; each partition's file is read under its
