@@ -4,3 +4,4 @@ top-place-1,e2c71bc,seashore_ldpc,place,0.547,0.000,-0.652,,,312126,72.0,"first 
 top-place-2,ca53baf,seashore_ldpc,place,1.757,0.000,-0.655,,,313242,71.9,"placement in the functional view (test_mode and scan_en held); core abstract (estimate); ideal clocks; view with test pins free -17.075; hold into the staging SRAMs before repair (fast -0.279); 4263 registers; 16054 cells, 15808 without ties; die 4608.16 x 4609.54 um"
 core-grid-1,39edda7,ldpc_core,place,0.929,0.000,-0.701,,,634185,52.7,"TopMetal1 pitch 75.6 to 37.8 um; static drop at typical with estimated activity (43.4 mW) VDD 0.29 to 0.15%, VSS 0.49 to 0.13%; hold before repair (fast -0.291); 6546 flops; 31538 cells, 31309 without ties"
 top-synth-test-pins,c89e71e,seashore_ldpc,synth,-0.550,-6.479,,,,,,"synthesis with the test pins free as the layout flow reads them; before the constraint fix -14.944 (test_mode to the cores' reset pins); 13809 cells, 4299 registers"
+own-checks-1,3ea7949,seashore_ldpc,cts,1.702,0.000,-0.332,,,,,"own checks on the layouts in progress (core routed, top after its tree), built from flow scripts not yet committed; flat timing with the routed core's parasitics (one RC for both corners) and none at the top; shift hold -1.248 at the TAP inputs; scan_out unknown after reset (tail flops); current and drop from an own analysis at estimated activity (estimate)"
