@@ -20,7 +20,7 @@ ci: ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early
 
 # OWN TESTS
 ci-tests:
-	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_flow.py model
+	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_flow.py tests/test_own_checks.py model
 
 # SIGN-OFF ON THE SOURCES
 # Both levels run the same bench, so they run side by side. Mutants start
