@@ -100,6 +100,28 @@ def read_vias(path, scale):
     return placed
 
 
+def supply_ports(path, scale):
+    """(layer, box) of every shape of the layout's own supply pins, in um. The analysis feeds a net over them."""
+    with open(path) as file:
+        text = file.read()
+    shapes = []
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.S | re.M)
+    for statement in re.split(r";\s*(?=-|\Z)", section[1] if section else ""):
+        if not re.search(r"\+\s*USE\s+(POWER|GROUND)", statement):
+            continue
+        for port in re.split(r"\+\s*PORT\b", statement):
+            place = re.search(r"\+\s*(?:FIXED|PLACED|COVER)\s+\(\s*([-\d]+)\s+([-\d]+)\s*\)\s+(\w+)", port)
+            if not place:
+                continue
+            a, b, c, d = ROTATIONS.get(place[3], ROTATIONS["N"])
+            for layer, *corners in re.findall(r"\+\s*LAYER\s+(\S+)\s+\(\s*([-\d]+)\s+([-\d]+)\s*\)\s*\(\s*([-\d]+)\s+([-\d]+)\s*\)", port):
+                x0, y0, x1, y1 = (int(value) for value in corners)
+                points = [(int(place[1]) + a * x + b * y, int(place[2]) + c * x + d * y) for x, y in ((x0, y0), (x1, y1))]
+                shapes.append((layer, tuple(value / scale for value in (min(p[0] for p in points), min(p[1] for p in points),
+                                                                       max(p[0] for p in points), max(p[1] for p in points)))))
+    return shapes
+
+
 def supply_pins(paths):
     """{macro: [(layer, box)]} of the supply pins of each block in the LEF files, in um."""
     pins = defaultdict(list)
@@ -230,6 +252,10 @@ def check_density(results, net, path, layers, shapes, vias, all_vias, factor):
         results.check(f"density/{net}/unresolved", False, f"{len(unknown)} segments or vias not judged, such as {unknown[0]}")
 
 
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
 def via_distance(via, point):
     box = via[2][via[0]]
     return math.hypot((box[0] + box[2]) / 2 - point[0], (box[1] + box[3]) / 2 - point[1])
@@ -279,9 +305,12 @@ def main():
         by_layer = defaultdict(list)
         for layer, box in design.special_shapes:
             by_layer[layer].append(box)
+        for layer, box in supply_ports(layout, design.units):
+            by_layer[layer].append(box)
         for name, (master, status, x, y, orient) in design.components.items():
-            for layer, box in pins.get(master, []):
-                by_layer[layer].append(placed_box(box, masters[master], x, y, orient))
+            if master in masters and masters[master].kind == "BLOCK":
+                for layer, box in pins.get(master, []):
+                    by_layer[layer].append(placed_box(box, masters[master], x, y, orient))
         all_vias = read_vias(layout, design.units)
         for cut, cuts, boxes in all_vias:
             for layer, box in boxes.items():
@@ -291,8 +320,7 @@ def main():
         vias = {}
         for cut in {via[0] for via in all_vias}:
             numbers = [number for number, via in enumerate(all_vias) if via[0] == cut]
-            vias[cut] = Shapes([min(all_vias[number][2].values(), key=lambda box: -(box[2] - box[0]) * (box[3] - box[1])) for number in numbers],
-                               items=numbers)
+            vias[cut] = Shapes([max(all_vias[number][2].values(), key=area) for number in numbers], items=numbers)
         currents = sorted(glob.glob(os.path.join(folder, "*.current.csv")))
         if not currents:
             results.check(f"{level}/inputs", False, f"no NET.current.csv in {folder}")

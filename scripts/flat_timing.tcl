@@ -128,8 +128,18 @@ foreach group $groups {
     continue
   }
   set mean [expr {$sum($group) / $count($group)}]
-  puts [format "latency %s %s %s %s: %d registers, %.3f to %.3f ns, mean %.3f ns, %+.3f ns from the top's mean" \
-    $clock $mode $corner $group $count($group) $early($group) $late($group) $mean [expr {$mean - $top_mean}]]
+  set split ""
+  set clock_pin [get_pins -quiet $group/core_clk]
+  if {$clock_pin ne ""} {
+    set pin_late [get_property $clock_pin arrival_max_rise]
+    set pin_early [get_property $clock_pin arrival_min_rise]
+    if {[string is double -strict $pin_late] && [string is double -strict $pin_early]} {
+      set at_pin [expr {($pin_late + $pin_early) / 2}]
+      set split [format ", %.3f ns to its clock pin and %.3f ns inside" $at_pin [expr {$mean - $at_pin}]]
+    }
+  }
+  puts [format "latency %s %s %s %s: %d registers, %.3f to %.3f ns, mean %.3f ns%s, %+.3f ns from the top's mean" \
+    $clock $mode $corner $group $count($group) $early($group) $late($group) $mean $split [expr {$mean - $top_mean}]]
   if {abs($mean - $top_mean) > $window} {
     fail [format "%s mean latency %.3f ns from the top's, window %.3f ns" $group [expr {$mean - $top_mean}] $window]
   }

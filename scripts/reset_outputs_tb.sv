@@ -69,8 +69,8 @@ module reset_outputs_tb;
     return names;
   endfunction
 
-  // Every reset is held twice its minimum low time, and the outputs are
-  // judged once the slowest synchronizer (tck, two stages) has released.
+  // Every reset is held at least twice its minimum low time, and the outputs
+  // are judged once the slowest synchronizer (tck, two stages) has released.
   int unsigned samples;
   int unsigned misses;
   string first_miss;

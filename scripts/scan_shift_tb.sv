@@ -1,9 +1,8 @@
 `timescale 1ns / 1ps
 
-// Chain lengths come as plusargs (+length_0=N and so on) from the stitching
-// reports. CORE_LEVEL shifts through the partition alone, on core_clk.
 module scan_shift_tb;
 
+  // CORE_LEVEL shifts through the partition alone, clocked on core_clk.
 `ifdef CORE_LEVEL
   localparam int CHAINS = 2;
 `else
@@ -80,6 +79,8 @@ module scan_shift_tb;
   initial begin
     failed = 0;
     longest = 0;
+
+    // Lengths from the stitching reports, as +length_0=N and so on.
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length_%0d=%%d", chain), lengths[chain])) begin
         $display("SCAN SHIFT FAIL: no length for chain %0d", chain);
