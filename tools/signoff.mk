@@ -7,7 +7,7 @@ OWN_CORNERS := slow fast
 
 SIGNOFF_CORE_RUN ?= $(SIGNOFF_DIR)/ldpc_core
 SIGNOFF_TOP_RUN ?= $(SIGNOFF_DIR)/seashore_ldpc
-SIGNOFF_CORE_TARGET ?= core-gds
+SIGNOFF_CORE_TARGET ?= core-final
 SIGNOFF_TOP_TARGET ?= top-gds
 
 OWN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
