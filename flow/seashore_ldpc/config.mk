@@ -27,6 +27,7 @@ export MACRO_PLACE_HALO    = 10 10
 export TAPCELL_TCL         = $(dir $(DESIGN_CONFIG))rows.tcl
 export PDN_TCL             = $(dir $(DESIGN_CONFIG))pdn.tcl
 export POST_PDN_TCL        = $(dir $(DESIGN_CONFIG))taps.tcl
+export POST_FLOORPLAN_TCL  = $(dir $(DESIGN_CONFIG))scan_swap.tcl
 
 # PLACEMENT
 export PLACE_DENSITY           = 0.55
@@ -34,6 +35,7 @@ export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))regions.tcl
 export PRE_IO_PLACEMENT_TCL    = $(dir $(DESIGN_CONFIG))pins.tcl
+export POST_GLOBAL_PLACE_TCL   = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
 export HOLD_SLACK_MARGIN       = 0.1
 
 # ROUTING
