@@ -36,7 +36,16 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))regions.tcl
 export PRE_IO_PLACEMENT_TCL    = $(dir $(DESIGN_CONFIG))pins.tcl
 export POST_GLOBAL_PLACE_TCL   = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
-export HOLD_SLACK_MARGIN       = 0.1
+
+# CLOCK TREE
+# No CTS_BUF_DISTANCE: at 160 um the tree builder chained buffers to 53
+# levels and 4.0 ns of latency; without a limit it built 19 levels and
+# 2.6 ns, and limits of 800 um and more changed nothing.
+export CTS_CLUSTER_SIZE       = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(dir $(DESIGN_CONFIG))cts_prepare.tcl
+export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 0.1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
