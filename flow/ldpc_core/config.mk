@@ -46,6 +46,20 @@ export PDN_TCL = $(DESIGN_HOME)/ldpc_core/pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/ldpc_core/scan_stitch.tcl
 
+# CLOCK TREE
+# The root needs no distance between buffers: at the tree builder's least
+# (151 um) the tree was 27 to 32 cells deep, without it 7 to 8.
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.25
+export SKIP_CTS_REPAIR_TIMING = 1
+export REPAIR_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(DESIGN_HOME)/ldpc_core/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# FILL
+# Plain fill only, because the kit's decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -5,9 +5,24 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
+set placed [string match 3_* $::env(REPORT_STAGE)]
+set routed [string match 6_* $::env(REPORT_STAGE)]
+if {!$placed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {!$placed} {
+  set_propagated_clock [all_clocks]
+}
+
+# The final layout is timed on the flow's extraction, earlier stages on
+# estimates from the placement.
+if {$routed} {
+  read_spef $::env(RESULTS_DIR)/$::env(REPORT_STAGE).spef
+} else {
+  estimate_parasitics -placement
+}
 
 set mode $::env(REPORT_MODE)
 set corner $::env(CORNERS)
@@ -72,6 +87,20 @@ foreach {group pattern} {din */A_DIN* addr */A_ADDR* bist */A_BIST_*} {
   }
   puts $handle [format "figure sram_hold_%s_ns %.3f (%d pins below 0)" $group $worst $failing]
 }
+
+# CLOCK ARRIVALS
+if {!$placed} {
+  set clock [get_name [lindex [all_clocks] 0]]
+  set register_arrival [mean_clock_arrival $clock]
+  puts $handle [format "figure clock_mean_arrival_ns %.3f" $register_arrival]
+  foreach pin [get_pins -quiet *.u_macro/A_CLK] {
+    with_output_to_variable arrival [list report_arrival -digits 4 $pin]
+    if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $arrival -> early late]} {
+      puts $handle [format "figure sram_clock_lead_ns %s %.3f" [get_full_name $pin] \
+        [expr {$register_arrival - ($early + $late) / 2}]]
+    }
+  }
+}
 close $handle
 
 # PATHS
@@ -79,3 +108,10 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $report
 report_checks -path_delay min -to [get_pins $sram_inputs] -group_path_count 10 -format end >> $report
 report_checks -path_delay min -to [get_pins $sram_inputs] -fields {slew cap fanout} >> $report
+if {!$placed} {
+  with_output_to_variable skew report_clock_skew
+  with_output_to_variable latency report_clock_latency
+  set handle [open $report a]
+  puts $handle $skew$latency
+  close $handle
+}
