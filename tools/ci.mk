@@ -5,6 +5,7 @@
 
 CI_DIR ?= build/ci
 CI_JOBS ?= 4
+CI_MUTANT_JOBS ?= 7
 CI_SIGNOFF_CHECKS ?= lock,design,bench
 CI_MODES := func shift bist
 CI_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -29,7 +30,7 @@ CI_LEVELS := seashore_ldpc ldpc_core
 CI_BENCH_PASSED = python3 -c "import json, sys; sys.exit(json.load(open('$(1)/report.json'))['checks']['bench']['status'] != 'pass')"
 
 ci-signoff:
-	@mkdir -p $(CI_DIR)/signoff
+	@mkdir -p $(CI_DIR)/signoff $(CI_DIR)/mutants
 	pids=""; for level in $(CI_LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$$level \
 	    > $(CI_DIR)/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
@@ -37,13 +38,17 @@ ci-signoff:
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	for level in $(CI_LEVELS); do cat $(CI_DIR)/signoff/$$level.log; done; \
 	test $$failed -eq 0
-	for level in $(CI_LEVELS); do \
+	pids=""; for level in $(CI_LEVELS); do \
 	  if $(call CI_BENCH_PASSED,$(CI_DIR)/signoff/$$level); then \
-	    signoff run signoff/$$level.toml --only mutants -j $(CI_JOBS) --out $(CI_DIR)/mutants/$$level || exit 1; \
+	    signoff run signoff/$$level.toml --only mutants -j $(CI_MUTANT_JOBS) --out $(CI_DIR)/mutants/$$level \
+	      > $(CI_DIR)/mutants/$$level.log 2>&1 & pids="$$pids $$!"; \
 	  else \
-	    echo "$$level: mutants not run, since the bench does not pass yet (see signoff/pending)"; \
+	    echo "$$level: mutants not run, since the bench does not pass yet (see signoff/pending)" > $(CI_DIR)/mutants/$$level.log; \
 	  fi; \
-	done
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for level in $(CI_LEVELS); do cat $(CI_DIR)/mutants/$$level.log; done; \
+	test $$failed -eq 0
 
 # CORE PARTITION THROUGH PLACEMENT
 ci-core-place:
