@@ -77,6 +77,11 @@ from = ["core_rst_n", "link_rst_n", "trst_n"]
 modes = ["bist"]
 reason = "memory BIST runs with test_mode low, so the reset synchronizers work as in functional use"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, between the TAP's tck branch and the muxed clock trees"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
