@@ -1,5 +1,6 @@
 CORE_DIR := build/ldpc_core
-CORE_THREADS ?= 8
+CORE_THREADS ?= 4
+CORE_ROUTE_THREADS ?= 8
 CORE_RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 CORE_SDC := constraints/ldpc_core_func.sdc
 CORE_FLOW := flow/ldpc_core
@@ -18,6 +19,11 @@ OPENROAD ?= openroad
 CORE_NETLIST := $(CORE_DIR)/synth/ldpc_core.v
 CORE_FLOORPLAN_DEF := $(CORE_DIR)/ldpc_core_floorplan.def
 CORE_PLACED_DEF := $(CORE_DIR)/ldpc_core_placed.def
+CORE_CTS_ODB := $(CORE_DIR)/ldpc_core_cts.odb
+CORE_GRT_ODB := $(CORE_DIR)/ldpc_core_grt.odb
+CORE_ROUTED_ODB := $(CORE_DIR)/ldpc_core_routed.odb
+CORE_FINAL_DEF := $(CORE_DIR)/ldpc_core_final.def
+CORE_FINAL_GDS := $(CORE_DIR)/ldpc_core_final.gds
 
 CORE_FLOORPLAN_INPUTS := $(CORE_NETLIST) $(CORE_SDC) $(CORE_FLOW)/config.mk \
   $(addprefix $(CORE_FLOW)/,floorplan.tcl tracks.tcl fastroute.tcl scan_swap.tcl macros.tcl pins.tcl rows.tcl pdn.tcl)
@@ -45,6 +51,7 @@ define core_key
 endef
 
 .PHONY: core-synth core-floorplan core-place core-report core-ir core-image core-abstract core-clean FORCE
+.PHONY: core-cts core-grt core-route core-final core-route-report core-route-image
 
 core-synth: $(CORE_NETLIST)
 core-floorplan: $(CORE_FLOORPLAN_DEF)
@@ -53,6 +60,12 @@ core-report: $(CORE_DIR)/reports/place_timing.rpt
 core-ir: $(CORE_DIR)/reports/place_ir.rpt
 core-image: $(CORE_DIR)/ldpc_core_placed.png
 core-abstract: $(CORE_DIR)/abstract/ldpc_core.lef
+core-cts: $(CORE_CTS_ODB)
+core-grt: $(CORE_GRT_ODB)
+core-route: $(CORE_ROUTED_ODB)
+core-final: $(CORE_FINAL_GDS)
+core-route-report: $(CORE_DIR)/reports/route_timing.rpt
+core-route-image: $(CORE_DIR)/ldpc_core_routed.png
 
 # SYNTHESIS
 $(CORE_DIR)/synth.key: FORCE
@@ -89,21 +102,65 @@ $(CORE_PLACED_DEF): $(CORE_DIR)/place.key $(CORE_FLOORPLAN_DEF)
 	env LAYOUT_ODB=$(CORE_DIR)/ldpc_core_placed.odb LAYOUT_DEF=$@ LAYOUT_VERILOG=$(CORE_DIR)/ldpc_core_placed.v \
 	  $(CORE_LAYPNR) $(CORE_FLOW)/write_def.tcl
 
+# CLOCK TREE
+# The tree, the early SRAM clocks, and setup and hold repair at both corners.
+$(CORE_DIR)/cts.key: $(CORE_DIR)/place.key FORCE
+	$(call core_key,$(CORE_DIR)/place.key $(CORE_FLOW)/cts_repair.tcl,)
+
+$(CORE_CTS_ODB): $(CORE_DIR)/cts.key $(CORE_PLACED_DEF)
+	$(CORE_ORFS) do-cts
+	cp $(CORE_RESULTS)/4_cts.odb $@
+	grep -E 'FLW-093|CTS-0901|RSZ-00(32|46)' $(CORE_LOGS)/4_1_cts.log
+
+# GLOBAL ROUTE
+$(CORE_GRT_ODB): $(CORE_CTS_ODB)
+	$(CORE_ORFS) do-grt
+	cp $(CORE_RESULTS)/5_1_grt.odb $@
+	grep -E 'GRT-9038|GRT-9011|GRT-0018' $(CORE_LOGS)/5_1_grt.log | tail -3
+
+# DETAILED ROUTE AND FILL
+$(CORE_ROUTED_ODB): $(CORE_GRT_ODB)
+	$(CORE_ORFS) NUM_CORES=$(CORE_ROUTE_THREADS) do-route
+	cp $(CORE_RESULTS)/5_route.odb $@
+	grep -E 'DRT-0199|ANT-000[12]' $(CORE_LOGS)/5_2_route.log | tail -3
+
+# FINAL LAYOUT
+# The flow writes 6_final.odb, .def, .v and .spef, then merges the GDS of the
+# cells and SRAMs. The kit's pin shapes are on datatype 2, where its decks
+# look for them, so the GDS is used as written.
+$(CORE_FINAL_GDS): $(CORE_ROUTED_ODB)
+	$(CORE_ORFS) do-finish
+	$(CORE_ORFS) do-gds
+	cp $(CORE_RESULTS)/6_final.def $(CORE_FINAL_DEF)
+	cp $(CORE_RESULTS)/6_final.v $(CORE_DIR)/ldpc_core_final.v
+	cp $(CORE_RESULTS)/6_final.gds $@
+
+$(CORE_FINAL_DEF): $(CORE_FINAL_GDS)
+
 # REPORTS
 # Each mode and corner is timed in a session of its own.
 CORE_MODES := func bist shift
 
-$(CORE_DIR)/reports/place_timing.rpt: $(CORE_PLACED_DEF) $(CORE_FLOW)/report.tcl \
-  $(foreach mode,$(CORE_MODES),constraints/ldpc_core_$(mode).sdc)
+# $(1): flow stage, $(2): name of the report
+define core_timing
 	@mkdir -p $(@D)
 	for mode in $(CORE_MODES); do for corner in slow fast; do \
-	  $(CORE_ORFS) run RUN_SCRIPT=$(abspath $(CORE_FLOW)/report.tcl) RUN_LOG_NAME_STEM=place_report_$${mode}_$$corner \
-	    CORNERS=$$corner REPORT_STAGE=3_place REPORT_MODE=$$mode REPORT_SDC=$(abspath constraints/ldpc_core_$$mode.sdc) \
-	    SDC_TEST_PINS=held > $(abspath $(@D))/place_report_$${mode}_$$corner.log 2>&1 \
-	    || { tail -30 $(@D)/place_report_$${mode}_$$corner.log; exit 1; }; \
+	  $(CORE_ORFS) run RUN_SCRIPT=$(abspath $(CORE_FLOW)/report.tcl) RUN_LOG_NAME_STEM=$(2)_report_$${mode}_$$corner \
+	    CORNERS=$$corner REPORT_STAGE=$(1) REPORT_MODE=$$mode REPORT_SDC=$(abspath constraints/ldpc_core_$$mode.sdc) \
+	    SDC_TEST_PINS=held > $(abspath $(@D))/$(2)_report_$${mode}_$$corner.log 2>&1 \
+	    || { tail -30 $(@D)/$(2)_report_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	cat $(foreach mode,$(CORE_MODES),$(CORE_REPORTS)/3_place_timing_$(mode)_slow.rpt $(CORE_REPORTS)/3_place_timing_$(mode)_fast.rpt) > $@
+	cat $(foreach mode,$(CORE_MODES),$(CORE_REPORTS)/$(1)_timing_$(mode)_slow.rpt $(CORE_REPORTS)/$(1)_timing_$(mode)_fast.rpt) > $@
 	grep '^figure' $@
+endef
+
+CORE_REPORT_INPUTS := $(CORE_FLOW)/report.tcl $(foreach mode,$(CORE_MODES),constraints/ldpc_core_$(mode).sdc)
+
+$(CORE_DIR)/reports/place_timing.rpt: $(CORE_PLACED_DEF) $(CORE_REPORT_INPUTS)
+	$(call core_timing,3_place,place)
+
+$(CORE_DIR)/reports/route_timing.rpt: $(CORE_FINAL_GDS) $(CORE_REPORT_INPUTS)
+	$(call core_timing,6_final,route)
 
 $(CORE_DIR)/reports/place_ir.rpt: $(CORE_PLACED_DEF) $(CORE_FLOW)/ir.tcl
 	@mkdir -p $(@D)
@@ -118,14 +175,20 @@ $(CORE_DIR)/ldpc_core_placed.png: $(CORE_PLACED_DEF) $(CORE_FLOW)/image.tcl
 	  $(OPENROAD) -no_splash -exit $(CORE_FLOW)/image.tcl > $(CORE_DIR)/image.log 2>&1 \
 	  || { tail -20 $(CORE_DIR)/image.log; exit 1; }
 
+$(CORE_DIR)/ldpc_core_routed.png: $(CORE_FINAL_DEF) $(CORE_FLOW)/image.tcl
+	env QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(CORE_LEFS)" LAYOUT_DEF=$(abspath $(CORE_FINAL_DEF)) LAYOUT_IMAGE=$(abspath $@) \
+	  LAYOUT_ROUTED=1 $(OPENROAD) -no_splash -exit $(CORE_FLOW)/image.tcl > $(CORE_DIR)/image_routed.log 2>&1 \
+	  || { tail -20 $(CORE_DIR)/image_routed.log; exit 1; }
+
 # PARTITION VIEWS
-# The test pins stay free, so the views also carry the scan arcs that the top times in shift.
-$(CORE_DIR)/abstract/ldpc_core.lef: $(CORE_PLACED_DEF) $(CORE_FLOW)/abstract.tcl $(CORE_SDC)
+# From the routed core, with extracted parasitics. The test pins stay free,
+# so the views also carry the scan arcs that the top times in shift.
+$(CORE_DIR)/abstract/ldpc_core.lef: $(CORE_FINAL_GDS) $(CORE_FLOW)/abstract.tcl $(CORE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(CORE_SDC) > $(@D)/ldpc_core_views.sdc
 	for corner in slow fast typ; do \
 	  $(CORE_ORFS) run RUN_SCRIPT=$(abspath $(CORE_FLOW)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_SOURCE=3_place ABSTRACT_SDC=$(abspath $(@D))/ldpc_core_views.sdc \
+	    CORNERS=$$corner ABSTRACT_SOURCE=6_final ABSTRACT_SDC=$(abspath $(@D))/ldpc_core_views.sdc \
 	    ABSTRACT_DIR=$(abspath $(@D)) > $(abspath $(@D))/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(@D)/abstract_$$corner.log; exit 1; }; \
 	done
