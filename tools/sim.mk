@@ -21,7 +21,7 @@ BENCH_BIN   = $(BENCH_BUILD)/verilator/Vseashore_tb
 # The random start state of reset_sweep comes from Verilator's own plusarg.
 bench_extra = $(if $(filter reset_sweep,$(1)),+verilator+rand+reset+2)
 
-.PHONY: bench bench-build bench-one bench-poppy
+.PHONY: bench bench-build bench-one bench-sim
 
 bench-build: $(BENCH_BIN)
 
@@ -57,7 +57,7 @@ bench-one: $(BENCH_BIN)
 	  +period_ns=$(BENCH_PERIOD)
 
 # Poppy compiles and runs in one step, in four states.
-bench-poppy:
+bench-sim:
 	mkdir -p $(BENCH_BUILD)
 	printf '%s\n' $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_SRAMS) $(BENCH_TB) > $(BENCH_BUILD)/bench.f
 	poppy sim -f $(BENCH_BUILD)/bench.f +define+FUNCTIONAL --top seashore_tb --seed $(BENCH_SEED) \
