@@ -127,3 +127,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   utl::info FLW 904 "Scan chain $chain: [llength $flops] flops"
 }
 global_connect
+
+# PORT BUFFERS
+# Kept from later repair, which removed one of them once and left scan_in[1]
+# on a flop's scan input with no buffer at the port.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach end {in out} {
+    [$block findInst scan_${end}_${chain}_buffer] setDoNotTouch 1
+  }
+}
