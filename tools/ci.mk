@@ -1,6 +1,7 @@
-# Checks of every landing: sign-off's quick groups on both levels, the
-# project's own tests, the core partition through placement with its gate,
-# equivalence of its placed netlist with the RTL, and the early sign-off runs.
+# Checks of every landing: sign-off's quick groups and mutants on both
+# levels, the project's own tests, the core partition through placement with
+# its gate, equivalence of its placed netlist with the RTL, the early sign-off
+# runs, and the placed top against its floorplan and scan targets.
 # A step stops the run at its first failure and its output says what failed.
 
 CI_DIR ?= build/ci
@@ -16,8 +17,8 @@ CI_CORE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('de
 
 .PHONY: ci ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top-floorplan
 
-ci: ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top-floorplan
+	@echo "ci: 7 passed, 0 failed"
 
 # OWN TESTS
 ci-tests:
@@ -107,15 +108,14 @@ ci-core-equiv:
 	  grep -i "verdict" run.log | tail -3; test $$status -eq 0
 
 # EARLY SIGN-OFF
-# The core on its placed DEF; the top on its synthesized netlist, which takes
-# the core's timing views from the placed partition.
+# The core on its placed DEF. The top is placed on the views of the routed
+# core, with its scan chains stitched, and judged on that DEF.
 ci-early:
 	signoff run signoff/ldpc_core.toml --early $(CORE_PLACED_DEF) -j $(CI_JOBS) --out $(CI_DIR)/early/ldpc_core
-	$(MAKE) --no-print-directory core-abstract top-synth
-	signoff run signoff/seashore_ldpc.toml --early $(TOP_NETLIST) -j $(CI_JOBS) --out $(CI_DIR)/early/seashore_ldpc
+	$(MAKE) --no-print-directory top-place
+	signoff run signoff/seashore_ldpc.toml --early $(TOP_PLACED_DEF) -j $(CI_JOBS) --out $(CI_DIR)/early/seashore_ldpc
 
 # TOP FLOORPLAN AND SCAN TARGETS
-# Outside CI, since the top is not placed there.
 ci-top-floorplan:
 	python3 scripts/check_floorplan.py --level seashore_ldpc --def $(TOP_PLACED_DEF) --config $(TOP_FLOW)/config.mk \
 	  $(foreach lef,$(CORE_LEFS) $(TOP_CORE_DIR)/ldpc_core.lef,--lef $(lef)) --block ldpc_core=$(CORE_PLACED_DEF)
