@@ -77,13 +77,12 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck] 11.36
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 
-# The chains of the link_clk domain start and end in flops on the tck
-# branch. In functional use these hops are never exercised, and the same
-# bound keeps them from pulling placement.
+# The scan chain of the link_clk domain starts in a flop on the tck branch.
+# In functional use that hop is never exercised, and the same bound keeps it
+# from pulling placement. The chain ends on core_clk flops, so no path runs
+# from link_clk back to tck.
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks link_clk] 16.0
 set_false_path -hold -from [get_clocks tck] -to [get_clocks link_clk]
-set_max_delay -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks tck] 16.0
-set_false_path -hold -from [get_clocks link_clk] -to [get_clocks tck]
 
 # TEST PINS IN THE LAYOUT FLOW
 # With the test pins free, test_mode only switches the clock muxes and the
