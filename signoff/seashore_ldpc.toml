@@ -28,12 +28,11 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
-# The partition's Liberty is named here once its typical view is written
-# beside the slow and fast ones, since every corner needs a view.
 [[macro]]
 name = "ldpc_core"
 lef = "build/ldpc_core/abstract/ldpc_core.lef"
 gds = "build/ldpc_core/ldpc_core_final.gds"
+lib = { slow = "build/ldpc_core/abstract/ldpc_core_slow.lib", typical = "build/ldpc_core/abstract/ldpc_core_typ.lib", fast = "build/ldpc_core/abstract/ldpc_core_fast.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
