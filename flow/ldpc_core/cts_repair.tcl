@@ -81,7 +81,7 @@ proc add_branch {block master name net from to spacing} {
       set x $to_x
       set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($distance - $along_x)}]
     }
-    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer_$index]
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input_net
@@ -141,7 +141,7 @@ foreach name $srams {
   set best ""
   set best_error 1e9
   foreach net $tree_nets {
-    lassign [add_branch $block $branch_master ${name}_clock $net [nearest_pin $net {*}$pin_xy] $pin_xy \
+    lassign [add_branch $block $branch_master [string map {. _} $name]_clock $net [nearest_pin $net {*}$pin_xy] $pin_xy \
       $branch_spacing] buffers sram_net
     foreach pin {A_CLK A_BIST_CLK} {
       [$inst findITerm $pin] connect $sram_net
@@ -157,7 +157,7 @@ foreach name $srams {
     }
     remove_branch $buffers
   }
-  lassign [add_branch $block $branch_master ${name}_clock $best [nearest_pin $best {*}$pin_xy] $pin_xy \
+  lassign [add_branch $block $branch_master [string map {. _} $name]_clock $best [nearest_pin $best {*}$pin_xy] $pin_xy \
     $branch_spacing] buffers sram_net
   foreach pin {A_CLK A_BIST_CLK} {
     [$inst findITerm $pin] connect $sram_net
