@@ -255,9 +255,16 @@ keeps ``sent``, the frame packets it has sent, and may send a frame while
 time ``released`` changes; several changes may merge into one packet. After a
 reset of core_rst_n (alone or with link_rst_n) and after memory BIST, staging
 is empty, ``released`` is zero and the block sends RESYNC before it takes any
-input word. On RESYNC the upstream sets ``sent`` to zero. A frame sent between
-the reset and the upstream's receipt of RESYNC can be refused once with
-NO_CREDIT; the upstream then sends it again.
+input word. Both counts restart at the reset: the upstream, which the chip's
+reset control tells of the block's resets, counts in ``sent`` only the frames
+it sends after the reset, and takes RESYNC as the first report of the new
+counts. Frames sent before the reset are lost. Because ``in_ready`` stays low
+from the reset until RESYNC has been queued, no word sent after the reset is
+taken before RESYNC.
+
+A status packet about an input packet (NO_CREDIT, BAD_FRAME, BAD_CONFIG,
+BAD_PACKET, TABLE_ERROR) carries that packet's header tag field; status about
+a frame carries the frame's tag; CREDIT and RESYNC carry tag 0.
 
 Configuration, base-matrix and reveal packets are always taken, whatever the
 staging state. They need no credit and do not change ``released``.
