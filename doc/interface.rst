@@ -216,7 +216,7 @@ DECODE_FAILED and WATCHDOG status, and zero elsewhere. ``released`` and
      - a staging slot was released; no tag
    * - 1
      - RESYNC
-     - sent once after every core reset and after memory BIST; counts restart
+     - sent once after every reset of core_rst_n or link_rst_n and after memory BIST; counts restart
    * - 2
      - DECODE_FAILED
      - the frame failed after the last reveal round
@@ -252,15 +252,19 @@ The block has two staging slots. ``released`` counts frame packets that have
 left staging: dispatched to a core, or refused for any reason. The upstream
 keeps ``sent``, the frame packets it has sent, and may send a frame while
 ``sent - released`` (modulo 256) is below 2. A CREDIT status is queued each
-time ``released`` changes; several changes may merge into one packet. After a
-reset of core_rst_n (alone or with link_rst_n) and after memory BIST, staging
-is empty, ``released`` is zero and the block sends RESYNC before it takes any
-input word. Both counts restart at the reset: the upstream, which the chip's
-reset control tells of the block's resets, counts in ``sent`` only the frames
-it sends after the reset, and takes RESYNC as the first report of the new
-counts. Frames sent before the reset are lost. Because ``in_ready`` stays low
-from the reset until RESYNC has been queued, no word sent after the reset is
-taken before RESYNC.
+time ``released`` changes; several changes may merge into one packet.
+
+Every reset of core_rst_n or link_rst_n, alone or together, and every memory
+BIST run restarts both counts. The block sends RESYNC before it takes any
+input word after the reset. Its ``released`` field is minus the number of
+frames still staged, modulo 256: zero after a core reset or BIST, which empty
+staging, and 0, 255 or 254 after a link reset alone, which keeps staged
+frames. The upstream, which the chip's reset control tells of the block's
+resets, counts in ``sent`` only the frames it sends after the reset, and takes
+RESYNC as the first report of the new counts. Frames sent before the reset
+that are not staged are lost, including any still in the input FIFO. Because
+the parser takes no input from the reset until RESYNC has been queued, no
+word sent after the reset is taken before RESYNC.
 
 A status packet about an input packet (NO_CREDIT, BAD_FRAME, BAD_CONFIG,
 BAD_PACKET, TABLE_ERROR) carries that packet's header tag field; status about
@@ -276,8 +280,6 @@ staging state. They need no credit and do not change ``released``.
 - A frame whose header was taken while no valid table was in force never
   reaches a core. It is released with NO_TABLE when its turn to be
   dispatched comes.
-- After a link reset the block sends CREDIT once more, because one may have
-  been lost in the output FIFO. The upstream must accept repeated counts.
 - After a reset the parser takes no input until RESYNC has entered the
   output FIFO.
 
