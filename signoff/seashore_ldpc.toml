@@ -61,7 +61,7 @@ reason = "MBIST range and inject bits, taken at core_clk only as the synchronize
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_control.busy", "u_bist_control.finished", "u_bist_control.refused", "u_bist_control.core_failed*", "u_bist_control.stage_failed"]
+from = ["u_bist_control.busy", "u_bist_control.finished", "u_bist_control.failed", "u_bist_control.refused", "u_bist_control.core_failed*", "u_bist_control.stage_failed"]
 reason = "MBIST status levels, each through its own synchronizer into tck"
 
 [[crossing]]
