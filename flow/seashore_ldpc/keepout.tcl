@@ -19,7 +19,11 @@ foreach inst [$block getInsts] {
 }
 set keepout_llx [expr {$east_edge + $keepout_gap}]
 set keepout_width [expr {[$die xMax] - $keepout_llx}]
-set keepout_height [expr {int($keepout_share * $die_width * $die_height / $keepout_width)}]
+
+# The height is rounded up to a whole micron, because the grid's line ends
+# stop at the guard band and must lie on the manufacturing grid.
+set micron [ord::microns_to_dbu 1.0]
+set keepout_height [expr {$micron * int(ceil($keepout_share * $die_width * $die_height / $keepout_width / $micron))}]
 set keepout_ury [expr {[$die yMin] + $keepout_height}]
 
 # The obstructions reach 5 um past the blockage, so that the grid's line
