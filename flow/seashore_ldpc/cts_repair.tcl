@@ -1,15 +1,24 @@
 # CONSTRAINTS WITH THE TREE
 # The port delays count from the registers' mean clock arrival once the tree
 # exists, so the constraints are read again from their source. The delays
-# that the stage loaded were set before the tree and go first.
-set ::clock_tree_built 1
-foreach clock [all_clocks] {
-  unset_input_delay -clock $clock [all_inputs]
-  unset_output_delay -clock $clock [all_outputs]
+# that the stage loaded were set before the tree and go first. test_pins is
+# free for the flow view or held for functional use.
+proc read_constraints {test_pins} {
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  if {$test_pins eq "free"} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+  }
+  set ::env(SDC_TEST_PINS) $test_pins
+  read_sdc $::env(TOP_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 }
-read_sdc $::env(TOP_FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+set ::clock_tree_built 1
+read_constraints free
 
 # STAGING SRAM CLOCKS
 # The SRAMs' data input hold is worst at the slow corner, so their clock
@@ -104,9 +113,7 @@ proc best_candidate {candidates target} {
   lrange $best 1 end
 }
 
-set target [expr {$register_mean - $sram_lead}]
-foreach attempt {1 2} {
-  lassign [best_candidate $candidates $target] net arrival distance
+proc hang_srams {net} {
   foreach pin $::sram_clock_pins {
     if {[$pin getNet] ne "NULL"} {
       $pin disconnect
@@ -114,12 +121,24 @@ foreach attempt {1 2} {
     $pin connect $net
   }
   estimate_parasitics -placement
+}
+
+set target [expr {$register_mean - $sram_lead}]
+set best {}
+foreach attempt {1 2 3} {
+  lassign [best_candidate $candidates $target] net arrival distance
+  hang_srams $net
   set pin_arrival [slow_arrival [get_pins [[[lindex $::sram_clock_pins 0] getInst] getName]/A_CLK]]
   set lead [expr {$register_mean - $pin_arrival}]
   utl::info FLW 942 [format "SRAM clock on %s (driver at %.3f ns, %.0f um away): pins at %.3f ns, %.3f ns ahead of the registers' mean %.3f ns at slow" \
     [$net getName] $arrival $distance $pin_arrival $lead $register_mean]
+  if {![llength $best] || abs($lead - $sram_lead) < abs([lindex $best 1] - $sram_lead)} {
+    set best [list $net $lead]
+  }
   set target [expr {$target + $lead - $sram_lead}]
 }
+hang_srams [lindex $best 0]
+utl::info FLW 944 [format "SRAM clock kept on %s, %.3f ns ahead" [[lindex $best 0] getName] [lindex $best 1]]
 
 # RAW TCK BRANCH
 # In shift, the stream registers on the link_clk tree and the test pins'
@@ -186,6 +205,13 @@ for {set delays 0} {$delays <= 16} {incr delays} {
 }
 
 # REPAIR
+# In the flow view, tck's port delays count from the mean of every register
+# that tck reaches, through the clock muxes too. In functional use only the
+# raw tck branch counts, so hold at the test pins' registers is repaired in
+# that view as well before the flow view is read back for later stages.
 repair_timing_helper
+read_constraints held
+repair_timing_helper -hold
+read_constraints free
 detailed_placement
 check_placement

@@ -15,7 +15,7 @@ if {$tree} {
   set_propagated_clock [all_clocks]
 }
 if {[string match 5_route $stage] || [string match 6_* $stage]} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
 }
