@@ -51,3 +51,6 @@ export HOLD_SLACK_MARGIN      = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(dir $(DESIGN_CONFIG))fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))antenna.tcl
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1
