@@ -7,6 +7,7 @@
 TOP_DIR ?= build/seashore_ldpc
 TOP_THREADS ?= 8
 TOP_SDC := constraints/seashore_ldpc_func.sdc
+TOP_FLOW_VIEW := flow/seashore_ldpc/flow_view.sdc
 TOP_RTL_DIR ?= rtl
 TOP_FLOW := flow/seashore_ldpc
 TOP_RESULTS := $(TOP_DIR)/results/base
@@ -36,6 +37,7 @@ LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= openroad
 
 TOP_NETLIST := $(TOP_DIR)/synth/seashore_ldpc.v
+TOP_FLOW_SDC := $(TOP_DIR)/seashore_ldpc_flow.sdc
 TOP_FLOORPLAN_DEF := $(TOP_DIR)/seashore_ldpc_floorplan.def
 TOP_GLOBAL_DEF := $(TOP_DIR)/seashore_ldpc_global_place.def
 TOP_PLACED_DEF := $(TOP_DIR)/seashore_ldpc_placed.def
@@ -45,7 +47,7 @@ TOP_ROUTED_DEF := $(TOP_DIR)/seashore_ldpc_routed.def
 TOP_FINAL_DEF := $(TOP_DIR)/seashore_ldpc_final.def
 TOP_FINAL_GDS := $(TOP_DIR)/seashore_ldpc_final.gds
 
-TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) tools/top.mk $(TOP_FLOW)/config.mk $(TOP_CORE_FILES) \
+TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_VIEW) tools/top.mk $(TOP_FLOW)/config.mk $(TOP_CORE_FILES) \
   $(addprefix $(TOP_FLOW)/,floorplan.tcl tracks.tcl fastroute.tcl macros.tcl keepout.tcl rows.tcl pdn.tcl taps.tcl \
     tm2_check.tcl scan_swap.tcl clock_roots.tcl)
 TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.key $(addprefix $(TOP_FLOW)/,pins.tcl regions.tcl scan_stitch.tcl)
@@ -54,13 +56,14 @@ TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.key $(TOP_FLOW)/antenna.tcl
 
 # Every stage reads the constraints with test_mode and scan_en free, so that
 # repair also sees the shift paths. In that view the constraints leave
-# test_mode untimed and time scan_en against tck alone.
+# test_mode untimed and time scan_en against tck alone, and the flow's own
+# file cuts the clock pairs that meet only on the muxed trees.
 TOP_ORFS = cd $(TOP_DIR) && env SDC_TEST_PINS=free $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
   WORK_HOME=$(abspath $(TOP_DIR)) RESULTS_DIR=$(abspath $(TOP_RESULTS)) LOG_DIR=$(abspath $(TOP_LOGS)) \
   REPORTS_DIR=$(abspath $(TOP_REPORTS)) OBJECTS_DIR=$(abspath $(TOP_OBJECTS)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
-  TOP_FLOW_SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_OVERRIDES)
+  TOP_FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) $(TOP_VIEW_OVERRIDES)
 
 TOP_LAYPNR = $(LAYPNR) -no_splash -threads $(TOP_THREADS) -exit
 
@@ -89,12 +92,16 @@ top-route-image: $(TOP_DIR)/seashore_ldpc_routed.png
 
 # SYNTHESIS
 $(TOP_DIR)/synth.key: $(TOP_CORE_BUILD) FORCE
-	$(call top_key,$(TOP_RTL_FILES) tools/top_synth.tcl $(TOP_SDC) $(TOP_CORE_DIR)/ldpc_core_slow.lib,)
+	$(call top_key,$(TOP_RTL_FILES) tools/top_synth.tcl $(TOP_SDC) $(TOP_FLOW_VIEW) $(TOP_CORE_DIR)/ldpc_core_slow.lib,)
 
-$(TOP_NETLIST): $(TOP_DIR)/synth.key
+$(TOP_FLOW_SDC): $(TOP_SDC) $(TOP_FLOW_VIEW)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(TOP_NETLIST): $(TOP_DIR)/synth.key $(TOP_FLOW_SDC)
 	@mkdir -p $(@D)
 	rm -rf $(@D)/stages
-	env TOP_THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_SDC) SDC_TEST_PINS=free \
+	env TOP_THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_FLOW_SDC) SDC_TEST_PINS=free \
 	  $(GATESYN) tools/top_synth.tcl $@.tmp $(TOP_RTL_DIR) $(TOP_CORE_DIR)/ldpc_core_slow.lib $(@D)/stages > $(@D)/synth.log 2>&1 \
 	  || { tail -40 $(@D)/synth.log; exit 1; }
 	mv $@.tmp $@
@@ -108,7 +115,7 @@ $(TOP_FLOORPLAN_DEF): $(TOP_DIR)/floorplan.key
 	rm -rf $(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS) $(TOP_OBJECTS)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) do-1_synth do-floorplan
 	env LAYOUT_ODB=$(TOP_RESULTS)/2_floorplan.odb $(TOP_LAYPNR) $(TOP_FLOW)/tm2_check.tcl > $(TOP_DIR)/tm2_check.log 2>&1 \
 	  || { grep -E '^TM2' $(TOP_DIR)/tm2_check.log | tail -20; exit 1; }
@@ -175,7 +182,7 @@ $(TOP_DIR)/reports/place_timing.rpt: $(TOP_PLACED_DEF) $(TOP_FLOW)/report.tcl
 
 # Each view and corner is timed in a session of its own, on the stage named
 # by TOP_REPORT_STAGE (4_cts, 5_route or 6_final). The view "flow" is the
-# functional file with the test pins free.
+# layout flow's own.
 TOP_REPORT_STAGE ?= 4_cts
 TOP_VIEWS := flow func shift bist
 
@@ -183,7 +190,7 @@ top-stage-report:
 	@mkdir -p $(TOP_DIR)/reports
 	for view in $(TOP_VIEWS); do for corner in slow fast; do \
 	  sdc=constraints/seashore_ldpc_$$view.sdc; pins=held; \
-	  if [ $$view = flow ]; then sdc=$(TOP_SDC); pins=free; fi; \
+	  if [ $$view = flow ]; then sdc=$(TOP_FLOW_SDC); pins=free; fi; \
 	  ( $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/timing.tcl) RUN_LOG_NAME_STEM=$(TOP_REPORT_STAGE)_report_$${view}_$$corner \
 	    CORNERS=$$corner REPORT_STAGE=$(TOP_REPORT_STAGE) REPORT_MODE=$$view REPORT_SDC=$(abspath .)/$$sdc SDC_TEST_PINS=$$pins \
 	    REPORT_FILE=$(abspath $(TOP_DIR)/reports)/$(TOP_REPORT_STAGE)_timing_$${view}_$$corner.rpt > /dev/null 2>&1 ) \
