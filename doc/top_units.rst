@@ -131,8 +131,9 @@ packet's words.
 Status packets are selected in this order: RESYNC, a parser event, a dispatcher
 event, a core report (lowest core first), CREDIT. The counts in a packet are
 those after the selection took effect, so a BAD_FRAME or NO_CREDIT status
-already counts its own release. The parser takes no input word until RESYNC
-has entered the output FIFO.
+already counts its own release. RESYNC is selected only while both FIFOs are
+open, and the parser takes no input word until it has entered the output
+FIFO.
 
 Credit counting
 ---------------
@@ -140,10 +141,26 @@ Credit counting
 ``released`` increases by one for each frame packet that leaves staging: at the
 end of its frame job, or when it is refused (NO_CREDIT, BAD_FRAME, NO_TABLE).
 Up to two releases can fall in one cycle. Every change sets a pending CREDIT,
-and several changes merge into one packet. A CREDIT is also queued when the
-output FIFO opens again after a link-side restart, because one lost in that
-FIFO would leave the upstream waiting for credit it already has. ``released`` and ``unmatched`` are
-cleared by a core reset and at the end of a memory BIST run.
+and several changes merge into one packet.
+
+Each restart begins new counts. A core reset, the end of a memory BIST run and
+the core side seeing either FIFO close (a link reset alone) set a pending
+RESYNC and hold the parser. When RESYNC is selected, ``released`` is set to
+minus the number of slots in use after that cycle's dispatch, and
+``unmatched`` to zero. Each frame still staged then adds one as it leaves, so
+the count meets the upstream's new count of frames sent. We keep staged frames
+through a link reset because the cores and staging never saw it.
+
+- A parser event that is waiting when RESYNC is selected belongs to the old
+  counts. This is the BAD_FRAME of a frame that the link reset cut, or a
+  NO_CREDIT. Its status is still sent after RESYNC, but it adds nothing to
+  ``released``.
+- Words in the input FIFO are lost with it, including a frame header that the
+  parser had not yet taken. No count ever included that frame.
+- A pending CREDIT is dropped when RESYNC is selected, since RESYNC carries
+  the count.
+- A RESYNC still in the packet register when the link resets again leaves
+  ahead of the new one, and only the new one lets the parser go on.
 
 Clock domain crossings
 ----------------------
@@ -217,8 +234,9 @@ After a one-sided reset:
   ends it with a filler word carrying ``out_last`` and ``out_abort``, even when
   ``out_ready`` stays low until the core side is back. RESYNC follows.
 - link reset alone: the parser abandons the packet in progress. A frame is
-  refused with BAD_FRAME and releases its credit, a table is refused with
-  TABLE_ERROR, and a reveal job is padded as above. If the arbiter had a packet
+  refused with BAD_FRAME under the old counts, a table is refused with
+  TABLE_ERROR, and a reveal job is padded as above. RESYNC follows as
+  described under credit counting. If the arbiter had a packet
   open, or words in the output FIFO, it drops the rest of that core's result
   and sends a filler word with ``out_last`` and ``out_abort`` once the FIFO is
   open again.

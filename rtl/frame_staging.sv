@@ -48,6 +48,7 @@ module frame_staging
   output logic [8:0]          macro_address [2],
   output logic [31:0]         macro_data,
 
+  output logic [1:0]          staged,                // slots in use
   output logic                idle
 );
 
@@ -204,6 +205,7 @@ module frame_staging
 
   assign macro_data = write_data;
 
-  assign idle = (slot_state[0] == SLOT_FREE) && (slot_state[1] == SLOT_FREE) && !incoming_active;
+  assign staged = 2'(slot_state[0] != SLOT_FREE) + 2'(slot_state[1] != SLOT_FREE);
+  assign idle   = (staged == 2'd0) && !incoming_active;
 
 endmodule

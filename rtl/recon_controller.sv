@@ -57,11 +57,14 @@ module recon_controller
   input  logic [1:0]          result_core,
   input  logic [3:0]          result_outcome,
   input  logic [7:0]          result_stalls,
-  input  logic                link_restart,
   output logic [7:0]          core_tag [4],
   output logic [3:0]          core_rounds [4],
   output logic [3:0]          core_poisoned,
   output logic [7:0]          released,
+
+  // link side and staging
+  input  logic                link_open,       // both FIFOs open
+  input  logic [1:0]          staged,
 
   // status and request packets
   output logic                packet_valid,
@@ -262,6 +265,7 @@ module recon_controller
   // counts as they stand after the selection took effect.
   logic        resync_pending;
   logic        resync_sent;
+  logic        stale_event;             // parser event from before the last RESYNC
   logic        credit_pending;
   logic [7:0]  unmatched;
   logic        selected_valid;
@@ -302,7 +306,7 @@ module recon_controller
     end
   end
 
-  assign pick_resync   = select && resync_pending;
+  assign pick_resync   = select && resync_pending && link_open;
   assign pick_parser   = select && !resync_pending && parser_event_valid;
   assign pick_dispatch = select && !resync_pending && !parser_event_valid && dispatch_event_valid;
   assign pick_report   = select && !resync_pending && !parser_event_valid && !dispatch_event_valid
@@ -312,14 +316,16 @@ module recon_controller
 
   assign parser_event_ready   = pick_parser;
   assign dispatch_event_ready = pick_dispatch;
-  assign parser_release       = pick_parser && (parser_event_code == STATUS_NO_CREDIT
-                                                || parser_event_code == STATUS_BAD_FRAME);
+  assign parser_release       = pick_parser && !stale_event
+                                && (parser_event_code == STATUS_NO_CREDIT
+                                    || parser_event_code == STATUS_BAD_FRAME);
   assign release_count        = 2'(dispatched) + 2'(parser_release) + 2'(pick_dispatch);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resync_pending   <= 1'b1;
       resync_sent      <= 1'b0;
+      stale_event      <= 1'b0;
       credit_pending   <= 1'b0;
       released         <= '0;
       unmatched        <= '0;
@@ -337,24 +343,39 @@ module recon_controller
       packet_data      <= '0;
     end else begin
       // counts
+      // Every restart, a link reset alone included, begins a new count at
+      // RESYNC with released at minus the frames still staged. The parser
+      // event waiting then belongs to the old count, so its release is not
+      // added.
+      if (clear || !link_open) begin
+        resync_pending <= 1'b1;
+        resync_sent    <= 1'b0;
+      end else begin
+        if (pick_resync)
+          resync_pending <= 1'b0;
+        if (packet_valid && packet_ready && packet_resync && !(selected_valid && selected_resync))
+          resync_sent <= 1'b1;
+      end
+
       if (clear) begin
         released       <= '0;
         unmatched      <= '0;
         credit_pending <= 1'b0;
-        resync_pending <= 1'b1;
-        resync_sent    <= 1'b0;
+      end else if (pick_resync) begin
+        released       <= 8'(dispatched) - 8'(staged);
+        unmatched      <= '0;
+        credit_pending <= 1'b0;
+        stale_event    <= parser_event_valid;
       end else begin
         released <= released + 8'(release_count);
-        if (release_count != 2'd0 || link_restart)
+        if (release_count != 2'd0)
           credit_pending <= 1'b1;
         else if (pick_credit)
           credit_pending <= 1'b0;
         if (reveal_unmatched)
           unmatched <= unmatched + 8'd1;
-        if (pick_resync)
-          resync_pending <= 1'b0;
-        if (packet_valid && packet_ready && packet_resync)
-          resync_sent <= 1'b1;
+        if (pick_parser)
+          stale_event <= 1'b0;
       end
 
       // selection

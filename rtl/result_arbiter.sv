@@ -26,7 +26,6 @@ module result_arbiter
   output logic [1:0]           result_core,
   output logic [3:0]           result_outcome,
   output logic [7:0]           result_stalls,
-  output logic                 link_restart,
 
   // output FIFO
   output logic                 push_valid,
@@ -53,7 +52,6 @@ module result_arbiter
   logic        low_last;
   logic        abort_pending;
   logic        fifo_open_q;
-  logic        opened_before;         // the FIFO has been open since the core reset
 
   // ROUND ROBIN
   logic       have_result;
@@ -148,10 +146,6 @@ module result_arbiter
     endcase
   end
 
-  // The FIFO opening again after a link-side restart may have lost a CREDIT
-  // packet, so the controller sends the count once more.
-  assign link_restart = fifo_open && !fifo_open_q && opened_before;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= A_IDLE;
@@ -162,11 +156,8 @@ module result_arbiter
       low_last      <= 1'b0;
       abort_pending <= 1'b0;
       fifo_open_q   <= 1'b0;
-      opened_before <= 1'b0;
     end else begin
       fifo_open_q <= fifo_open;
-      if (fifo_open)
-        opened_before <= 1'b1;
 
       // A packet cut by a restart of the link side is closed with a filler
       // word once the FIFO opens again.

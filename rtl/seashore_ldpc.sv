@@ -283,6 +283,7 @@ module seashore_ldpc
   logic [31:0]         macro_data;
   logic [31:0]         macro_read_data [2];
   logic                staging_idle;
+  logic [1:0]          staged;
 
   frame_staging u_staging (
     .clk                (core_clock),
@@ -324,6 +325,7 @@ module seashore_ldpc
     .macro_we           (macro_we),
     .macro_address      (macro_address),
     .macro_data         (macro_data),
+    .staged             (staged),
     .idle               (staging_idle)
   );
 
@@ -425,7 +427,6 @@ module seashore_ldpc
   logic [1:0]  result_core;
   logic [3:0]  result_outcome;
   logic [7:0]  result_stalls;
-  logic        link_restart;
   logic [7:0]  core_tag [4];
   logic [3:0]  core_rounds [4];
   logic [3:0]  core_poisoned;
@@ -434,6 +435,7 @@ module seashore_ldpc
   logic [63:0] packet_data;
   logic        packet_ready;
   logic        controller_idle;
+  logic        link_open;
 
   recon_controller u_controller (
     .clk                  (core_clock),
@@ -483,11 +485,12 @@ module seashore_ldpc
     .result_core          (result_core),
     .result_outcome       (result_outcome),
     .result_stalls        (result_stalls),
-    .link_restart         (link_restart),
     .core_tag             (core_tag),
     .core_rounds          (core_rounds),
     .core_poisoned        (core_poisoned),
     .released             (released),
+    .link_open            (link_open),
+    .staged               (staged),
     .packet_valid         (packet_valid),
     .packet_data          (packet_data),
     .packet_ready         (packet_ready),
@@ -679,7 +682,6 @@ module seashore_ldpc
     .result_core    (result_core),
     .result_outcome (result_outcome),
     .result_stalls  (result_stalls),
-    .link_restart   (link_restart),
     .push_valid     (output_push),
     .push_data      (output_push_data),
     .push_ready     (output_push_ready),
@@ -706,6 +708,8 @@ module seashore_ldpc
     .rd_ready (output_pop_ready),
     .rd_open  (output_pop_open)
   );
+
+  assign link_open = word_open && output_fifo_open;
 
   link_tx u_link_tx (
     .clk       (link_clock),
