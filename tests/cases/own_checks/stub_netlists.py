@@ -104,7 +104,7 @@ def top(unknown_output=False, late_partitions=False):
     for chain in range(10):
         head = f"head{chain}"
         text += f"  wire {head};\n"
-        text += flop(f"scan_head{chain}", "tck", "in_valid_late", "core_rst_n", head, f"scan_in[{chain}]", "scan_en")
+        text += flop(f"scan_head{chain}", "tck", head, "core_rst_n", head, f"scan_in[{chain}]", "scan_en")
         before_tail = head
         if chain < 8:
             partition, partition_chain = divmod(chain, 2)
@@ -112,7 +112,7 @@ def top(unknown_output=False, late_partitions=False):
                      f".X(core{partition}_scan_in[{partition_chain}]));\n")
             before_tail = f"core{partition}_scan_out[{partition_chain}]"
         text += f"  wire tail{chain};\n"
-        text += flop(f"scan_tail{chain}", "tck", "in_valid_late", "core_rst_n", f"tail{chain}", before_tail, "scan_en")
+        text += flop(f"scan_tail{chain}", "tck", f"tail{chain}", "core_rst_n", f"tail{chain}", before_tail, "scan_en")
         text += f"  sg13g2_dlygate4sd3_1 scan_out_delay{chain} (.A(tail{chain}), .X(scan_out[{chain}]));\n"
     return text + "endmodule\n"
 
