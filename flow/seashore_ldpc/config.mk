@@ -36,6 +36,9 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))regions.tcl
 export PRE_IO_PLACEMENT_TCL    = $(dir $(DESIGN_CONFIG))pins.tcl
 export POST_GLOBAL_PLACE_TCL   = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
+# Extracted wires load the staging SRAMs' outputs about 1% above the
+# estimate that repair works from, so repair keeps 10% of each limit in hand.
+export CAP_MARGIN              = 10
 
 # CLOCK TREE
 # No CTS_BUF_DISTANCE: at 160 um the tree builder chained buffers to 53
@@ -51,6 +54,6 @@ export HOLD_SLACK_MARGIN      = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(dir $(DESIGN_CONFIG))fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))antenna.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))grt_prepare.tcl
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

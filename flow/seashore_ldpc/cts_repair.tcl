@@ -1,24 +1,7 @@
 # CONSTRAINTS WITH THE TREE
 # The port delays count from the registers' mean clock arrival once the tree
-# exists, so the constraints are read again from their source. The delays
-# that the stage loaded were set before the tree and go first. test_pins is
-# free for the flow view or held for functional use.
-proc read_constraints {test_pins} {
-  foreach clock [all_clocks] {
-    unset_input_delay -clock $clock [all_inputs]
-    unset_output_delay -clock $clock [all_outputs]
-  }
-  if {$test_pins eq "free"} {
-    unset_case_analysis [get_ports {test_mode scan_en}]
-  }
-  set ::env(SDC_TEST_PINS) $test_pins
-  read_sdc $::env(TOP_FLOW_SDC)
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-}
-
-set ::clock_tree_built 1
-read_constraints free
+# exists, so the constraints are read again, in both modes.
+source [file join [file dirname [info script]] modes.tcl]
 
 # STAGING SRAM CLOCKS
 # The SRAMs' data input hold is worst at the slow corner, so their clock
@@ -205,13 +188,6 @@ for {set delays 0} {$delays <= 16} {incr delays} {
 }
 
 # REPAIR
-# In the flow view, tck's port delays count from the mean of every register
-# that tck reaches, through the clock muxes too. In functional use only the
-# raw tck branch counts, so hold at the test pins' registers is repaired in
-# that view as well before the flow view is read back for later stages.
 repair_timing_helper
-read_constraints held
-repair_timing_helper -hold
-read_constraints free
 detailed_placement
 check_placement

@@ -3,7 +3,8 @@
 # well as its own functional clock. Paths that start on one of these clocks
 # and end on the other there occur in no mode: in shift both ends run on
 # tck, in functional use neither does. They are cut in the layout flow's
-# view only, where they would otherwise steer placement and repair.
+# view only, which synthesis and placement read, where they would otherwise
+# steer both.
 
 # No link_clk data reaches a register on the raw tck branch, because the
 # link_clk chain ends on core_clk flops.

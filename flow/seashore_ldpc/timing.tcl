@@ -87,15 +87,21 @@ foreach {group pattern} {din A_DIN* addr A_ADDR* bist A_BIST_*} {
 }
 
 # CLOCKS
-# Latency and skew over each clock's registers at the top, and the staging
-# SRAMs' clock pins against the core_clk registers' mean.
+# Latency and skew over each clock's registers at the top, the SRAMs left
+# out, and the staging SRAMs' clock pins against the core_clk registers'
+# mean.
 if {$tree} {
   foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     set found [::clock_arrival::sinks $clock]
     if {![dict exists $found $corner]} {
       continue
     }
-    set times [dict values [dict get $found $corner]]
+    set times {}
+    dict for {pin time} [dict get $found $corner] {
+      if {![string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+        lappend times $time
+      }
+    }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     puts $handle [format "figure clock_%s_latency_ns mean %.3f min %.3f max %.3f skew %.3f over %d registers" $clock $mean \
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
