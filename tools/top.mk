@@ -8,6 +8,7 @@ TOP_DIR ?= build/seashore_ldpc
 TOP_THREADS ?= 8
 TOP_SDC := constraints/seashore_ldpc_func.sdc
 TOP_FLOW_VIEW := flow/seashore_ldpc/flow_view.sdc
+TOP_SHIFT_SDC := constraints/seashore_ldpc_shift.sdc
 TOP_RTL_DIR ?= rtl
 TOP_FLOW := flow/seashore_ldpc
 TOP_RESULTS := $(TOP_DIR)/results/base
@@ -51,19 +52,21 @@ TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_VIEW) tools/top.mk 
   $(addprefix $(TOP_FLOW)/,floorplan.tcl tracks.tcl fastroute.tcl macros.tcl keepout.tcl rows.tcl pdn.tcl taps.tcl \
     tm2_check.tcl scan_swap.tcl clock_roots.tcl)
 TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.key $(addprefix $(TOP_FLOW)/,pins.tcl regions.tcl scan_stitch.tcl)
-TOP_CTS_INPUTS := $(TOP_DIR)/place.key $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl)
-TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.key $(TOP_FLOW)/antenna.tcl
+TOP_CTS_INPUTS := $(TOP_DIR)/place.key $(TOP_SHIFT_SDC) $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl modes.tcl)
+TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.key $(addprefix $(TOP_FLOW)/,grt_prepare.tcl antenna.tcl)
 
-# Every stage reads the constraints with test_mode and scan_en free, so that
-# repair also sees the shift paths. In that view the constraints leave
-# test_mode untimed and time scan_en against tck alone, and the flow's own
-# file cuts the clock pairs that meet only on the muxed trees.
+# Up to placement the stages read the constraints with test_mode and scan_en
+# free, so that they also see the shift paths. In that view the constraints
+# leave test_mode untimed and time scan_en against tck alone, and the flow's
+# own file cuts the clock pairs that meet only on the muxed trees. From the
+# clock tree on, repair reads the func and shift constraints as two modes.
 TOP_ORFS = cd $(TOP_DIR) && env SDC_TEST_PINS=free $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
   WORK_HOME=$(abspath $(TOP_DIR)) RESULTS_DIR=$(abspath $(TOP_RESULTS)) LOG_DIR=$(abspath $(TOP_LOGS)) \
   REPORTS_DIR=$(abspath $(TOP_REPORTS)) OBJECTS_DIR=$(abspath $(TOP_OBJECTS)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
-  TOP_FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) $(TOP_VIEW_OVERRIDES)
+  TOP_FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) TOP_FUNC_SDC=$(abspath $(TOP_SDC)) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
+  $(TOP_VIEW_OVERRIDES)
 
 TOP_LAYPNR = $(LAYPNR) -no_splash -threads $(TOP_THREADS) -exit
 
