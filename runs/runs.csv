@@ -5,3 +5,4 @@ top-place-2,ca53baf,seashore_ldpc,place,1.757,0.000,-0.655,,,313242,71.9,"placem
 core-grid-1,39edda7,ldpc_core,place,0.929,0.000,-0.701,,,634185,52.7,"TopMetal1 pitch 75.6 to 37.8 um; static drop at typical with estimated activity (43.4 mW) VDD 0.29 to 0.15%, VSS 0.49 to 0.13%; hold before repair (fast -0.291); 6546 flops; 31538 cells, 31309 without ties"
 top-synth-test-pins,c89e71e,seashore_ldpc,synth,-0.550,-6.479,,,,,,"synthesis with the test pins free as the layout flow reads them; before the constraint fix -14.944 (test_mode to the cores' reset pins); 13809 cells, 4299 registers"
 own-checks-1,3ea7949,seashore_ldpc,cts,1.702,0.000,-0.332,,,,,"own checks on the layouts in progress (core routed, top after its tree), built from flow scripts not yet committed; flat timing with the routed core's parasitics (one RC for both corners) and none at the top; shift hold -1.248 at the TAP inputs; scan_out unknown after reset (tail flops); current and drop from an own analysis at estimated activity (estimate)"
+top-route-1,60f96d3,seashore_ldpc,route,3.040,0.000,0.086,917,0,414013,72.4,"routed on the routed core's views; scan swap and ten chains (3302 and 972 flops at the top, 3275 through each core chain); repair in func and shift modes; staging SRAM clocks 0.78 ns early at slow; WNS and hold from the sign-off slack run, which with electrical passes but for the pending rows (setup 2.848 in shift at slow); overflow is the global router's total congestion; GDS with the four cores merged; DRC, LVS and the strict antenna deck not run; 19235 cells, 19002 without ties"
