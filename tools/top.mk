@@ -161,9 +161,11 @@ $(TOP_ROUTED_DEF): $(TOP_GRT_ODB)
 # FINAL
 # The final stage writes the database, DEF, netlist and parasitics; the
 # grid's drop is left to the sign-off run, which is fed at the supply taps.
+# The DEF is written again from the database, because the flow's own DEF
+# leaves out the routing obstructions and with them the keep-out's.
 $(TOP_FINAL_DEF): $(TOP_ROUTED_DEF)
 	$(TOP_ORFS) do-finish PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
-	cp $(TOP_RESULTS)/6_final.def $@
+	env LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_DEF=$@ $(TOP_LAYPNR) $(TOP_FLOW)/write_def.tcl
 
 # The four cores' GDS come from the routed core, so the layout is streamed
 # only once that exists.
