@@ -211,8 +211,19 @@ no longer matches anything::
      - +3.040 / +3.198 / +3.308 ns
      - +0.217 / +0.138 / +0.086 ns
 
+The final DEF is written from the final database, because the flow's own
+final DEF leaves out the routing obstructions and with them the keep-out's;
+the project's floorplan check passes on it (``FLOORPLAN PASS``), and the
+sign-off run above was repeated on it.
+
 Not checked
 -----------
+
+- Sign-off's clock checks did not run. Our own estimate of the port skew in
+  shift, over the 239 registers that the ports' data reach or leave from
+  (the resets, scan_en and test_mode left out), puts every one within
+  0.33 ns of their mean at slow (2.43 ns) and 0.08 ns at fast, against the
+  window of 1 ns.
 
 - The DRC and LVS decks, the stricter antenna deck for the cores' boundary
   pins, the clock and port skew checks and the rest of sign-off did not run;
