@@ -20,8 +20,11 @@ proc size_of {inst dbu} {
   list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
-# A small gap between neighbours, since place_macro moves each onto the track grid.
-set macro_gap 1.0
+# The SRAMs' NWell reaches their outline, and the kit asks for 3.2 um of PWell
+# between buried n-layer regions (NBL.c) and 1.8 um between NWells (NW.b1).
+# Neighbours stand 5 um apart, which also covers place_macro's move onto the
+# track grid.
+set macro_gap 5.0
 
 set post_lo [find_sram $block {*u_post_lo?u_macro}]
 set post_hi [find_sram $block {*u_post_hi?u_macro}]
