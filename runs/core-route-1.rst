@@ -181,8 +181,8 @@ Before and after
 Not checked
 -----------
 
-- The mutant score of the core's control logic (60% against 70%) is a
-  testbench matter and stays in the pending list.
+- In this run the mutants of the core's control logic scored 60% against
+  70%. That is a matter of the testbench, not of the layout.
 - The run was not written to the sign-off record, so the check ``record``
   stays open.
 - Two decks of the extra DRC rules had not finished on the final layout.
