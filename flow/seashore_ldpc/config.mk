@@ -36,9 +36,9 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))regions.tcl
 export PRE_IO_PLACEMENT_TCL    = $(dir $(DESIGN_CONFIG))pins.tcl
 export POST_GLOBAL_PLACE_TCL   = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
-# Extracted wires load the staging SRAMs' outputs about 1% above the
-# estimate that repair works from, so repair keeps 10% of each limit in hand.
-export CAP_MARGIN              = 10
+# Extracted wires loaded a staging SRAM output and a capture register 6% and
+# 7% over their limits with 10% kept in hand, so repair keeps 25%.
+export CAP_MARGIN              = 25
 
 # CLOCK TREE
 # No CTS_BUF_DISTANCE: at 160 um the tree builder chained buffers to 53
