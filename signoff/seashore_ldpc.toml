@@ -35,6 +35,12 @@ gds = "build/ldpc_core/ldpc_core_final.gds"
 lib = { slow = "build/ldpc_core/abstract/ldpc_core_slow.lib", typical = "build/ldpc_core/abstract/ldpc_core_typ.lib", fast = "build/ldpc_core/abstract/ldpc_core_fast.lib" }
 
 [[crossing]]
+scheme = "other"
+from = ["scan_lockup_in_*", "u_core*.scan_out", "u_stage_bist.*", "u_output_fifo.g_entry*"]
+to = ["u_core*.scan_in", "scan_lockup_out_*"]
+reason = "scan path only: a chain passes a lockup latch between the TAP's tck branch and a muxed tree; scan_en is 0 in func and bist, so nothing crosses, and in shift every flop runs on tck"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_input_fifo.wr_gray*", "u_input_fifo.rd_gray*", "u_output_fifo.wr_gray*", "u_output_fifo.rd_gray*"]
 reason = "Gray-coded FIFO pointers, each bit through its own two-flop synchronizer"
