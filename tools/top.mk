@@ -235,3 +235,43 @@ $(TOP_DIR)/seashore_ldpc_routed.png: $(TOP_ROUTED_DEF) $(TOP_FLOW)/picture.tcl
 top-clean:
 	rm -rf $(TOP_DIR)/results $(TOP_DIR)/logs $(TOP_DIR)/reports $(TOP_DIR)/objects $(TOP_DIR)/synth \
 	  $(TOP_DIR)/*.key $(TOP_DIR)/*.def $(TOP_DIR)/*.gds $(TOP_DIR)/*.png
+
+# EQUIVALENCE OF THE TOP'S SYNTHESIS
+# The cores and the staging SRAMs are boxes compared at their pins. eqcheck
+# refuses inputs in its working folder and paths through a link, so it runs in
+# the real folder with its inputs one level down.
+TOP_EQUIV = $(TOP_DIR)/equiv
+TOP_EQUIV_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(abspath $(TOP_CORE_DIR)/ldpc_core_slow.lib)
+
+.PHONY: top-equiv
+top-equiv: $(TOP_NETLIST)
+	rm -rf $(TOP_EQUIV) && mkdir -p $(TOP_EQUIV)/in
+	cp $(TOP_NETLIST) $(TOP_EQUIV)/in/synth.v
+	cp -r $(TOP_DIR)/synth/stages $(TOP_EQUIV)/in/stages
+	$(GATESYN) ref --top seashore_ldpc $(foreach lib,$(TOP_EQUIV_LIBS),--lib $(lib)) \
+	  --findings $(TOP_EQUIV)/in/findings.txt -o $(TOP_EQUIV)/in/rtl.v $(TOP_RTL_FILES) > $(TOP_EQUIV)/reference.log 2>&1 \
+	  || { tail -20 $(TOP_EQUIV)/reference.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/rtl.v', 'in/rtl.v.boxes']"; \
+	  echo "  - ['in/synth.v', 'in/rtl.v.boxes']"; \
+	  echo "verilog_design1_top: 'seashore_ldpc'"; \
+	  echo "verilog_design2_top: 'seashore_ldpc'"; \
+	  libs=""; for lib in $(TOP_EQUIV_LIBS); do libs="$$libs$${libs:+, }'$$lib'"; done; \
+	  echo "liberty_files: [$$libs]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'link_clk', 'tck']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "reset: {core_rst_n: 0, link_rst_n: 0, trst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(TOP_EQUIV)/job.yaml
+	cd $$(realpath $(TOP_EQUIV)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -i "verdict" run.log | tail -3; test $$status -eq 0
