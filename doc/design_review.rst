@@ -73,7 +73,9 @@ First review
      - Chains start and end in top flops on the TAP's tck branch with lockup
        latches into the muxed trees; one top chain per domain; test_mode and
        scan_en left free in the flow so hold is repaired for shift too.
-     - shift-mode timing on the first database with a clock tree (open)
+     - sign-off timing in shift on the routed top (runs top-route-1 and
+       top-signoff-1: port skew 0.218 ns, shift hold +0.080 ns); flat
+       timing still misses shift hold at the scan heads (own-checks-2)
    * - DR6
      - 36,864 bits x 88 MHz / (10 x 3,300 + 1,150) gives 95.0 Mb/s, not 98.
      - serious
@@ -108,15 +110,17 @@ First review
      - serious
      - Hold checked at both corners; SRAM clock pins about 0.8 ns early at
        slow; hold repaired with both corners loaded.
-     - placed hold report to */A_DIN*, */A_ADDR*, */A_BIST_* at slow and fast
-       (runs/)
+     - hold into */A_DIN*, */A_ADDR*, */A_BIST_* at slow and fast after
+       placement (core-place-1, top-place-2) and in the routed sign-off runs
+       (core-route-1, top-signoff-1), SRAM clocks 0.73 to 0.84 ns early
    * - DR11
      - The named flops alone come to about 4,300; the core's cells are 0.46
        to 0.50 mm2, not 0.4, and the top's band had no room for staging.
      - moderate
      - Outlines from these figures, final from the first synthesis; ties
        shared; placed cells counted with and without ties.
-     - trial synthesis and floorplan utilization (runs/)
+     - trial synthesis and floorplan utilization (core-place-1: 6,546
+       flops, 0.61 mm2 of cells with scan flops, 1,640 x 2,056 um at 52%)
    * - DR12
      - The no-change stop rule needs each edge's old hard decision; the
        core's BIST engine needs the range limit.
