@@ -147,8 +147,9 @@ The four macros cover 2 x 784.48 x 336.46 + 784.48 x 626.70 + 416.64 x
 4,300 flops (row buffer, corner turn, macro registers, lane state,
 scoreboard, ports) at 63.5 um2 as scan flops, and about 0.48 mm2 of cells in
 all. At 52% starting utilization that gives 1.58 / 0.52 = 3.04 mm2, about
-1,640 x 1,860 um. The final outline comes from the first synthesis, as
-recorded in flow/ldpc_core/README.rst.
+1,640 x 1,860 um. The first synthesis gave 6,546 flops and 0.61 mm2 of cells
+counted as scan flops, so the outline became 1,640 x 2,052.54 um, derived in
+flow/ldpc_core/README.rst. The width is set by the south SRAM row.
 
 - South row: u_post_lo and u_post_hi side by side, mirrored so that their
   pins face north.
@@ -192,8 +193,9 @@ Top
   north edge, two on the west half of the south edge, one on the west edge.
   Sign-off's IR analysis is fed at those points.
 
-The die is about 3.95 x 3.95 mm, set from the first synthesis, as recorded
-in flow/seashore_ldpc/README.rst.
+The plan's estimate was about 3.95 x 3.95 mm. With the cores at their
+synthesized height the die is 4,604.32 x 4,605.76 um, derived in
+flow/seashore_ldpc/README.rst.
 
 Budgets
 -------
