@@ -1,4 +1,4 @@
-# Checks of every landing: sign-off's quick groups and mutants on both
+# Checks of every landing: sign-off's quick groups, coverage and mutants on both
 # levels, the project's own tests, the core partition through placement with
 # its gate, equivalence of its placed netlist with the RTL, the early sign-off
 # runs, and the placed top against its floorplan and scan targets.
@@ -7,7 +7,7 @@
 CI_DIR ?= build/ci
 CI_JOBS ?= 4
 CI_MUTANT_JOBS ?= 7
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage
 CI_MODES := func shift bist
 CI_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CI_CORE_LIBS = $(CI_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
