@@ -10,10 +10,13 @@ module scan_shift_tb;
 `endif
   localparam int WINDOW = 96;           // bits compared after each chain's length
   localparam real HALF_PERIOD = 25.0;   // tck at 20 MHz
+  localparam int TAP_RESET = 2;         // trst_n low, 100 ns
+  localparam int TAP_RELEASE = 2;       // tck edges of the TAP's reset synchronizer
 
   logic              shift_clock = 1'b0;
   logic              test_mode = 1'b1;
   logic              scan_en = 1'b1;
+  logic              trst_n = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
@@ -40,7 +43,7 @@ module scan_shift_tb;
     .tck        (shift_clock),
     .core_rst_n (1'b1),
     .link_rst_n (1'b1),
-    .trst_n     (1'b1),
+    .trst_n     (trst_n),
     .in_valid   (1'b0),
     .in_last    (1'b0),
     .in_data    (64'b0),
@@ -97,6 +100,15 @@ module scan_shift_tb;
         pattern[chain].push_back($urandom_range(0, 1));
       end
     end
+
+    // The chain ends reset from the TAP's synchronized reset, which test mode
+    // does not hold released. Before that synchronizer releases they take a
+    // 1 as unknown, so trst_n is pulsed and released before the first bit.
+`ifndef CORE_LEVEL
+    repeat (TAP_RESET) @(negedge shift_clock);
+    trst_n = 1'b1;
+    repeat (TAP_RELEASE) @(negedge shift_clock);
+`endif
 
     // Scan_out is sampled at each falling edge before the next bit goes in,
     // so the bit put in at cycle n leaves at cycle n + length.

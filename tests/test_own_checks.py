@@ -75,9 +75,14 @@ def test_scan_shift_partition(netlist, passes):
     assert ("SCAN SHIFT PASS" if passes else "chain 1: ") in text, text
 
 
-@pytest.mark.parametrize("netlist, passes", [("stub_core.v", True), ("stub_core_broken.v", False)])
-def test_scan_shift_top(netlist, passes):
-    code, text = make("own-scan-shift", OWN_SIM_CORE=f"{STUBS}/{netlist}", OWN_SIM_TOP=f"{STUBS}/stub_top.v",
+@pytest.mark.parametrize("netlist, top, passes", [
+    ("stub_core.v", "stub_top.v", True),
+    ("stub_core.v", "stub_top_tap_reset.v", True),
+    ("stub_core_broken.v", "stub_top.v", False),
+    ("stub_core_broken.v", "stub_top_tap_reset.v", False),
+])
+def test_scan_shift_top(netlist, top, passes):
+    code, text = make("own-scan-shift", OWN_SIM_CORE=f"{STUBS}/{netlist}", OWN_SIM_TOP=f"{STUBS}/{top}",
                       OWN_CORE_STITCH_LOG=f"{STUBS}/stub_core_stitch.log", OWN_TOP_STITCH_LOG=f"{STUBS}/stub_top_stitch.log")
     assert (code == 0) == passes, text
     assert ("SCAN SHIFT PASS: 10 chains" in text) if passes else ("SCAN SHIFT FAIL: 4 of 10 chains" in text), text

@@ -47,7 +47,7 @@ def core(broken=False):
     return text + "endmodule\n"
 
 
-def top(unknown_output=False, late_partitions=False):
+def top(unknown_output=False, late_partitions=False, tap_reset=False):
     text = HEADER + """module seashore_ldpc (core_clk, link_clk, tck, core_rst_n, link_rst_n, trst_n, in_valid, in_last, in_data,
   in_ready, out_valid, out_last, out_abort, out_data, out_ready, tms, tdi, tdo, test_mode, scan_en, scan_in, scan_out);
   input core_clk, link_clk, tck, core_rst_n, link_rst_n, trst_n, in_valid, in_last, out_ready, tms, tdi, test_mode, scan_en;
@@ -101,10 +101,17 @@ def top(unknown_output=False, late_partitions=False):
                  f".rs_ready(out_ready_late), .rs_data(), .rs_last(), .test_mode(test_mode), .scan_en(scan_en_late), "
                  f".scan_in(core{number}_scan_in), .scan_out(core{number}_scan_out), .bist_start(low), .bist_range(12'b0), "
                  f".bist_inject(low), .bist_done(), .bist_fail());\n")
+    # As in the stitched top, the chain ends may take the TAP's synchronized reset, which test mode does not bypass.
+    chain_reset = "core_rst_n"
+    if tap_reset:
+        text += "  wire tap_meta, tap_released;\n"
+        text += flop("tap_meta_reg", "tck", "high", "trst_n", "tap_meta")
+        text += flop("tap_released_reg", "tck", "tap_meta", "trst_n", "tap_released")
+        chain_reset = "tap_released"
     for chain in range(10):
         head = f"head{chain}"
         text += f"  wire {head};\n"
-        text += flop(f"scan_head{chain}", "tck", head, "core_rst_n", head, f"scan_in[{chain}]", "scan_en")
+        text += flop(f"scan_head{chain}", "tck", head, chain_reset, head, f"scan_in[{chain}]", "scan_en")
         before_tail = head
         if chain < 8:
             partition, partition_chain = divmod(chain, 2)
@@ -112,7 +119,7 @@ def top(unknown_output=False, late_partitions=False):
                      f".X(core{partition}_scan_in[{partition_chain}]));\n")
             before_tail = f"core{partition}_scan_out[{partition_chain}]"
         text += f"  wire tail{chain};\n"
-        text += flop(f"scan_tail{chain}", "tck", f"tail{chain}", "core_rst_n", f"tail{chain}", before_tail, "scan_en")
+        text += flop(f"scan_tail{chain}", "tck", f"tail{chain}", chain_reset, f"tail{chain}", before_tail, "scan_en")
         text += f"  sg13g2_dlygate4sd3_1 scan_out_delay{chain} (.A(tail{chain}), .X(scan_out[{chain}]));\n"
     return text + "endmodule\n"
 
@@ -144,6 +151,7 @@ def main():
         "stub_top.v": top(),
         "stub_top_unknown_output.v": top(unknown_output=True),
         "stub_top_late_partitions.v": top(late_partitions=True),
+        "stub_top_tap_reset.v": top(tap_reset=True),
         "stub_core_stitch.log": stitch_log("core"),
         "stub_top_stitch.log": stitch_log("top"),
     }
