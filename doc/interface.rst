@@ -466,6 +466,11 @@ Test access
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset
 selects IDCODE. Boundary scan belongs to the chip's pads.
 
+In scan shift (test_mode and scan_en high) the ten chains shift on tck. The
+flops at each chain's ends are reset by trst_n through the TAP's reset
+synchronizer, which test_mode does not bypass, so trst_n must be high for at
+least two tck cycles before the first shift edge.
+
 .. list-table::
    :header-rows: 1
 
