@@ -123,7 +123,7 @@ def supply_ports(path, scale):
 
 
 def supply_pins(paths):
-    """{macro: [(layer, box)]} of the supply pins of each block in the LEF files, in um."""
+    """{macro: [(layer, box)]} of the supply pins of every cell and block in the LEF files, in um."""
     pins = defaultdict(list)
     for path in paths:
         macro = pin = layer = None
@@ -157,9 +157,9 @@ def placed_box(box, size, x, y, orient):
 
 
 class Shapes:
-    """Wires of one layer in a coarse grid of bins, for finding the wire under a segment."""
+    """Wires and pins of one layer in a grid of bins, for finding the shape under a segment."""
 
-    def __init__(self, boxes, bin_um=50.0, items=None):
+    def __init__(self, boxes, bin_um=10.0, items=None):
         self.bin = bin_um
         self.bins = defaultdict(list)
         self.items = defaultdict(list)
@@ -175,15 +175,47 @@ class Shapes:
         return [item for box, item in self.items.get((int(point[0] // self.bin), int(point[1] // self.bin)), [])
                 if box[0] - tolerance <= point[0] <= box[2] + tolerance and box[1] - tolerance <= point[1] <= box[3] + tolerance]
 
+    def crossing(self, box):
+        """The items whose box meets this one."""
+        found = {}
+        for i in range(int(box[0] // self.bin), int(box[2] // self.bin) + 1):
+            for j in range(int(box[1] // self.bin), int(box[3] // self.bin) + 1):
+                for other, item in self.items.get((i, j), []):
+                    if overlap(box, other):
+                        found[item] = other
+        return list(found)
+
+    def boxes(self, point, tolerance=0.005):
+        return [box for box in self.bins.get((int(point[0] // self.bin), int(point[1] // self.bin)), [])
+                if box[0] - tolerance <= point[0] <= box[2] + tolerance and box[1] - tolerance <= point[1] <= box[3] + tolerance]
+
     def width(self, start, end):
-        """The width across the segment of the widest wire that holds both ends, or None."""
-        tolerance = 0.005
-        found = None
-        for box in self.bins.get((int(start[0] // self.bin), int(start[1] // self.bin)), []):
-            if all(box[0] - tolerance <= x <= box[2] + tolerance and box[1] - tolerance <= y <= box[3] + tolerance for x, y in (start, end)):
-                across = box[3] - box[1] if abs(end[0] - start[0]) >= abs(end[1] - start[1]) else box[2] - box[0]
-                found = across if found is None else max(found, across)
-        return found
+        """(width, rule) of a segment, or (None, None) where no shape holds it.
+
+        The analysis also meshes the cells' supply pins, which gives slanted segments and segments from one
+        pin rectangle into an overlapping one. Those take the narrower side of the shape, or of the narrower
+        of the two shapes, which never overstates the width of the metal.
+        """
+        at_start, at_end = self.boxes(start), self.boxes(end)
+        both = [box for box in at_start if box in at_end]
+        straight = start[0] == end[0] or start[1] == end[1]
+        if both and straight:
+            along_x = abs(end[0] - start[0]) >= abs(end[1] - start[1])
+            return max(box[3] - box[1] if along_x else box[2] - box[0] for box in both), "wire"
+        if both:
+            return max(narrow_side(box) for box in both), "slanted"
+        if any(overlap(first, second) for first in at_start for second in at_end):
+            return min(max(narrow_side(box) for box in at_start), max(narrow_side(box) for box in at_end)), "joint"
+        return None, None
+
+
+def narrow_side(box):
+    return min(box[2] - box[0], box[3] - box[1])
+
+
+def overlap(first, second, tolerance=0.005):
+    return (first[0] <= second[2] + tolerance and second[0] <= first[2] + tolerance
+            and first[1] <= second[3] + tolerance and second[1] <= first[3] + tolerance)
 
 
 # CHECKS
@@ -192,6 +224,7 @@ def check_density(results, net, path, layers, shapes, vias, all_vias, factor):
     worst = {}
     unknown = []
     via_current = defaultdict(float)
+    rules = defaultdict(int)
     rows = 0
     with open(path) as file:
         reader = csv.reader(file)
@@ -209,32 +242,44 @@ def check_density(results, net, path, layers, shapes, vias, all_vias, factor):
                 if low not in limits or limits[low] is None:
                     unknown.append(f"no DC limit for {low}")
                     continue
-                width = shapes[low].width((x0, y0), (x1, y1)) if low in shapes else None
+                width, rule = shapes[low].width((x0, y0), (x1, y1)) if low in shapes else (None, None)
                 if width is None:
-                    unknown.append(f"no wire under the {low} segment ({x0:g}, {y0:g}) to ({x1:g}, {y1:g})")
+                    unknown.append(f"no wire or pin under the {low} segment ({x0:g}, {y0:g}) to ({x1:g}, {y1:g})")
                     continue
+                rules[rule] += 1
                 use = milliamperes / (width * limits[low])
                 key = low
                 text = f"{milliamperes:.3g} mA in {width:g} um from ({x0:g}, {y0:g}) to ({x1:g}, {y1:g})"
             else:
-                via_current[(low, high, round(x0, 3), round(y0, 3))] += milliamperes
+                via_current[(low, high, round(x0, 3), round(y0, 3), round(x1, 3), round(y1, 3))] += milliamperes
+                rules["via"] += 1
                 continue
             if use > worst.get(key, (-1.0, ""))[0]:
                 worst[key] = (use, text)
     if not rows:
         return results.check(f"density/{net}", False, f"{path} lists no segment")
+    print(f"{net}: {rows} rows, {rules['wire']} on one wire or pin, {rules['slanted']} slanted in a pin, "
+          f"{rules['joint']} across two overlapping shapes, {rules['via']} through vias")
 
     through = defaultdict(float)
-    for (low, high, x, y), milliamperes in via_current.items():
+    for (low, high, *ends), milliamperes in via_current.items():
         cut = cut_between(layers, low, high)
         if cut is None or cut[2] is None:
             unknown.append(f"no cut layer with a DC limit between {low} and {high}")
             continue
-        found = vias[cut[0]].holding((x, y)) if cut[0] in vias else []
+
+        # The analysis can put a via's nodes on the nearest nodes of the wires above and below rather
+        # than in the via, so the via is the one that holds an end or else the one that the segment crosses.
+        points = [tuple(ends[:2]), tuple(ends[2:])]
+        found = [(number, point) for point in points for number in (vias[cut[0]].holding(point) if cut[0] in vias else [])]
+        if not found and cut[0] in vias:
+            span = (min(ends[0], ends[2]), min(ends[1], ends[3]), max(ends[0], ends[2]), max(ends[1], ends[3]))
+            middle = ((ends[0] + ends[2]) / 2, (ends[1] + ends[3]) / 2)
+            found = [(number, middle) for number in vias[cut[0]].crossing(span)]
         if not found:
-            unknown.append(f"no {cut[0]} via at ({x:g}, {y:g})")
+            unknown.append(f"no {cut[0]} via at ({points[0][0]:g}, {points[0][1]:g}) or ({points[1][0]:g}, {points[1][1]:g})")
             continue
-        through[min(found, key=lambda number: via_distance(all_vias[number], (x, y)))] += milliamperes
+        through[min(found, key=lambda pair: via_distance(all_vias[pair[0]], pair[1]))[0]] += milliamperes
     for number, milliamperes in through.items():
         cut, cuts, boxes = all_vias[number]
         box = boxes[cut]
@@ -308,7 +353,7 @@ def main():
         for layer, box in supply_ports(layout, design.units):
             by_layer[layer].append(box)
         for name, (master, status, x, y, orient) in design.components.items():
-            if master in masters and masters[master].kind == "BLOCK":
+            if master in masters:
                 for layer, box in pins.get(master, []):
                     by_layer[layer].append(placed_box(box, masters[master], x, y, orient))
         all_vias = read_vias(layout, design.units)

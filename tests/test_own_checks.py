@@ -13,6 +13,7 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = "tests/cases/own_checks"
 TECH_LEF = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
+CELL_LEF = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
 MAKE_TECH_LEF = "$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
 WORK = tempfile.mkdtemp(prefix="own_checks_")
 atexit.register(shutil.rmtree, WORK, ignore_errors=True)
@@ -49,6 +50,20 @@ def test_current_density(case, passes, check):
     assert (code == 0) == passes, text
     assert passes or check in failed, text
     assert text.splitlines()[-1] == f"CURRENT DENSITY {'PASS' if passes else 'FAIL'}", text
+
+
+@pytest.mark.parametrize("case, passes, check", [
+    ("rails_good", True, None),
+    ("rails_pin", False, "density/ldpc_core/VDD/Metal1"),
+    ("rails_stray", False, "density/ldpc_core/VDD/unresolved"),
+])
+def test_current_density_in_cells(case, passes, check):
+    code, text = script("check_current_density.py", "--level", f"ldpc_core={CASES}/current/{case}={CASES}/current/rails.def",
+                        "--lef", TECH_LEF, "--lef", CELL_LEF)
+    failed = {line.split()[1].rstrip(":") for line in text.splitlines() if line.startswith("FAIL ")}
+    assert (code == 0) == passes, text
+    assert passes or check in failed, text
+    assert "2 on one wire or pin, 3 slanted in a pin, 1 across two overlapping shapes, 1 through vias" in text, text
 
 
 # SCAN CHAIN MAP
