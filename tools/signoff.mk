@@ -28,8 +28,8 @@ OWN_CELL_MODELS = $(OWN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(OWN_KIT)/sg13
 # named on the command line to check an earlier database.
 OWN_CORE_NETLIST ?= $(SIGNOFF_CORE_RUN)/layout/final.v
 OWN_TOP_NETLIST ?= $(SIGNOFF_TOP_RUN)/layout/final.v
-OWN_CORE_DEF ?= $(CORE_DIR)/ldpc_core_final.def
-OWN_TOP_DEF ?= $(TOP_DIR)/seashore_ldpc_final.def
+OWN_CORE_DEF ?= $(SIGNOFF_CORE_RUN)/layout/final.def
+OWN_TOP_DEF ?= $(SIGNOFF_TOP_RUN)/layout/final.def
 OWN_CORE_STITCH_LOG ?= $(CORE_LOGS)/3_3_place_gp.log
 OWN_TOP_STITCH_LOG ?= $(TOP_LOGS)/3_3_place_gp.log
 
