@@ -58,7 +58,7 @@ module dispatcher
   logic       job_slot;
   logic [8:0] item;
   logic [3:0] holds_valid;
-  logic [1:0] holds_table [4];
+  logic [3:0][1:0] holds_table;
 
   // CORE CHOICE
   // A free core that already holds the frame's table is preferred, which

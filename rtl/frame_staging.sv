@@ -59,14 +59,14 @@ module frame_staging
     SLOT_TAKEN
   } slot_state_t;
 
-  slot_state_t   slot_state [2];
+  slot_state_t [1:0] slot_state;
   frame_record_t slot_record [2];
-  logic [1:0]    slot_table [2];
-  logic          slot_table_valid [2];
+  logic [1:0][1:0] slot_table;
+  logic [1:0]    slot_table_valid;
   logic          filling_slot;
   logic          oldest;                        // the slot filled first of those in use
 
-  logic [6:0]    table_length [4];
+  logic [3:0][6:0] table_length;
   logic [1:0]    current_table;
   logic          current_valid;
   logic [1:0]    incoming_table;

@@ -172,20 +172,20 @@ module recon_controller
     C_REVEAL
   } core_state_t;
 
-  core_state_t   core_state [4];
-  frame_record_t record [4];
-  logic [13:0]   revealed_old [4];
-  logic [13:0]   revealed [4];
-  logic [13:0]   next_start [4];
-  logic [13:0]   request_count [4];
-  logic [3:0]    rounds_used [4];
-  logic [3:0]    poisoned;
-  logic [3:0]    report_code [4];
-  logic [3:0]    report_request;
-  logic [7:0]    report_stalls [4];
-  logic [16:0]   waited [4];
-  logic [9:0]    prescaler;
-  logic          tick;
+  core_state_t [3:0]      core_state;
+  frame_record_t          record [4];
+  logic [3:0][13:0]       revealed_old;
+  logic [3:0][13:0]       revealed;
+  logic [3:0][13:0]       next_start;
+  logic [3:0][13:0]       request_count;
+  logic [3:0][3:0]        rounds_used;
+  logic [3:0]             poisoned;
+  logic [3:0][3:0]        report_code;
+  logic [3:0]             report_request;
+  logic [3:0][7:0]        report_stalls;
+  logic [3:0][16:0]       waited;
+  logic [9:0]             prescaler;
+  logic                   tick;
 
   // Time-outs count whole units of 1,024 cycles after the request is selected,
   // so a request never expires early.
