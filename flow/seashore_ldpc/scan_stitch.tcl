@@ -211,8 +211,16 @@ for {set chain 0} {$chain < 10} {incr chain} {
       odb::dbNet_destroy $output_net
     }
   }
+  # The port budget counts from the mean register latency, which the cores'
+  # earlier registers pull down in flat timing: a delay cell keeps shift hold
+  # at the head flop in both views.
+  set delay [place_cell sg13g2_dlygate4sd3_1 scan_in_delay_$chain [expr {$core_left + 2.0}] $in_y]
+  [$delay findITerm A] connect $port_net
+  set delayed_net [new_net scan_in_delayed_$chain]
+  [$delay findITerm X] connect $delayed_net
+
   set head [place_cell sg13g2_sdfrbpq_1 scan_head_$chain [expr {$core_left + 2.0}] $in_y]
-  [$head findITerm SCD] connect $port_net
+  [$head findITerm SCD] connect $delayed_net
   [$head findITerm CLK] connect $test_clock
   [$head findITerm SCE] connect $scan_enable
   [$head findITerm RESET_B] connect $tap_reset
@@ -229,6 +237,14 @@ for {set chain 0} {$chain < 10} {incr chain} {
   foreach segment $segments($chain) {
     if {[lindex $segment 0] eq "core"} {
       lassign $segment - core core_chain
+
+      # The RTL ties a core's scan inputs low, so outside shift they are held
+      # low here too, which also keeps the head flop's state out of the core.
+      set hold_low [place_cell sg13g2_and2_1 scan_in_hold_$chain [expr {$core_left + 20.0}] $in_y]
+      [$hold_low findITerm A] connect $previous
+      [$hold_low findITerm B] connect $scan_enable
+      set previous [new_net scan_in_held_$chain]
+      [$hold_low findITerm X] connect $previous
       reconnect_input [$core findITerm "scan_in\[$core_chain\]"] $previous
       set previous [new_net "[$core getName]_scan_out_$core_chain"]
       [$core findITerm "scan_out\[$core_chain\]"] connect $previous
