@@ -1,7 +1,7 @@
 CORE_DIR := build/ldpc_core
 CORE_THREADS ?= 4
 CORE_ROUTE_THREADS ?= 8
-CORE_RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+CORE_RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ldpc_core.json'))['files']))")
 CORE_SDC := constraints/ldpc_core_func.sdc
 CORE_FLOW := flow/ldpc_core
 CORE_RESULTS := $(CORE_DIR)/results/base
