@@ -36,9 +36,9 @@ lib = { slow = "build/ldpc_core/abstract/ldpc_core_slow.lib", typical = "build/l
 
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_in_*", "u_core*.scan_out", "u_stage_bist.*", "u_output_fifo.g_entry*"]
-to = ["u_core*.scan_in", "scan_lockup_out_*"]
-reason = "scan path only: a chain passes a lockup latch between the TAP's tck branch and a muxed tree; scan_en is 0 in func and bist, so nothing crosses, and in shift every flop runs on tck"
+from = ["*"]
+to = ["scan_lockup_out_*"]
+reason = "scan path only: each chain's last flop, or a core's scan_out, feeds the lockup latch on the TAP's tck branch before the tail flop; nothing reads the latch outside shift, and in shift every flop runs on tck"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -119,6 +119,21 @@ proc shift_through {flops input} {
   return $previous
 }
 
+# A segment's last flop feeds a lockup latch, which a synchronizer's first
+# stage must not drive: such a flop moves one place up.
+proc end_off_synchronizer {flops} {
+  set last [expr {[llength $flops] - 1}]
+  for {set position $last} {$position > 0} {incr position -1} {
+    if {![regexp {\.meta(\$|$)} [[lindex $flops $position 2] getName]]} {
+      break
+    }
+  }
+  if {$position == $last} {
+    return $flops
+  }
+  concat [lreplace $flops $position $position] [list [lindex $flops $position]]
+}
+
 # NETS
 # The chain ends take the TAP's synchronized reset, so that scan_out is low
 # after reset, as the RTL ties it.
@@ -260,6 +275,7 @@ for {set chain 0} {$chain < 10} {incr chain} {
       [$mid_tie findITerm L_HI] connect $mid_net
       set previous [lockup_latch scan_lockup_mid_$chain $x $y $previous $last_clock $mid_net]
     }
+    set segment [end_off_synchronizer $segment]
     set previous [shift_through $segment $previous]
     set last_flop [lindex $segment end 2]
     set last_clock [[$last_flop findITerm CLK] getNet]
@@ -294,4 +310,21 @@ for {set chain 0} {$chain < 10} {incr chain} {
   utl::info FLW 904 "Scan chain $chain: $count flops at the top ($description)"
 }
 close $map
+
+# SCAN ENABLE BUFFER
+# Every scan_en load moves behind one buffer at the port, so that repair
+# builds its tree from there and no load is left on the port's own net.
+set enable_port [$block findBTerm scan_en]
+lassign [pin_location $enable_port] - enable_y
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set enable_buffer [place_cell sg13g2_buf_8 scan_en_port_buffer [expr {$core_left + 2.0}] $enable_y]
+set enable_loads [$scan_enable getITerms]
+set buffered_enable [new_net scan_en_buffered]
+foreach iterm $enable_loads {
+  $iterm disconnect
+  $iterm connect $buffered_enable
+}
+[$enable_buffer findITerm A] connect $scan_enable
+[$enable_buffer findITerm X] connect $buffered_enable
+
 global_connect
