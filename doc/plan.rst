@@ -197,6 +197,33 @@ The plan's estimate was about 3.95 x 3.95 mm. With the cores at their
 synthesized height the die is 4,604.32 x 4,605.76 um, derived in
 flow/seashore_ldpc/README.rst.
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. A later change
+needs a reason from a report, a review finding or a failing test, and is
+recorded with it. The outlines below come from the frozen netlists, with
+every flop counted as a scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core area
+     - starting utilization
+   * - ldpc_core
+     - 1,640.00 x 2,052.54 um (3,366,166 um2)
+     - 1,619.52 x 2,029.86 um (3,287,399 um2)
+     - 52.0% (609,638 um2 of cells, 1,099,246 um2 of SRAMs)
+   * - seashore_ldpc
+     - 4,604.32 x 4,605.76 um (21,206,393 um2)
+     - 4,404.00 x 4,403.70 um (19,393,895 um2)
+     - 72.1% (four cores, two SRAMs and 366,364 um2 of cells)
+
+The top's die is square to within 1.5 um. Its south-east keep-out is
+1,124.16 x 1,132.00 um (1,272,549 um2), 6.0% of the die.
+
 Budgets
 -------
 
