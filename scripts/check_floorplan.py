@@ -431,8 +431,9 @@ def check_layers(results, design, level, config):
 
 # SCAN CHAINS
 def chain_roles(masters):
-    """Masters that hold a chain's bit (scan flops), and those that pass it on (buffers, inverters, latches)."""
-    flops, passing = {}, {}
+    """Masters that hold a chain's bit (scan flops), those that pass it on (buffers, inverters, latches),
+    and two-input AND gates, which pass it only where their other input is scan_en."""
+    flops, passing, gates = {}, {}, {}
     for name, master in masters.items():
         inputs = [pin for pin, (direction, use, _) in master.pins.items() if direction == "INPUT" and use not in ("POWER", "GROUND")]
         outputs = [pin for pin, (direction, use, _) in master.pins.items() if direction == "OUTPUT" and use not in ("POWER", "GROUND")]
@@ -442,12 +443,34 @@ def chain_roles(masters):
             passing[name] = (inputs[0], outputs[0])
         elif "D" in inputs and "Q" in outputs and not any(pin in inputs for pin in ("CLK", "SCD")):
             passing[name] = ("D", "Q")
-    return flops, passing
+        elif "and2" in name and len(inputs) == 2 and len(outputs) == 1:
+            gates[name] = (inputs, outputs[0])
+    return flops, passing, gates
+
+
+def scan_enable_nets(design, passing, output_net):
+    """The scan_en port's net and every net that buffers pass it on to."""
+    port = next((pin for name, pin in design.pins.items() if name.replace("\\", "") == "scan_en"), None)
+    if port is None:
+        return set()
+    found, frontier = set(), [port[0]]
+    while frontier:
+        net = frontier.pop()
+        if net in found:
+            continue
+        found.add(net)
+        for instance, pin in design.nets.get(net, []):
+            master = design.components.get(instance, [None])[0]
+            if master in passing and pin == passing[master][0]:
+                following = output_net.get((instance, passing[master][1]))
+                if following:
+                    frontier.append(following)
+    return found
 
 
 def trace_chains(design, masters, count_inside=None):
     """Each chain from its scan_in port: (port, flops, last flop, end or fault)."""
-    flops, passing = chain_roles(masters)
+    flops, passing, gates = chain_roles(masters)
     sinks = {}
     for net, connections in design.nets.items():
         for instance, pin in connections:
@@ -457,6 +480,7 @@ def trace_chains(design, masters, count_inside=None):
         for instance, pin in connections:
             output_net[(instance, pin)] = net
     port_net = {name: pin[0] for name, pin in design.pins.items()}
+    enable_nets = scan_enable_nets(design, passing, output_net) if gates else set()
     chains = []
     for port in sorted(name for name in design.pins if re.match(r"scan_in(\[\d+\])?$", name.replace("\\", ""))):
         net, count, last, seen, end = port_net[port], 0, None, set(), None
@@ -481,6 +505,11 @@ def trace_chains(design, masters, count_inside=None):
                     elif master in passing and pin == passing[master][0]:
                         following = output_net.get((instance, passing[master][1]))
                         if following and following not in visited:
+                            frontier.append(following)
+                    elif master in gates and pin in gates[master][0]:
+                        other = next(input_pin for input_pin in gates[master][0] if input_pin != pin)
+                        following = output_net.get((instance, gates[master][1]))
+                        if output_net.get((instance, other)) in enable_nets and following and following not in visited:
                             frontier.append(following)
                     elif master in masters and masters[master].kind == "BLOCK" and re.match(r"scan_in\[?(\d*)", pin):
                         steps.append(("block", (instance, pin)))
@@ -509,7 +538,7 @@ def trace_chains(design, masters, count_inside=None):
 
 def check_chains(results, design, masters, level, blocks):
     scan_ports = [name for name in design.pins if re.match(r"scan_in(\[\d+\])?$", name.replace("\\", ""))]
-    flops, _ = chain_roles(masters)
+    flops = chain_roles(masters)[0]
     stitched = [port for port in scan_ports if any(instance != "PIN" for instance, _ in design.nets.get(design.pins[port][0], []))]
     if not stitched:
         return results.report("N/A", "chains", f"not stitched yet: none of the {len(scan_ports)} scan_in ports drives a cell")

@@ -20,12 +20,13 @@ def run(level, layout, config=None):
     return done.returncode, failed, done.stdout
 
 
-@pytest.mark.parametrize("level, layout", [("ldpc_core", "core.def"), ("seashore_ldpc", "top.def"), ("seashore_ldpc", "top_chains.def")])
+@pytest.mark.parametrize("level, layout", [("ldpc_core", "core.def"), ("seashore_ldpc", "top.def"), ("seashore_ldpc", "top_chains.def"),
+                                           ("seashore_ldpc", "top_chain_held.def")])
 def test_good_layout(level, layout):
     code, failed, text = run(level, layout)
     failed.discard("chains/count")  # the top's single stitched chain is checked below
     assert not failed, text
-    if layout != "top_chains.def":
+    if layout not in ("top_chains.def", "top_chain_held.def"):
         assert code == 0, text
 
 
@@ -54,6 +55,7 @@ def test_good_layout(level, layout):
     ("seashore_ldpc", "top_keepout_grid.def", None, "keepout/empty"),
     ("seashore_ldpc", "top_grid.def", None, "layers/grid"),
     ("seashore_ldpc", "top_chains.def", None, "chains/count"),
+    ("seashore_ldpc", "top_chain_held_other.def", None, "chains/scan_in[0]"),
 ])
 def test_bad_layout(level, layout, config, check):
     code, failed, text = run(level, layout, config)

@@ -96,6 +96,23 @@ MACRO buffer
   END X
 END buffer
 
+MACRO and2_gate
+  CLASS CORE ;
+  SIZE 2.40 BY 3.78 ;
+  PIN A
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END A
+  PIN B
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END B
+  PIN X
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+  END X
+END and2_gate
+
 MACRO memory
   CLASS BLOCK ;
   SIZE 200.0 BY 100.0 ;
