@@ -1,0 +1,23 @@
+name,figure,value
+ldpc_core,bench_adversarial_first_iteration_cycles,3210
+ldpc_core,bench_adversarial_first_iteration_cycles_port,3210.6
+ldpc_core,bench_adversarial_iteration_cycles,3236
+ldpc_core,bench_adversarial_iteration_cycles_port,3245.8
+ldpc_core,bench_frames_in_window,8
+ldpc_core,bench_iteration_cycles,3074
+ldpc_core,bench_lanes,16
+ldpc_core,bench_load_cycles_estimate,862.2
+ldpc_core,bench_throughput_mbps,102.4
+ldpc_core,bench_unload_port_cycles,595.8
+ldpc_core,cell_area_um2,665311
+ldpc_core,core_area_um2,3.2874e+06
+ldpc_core,die_area_um2,3.36617e+06
+ldpc_core,excepted_endpoints,0
+ldpc_core,exceptions,4
+ldpc_core,hold_slack_ns,0.065218
+ldpc_core,period_ns,11.36
+ldpc_core,power_mw,46.7163
+ldpc_core,setup_slack_ns,1.65727
+ldpc_core,synth_cells,27456
+ldpc_core,timed_endpoints,48985
+ldpc_core,wire_length_um,2.10898e+06
