@@ -75,7 +75,9 @@ First review
        scan_en left free in the flow so hold is repaired for shift too.
      - sign-off timing in shift on the routed top (runs top-route-1 and
        top-signoff-1: port skew 0.218 ns, shift hold +0.080 ns); flat
-       timing still misses shift hold at the scan heads (own-checks-2)
+       timing missed shift hold at the scan heads by 0.129 ns (own-checks-2)
+       until a delay cell followed each scan_in, and now passes (+0.038 ns
+       at slow, +0.007 ns at fast, own-checks-3)
    * - DR6
      - 36,864 bits x 88 MHz / (10 x 3,300 + 1,150) gives 95.0 Mb/s, not 98.
      - serious

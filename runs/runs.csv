@@ -10,3 +10,4 @@ core-route-1,a3a7e7e,ldpc_core,signoff,1.624,0.000,0.053,0,0,665311,53.7,"clock 
 top-signoff-1,a61f66a,seashore_ldpc,signoff,2.909,0.000,0.069,,,416693,,"whole sign-off run on the top rebuilt on the core views of a3a7e7e with 10% capacitance margin; all checks pass but capacitance (2 pins), 17 unlisted scan hops, rtl pairing of clock-gated registers, lvs of the core macro, levels and record; DRC stopped (memory), not judged; 19353 placed cells; die 4604.32 x 4605.76 um"
 top-route-2,9d229a6,seashore_ldpc,route,3.013,0.000,0.040,,0,,,"top rebuilt with 25% of each capacitance limit kept in hand; sign-off slack and electrical 28 of 28 (no whole run); eqcheck of its synthesis against the RTL: EQUIVALENT"
 core-signoff-2,a3a7e7e,ldpc_core,signoff,1.657,0.000,0.065,0,0,665311,53.7,"whole sign-off with --record on the layout of a3a7e7e (core inputs unchanged since): SIGNOFF PASS, 28 checks; drop 0.027% VDD; 46.72 mW; 33646 placed cells; a run before it on the same layout passed the same checks but failed record on a stale pending row"
+own-checks-3,dee1e87,seashore_ldpc,signoff,1.635,0.000,0.007,,,,,"own checks on the top of top-signoff-2 and the core of core-signoff-2: flat timing, reset outputs, scan shift (10 top chains, 2 core chains), current density and drop (0.937% VDD over both levels at 1.25x), TM2.bR, clock slew (no limit set), floorplan: all pass; WNS and hold are the flat figures"
