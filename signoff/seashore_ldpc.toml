@@ -96,5 +96,5 @@ reason = "scan chains are stitched by location after global placement"
 [power]
 mode = "func"
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 1164.82, 4578.76], ["TopMetal2", 3439.82, 4578.76], ["TopMetal2", 596.07, 29.06], ["TopMetal2", 1733.57, 29.06], ["TopMetal2", 27.32, 2303.91]]
-sources.VSS = [["TopMetal2", 1164.82, 4533.76], ["TopMetal2", 3439.82, 4533.76], ["TopMetal2", 596.07, 74.06], ["TopMetal2", 1733.57, 74.06], ["TopMetal2", 72.32, 2303.91]]
+sources.VDD = [["TopMetal2", 1172.32, 4563.76], ["TopMetal2", 3432.32, 4563.76], ["TopMetal2", 607.32, 44.06], ["TopMetal2", 1737.32, 44.06], ["TopMetal2", 42.32, 2303.91]]
+sources.VSS = [["TopMetal2", 1172.32, 4528.76], ["TopMetal2", 3432.32, 4528.76], ["TopMetal2", 607.32, 79.06], ["TopMetal2", 1737.32, 79.06], ["TopMetal2", 77.32, 2303.91]]

@@ -11,7 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 define_pdn_grid -name top -voltage_domains CORE
 
-add_pdn_ring -grid top -layers {TopMetal2} -widths 40.0 -spacings 5.0 \
+# TopMetal2 wider than 30 um needs slits (the kit's Slt.c.TM2), so the ring
+# stays at that width.
+add_pdn_ring -grid top -layers {TopMetal2} -widths 30.0 -spacings 5.0 \
   -core_offsets 8.0 -starts_with GROUND
 
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
