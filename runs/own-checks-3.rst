@@ -1,5 +1,5 @@
-own-checks-3: the project's own checks on the signed-off layouts
-================================================================
+own-checks-3: the project's own checks on the whole-run layouts
+===============================================================
 
 We ran every own check on the core of core-signoff-2 and the top of
 top-signoff-2 (layout of dee1e87)::
