@@ -58,3 +58,8 @@ reason = "scan chains are stitched by location after global placement"
 [power]
 mode = "func"
 workload = "test=workload"
+# Peak power: the window in which all four cores decode back to back, from
+# the fourth frame released into a core to the release of the last one, as
+# the workload run prints it (doc/plan.rst, section Power).
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"

@@ -96,5 +96,10 @@ reason = "scan chains are stitched by location after global placement"
 [power]
 mode = "func"
 workload = "test=workload"
+# Peak power: the window in which all four cores decode back to back, from
+# the fourth frame released into a core to the release of the last one, as
+# the workload run prints it (doc/plan.rst, section Power).
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 sources.VDD = [["TopMetal2", 1172.32, 4563.76], ["TopMetal2", 3432.32, 4563.76], ["TopMetal2", 607.32, 44.06], ["TopMetal2", 1737.32, 44.06], ["TopMetal2", 42.32, 2303.91]]
 sources.VSS = [["TopMetal2", 1172.32, 4528.76], ["TopMetal2", 3432.32, 4528.76], ["TopMetal2", 607.32, 79.06], ["TopMetal2", 1737.32, 79.06], ["TopMetal2", 77.32, 2303.91]]
