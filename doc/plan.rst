@@ -255,6 +255,29 @@ north-east core's drop at 13 mV with TopMetal2 covering 20% of the area for
 each net and a 30 um ring, and 7 mV at 35% and 50 um. The first grid starts
 from about 25% and is sized from the first IR run.
 
+Peak power is the specification's: four cores decoding back-to-back frames
+at a 5% error rate and the iteration cap, with the sustained workload's
+activity. "At the iteration cap" is read as decoding with the cap in force,
+the workload configuration's cap of 10 iterations (register 0x40), which
+the specification's throughput figure also assumes: each frame runs until
+its syndrome check passes or the cap is reached, and the next frame follows
+at once. The workload's 15 frames at 5% errors take 5 to 10 iterations, two
+of them the full 10; a frame that ran to the cap and failed would keep its
+core decoding at the same activity a cycle. Peak is therefore the
+stretch in which every core decodes, without the start, when the cores are
+still being configured and loaded, and without the drain, when they run dry
+one by one after the last frame is released. The bench prints that window on
+the workload run: from the release of the fourth frame into a core, when
+each core holds one, to the release of the last frame (FIGURE peak_from_ns
+and peak_to_ns; 48.4 us to 1,247.2 us of a 1.75 ms run at seed 1). Both
+levels' sign-off power and drop, and the project's current-density and drop
+check, which reads the sign-off run's currents, take that window. Inside it a
+core is without a frame between its result and the release of its next
+frame: 12 frames ended inside the window, and each left its core empty for a
+while, 2.2% of the four cores' time in all (FIGURE peak_frames_ended and
+peak_core_idle_pct). That idle share is kept in the figure, not scaled out:
+the 1.25 factor of the specification covers far more.
+
 Current density in every strap and via stays under 70% of the technology
 LEF's DC limit at 1.25 times peak power. TopMetal2 lines wider than 5 um keep
 5 um apart where they run side by side for more than 50 um (the kit's rule
@@ -263,11 +286,28 @@ TM2.bR), straps and ring included.
 Size
 ~~~~
 
-- Core: 16,000 cells planned. The locked sign-off limit plans 32,000 for the
-  partition, which leaves room for buffers, ties and scan.
-- Top: 12,000 cells of its own.
-- LANES is 16. Trial synthesis decides whether 12 lanes comes nearer the
-  core estimate (runs/ records it).
+The plan started from 16,000 cells for the core and 12,000 for the top's own
+logic. The measured sizes are larger:
+
+- Core: 27,456 cells after synthesis at 16 lanes (6,546 registers), 33,646
+  placed cells in the signed-off layout (core-signoff-2). The locked sign-off
+  limit plans 32,000 for the partition.
+- Top: the placed count of its own cells, without fill, is in the README's
+  table, from the run named there (19,597 in top-signoff-2, before the hold
+  repair of the closure work).
+
+LANES stays 16. No synthesis at 12 lanes was run; the decision was made on
+the 16-lane netlist. Of its 6,546 registers, 1,104 sit in the lanes and
+2,376 in the row buffer, both sized by the lane count, and 768 in the corner
+turn, which is partly. Taking those and the rotators' logic as scaling with
+lanes, 12 lanes would remove roughly a quarter of them: an estimate of 4,000
+to 6,000 of the core's placed cells, which still leaves it near 28,000, far
+over the 16,000 planned. It would not shrink the memories, whose shapes and
+word widths the interface fixes, so the core's outline, set by its four
+SRAMs, would hardly change. It would lengthen an iteration from 3,072 to
+4,096 cycles and cut the workload's throughput by a quarter, and the memory
+maps, the edge-word format and the corner turn are all built on 16 rows a
+word. 16 lanes were kept for those reasons.
 
 Resets
 ~~~~~~

@@ -6,7 +6,7 @@ top-signoff-1 (commit a61f66a, core views of a3a7e7e) with the core netlist
 and parasitics of core-route-1's whole run (b64195e)::
 
    make -k own-checks SIGNOFF_CORE_RUN=build/signoff_core_full \
-     SIGNOFF_TOP_RUN=build/signoff_top_full OWN_DIR=build/lead/own
+     SIGNOFF_TOP_RUN=build/signoff_top_full OWN_DIR=build/own_checks
 
 The two core layouts differ only in the 5 um gaps between the SRAMs, which
 moved no port.

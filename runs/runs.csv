@@ -8,7 +8,7 @@ own-checks-1,3ea7949,seashore_ldpc,cts,1.702,0.000,-0.332,,,,,"own checks on the
 top-route-1,60f96d3,seashore_ldpc,route,3.040,0.000,0.086,917,0,414013,72.4,"routed on the routed core's views; scan swap and ten chains (3302 and 972 flops at the top, 3275 through each core chain); repair in func and shift modes; staging SRAM clocks 0.78 ns early at slow; WNS and hold from the sign-off slack run, which with electrical passes but for the pending rows (setup 2.848 in shift at slow); overflow is the global router's total congestion; GDS with the four cores merged; DRC, LVS and the strict antenna deck not run; 19235 cells, 19002 without ties"
 core-route-1,a3a7e7e,ldpc_core,signoff,1.624,0.000,0.053,0,0,665311,53.7,"clock tree at fanout 8, skew bound 0.25 ns, no root distance (latency 1.51 ns, skew 0.146 ns at sign-off); SRAM clocks 0.73 to 0.84 ns early at slow; hold repaired at slow and fast with 0.1 ns margin; 33646 cells, 33417 without ties; whole sign-off on b64195e: setup +1.767, hold +0.075, DRC 11 markers (NBL.c, NBL.d, NW.b1 in the 1 um SRAM gaps), then 5 um gaps and a recheck with 0 DRC markers, setup +1.657, hold +0.065; mutants and record open"
 top-signoff-1,a61f66a,seashore_ldpc,signoff,2.909,0.000,0.069,,,416693,,"whole sign-off run on the top rebuilt on the core views of a3a7e7e with 10% capacitance margin; all checks pass but capacitance (2 pins), 17 unlisted scan hops, rtl pairing of clock-gated registers, lvs of the core macro, levels and record; DRC stopped (memory), not judged; 19353 placed cells; die 4604.32 x 4605.76 um"
-top-route-2,9d229a6,seashore_ldpc,route,3.013,0.000,0.040,,0,,,"top rebuilt with 25% of each capacitance limit kept in hand; sign-off slack and electrical 28 of 28 (no whole run); eqcheck of its synthesis against the RTL: EQUIVALENT"
+top-route-2,9d229a6,seashore_ldpc,route,3.013,0.000,0.040,,0,,,"top rebuilt with 25% of each capacitance limit kept in hand; sign-off slack and electrical 28 of 28 (no whole run); the equivalence checker proves its synthesis equal to the RTL"
 core-signoff-2,a3a7e7e,ldpc_core,signoff,1.657,0.000,0.065,0,0,665311,53.7,"whole sign-off with --record on the layout of a3a7e7e (core inputs unchanged since): SIGNOFF PASS, 28 checks; drop 0.027% VDD; 46.72 mW; 33646 placed cells; a run before it on the same layout passed the same checks but failed record on a stale pending row"
 own-checks-3,dee1e87,seashore_ldpc,signoff,1.635,0.000,0.007,,,,,"own checks on the top of top-signoff-2 and the core of core-signoff-2: flat timing, reset outputs, scan shift (10 top chains, 2 core chains), current density and drop (0.937% VDD over both levels at 1.25x), TM2.bR, clock slew (no limit set), floorplan: all pass; WNS and hold are the flat figures"
 top-signoff-2,9203a19,seashore_ldpc,signoff,3.028,0.000,0.051,,2,,,"whole sign-off with --record on the top of dee1e87 (40 um TopMetal2 rings) after core-signoff-2: every check that finished passed but DRC, where Slt.c.TM2 flags both rings (2 markers); decks extra0 and extra4 had run over 2 h at landing, so DRC, levels and record have no verdict; WNS and hold from the slack run top_check on the same layout; 19597 instances other than fill"

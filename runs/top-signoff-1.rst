@@ -67,11 +67,12 @@ What failed
 - Crossings: the scan chains hop from tck lockup latches into the cores'
   scan_in pins and back. They carry nothing while scan_en is 0, so the
   configuration now lists them as scan paths.
-- rtl: the unpaired registers all sit in clock-gated groups. eqcheck proved
-  the synthesized top equal to the RTL from reset with test_mode and scan_en
-  at 0 (verdict EQUIVALENT, six boxes compared at their pins), and the equiv
-  check passed from synthesis to the final netlist, so we see no functional
-  fault, but the cause of the check's failure is not found.
+- rtl: the unpaired registers all sit in clock-gated groups. The equivalence
+  checker proved the synthesized top equal to the RTL from reset with
+  test_mode and scan_en at 0 (verdict EQUIVALENT, six boxes compared at their
+  pins), and the equiv check passed from synthesis to the final netlist, so
+  we see no functional fault, but the cause of the check's failure is not
+  found.
 - lvs: the core macro needs a run in which DRC and LVS passed on the same
   GDS; the core's whole run came after this one.
 
