@@ -53,7 +53,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_VIEW) tools/top.mk 
     tm2_check.tcl scan_swap.tcl clock_roots.tcl)
 TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.key $(addprefix $(TOP_FLOW)/,pins.tcl regions.tcl scan_stitch.tcl)
 TOP_CTS_INPUTS := $(TOP_DIR)/place.key $(TOP_SHIFT_SDC) $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl modes.tcl)
-TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.key $(addprefix $(TOP_FLOW)/,grt_prepare.tcl antenna.tcl)
+TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.key $(addprefix $(TOP_FLOW)/,grt_prepare.tcl antenna.tcl) tools/top_hold_eco.tcl
 
 # Up to placement the stages read the constraints with test_mode and scan_en
 # free, so that they also see the shift paths. In that view the constraints
@@ -66,6 +66,7 @@ TOP_ORFS = cd $(TOP_DIR) && env SDC_TEST_PINS=free $(MAKE) --no-print-directory 
   REPORTS_DIR=$(abspath $(TOP_REPORTS)) OBJECTS_DIR=$(abspath $(TOP_OBJECTS)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
   TOP_FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) TOP_FUNC_SDC=$(abspath $(TOP_SDC)) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
+  TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) POST_DETAIL_ROUTE_TCL=$(abspath tools/top_hold_eco.tcl) \
   $(TOP_VIEW_OVERRIDES)
 
 TOP_LAYPNR = $(LAYPNR) -no_splash -threads $(TOP_THREADS) -exit
@@ -156,7 +157,7 @@ $(TOP_GRT_ODB): $(TOP_DIR)/route.key $(TOP_CTS_DEF)
 $(TOP_ROUTED_DEF): $(TOP_GRT_ODB)
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	env LAYOUT_ODB=$(TOP_RESULTS)/5_route.odb LAYOUT_DEF=$@ $(TOP_LAYPNR) $(TOP_FLOW)/write_def.tcl
-	grep -hE 'DRT-0199|violation' $(TOP_LOGS)/5_2_route.log | tail -4
+	grep -hE 'DRT-0199|violation|hold_eco: (before|after)' $(TOP_LOGS)/5_2_route.log | tail -8
 
 # FINAL
 # The final stage writes the database, DEF, netlist and parasitics; the
