@@ -1,6 +1,6 @@
 include = "signoff/seashore_ldpc.limits.toml"
 design = "designs/seashore_ldpc.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/seashore_ldpc/synth/seashore_ldpc.v"
