@@ -55,5 +55,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(dir $(DESIGN_CONFIG))fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))grt_prepare.tcl
-export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+# Wide fill cells where they fit: DRC reads the die flat, and with one- and
+# two-site fill alone the top held 1.03 million fill cells.
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1
