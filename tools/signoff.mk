@@ -1,6 +1,7 @@
 SIGNOFF_DIR ?= build/signoff
 OWN_DIR ?= build/own_checks
 OWN_THREADS ?= 4
+SIGNOFF_THREADS ?= 8
 OWN_TIMEOUT ?= 3600
 OWN_MODES := func shift bist
 OWN_CORNERS := slow fast
@@ -53,9 +54,9 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory core-clean top-clean; \
 	$(MAKE) --no-print-directory $(SIGNOFF_CORE_TARGET) || failed="$$failed core-build"; \
-	signoff run signoff/ldpc_core.toml -j $(OWN_THREADS) --out $(SIGNOFF_CORE_RUN) || failed="$$failed core-signoff"; \
+	signoff run signoff/ldpc_core.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_RUN) || failed="$$failed core-signoff"; \
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP_TARGET) || failed="$$failed top-build"; \
-	signoff run signoff/seashore_ldpc.toml -j $(OWN_THREADS) --out $(SIGNOFF_TOP_RUN) || failed="$$failed top-signoff"; \
+	signoff run signoff/seashore_ldpc.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_RUN) || failed="$$failed top-signoff"; \
 	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
