@@ -307,13 +307,23 @@ def via_distance(via, point):
 
 
 def worst_drop(path, supply):
-    """The worst static drop in volts on a rail, from the solver's voltage at each cell pin."""
+    """The worst static drop in volts on a rail and the pin where it is, from the solver's voltage at each cell pin."""
     with open(path) as file:
-        volts = [float(row["Voltage"]) for row in csv.DictReader(file)]
-    if not volts:
+        rows = [(float(row["Voltage"]), row) for row in csv.DictReader(file)]
+    if not rows:
         raise ValueError(f"{path} has no voltages")
-    ground = max(volts) < supply / 2
-    return max(volts) if ground else supply - min(volts)
+    ground = max(volts for volts, _ in rows) < supply / 2
+    volts, row = max(rows, key=lambda item: item[0]) if ground else min(rows, key=lambda item: item[0])
+    place = f"{row['Instance']}/{row['Terminal']} at ({float(row['X location']):.2f}, {float(row['Y location']):.2f}) um"
+    return (volts if ground else supply - volts), place
+
+
+def supply_nets(path):
+    """Names of the layout's power and ground nets."""
+    with open(path) as file:
+        text = file.read()
+    section = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    return sorted(set(re.findall(r"^\s*-\s+(\S+)[^;]*?\+\s*USE\s+(?:POWER|GROUND)", section[1] if section else "", re.M | re.S)))
 
 
 def main():
@@ -370,13 +380,18 @@ def main():
         if not currents:
             results.check(f"{level}/inputs", False, f"no NET.current.csv in {folder}")
             continue
+        reported = {os.path.basename(current)[:-len(".current.csv")] for current in currents}
+        for net in supply_nets(layout):
+            if net not in reported:
+                results.check(f"{level}/{net}/inputs", False, f"no {net}.current.csv in {folder}")
         for current in currents:
             net = os.path.basename(current)[:-len(".current.csv")]
             print(f"{level} {net}: currents times {factor:g}")
             check_density(results, f"{level}/{net}", current, layers, shapes, vias, all_vias, factor)
             voltage = current.replace(".current.csv", ".voltage.csv")
             try:
-                drop = worst_drop(voltage, arguments.supply) * factor
+                drop, place = worst_drop(voltage, arguments.supply)
+                drop *= factor
             except (OSError, ValueError, KeyError) as error:
                 results.check(f"drop/{level}/{net}", False, f"no voltages: {error}")
                 continue
@@ -384,11 +399,13 @@ def main():
             percent = 100 * drop / arguments.supply
             drops.setdefault(net, []).append(percent)
             results.check(f"drop/{level}/{net}", percent <= share,
-                          f"{1e3 * drop:.2f} mV, {percent:.3f}% of {arguments.supply:g} V at {factor:g} times the workload; "
-                          f"this level's share {share:g}%")
+                          f"{1e3 * drop:.2f} mV, {percent:.3f}% of {arguments.supply:g} V at {factor:g} times the workload, "
+                          f"worst at {place}; this level's share {share:g}%")
 
     for net, shares in drops.items():
-        if len(shares) == len(levels) and len(levels) > 1:
+        if len(levels) > 1 and len(shares) != len(levels):
+            results.check(f"drop/{net}", False, f"drop known at {len(shares)} of {len(levels)} levels")
+        elif len(levels) > 1:
             results.check(f"drop/{net}", sum(shares) <= TOTAL_DROP_PCT,
                           f"{sum(shares):.3f}% over {len(levels)} levels; limit {TOTAL_DROP_PCT:g}%")
     print(f"CURRENT DENSITY {'FAIL' if results.failed else 'PASS'}")

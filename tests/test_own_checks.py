@@ -66,6 +66,13 @@ def test_current_density_in_cells(case, passes, check):
     assert "2 on one wire or pin, 3 slanted in a pin, 1 across two overlapping shapes, 1 through vias" in text, text
 
 
+def test_current_density_needs_every_rail():
+    code, text = script("check_current_density.py", "--level",
+                        f"ldpc_core={CASES}/current/good={CASES}/current/grid_two_rails.def", "--lef", TECH_LEF)
+    assert code != 0, text
+    assert "FAIL  ldpc_core/VSS/inputs: no VSS.current.csv" in text, text
+
+
 # SCAN CHAIN MAP
 def test_chain_map_adds_partition_chains():
     out = f"{WORK}/lengths.args"
