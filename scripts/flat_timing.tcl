@@ -81,6 +81,8 @@ foreach {check side} {setup max hold min} {
   if {$wns_ns < 0} {
     fail [format "%s slack %.3f ns, total %.3f ns" $check $wns_ns $tns_ns]
     report_checks -path_delay $side -group_path_count 3 -format end
+  } else {
+    report_checks -path_delay $side -group_path_count 1 -format end
   }
 }
 
