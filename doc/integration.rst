@@ -1,6 +1,427 @@
 Integration notes
 =================
 
+``seashore_ldpc`` is the syndrome LDPC reconciliation decoder of the QKD
+receiver chip, delivered as a hard block in IHP SG13G2. It contains four
+hardened decoder cores (``ldpc_core``, instances ``u_core0`` to ``u_core3``),
+two staging SRAMs (``u_stage0``, ``u_stage1``) and the top's own logic.
+Frames and syndromes arrive from the sifting engine on a 64-bit valid/ready
+stream at the west edge. Corrected frames, status and reveal requests leave
+for the key store on a second stream at the north edge. The interface
+specification gives the ports, packets, registers and resets, and the plan
+derives the floorplan and the budgets.
+
+The decoder core is signed off (core-signoff-2). The top is not signed off
+yet. Its latest layout is that of run top-hold-1 (commit b58d8e9, 30 um
+supply rings, hold repaired after routing), and the whole sign-off run of
+that layout was not recorded when these notes were written. Every figure
+names the run it comes from. Where the latest layout has no figure yet, we
+give the last one recorded, and it may still change with the final runs.
+
+Placement and orientation
+-------------------------
+
+The block is built in R0, north up. The cores stand in two rows with the
+top's logic band between them. The north row (u_core0, u_core1) is mirrored
+about the x axis (MX) and the south row (u_core2, u_core3) is in R0, so
+that the ports of all four face the band. The staging SRAMs stand in the
+band, and the east column holds the north stream above the keep-out.
+
+=========================  ===============================================  ============================
+figure                     value                                            source
+=========================  ===============================================  ============================
+die                        4,604.32 x 4,605.76 um (21,206,393 um2)          plan, RTL freeze, top-hold-1
+core area                  4,404.00 x 4,403.70 um (19,393,895 um2), its     plan, RTL freeze, top-hold-1
+                           lower-left corner at (100.32, 102.06) um
+utilization                72.1% at the floorplan, 72.4% routed (cells and  plan, RTL freeze,
+                           macros over the core area)                       top-route-1
+decoder core outline       1,640.00 x 2,052.54 um                           core-signoff-2
+instances other than fill  19,969                                           top-hold-1
+=========================  ===============================================  ============================
+
+We recommend that the chip place the block as built. The specification fixes
+its sides against its neighbours: the sifting engine beside the west edge,
+the key store across the die to the north, the chip's OTP fuse bank in the
+south-east corner and the supply taps on the north, south and west sides.
+The documents do not say whether the block may be mirrored or rotated, and
+every run analysed it in R0 only. A mirrored or rotated instance would move
+the keep-out, the pin sides and the taps with it. The top-level layout notes
+treat the block as the chip's core region, and its outer supply ring lies 27
+to 29 um inside the die edge.
+
+Outline and keep-out
+--------------------
+
+The south-east corner is reserved for the chip's OTP fuse bank and its
+programming clamp. The keep-out reaches from 20 um east of u_core3 to the
+die's east edge, and from the south edge upwards.
+
+- The placement blockage covers x = 3,480.16 to 4,604.32 um and y = 0 to
+  1,132.00 um, 1,124.16 x 1,132.00 um (1,272,549 um2) or 6.0% of the die
+  (own-checks-3, and the DEF of top-hold-1).
+- Routing obstructions on Metal1 to TopMetal1 reach 5 um further west and
+  north (x from 3,475.16 um, y up to 1,137.00 um), so that the grid's line
+  ends stop short of the keep-out's edge.
+
+We read the keep-out and what lies in it from the final DEF of top-hold-1
+(``build/seashore_ldpc/seashore_ldpc_final.def``). Inside the keep-out and
+its 5 um guard there is no cell, no signal wire, no via and no supply shape
+below TopMetal2. Metal1 to TopMetal1 are free there for the fuse bank. The
+DEF was written again with wider fill cells (commit e82e76f) while these
+notes were written, and we read both versions with the same result.
+
+On TopMetal2 the block draws supply metal over about 32% of the keep-out's
+area:
+
+================  ===========  ================================================================  =====
+shape             net          position in the keep-out                                          width
+================  ===========  ================================================================  =====
+13 straps         VSS          centred at y = 132.06 to 1,092.06 um, 80 um apart, across the     20 um
+                               whole keep-out from its west edge to the VSS ring at
+                               x = 4,512.32 um
+edge of a strap   VDD          the strap centred at y = 1,132.06 um lies on the keep-out's       20 um
+                               north edge, its southern 9.94 um inside, up to x = 4,498.32 um
+ring, south side  VDD and VSS  centre lines at y = 44.06 um (VDD) and 79.06 um (VSS)             30 um
+ring, east side   VDD and VSS  centre lines at x = 4,562.32 um (VDD) and 4,527.32 um (VSS)       30 um
+================  ===========  ================================================================  =====
+
+The VSS straps are the TopMetal2 bridges that join the grid to the east side
+of the VSS ring. The VDD straps of the same rows end at x = 3,448.74 um,
+west of the keep-out. Apart from the edge of the VDD strap on the north
+edge, the straps over the fuse bank are VSS alone, with 60 um gaps between
+them. The east side of the VDD ring has no tap and is fed along the ring
+only, which is why the ring segments in the keep-out must stay whole.
+
+Pins
+----
+
+Every signal port is registered at the top. ``flow/seashore_ldpc/pins.tcl``
+keeps the west pins within the height of the logic band and the north pins
+between 20 um east of the cores and 120 um short of the die's east edge.
+Positions inside those ranges can move when the layout is rebuilt, and the
+spans below are those of the DEF of top-hold-1.
+
+=============  ===============================================  =====  =========  ===========================
+group          ports                                            side   layer      span along the edge
+=============  ===============================================  =====  =========  ===========================
+clocks         core_clk, link_clk, tck                          west   Metal3     y = 2,351.58 to 2,388.54 um
+resets         core_rst_n, link_rst_n, trst_n                   west   Metal3     y = 2,387.70 to 2,402.82 um
+west stream    in_valid, in_last, in_data[63:0], in_ready       west   Metal3     y = 2,232.30 to 2,405.34 um
+TAP            tms, tdi, tdo                                    west   Metal3     y = 2,370.06 to 2,393.58 um
+scan and test  test_mode, scan_en, scan_in[9:0], scan_out[9:0]  west   Metal3     y = 2,155.02 to 2,453.22 um
+north stream   out_valid, out_last, out_abort, out_data[63:0],  north  Metal2     x = 3,480.48 to 3,719.52 um
+               out_ready
+supply         VDD, VSS, five pins each                         ring   TopMetal2  see Supplies
+=============  ===============================================  =====  =========  ===========================
+
+The west pins are 0.72 x 0.20 um and the north pins 0.20 x 0.72 um, at the
+die edge. The supply pins are 30 x 30 um.
+
+The full pin order, with the position, layer and direction of every pin, is
+in section Pin order, which is generated from the final DEF.
+
+Supplies
+--------
+
+The block's supply ring is on TopMetal2 alone, one 30 um line for each net,
+5 um apart, with VDD outside and 8 um between the VSS ring and the core area.
+The ring was 40 um wide up to top-signoff-2 and is 30 um from commit 29129b3
+on (top-ring-1), because wider TopMetal2 lines need slits (the kit's
+Slt.c.TM2). The centre lines of the VDD ring are at x = 42.32 and
+4,562.32 um and y = 44.06 and 4,563.76 um, those of the VSS ring at
+x = 77.32 and 4,527.32 um and y = 79.06 and 4,528.76 um (top-hold-1).
+
+Each net enters at five taps, each a 30 x 30 um TopMetal2 pin on the centre
+line of its ring. The taps moved there with the 30 um ring (top-ring-1).
+Sign-off feeds the IR analysis at these points (the power sources of the
+sign-off configuration). The chip must connect its supply at all ten of
+them, because a tap left out invalidates the drop figures below.
+Coordinates are in um from the die's lower-left corner.
+
+=======  =====================  ==================  ==================
+tap      position               VDD (x, y)          VSS (x, y)
+=======  =====================  ==================  ==================
+north 1  1/4 of the north side  1,172.32, 4,563.76  1,172.32, 4,528.76
+north 2  3/4 of the north side  3,432.32, 4,563.76  3,432.32, 4,528.76
+south 1  1/8 of the south side  607.32, 44.06       607.32, 79.06
+south 2  3/8 of the south side  1,737.32, 44.06     1,737.32, 79.06
+west     1/2 of the west side   42.32, 2,303.91     77.32, 2,303.91
+=======  =====================  ==================  ==================
+
+TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
+side for more than 50 um (the kit's TM2.bR). The block's own check covers
+its straps and ring (own-checks-3) but not the chip's wiring. Chip TopMetal2
+that runs along the ring must keep that distance too.
+
+The specification allows 2% static drop per rail at 1.25 times peak power.
+The plan (section IR drop and current density) shares that limit between the
+block's two levels, 0.4% in the core and 1.2% at the top at the workload's
+power, which is 0.5% and 1.5% at 1.25 times. Sign-off takes the taps as
+ideal sources. The plan therefore gives the whole 2% to the block and
+reserves no share for the chip's wiring up to the taps. The block uses less
+than its budget:
+
+==================================================================  ===========  ===========  ==============
+drop                                                                VDD          VSS          run
+==================================================================  ===========  ===========  ==============
+core alone, at the workload                                         0.027%       0.016%       core-signoff-2
+top with the cores' power, 30 um ring, at the workload              0.78%        0.60%        top-ring-1
+both levels at 1.25 times, 40 um ring (own check)                   0.937%       0.682%       own-checks-3
+both levels at 1.25 times, 30 um ring (1.25 times the sum of the    about 1.01%  about 0.77%  top-ring-1,
+first two rows, no own check yet)                                                             core-signoff-2
+==================================================================  ===========  ===========  ==============
+
+On the latest ring about 1.0% (VDD) and 1.2% (VSS) of the specification's 2%
+are unused by the block. The documents do not assign that margin to the
+chip, and any drop in the chip's supply path up to the taps has to be agreed
+with us. The worst current density was 18.9% of the technology LEF's DC
+limit (a Metal1 cell supply pin), 8.5% on TopMetal2 and at most 3.9% in
+vias, at 1.25 times the workload on the 40 um ring (own-checks-3). It has
+not been measured on the 30 um ring yet.
+
+The runs record no total power for the block. Each core draws 46.72 mW at
+the workload (core-signoff-2, typical corner), and the top's own logic drew
+11.3 mW (top-signoff-1), about 198 mW together or 248 mW at 1.25 times.
+
+Clocks
+------
+
+========  ==================  ======================================================================
+clock     period              ports timed on it
+========  ==================  ======================================================================
+core_clk  11.36 ns (88 MHz)   none, the clock is used inside the block only
+link_clk  16.0 ns (62.5 MHz)  in_valid, in_last, in_data, in_ready, out_valid, out_last, out_abort,
+                              out_data, out_ready
+tck       50.0 ns (20 MHz)    tms, tdi, tdo, test_mode, scan_en, scan_in, scan_out
+========  ==================  ======================================================================
+
+The three clocks are asynchronous to each other, and the chip need not
+relate their phases. Every crossing inside the block goes through a two-flop
+synchronizer or an asynchronous FIFO with Gray pointers.
+
+In scan shift (test_mode high) the block's clock muxes put tck on the
+core_clk and link_clk trees, and the tester holds core_clk and link_clk low.
+test_mode is static. It is 0 in functional use and in memory BIST, and it
+may change only while no clock runs.
+
+The insertion delay below is the registers' mean clock arrival at slow. The
+later runs (top-signoff-2, top-ring-1, top-hold-1) recorded none, and these
+figures come from earlier layouts of the same floorplan.
+
+============================================  ============  ========  ==============
+clock, registers                              mean latency  skew      run
+============================================  ============  ========  ==============
+core_clk, top registers                       2.43 ns       0.35 ns   top-route-1
+link_clk, top registers                       1.86 ns       0.15 ns   top-route-1
+tck, raw branch (TAP, scan heads and tails)   2.72 ns       0.05 ns   top-route-1
+sign-off's clock latency and skew figures     2.73 ns       0.375 ns  top-signoff-1
+core_clk inside one core, from its clock pin  1.672 ns      0.150 ns  core-signoff-2
+============================================  ============  ========  ==============
+
+The registers on port paths lay within 0.218 ns of their mean
+(top-signoff-1). The top's tree reaches the core clock pins at 1.11 to 1.12
+ns at slow, and the cores' own trees add 1.38 ns and more (top-route-1).
+Flat, each core's mean register latency lies within 0.005 to 0.106 ns of the
+top's (own-checks-3). The staging SRAM clocks are scheduled 0.78 ns ahead of
+the registers at slow and 0.35 ns at fast (top-route-1). At the fast corner
+the only figures recorded are those of one hold path, whose two core_clk
+registers see the clock at 1.086 ns and 1.309 ns (top-hold-1).
+
+The constraints assume 3% of the period as setup uncertainty (0.341 ns on
+core_clk, 0.48 ns on link_clk, 1.5 ns on tck), 50 ps as hold uncertainty on
+every clock, and 5% OCV derates, early and late. Jitter or skew of the
+chip's clocks at the block's pins beyond this is not covered by the block's
+sign-off.
+
+Port budgets
+------------
+
+The port delays are the chip's share of each period. Sign-off counts them
+from the mean clock arrival at the block's registers, not from the clock
+pin. The chip's partner registers must see the same edge at the same time.
+In practice the chip clocks the sifting engine's and key store's port
+registers with the link_clk edge as it reaches the block's registers (about
+1.86 ns after the block's link_clk pin at slow, top-route-1), or takes the
+difference out of its own share.
+
+=================================  ===  ========  =================  =====  ============
+ports                              dir  clock     outside, max/min   share  drive, load
+=================================  ===  ========  =================  =====  ============
+in_valid, in_last, in_data[63:0]   in   link_clk  6.0 / 0.0 ns       37.5%  sg13g2_buf_4
+in_ready                           out  link_clk  6.0 / 0.0 ns       37.5%  10 fF
+out_ready                          in   link_clk  8.0 / 0.0 ns       50%    sg13g2_buf_4
+out_valid, out_last, out_abort,    out  link_clk  8.0 / 0.0 ns       50%    30 fF
+out_data[63:0]
+tms, tdi, test_mode, scan_en,      in   tck       20.0 / 0.0 ns      40%    sg13g2_buf_4
+scan_in[9:0]
+tdo, scan_out[9:0]                 out  tck       20.0 / 0.0 ns      40%    10 fF
+core_rst_n, link_rst_n, trst_n     in   none      10.0 ns to the     \-     sg13g2_buf_4
+                                                  synchronizers
+core_clk, link_clk, tck            in             \-                 \-     sg13g2_buf_8
+=================================  ===  ========  =================  =====  ============
+
+The north stream has the longer budget because the key store lies across the
+die. tdo leaves on the falling edge of tck and the next device takes it on
+the rising one, which is why its budget counts from the rising edge.
+out_ready drives the north register's load enable directly.
+
+The minimum delays of 0 ns are the hold assumptions. At an input, the chip's
+data must not change before that clock edge at the block's registers. At an
+output, the block's data changes no earlier than that edge plus its own
+clock-to-output path, and the chip's capture register must meet its hold
+against that. Hold carries 50 ps of uncertainty and is checked at the fast
+and the slow corner. The resets are asynchronous and have no hold check.
+
+In scan shift the tester drives and strobes every port, resets and stream
+ports included, against tck with 20 ns in and out. The stream registers and
+the test pins' registers then share one port skew window of 1 ns.
+
+These budgets are met in every mode and corner (top-signoff-2). The latest
+top layout has setup +3.110 ns at slow and hold +0.098 ns at fast, worst
+over the modes (top-hold-1). Flat timing across both levels gave setup
++1.635 ns and hold +0.007 ns at fast on the 40 um ring layout of
+top-signoff-2 (own-checks-3), and has not been run on a later layout.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain, as the interface specification (section Resets) describes in
+full. The minimum lengths assume that every clock runs during the reset,
+because each side of the two FIFOs must see the other go down and clear its
+pointer (the plan, section Resets).
+
+==========  =====================  ========  ==========================================
+reset       domain                 minimum   clears
+                                   low time
+==========  =====================  ========  ==========================================
+core_rst_n  core_clk, and its own  200 ns    cores, staging, parser, controller,
+            link_clk synchronizer            counts, core side of both FIFOs
+            for in_ready
+link_rst_n  link_clk               200 ns    west and north stream registers, link
+                                             side of both FIFOs
+trst_n      tck                    100 ns    TAP, MBIST_CTRL, scan chain heads and
+                                             tails
+==========  =====================  ========  ==========================================
+
+- in_ready is low while either core_rst_n or link_rst_n is asserted, and
+  falls at once with core_rst_n.
+- core_rst_n and link_rst_n asserted together act as the power-on reset,
+  after which the upstream starts with a new packet. After either alone, the
+  block drops input up to in_last if a packet was open at the west port, and
+  a north packet that the reset cut ends with out_last and out_abort.
+- After every core or link reset the block sends RESYNC before it takes any
+  input. The chip's reset control must tell the sifting engine of each reset
+  of the block, so that it restarts its count of frames sent.
+- The chip should assert trst_n at power-on with the other two. The TAP and
+  the chain heads and tails reset from it, and tdo and scan_out are known
+  after reset only then. The own check of the control outputs holds all
+  three resets (own-checks-3).
+- trst_n must be high for at least two tck cycles before the first shift
+  edge, because the chain ends take trst_n through the TAP's reset
+  synchronizer, which test_mode does not bypass.
+- trst_n alone does not disturb traffic and does not start memory BIST. In
+  shift, test_mode holds the core_clk and link_clk reset synchronizers
+  released.
+
+Test modes
+----------
+
+=====  =========  =======  ==================================================
+mode   test_mode  scan_en  clocks
+=====  =========  =======  ==================================================
+func   0          0        core_clk, link_clk and tck at their own periods
+shift  1          1        tck on every tree, core_clk and link_clk held low
+bist   0          0        as func, with the March C- engines on core_clk
+=====  =========  =======  ==================================================
+
+In shift, test_mode also forces the clock gates open. Each of the ten chains
+starts in a head flop at its scan_in pin and ends in a tail flop at its
+scan_out pin, both on the TAP's tck branch near the west edge, with lockup
+latches into the muxed trees. Chains 2 to 9 pass through the cores' own
+chains, two in each core. The lengths below are those that own-checks-3
+shifted, and top-route-1 gives the contents.
+
+=======  ===========================  ==========  ===========================================
+chain    ports                        flops       contents between head and tail
+=======  ===========================  ==========  ===========================================
+0        scan_in[0], scan_out[0]      3,302       3,300 core_clk flops of the top
+1        scan_in[1], scan_out[1]      972         505 link_clk flops, a lockup latch,
+                                                  465 core_clk flops
+2 to 9   scan_in[2] to [9],           3,275 each  chain 0 or 1 of u_core0 to u_core3, in
+         scan_out[2] to [9]                       that order
+=======  ===========================  ==========  ===========================================
+
+The longest chain sets the shift length at 3,302 tck cycles, 165.1 us a load
+at 20 MHz. scan_en reaches all its loads behind one buffer at the port, and
+the cores' scan inputs are held low while scan_en is low. All ten chains
+pass 96 random bits unchanged after exactly their length (own-checks-3,
+``make own-scan-shift``). No test patterns are part of the hand-off, and the
+documents do not say where they will come from.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+Test-Logic-Reset selects IDCODE, and boundary scan belongs to the chip's
+pads. tdo is driven 0 outside Shift-IR and Shift-DR rather than released. A
+chip that chains this TAP with another must select tdo itself. The documents
+do not say how the block's TAP joins the chip's.
+
+===========================  =================  ======
+instruction                  register           length
+===========================  =================  ======
+0001                         IDCODE 0x15EA5001  32
+1000                         MBIST_CTRL         16
+1001                         MBIST_STATUS       16
+1111 and every other code    BYPASS             1
+===========================  =================  ======
+
+Memory BIST runs March C- over all 18 macros at core_clk, with core_clk
+running and core_rst_n released. A run is started through the TAP by a
+rising bit 0 of MBIST_CTRL (the run request, a level). Bit 1 makes every
+engine fail on purpose, and bits 13:2 limit the words tested in each macro
+(0 for all). The run starts only when every core and both staging slots are
+idle, and otherwise sets ``refused``. A request already high when core_rst_n
+or trst_n ends starts nothing. MBIST_STATUS gives busy, done, fail, refused,
+the failing cores (bits 7:4) and staging (bit 8). After a run the block is
+as after a core reset and sends RESYNC, but keeps its configuration
+registers.
+
+The testbench run ``tap`` covers IDCODE, BYPASS, MBIST_CTRL read-back, a
+passing BIST run, an injected failure, a refused request and trst_n during
+traffic. In top-signoff-2 it passed in sign-off's bench check and in its gate
+simulation, which repeats every bench run on the final netlist. Scan shift
+is shown by the own check above, since the testbench does not shift.
+
+Views
+-----
+
+``make handoff`` builds every view into ``build/handoff`` from the final
+databases of both levels, at the corners below.
+
+============  ===================================================  =====================================
+view          contents                                             corners
+============  ===================================================  =====================================
+GDS           top with the four cores and both staging SRAMs       none
+              merged, as DRC and LVS read it
+abstract LEF  outline, pins and their layers, obstructions, with   none
+              the keep-out left free below TopMetal2
+Liberty       port timing of the top, one file a corner            slow_1p08V_125C, typ_1p20V_25C,
+                                                                   fast_1p32V_m40C
+netlists      top and core as routed, with and without power pins  none
+SPEF          top and core, extracted as sign-off extracts them    slow_1p08V_125C (max RC),
+                                                                   typ_1p20V_25C, fast_1p32V_m40C
+                                                                   (min RC)
+SDC           func, shift and bist, standing alone, with the       none, one for every corner
+              budgets as numbers
+pin order     every pin with side, layer, position and direction   none
+IR and EM     worst drop per rail and level, current density       typ_1p20V_25C, the corner of
+report        against 70% of the technology LEF's DC limit, at     sign-off's power and IR analysis
+              1.25 times peak power
+============  ===================================================  =====================================
+
+Built today, the views show the layout of top-hold-1 with the fill of commit
+e82e76f. They are to be built again from the layout of the whole sign-off
+run.
+
 Pin order
 ---------
 

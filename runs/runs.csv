@@ -14,3 +14,5 @@ own-checks-3,dee1e87,seashore_ldpc,signoff,1.635,0.000,0.007,,,,,"own checks on 
 top-signoff-2,9203a19,seashore_ldpc,signoff,3.028,0.000,0.051,,2,,,"whole sign-off with --record on the top of dee1e87 (40 um TopMetal2 rings) after core-signoff-2: every check that finished passed but DRC, where Slt.c.TM2 flags both rings (2 markers); decks extra0 and extra4 had run over 2 h at landing, so DRC, levels and record have no verdict; WNS and hold from the slack run top_check on the same layout; 19597 instances other than fill"
 top-ring-1,29129b3,seashore_ldpc,route,3.043,0.000,0.022,,,,,"top rebuilt with 30 um TopMetal2 rings and the IR feed points at their centres; signoff --only slack, electrical, grid, ir, routing, antenna all pass; drop 0.78% VDD and 0.60% VSS at the workload with the cores' power; its DRC (--only drc) was started and had not finished at landing"
 top-hold-1,b58d8e9,seashore_ldpc,route,3.043,0.000,0.098,,,,,"hold repair on the routed top with extraction (541 buffers, 133 endpoints): sign-off hold at fast from +0.022 to +0.098 ns; signoff --only slack, electrical, placement, antenna, grid, routing pass (run top_eco); trials with larger margins before routing gave +0.112 (3,244 more cells, one capacitance miss), +0.038 and +0.030 ns"
+core-signoff-3,712f84d,ldpc_core,signoff,1.657,0.000,0.065,0,0,665311,53.7,"whole sign-off with --record on the core of core-signoff-2, power read over the peak window (48.4 to 1,247.2 us): SIGNOFF PASS, 29 checks; 47.00 mW (46.72 over the whole run); drop 0.027% VDD"
+own-checks-4,e82e76f,seashore_ldpc,signoff,1.635,0.000,0.050,,,,,"own checks on the core of core-signoff-3 and the top of top-signoff-3: flat timing, reset outputs, scan shift (10 top chains, 2 core chains), current density and drop at 1.25x peak (1.011% VDD, 0.766% VSS over both levels; worst density 20.0%), TM2.bR, clock slew (no limit set), floorplan: all pass; WNS and hold are the flat figures"

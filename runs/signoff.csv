@@ -7,6 +7,10 @@ ldpc_core,bench_frames_in_window,8
 ldpc_core,bench_iteration_cycles,3074
 ldpc_core,bench_lanes,16
 ldpc_core,bench_load_cycles_estimate,862.2
+ldpc_core,bench_peak_core_idle_pct,2.2
+ldpc_core,bench_peak_frames_ended,12
+ldpc_core,bench_peak_from_ns,48399.2
+ldpc_core,bench_peak_to_ns,1.24715e+06
 ldpc_core,bench_throughput_mbps,102.4
 ldpc_core,bench_unload_port_cycles,595.8
 ldpc_core,cell_area_um2,665311
@@ -16,7 +20,7 @@ ldpc_core,excepted_endpoints,0
 ldpc_core,exceptions,4
 ldpc_core,hold_slack_ns,0.065218
 ldpc_core,period_ns,11.36
-ldpc_core,power_mw,46.7163
+ldpc_core,power_mw,46.9974
 ldpc_core,setup_slack_ns,1.65727
 ldpc_core,synth_cells,27456
 ldpc_core,timed_endpoints,48985
