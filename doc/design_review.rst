@@ -76,8 +76,9 @@ First review
      - sign-off timing in shift on the routed top (runs top-route-1 and
        top-signoff-1: port skew 0.218 ns, shift hold +0.080 ns); flat
        timing missed shift hold at the scan heads by 0.129 ns (own-checks-2)
-       until a delay cell followed each scan_in, and now passes (+0.038 ns
-       at slow, +0.007 ns at fast, own-checks-3)
+       until a delay cell followed each scan_in, and now passes (+0.108 ns
+       at slow, +0.050 ns at fast in shift, own-checks-4; shift hold +0.098
+       ns at fast in top-signoff-3)
    * - DR6
      - 36,864 bits x 88 MHz / (10 x 3,300 + 1,150) gives 95.0 Mb/s, not 98.
      - serious
@@ -114,7 +115,9 @@ First review
        slow; hold repaired with both corners loaded.
      - hold into */A_DIN*, */A_ADDR*, */A_BIST_* at slow and fast after
        placement (core-place-1, top-place-2) and in the routed sign-off runs
-       (core-route-1, top-signoff-1), SRAM clocks 0.73 to 0.84 ns early
+       (core-route-1, top-signoff-1, core-signoff-3, top-signoff-3), SRAM
+       clocks 0.73 to 0.84 ns early; flat across both levels the worst hold
+       at fast is a core SRAM's A_BM input at +0.050 ns (own-checks-4)
    * - DR11
      - The named flops alone come to about 4,300; the core's cells are 0.46
        to 0.50 mm2, not 0.4, and the top's band had no room for staging.
