@@ -25,3 +25,32 @@ ldpc_core,setup_slack_ns,1.65727
 ldpc_core,synth_cells,27456
 ldpc_core,timed_endpoints,48985
 ldpc_core,wire_length_um,2.10898e+06
+seashore_ldpc,bench_adversarial_first_iteration_cycles,3210
+seashore_ldpc,bench_adversarial_first_iteration_cycles_port,3210.6
+seashore_ldpc,bench_adversarial_iteration_cycles,3236
+seashore_ldpc,bench_adversarial_iteration_cycles_port,3245.8
+seashore_ldpc,bench_frames_in_window,8
+seashore_ldpc,bench_iteration_cycles,3074
+seashore_ldpc,bench_lanes,16
+seashore_ldpc,bench_load_cycles_estimate,862.2
+seashore_ldpc,bench_peak_core_idle_pct,2.2
+seashore_ldpc,bench_peak_frames_ended,12
+seashore_ldpc,bench_peak_from_ns,48399.2
+seashore_ldpc,bench_peak_to_ns,1.24715e+06
+seashore_ldpc,bench_throughput_mbps,102.4
+seashore_ldpc,bench_unload_port_cycles,595.8
+seashore_ldpc,cell_area_um2,422107
+seashore_ldpc,core_area_um2,1.48159e+07
+seashore_ldpc,die_area_um2,2.12064e+07
+seashore_ldpc,excepted_endpoints,764
+seashore_ldpc,exceptions,30
+seashore_ldpc,hold_slack_ns,0.097575
+seashore_ldpc,iteration_cycles_16_lanes,3074
+seashore_ldpc,max_delays_ns,37.36
+seashore_ldpc,period_ns,11.36
+seashore_ldpc,power_mw,198.273
+seashore_ldpc,setup_slack_ns,3.04313
+seashore_ldpc,synth_cells,14056
+seashore_ldpc,throughput_16_lanes_mbps,102.4
+seashore_ldpc,timed_endpoints,35405
+seashore_ldpc,wire_length_um,2.32442e+06
