@@ -16,3 +16,4 @@ top-ring-1,29129b3,seashore_ldpc,route,3.043,0.000,0.022,,,,,"top rebuilt with 3
 top-hold-1,b58d8e9,seashore_ldpc,route,3.043,0.000,0.098,,,,,"hold repair on the routed top with extraction (541 buffers, 133 endpoints): sign-off hold at fast from +0.022 to +0.098 ns; signoff --only slack, electrical, placement, antenna, grid, routing pass (run top_eco); trials with larger margins before routing gave +0.112 (3,244 more cells, one capacitance miss), +0.038 and +0.030 ns"
 core-signoff-3,712f84d,ldpc_core,signoff,1.657,0.000,0.065,0,0,665311,53.7,"whole sign-off with --record on the core of core-signoff-2, power read over the peak window (48.4 to 1,247.2 us): SIGNOFF PASS, 29 checks; 47.00 mW (46.72 over the whole run); drop 0.027% VDD"
 own-checks-4,e82e76f,seashore_ldpc,signoff,1.635,0.000,0.050,,,,,"own checks on the core of core-signoff-3 and the top of top-signoff-3: flat timing, reset outputs, scan shift (10 top chains, 2 core chains), current density and drop at 1.25x peak (1.011% VDD, 0.766% VSS over both levels; worst density 20.0%), TM2.bR, clock slew (no limit set), floorplan: all pass; WNS and hold are the flat figures"
+top-signoff-3,e82e76f,seashore_ldpc,signoff,3.043,0.000,0.098,,0,422107,,"whole sign-off with --record of the top (30 um rings, hold repaired after routing, wide fill, peak window): SIGNOFF PASS, 30 checks; DRC with the extra rules 0 markers in 57 min; drop 0.782% VDD; 198.3 mW with the cores at 46.72 mW; 19,969 instances other than fill"
