@@ -247,9 +247,9 @@ IR drop and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification allows 2% static drop per rail at 1.25 times peak power.
-We check at the workload's power, so the limit there is 2% / 1.25 = 1.6%. It
-is shared between the levels because their drops add: 0.4% in the core and
-1.2% at the top. The core's own drop is estimated under 0.1%, so the top's
+We check at the power of the peak window (below), so the limit there is
+2% / 1.25 = 1.6%. It is shared between the levels because their drops add:
+0.4% in the core and 1.2% at the top. The core's own drop is estimated under 0.1%, so the top's
 grid is the hard part. A resistor model of the top at about 200 mW puts the
 north-east core's drop at 13 mV with TopMetal2 covering 20% of the area for
 each net and a 30 um ring, and 7 mV at 35% and 50 um. The first grid starts
@@ -290,11 +290,12 @@ The plan started from 16,000 cells for the core and 12,000 for the top's own
 logic. The measured sizes are larger:
 
 - Core: 27,456 cells after synthesis at 16 lanes (6,546 registers), 33,646
-  placed cells in the signed-off layout (core-signoff-2). The locked sign-off
+  placed cells in the signed-off layout (core-signoff-3). The locked sign-off
   limit plans 32,000 for the partition.
-- Top: the placed count of its own cells, without fill, is in the README's
-  table, from the run named there (19,597 in top-signoff-2, before the hold
-  repair of the closure work).
+- Top: 14,056 cells after synthesis (4,349 registers) and 19,969 instances
+  other than fill in the signed-off layout (top-signoff-3), 541 of them the
+  hold buffers of the routed-layout repair. Both levels together hold
+  154,553 placed cells, against about 76,000 planned.
 
 LANES stays 16. No synthesis at 12 lanes was run; the decision was made on
 the 16-lane netlist. Of its 6,546 registers, 1,104 sit in the lanes and
