@@ -247,13 +247,14 @@ IR drop and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification allows 2% static drop per rail at 1.25 times peak power.
-We check at the power of the peak window (below), so the limit there is
-2% / 1.25 = 1.6%. It is shared between the levels because their drops add:
-0.4% in the core and 1.2% at the top. The core's own drop is estimated under 0.1%, so the top's
-grid is the hard part. A resistor model of the top at about 200 mW puts the
-north-east core's drop at 13 mV with TopMetal2 covering 20% of the area for
-each net and a 30 um ring, and 7 mV at 35% and 50 um. The first grid starts
-from about 25% and is sized from the first IR run.
+We check at the power of the peak window (below), so the limit there is 2% /
+1.25 = 1.6%. It is shared between the levels because their drops add: 0.4%
+in the core and 1.2% at the top. The core's own drop is estimated under
+0.1%, so the top's grid is the hard part. A resistor model of the top at
+about 200 mW puts the north-east core's drop at 13 mV with TopMetal2
+covering 20% of the area for each net and a 30 um ring, and 7 mV at 35% and
+50 um. The first grid starts from about 25% and is sized from the first IR
+run.
 
 Peak power is the specification's: four cores decoding back-to-back frames
 at a 5% error rate and the iteration cap, with the sustained workload's
