@@ -11,12 +11,11 @@ for the key store on a second stream at the north edge. The interface
 specification gives the ports, packets, registers and resets, and the plan
 derives the floorplan and the budgets.
 
-The decoder core is signed off (core-signoff-2). The top is not signed off
-yet. Its latest layout is that of run top-hold-1 (commit b58d8e9, 30 um
-supply rings, hold repaired after routing), and the whole sign-off run of
-that layout was not recorded when these notes were written. Every figure
-names the run it comes from. Where the latest layout has no figure yet, we
-give the last one recorded, and it may still change with the final runs.
+Both levels pass a whole sign-off run: the core in core-signoff-3 and the
+top in top-signoff-3 (commit e82e76f, 30 um supply rings, hold repaired
+after routing). The project's own checks pass on those layouts
+(own-checks-4), and the views of the Views section were written from them
+(handoff-1). Every figure names the run it comes from.
 
 Placement and orientation
 -------------------------
@@ -30,13 +29,13 @@ band, and the east column holds the north stream above the keep-out.
 =========================  ===============================================  ============================
 figure                     value                                            source
 =========================  ===============================================  ============================
-die                        4,604.32 x 4,605.76 um (21,206,393 um2)          plan, RTL freeze, top-hold-1
-core area                  4,404.00 x 4,403.70 um (19,393,895 um2), its     plan, RTL freeze, top-hold-1
+die                        4,604.32 x 4,605.76 um (21,206,393 um2)          plan, RTL freeze, top-signoff-3
+core area                  4,404.00 x 4,403.70 um (19,393,895 um2), its     plan, RTL freeze, top-signoff-3
                            lower-left corner at (100.32, 102.06) um
 utilization                72.1% at the floorplan, 72.4% routed (cells and  plan, RTL freeze,
                            macros over the core area)                       top-route-1
-decoder core outline       1,640.00 x 2,052.54 um                           core-signoff-2
-instances other than fill  19,969                                           top-hold-1
+decoder core outline       1,640.00 x 2,052.54 um                           core-signoff-3
+instances other than fill  19,969                                           top-signoff-3
 =========================  ===============================================  ============================
 
 We recommend that the chip place the block as built. The specification fixes
@@ -58,17 +57,16 @@ die's east edge, and from the south edge upwards.
 
 - The placement blockage covers x = 3,480.16 to 4,604.32 um and y = 0 to
   1,132.00 um, 1,124.16 x 1,132.00 um (1,272,549 um2) or 6.0% of the die
-  (own-checks-3, and the DEF of top-hold-1).
+  (own-checks-4, and the DEF of top-signoff-3).
 - Routing obstructions on Metal1 to TopMetal1 reach 5 um further west and
   north (x from 3,475.16 um, y up to 1,137.00 um), so that the grid's line
   ends stop short of the keep-out's edge.
 
-We read the keep-out and what lies in it from the final DEF of top-hold-1
+We read the keep-out and what lies in it from the final DEF of top-signoff-3
 (``build/seashore_ldpc/seashore_ldpc_final.def``). Inside the keep-out and
 its 5 um guard there is no cell, no signal wire, no via and no supply shape
-below TopMetal2. Metal1 to TopMetal1 are free there for the fuse bank. The
-DEF was written again with wider fill cells (commit e82e76f) while these
-notes were written, and we read both versions with the same result.
+below TopMetal2. Metal1 to TopMetal1 are free there for the fuse bank, and
+the abstract LEF leaves them free too (handoff-1).
 
 On TopMetal2 the block draws supply metal over about 32% of the keep-out's
 area:
@@ -99,7 +97,7 @@ Every signal port is registered at the top. ``flow/seashore_ldpc/pins.tcl``
 keeps the west pins within the height of the logic band and the north pins
 between 20 um east of the cores and 120 um short of the die's east edge.
 Positions inside those ranges can move when the layout is rebuilt, and the
-spans below are those of the DEF of top-hold-1.
+spans below are those of the DEF of top-signoff-3.
 
 =============  ===============================================  =====  =========  ===========================
 group          ports                                            side   layer      span along the edge
@@ -129,7 +127,7 @@ The ring was 40 um wide up to top-signoff-2 and is 30 um from commit 29129b3
 on (top-ring-1), because wider TopMetal2 lines need slits (the kit's
 Slt.c.TM2). The centre lines of the VDD ring are at x = 42.32 and
 4,562.32 um and y = 44.06 and 4,563.76 um, those of the VSS ring at
-x = 77.32 and 4,527.32 um and y = 79.06 and 4,528.76 um (top-hold-1).
+x = 77.32 and 4,527.32 um and y = 79.06 and 4,528.76 um (top-signoff-3).
 
 Each net enters at five taps, each a 30 x 30 um TopMetal2 pin on the centre
 line of its ring. The taps moved there with the 30 um ring (top-ring-1).
@@ -150,7 +148,7 @@ west     1/2 of the west side   42.32, 2,303.91     77.32, 2,303.91
 
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um (the kit's TM2.bR). The block's own check covers
-its straps and ring (own-checks-3) but not the chip's wiring. Chip TopMetal2
+its straps and ring (own-checks-4) but not the chip's wiring. Chip TopMetal2
 that runs along the ring must keep that distance too.
 
 The specification allows 2% static drop per rail at 1.25 times peak power.
@@ -159,29 +157,28 @@ block's two levels, 0.4% in the core and 1.2% at the top at the workload's
 power, which is 0.5% and 1.5% at 1.25 times. Sign-off takes the taps as
 ideal sources. The plan therefore gives the whole 2% to the block and
 reserves no share for the chip's wiring up to the taps. The block uses less
-than its budget:
+than that, over the window in which all four cores decode:
 
-==================================================================  ===========  ===========  ==============
-drop                                                                VDD          VSS          run
-==================================================================  ===========  ===========  ==============
-core alone, at the workload                                         0.027%       0.016%       core-signoff-2
-top with the cores' power, 30 um ring, at the workload              0.78%        0.60%        top-ring-1
-both levels at 1.25 times, 40 um ring (own check)                   0.937%       0.682%       own-checks-3
-both levels at 1.25 times, 30 um ring (1.25 times the sum of the    about 1.01%  about 0.77%  top-ring-1,
-first two rows, no own check yet)                                                             core-signoff-2
-==================================================================  ===========  ===========  ==============
+==================================================  =======  =======  ==============
+drop                                                VDD      VSS      run
+==================================================  =======  =======  ==============
+core alone, at the window's power                   0.027%   0.016%   core-signoff-3
+top with the cores' power, at the window's power    0.782%   0.60%    top-signoff-3
+both levels at 1.25 times peak (own check)          1.011%   0.766%   own-checks-4
+==================================================  =======  =======  ==============
 
-On the latest ring about 1.0% (VDD) and 1.2% (VSS) of the specification's 2%
-are unused by the block. The documents do not assign that margin to the
-chip, and any drop in the chip's supply path up to the taps has to be agreed
-with us. The worst current density was 18.9% of the technology LEF's DC
-limit (a Metal1 cell supply pin), 8.5% on TopMetal2 and at most 3.9% in
-vias, at 1.25 times the workload on the 40 um ring (own-checks-3). It has
-not been measured on the 30 um ring yet.
+The worst drop at the top is at u_core3's supply pins near (2,650, 1,128)
+um, the core farthest from the taps. Of the specification's 2%, about
+0.99% (VDD) and 1.23% (VSS) are left for the chip's supply path up to the
+taps at 1.25 times peak power; the plan does not assign that remainder,
+and the chip's share has to be agreed with us. The worst current density
+at 1.25 times peak is 20.0% of the technology LEF's DC limit (a Metal1 cell
+supply pin), 19.1% on TopMetal1, 10.6% on TopMetal2 and at most 4.0% in
+vias (own-checks-4).
 
-The runs record no total power for the block. Each core draws 46.72 mW at
-the workload (core-signoff-2, typical corner), and the top's own logic drew
-11.3 mW (top-signoff-1), about 198 mW together or 248 mW at 1.25 times.
+Each core draws 47.00 mW over the window (core-signoff-3, typical corner),
+and the block 198.3 mW with each core counted at its whole-run 46.72 mW
+(top-signoff-3): about 199.4 mW at peak, or 249 mW at 1.25 times.
 
 Clocks
 ------
@@ -204,28 +201,28 @@ core_clk and link_clk trees, and the tester holds core_clk and link_clk low.
 test_mode is static. It is 0 in functional use and in memory BIST, and it
 may change only while no clock runs.
 
-The insertion delay below is the registers' mean clock arrival at slow. The
-later runs (top-signoff-2, top-ring-1, top-hold-1) recorded none, and these
-figures come from earlier layouts of the same floorplan.
+The insertion delay below is the registers' clock arrival from the block's
+clock pin, read flat across both levels with each level's extracted
+parasitics (own-checks-4), and sign-off's figures for the top's own
+registers (top-signoff-3).
 
-============================================  ============  ========  ==============
-clock, registers                              mean latency  skew      run
-============================================  ============  ========  ==============
-core_clk, top registers                       2.43 ns       0.35 ns   top-route-1
-link_clk, top registers                       1.86 ns       0.15 ns   top-route-1
-tck, raw branch (TAP, scan heads and tails)   2.72 ns       0.05 ns   top-route-1
-sign-off's clock latency and skew figures     2.73 ns       0.375 ns  top-signoff-1
-core_clk inside one core, from its clock pin  1.672 ns      0.150 ns  core-signoff-2
-============================================  ============  ========  ==============
+==============================================  =====================  =====================
+clock, registers                                slow: mean (range)     fast: mean (range)
+==============================================  =====================  =====================
+core_clk, top registers                         2.595 ns (1.71-3.04)   1.194 ns (0.74-1.43)
+core_clk, core registers (four cores)           2.647-2.715 ns         1.212-1.245 ns
+tck in shift, top registers                     2.650 ns (1.73-3.27)   1.215 ns (0.74-1.55)
+core_clk, sign-off's latency and skew, top      2.72 ns, skew 0.66 ns
+==============================================  =====================  =====================
 
-The registers on port paths lay within 0.218 ns of their mean
-(top-signoff-1). The top's tree reaches the core clock pins at 1.11 to 1.12
-ns at slow, and the cores' own trees add 1.38 ns and more (top-route-1).
-Flat, each core's mean register latency lies within 0.005 to 0.106 ns of the
-top's (own-checks-3). The staging SRAM clocks are scheduled 0.78 ns ahead of
-the registers at slow and 0.35 ns at fast (top-route-1). At the fast corner
-the only figures recorded are those of one hold path, whose two core_clk
-registers see the clock at 1.086 ns and 1.309 ns (top-hold-1).
+The top's tree reaches the cores' clock pins at 1.04 to 1.11 ns at slow,
+and each core's own tree adds about 1.61 ns (own-checks-4). The registers
+on port paths lie within 0.37 ns of each other (sign-off's port skew,
+top-signoff-3). link_clk reaches only the top's stream registers and FIFO
+sides; the flat check does not report it, and the last figure recorded is
+a mean of 1.86 ns at slow with 0.15 ns of skew (top-route-1). The staging
+SRAM clocks are scheduled 0.78 ns ahead of the registers at slow and
+0.35 ns at fast (top-route-1).
 
 The constraints assume 3% of the period as setup uncertainty (0.341 ns on
 core_clk, 0.48 ns on link_clk, 1.5 ns on tck), 50 ps as hold uncertainty on
@@ -276,11 +273,11 @@ In scan shift the tester drives and strobes every port, resets and stream
 ports included, against tck with 20 ns in and out. The stream registers and
 the test pins' registers then share one port skew window of 1 ns.
 
-These budgets are met in every mode and corner (top-signoff-2). The latest
-top layout has setup +3.110 ns at slow and hold +0.098 ns at fast, worst
-over the modes (top-hold-1). Flat timing across both levels gave setup
-+1.635 ns and hold +0.007 ns at fast on the 40 um ring layout of
-top-signoff-2 (own-checks-3), and has not been run on a later layout.
+These budgets are met in every mode and corner, with setup +3.043 ns (shift,
+slow) and hold +0.098 ns (fast) as the worst over the modes
+(top-signoff-3). Flat timing across both levels gives setup +1.635 ns and
+hold +0.050 ns at fast, the latter at an SRAM mask input inside a core
+(own-checks-4).
 
 Resets
 ------
@@ -316,7 +313,7 @@ trst_n      tck                    100 ns    TAP, MBIST_CTRL, scan chain heads a
 - The chip should assert trst_n at power-on with the other two. The TAP and
   the chain heads and tails reset from it, and tdo and scan_out are known
   after reset only then. The own check of the control outputs holds all
-  three resets (own-checks-3).
+  three resets (own-checks-4).
 - trst_n must be high for at least two tck cycles before the first shift
   edge, because the chain ends take trst_n through the TAP's reset
   synchronizer, which test_mode does not bypass.
@@ -339,7 +336,7 @@ In shift, test_mode also forces the clock gates open. Each of the ten chains
 starts in a head flop at its scan_in pin and ends in a tail flop at its
 scan_out pin, both on the TAP's tck branch near the west edge, with lockup
 latches into the muxed trees. Chains 2 to 9 pass through the cores' own
-chains, two in each core. The lengths below are those that own-checks-3
+chains, two in each core. The lengths below are those that own-checks-4
 shifted, and top-route-1 gives the contents.
 
 =======  ===========================  ==========  ===========================================
@@ -355,7 +352,7 @@ chain    ports                        flops       contents between head and tail
 The longest chain sets the shift length at 3,302 tck cycles, 165.1 us a load
 at 20 MHz. scan_en reaches all its loads behind one buffer at the port, and
 the cores' scan inputs are held low while scan_en is low. All ten chains
-pass 96 random bits unchanged after exactly their length (own-checks-3,
+pass 96 random bits unchanged after exactly their length (own-checks-4,
 ``make own-scan-shift``). No test patterns are part of the hand-off, and the
 documents do not say where they will come from.
 
@@ -387,9 +384,10 @@ registers.
 
 The testbench run ``tap`` covers IDCODE, BYPASS, MBIST_CTRL read-back, a
 passing BIST run, an injected failure, a refused request and trst_n during
-traffic. In top-signoff-2 it passed in sign-off's bench check and in its gate
-simulation, which repeats every bench run on the final netlist. Scan shift
-is shown by the own check above, since the testbench does not shift.
+traffic. It passed in sign-off's bench check and in its gate simulation,
+which repeats every bench run on the final netlist, at both levels
+(core-signoff-3, top-signoff-3). Scan shift is shown by the own check
+above, since the testbench does not shift.
 
 Views
 -----
@@ -418,9 +416,13 @@ report        against 70% of the technology LEF's DC limit, at     sign-off's po
               1.25 times peak power
 ============  ===================================================  =====================================
 
-Built today, the views show the layout of top-hold-1 with the fill of commit
-e82e76f. They are to be built again from the layout of the whole sign-off
-run.
+The views of handoff-1 were written from the layouts of top-signoff-3 and
+core-signoff-3. The SPEF files are sign-off's, which extracts once with the
+kit's nominal rules and applies each corner's resistance and capacitance
+factors when it times, so the three files of a level differ only in their
+headers. Each Liberty model lies within 6.0 ps of the routed block's own
+port timing at its corner (slow 6.0 ps, typical 2.0 ps, fast 1.7 ps); the
+resets, which have no input delay, are not compared.
 
 Pin order
 ---------
