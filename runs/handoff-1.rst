@@ -5,8 +5,10 @@ handoff-1: hand-off views from the signed-off layouts
 databases of top-signoff-3 and core-signoff-3 (layouts of e82e76f and
 a3a7e7e) and read each back once; ``make handoff-readback-test`` broke a
 copy of each kind of view and saw each read-back fail. Both ran at 25b1096
-and later commits with the same scripts, on the same layouts. The last
-line of the first was ``HANDOFF PASS: every view written and read back``.
+and later commits with the same scripts, on the same layouts. ``make
+handoff`` then ran again in the clean checkout of 78327ac, on the layouts
+that signoff-clean-1 had just rebuilt, with the same figures. The last line
+of each was ``HANDOFF PASS: every view written and read back``.
 
 Liberty against the routed block
 --------------------------------

@@ -17,3 +17,6 @@ top-hold-1,b58d8e9,seashore_ldpc,route,3.043,0.000,0.098,,,,,"hold repair on the
 core-signoff-3,712f84d,ldpc_core,signoff,1.657,0.000,0.065,0,0,665311,53.7,"whole sign-off with --record on the core of core-signoff-2, power read over the peak window (48.4 to 1,247.2 us): SIGNOFF PASS, 29 checks; 47.00 mW (46.72 over the whole run); drop 0.027% VDD"
 own-checks-4,e82e76f,seashore_ldpc,signoff,1.635,0.000,0.050,,,,,"own checks on the core of core-signoff-3 and the top of top-signoff-3: flat timing, reset outputs, scan shift (10 top chains, 2 core chains), current density and drop at 1.25x peak (1.011% VDD, 0.766% VSS over both levels; worst density 20.0%), TM2.bR, clock slew (no limit set), floorplan: all pass; WNS and hold are the flat figures"
 top-signoff-3,e82e76f,seashore_ldpc,signoff,3.043,0.000,0.098,,0,422107,,"whole sign-off with --record of the top (30 um rings, hold repaired after routing, wide fill, peak window): SIGNOFF PASS, 30 checks; DRC with the extra rules 0 markers in 57 min; drop 0.782% VDD; 198.3 mW with the cores at 46.72 mW; 19,969 instances other than fill"
+release-1,78327ac,seashore_ldpc,signoff,3.043,0.000,0.098,,0,,,"signoff run --release at both levels on the layouts of core-signoff-3 and top-signoff-3: SIGNOFF PASS ldpc_core (30 checks) and seashore_ldpc (31 checks); the release leaves out the extra DRC rules over 10,000 cells; core mutants 29 of 30 with the bench of 8ff8593"
+signoff-clean-1,78327ac,seashore_ldpc,signoff,3.043,0.000,0.098,,0,422107,,"make signoff from a clean checkout: core SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks, DRC with the extra rules in 49 min), own checks 8 of 8, in 2 h 21 min; both final DEFs equal to those of core-signoff-3 and top-signoff-3; drop 1.017% VDD over both levels at 1.25x; 199.4 mW"
+handoff-1,78327ac,seashore_ldpc,handoff,,,,,,,,"make handoff on the signed-off layouts, and again in the clean checkout of signoff-clean-1: every view written and read back; Liberty within 6.0 ps of the routed block (slow), 2.0 (typical), 1.7 (fast); keep-out free below TopMetal2 in the LEF; ten broken views each caught"
