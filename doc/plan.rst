@@ -291,11 +291,13 @@ The plan started from 16,000 cells for the core and 12,000 for the top's own
 logic. The measured sizes are larger:
 
 - Core: 27,456 cells after synthesis at 16 lanes (6,546 registers), 33,646
-  placed cells in the signed-off layout (core-signoff-3). The locked sign-off
-  limit plans 32,000 for the partition.
+  placed cells in the signed-off layout (signoff-clean-1 at 78327ac, the
+  same layout as core-signoff-3). The locked sign-off limit plans 32,000 for
+  the partition.
 - Top: 14,056 cells after synthesis (4,349 registers) and 19,969 instances
-  other than fill in the signed-off layout (top-signoff-3), 541 of them the
-  hold buffers of the routed-layout repair. Both levels together hold
+  other than fill in the signed-off layout (signoff-clean-1, the same layout
+  as top-signoff-3), 541 of them the hold buffers of the routed-layout
+  repair. Both levels together hold
   154,553 placed cells, against about 76,000 planned.
 
 LANES stays 16. No synthesis at 12 lanes was run; the decision was made on
