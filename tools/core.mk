@@ -34,7 +34,9 @@ CORE_ORFS = env SDC_TEST_PINS=free $(MAKE) --no-print-directory -C $(CORE_DIR) \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(CORE_FLOW)/config.mk) \
   WORK_HOME=$(abspath $(CORE_DIR)) RESULTS_DIR=$(abspath $(CORE_RESULTS)) LOG_DIR=$(abspath $(CORE_LOGS)) \
   REPORTS_DIR=$(abspath $(CORE_REPORTS)) OBJECTS_DIR=$(abspath $(CORE_OBJECTS)) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(CORE_THREADS) SYNTH_NETLIST_FILES=$(abspath $(CORE_NETLIST))
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(CORE_THREADS) SYNTH_NETLIST_FILES=$(abspath $(CORE_NETLIST)) \
+  POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_hold_eco.tcl) HOLD_MODES_TCL=$(abspath $(CORE_FLOW)/modes.tcl) \
+  CORE_FUNC_SDC=$(abspath $(CORE_SDC)) CORE_SHIFT_SDC=$(abspath constraints/ldpc_core_shift.sdc)
 
 CORE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_,1024x64_c2_bm_bist.lef 2048x64_c2_bm_bist.lef 512x32_c2_bm_bist.lef)
@@ -119,10 +121,16 @@ $(CORE_GRT_ODB): $(CORE_CTS_ODB)
 	grep -E 'GRT-9038|GRT-9011|GRT-0018' $(CORE_LOGS)/5_1_grt.log | tail -3
 
 # DETAILED ROUTE AND FILL
-$(CORE_ROUTED_ODB): $(CORE_GRT_ODB)
+# Detailed routing ends in the hold repair on the extracted layout.
+CORE_ROUTE_INPUTS := $(CORE_DIR)/cts.key tools/routed_hold_eco.tcl $(CORE_FLOW)/modes.tcl constraints/ldpc_core_shift.sdc
+
+$(CORE_DIR)/route.key: $(CORE_DIR)/cts.key FORCE
+	$(call core_key,$(CORE_ROUTE_INPUTS),)
+
+$(CORE_ROUTED_ODB): $(CORE_DIR)/route.key $(CORE_GRT_ODB)
 	$(CORE_ORFS) NUM_CORES=$(CORE_ROUTE_THREADS) do-route
 	cp $(CORE_RESULTS)/5_route.odb $@
-	grep -E 'DRT-0199|ANT-000[12]' $(CORE_LOGS)/5_2_route.log | tail -3
+	grep -E 'DRT-0199|ANT-000[12]|hold_eco: (before|after)' $(CORE_LOGS)/5_2_route.log | tail -8
 
 # FINAL LAYOUT
 # The flow writes 6_final.odb, .def, .v and .spef, then merges the GDS of the

@@ -53,7 +53,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_VIEW) tools/top.mk 
     tm2_check.tcl scan_swap.tcl clock_roots.tcl)
 TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.key $(addprefix $(TOP_FLOW)/,pins.tcl regions.tcl scan_stitch.tcl)
 TOP_CTS_INPUTS := $(TOP_DIR)/place.key $(TOP_SHIFT_SDC) $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl modes.tcl)
-TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.key $(addprefix $(TOP_FLOW)/,grt_prepare.tcl antenna.tcl) tools/top_hold_eco.tcl
+TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.key $(addprefix $(TOP_FLOW)/,grt_prepare.tcl antenna.tcl modes.tcl) tools/routed_hold_eco.tcl
 
 # Up to placement the stages read the constraints with test_mode and scan_en
 # free, so that they also see the shift paths. In that view the constraints
@@ -66,7 +66,8 @@ TOP_ORFS = cd $(TOP_DIR) && env SDC_TEST_PINS=free $(MAKE) --no-print-directory 
   REPORTS_DIR=$(abspath $(TOP_REPORTS)) OBJECTS_DIR=$(abspath $(TOP_OBJECTS)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
   TOP_FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) TOP_FUNC_SDC=$(abspath $(TOP_SDC)) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
-  TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) POST_DETAIL_ROUTE_TCL=$(abspath tools/top_hold_eco.tcl) \
+  TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_hold_eco.tcl) \
+  HOLD_MODES_TCL=$(abspath $(TOP_FLOW)/modes.tcl) \
   $(TOP_VIEW_OVERRIDES)
 
 TOP_LAYPNR = $(LAYPNR) -no_splash -threads $(TOP_THREADS) -exit

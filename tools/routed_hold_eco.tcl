@@ -1,17 +1,19 @@
-# Hook of the top's detailed routing (POST_DETAIL_ROUTE_TCL, set by top.mk):
-# hold repair on the routed layout, timed on extracted wires.
+# Hook of detailed routing at both levels (POST_DETAIL_ROUTE_TCL, set by
+# core.mk and top.mk): hold repair on the routed layout, timed on extracted
+# wires.
 #
 # The flow repairs hold after the clock tree and after global routing, on
-# estimated wires. Behind the clock gates the extracted clock arrives later
-# against the launching registers than those estimates say: on the worst
-# path, into a staging frame record, hold read +0.126 ns at global route and
-# +0.022 ns at sign-off (runs/top-hold-1.rst), so the 0.1 ns margin was gone.
-# Here laypnr's repair_routed_timing extracts the routed layout with the
-# kit's extraction rules and the technology LEF's cut resistances, repairs
-# hold to the same 0.1 ns margin in both modes and at both corners, routes
-# the changes and extracts again.
+# estimated wires. The extracted clock can arrive later against the
+# launching registers than those estimates say: at the top, on the worst
+# path, into a staging frame record behind a clock gate, hold read +0.126 ns
+# at global route and +0.022 ns at sign-off (runs/top-hold-1.rst), so the
+# 0.1 ns margin was gone. Here laypnr's repair_routed_timing extracts the
+# routed layout with the kit's extraction rules and the technology LEF's cut
+# resistances, repairs hold to the same 0.1 ns margin in the func and shift
+# modes, which HOLD_MODES_TCL sets up, at both corners, routes the changes
+# and extracts again.
 
-source [file join $::env(TOP_FLOW_DIR) modes.tcl]
+source $::env(HOLD_MODES_TCL)
 
 # The technology LEF's resistance of each cut layer, in ohms, for extraction.
 set lef [open $::env(TECH_LEF)]
