@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 recomputed its budgets, and reported only faults they could show with a
-failing case. A second review of the plan later added the cases R1 to R6.
+failing case. A second review of the plan later added the cases R1 to R6,
+and a review of the release 1.1 outline the cases O1 to O10.
 Each row gives the failing case, the fix now in the specification and the
 test or run that covers it. Bench runs are named by their ``+test=`` value
 (tb/README.rst lists them).
@@ -193,3 +194,95 @@ Second review
      - The request is a level, reset low, taken only on a rising edge after
        the engines have seen it low.
      - bench run ``tap``
+
+Release 1.1 outline
+-------------------
+
+The derivation of the 1.1 outline (doc/plan.rst, Outline of release 1.1)
+was reviewed by a reviewer who had only the requirements and the plan, at a
+draft that chose a 1,722.56 um core. The cases below are stated against that
+draft. O4 and O6 changed the choice to 1,725.44 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The printed keep-out equation left out the die west of the column:
+       solved as printed with x0 = 20 um it gives a 149 um keep-out, 0.23%
+       of the die. Neither rounding was stated.
+     - medium
+     - x0 is measured from the die's west edge (3,651.04 um for the chosen
+       core). The die width is rounded up to whole sites and the keep-out
+       height, from its 6.0% share, up to a whole micron.
+     - floorplan checks ``keepout/size`` and ``keepout/shape`` on the
+       placed top (runs/outline-1.rst); keepout.tcl stops on a keep-out
+       over 2:1
+   * - O2
+     - "The staging SRAMs stay where they were": with the cores 98 um
+       shorter and the band 15 um shorter, a macro at its 1.0 place would
+       overlap a north core by 6 um.
+     - medium
+     - Reworded. The SRAMs are placed from the new north cores and the west
+       cores' port window, as the script always did.
+     - top floorplan and placement (runs/outline-1.rst); sign-off
+       placement check
+   * - O3
+     - Nothing in the requirements sets the 2:1 bound. A 2.33:1 keep-out
+       (700.32 x 1,634 um) with 1,742.24 um cores gives a die 1.55% smaller
+       with sides 0.83% apart.
+     - medium
+     - None. The fuse bank and clamp need a usable footprint and the
+       requirements give none, so the plan bounds the aspect at 2:1 and
+       says so. The chip's change list names the narrower corner.
+     - doc/integration.rst, changes from 1.0
+   * - O4
+     - The width table sampled every fourth site: 1,725.44 um gives a top of
+       19,358,941 um2 (0.61% apart) and 1,728.80 um 19,355,003 um2 (0.93%),
+       both smaller than the 19,369,105 um2 chosen.
+     - low
+     - Every site step scanned. 1,725.44 um taken. 1,728.80 um is 0.02%
+       smaller but at the edge of the 1% bound.
+     - runs/outline-1.rst; floorplan check ``outline/square``
+   * - O5
+     - The band's height had no stated rule.
+     - low
+     - Stated: the top's cells at 45% and the staging SRAMs with a 20 um
+       halo over the width of both cores and their channels, in whole rows.
+     - doc/plan.rst, Outline of release 1.1
+   * - O6
+     - At 1,722.56 um the keep-out's root lies 34 nm past a site boundary.
+       Rounded the other way it gives a die one site narrower and a keep-out
+       of 762.24 x 1,525 um, over 2:1.
+     - low
+     - 1,725.44 um, whose root lies a third of a site from the boundary. The
+       script also stops on a keep-out over 2:1.
+     - keepout.tcl (FLW-913); floorplan check ``keepout/shape``
+   * - O7
+     - 1.0's east column was given as 1,043.70 um in the text and 1,044.16
+       um in the table.
+     - low
+     - 1,044.16 um, from the east cores to the core area's edge.
+     - doc/plan.rst
+   * - O8
+     - "Keeping 1.0's core would save as much area": it saves 1.65 mm2.
+     - low
+     - Both savings given (1.65 against 1.85 mm2).
+     - doc/plan.rst
+   * - O9
+     - The column's TopMetal1 straps were said to "stop lower". They end at
+       the keep-out's top, 392 um higher, so they are shorter.
+     - low
+     - Reworded.
+     - doc/plan.rst
+   * - O10
+     - The top's core area in the freeze table was 17,638,680 um2 where the
+       product is 17,638,679 um2.
+     - low
+     - Recomputed for the chosen outline (17,628,963 um2).
+     - doc/plan.rst

@@ -194,8 +194,155 @@ Top
   Sign-off's IR analysis is fed at those points.
 
 The plan's estimate was about 3.95 x 3.95 mm. With the cores at their
-synthesized height the die is 4,604.32 x 4,605.76 um, derived in
-flow/seashore_ldpc/README.rst.
+synthesized height the die of release 1.0 is 4,604.32 x 4,605.76 um, derived
+in flow/seashore_ldpc/README.rst.
+
+Outline of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 made the die square by widening the east column to 1,044.16 um
+(from the east cores to the core area's east edge), and its keep-out took
+the column's whole width, so the keep-out came out square as well (1,124.16 x
+1,132.00 um). Besides the keep-out the column held only the 600 x 300 um
+north stream region, and about 3 mm2 of it, 15% of the die, held nothing but
+fill and the grid. Release 1.1 keeps the netlists, the constraints and the
+arrangement and changes only the outlines.
+
+The requirements ask for about 6% of the outline at the south-east corner
+and set no aspect. We make the keep-out 6.0% of the die and at most twice as
+tall as wide, and set the die's width from the keep-out's width. The fuse
+bank and its clamp need a usable footprint, and the requirements give none,
+so we bound the aspect at 2:1 rather than narrow the corner further. The
+taller the keep-out, the narrower the column it needs, so we take it at 2:1.
+The die is then near-square only if the cores are wider and shorter than in
+1.0, so the core is laid out again at the same 52% starting utilization.
+
+The floorplan scripts repeat these sums:
+
+- The core's width is 1,640 um plus whole sites (0.48 um), so that the
+  channels at the top stay exactly 40.00 um. Its core area is the width less
+  two 10.08 um margins, rounded down to whole sites, and its height is the
+  cells and SRAMs over 52%,
+  rounded up to whole rows (3.78 um), plus two 11.34 um margins.
+- The band between the core rows is the top's own cells at 45% plus the
+  staging SRAMs with a 20 um halo, over the width of both cores and their
+  channels, rounded up to whole rows. The die's height H is the 102.06 um and
+  100 um margins, both core rows and the band.
+- The keep-out starts x0 = 20 um east of the east cores, measured from the
+  die's west edge (3,651.04 um for the chosen core). For a keep-out w wide
+  and 2w tall, 2w\ :sup:`2` = 0.06 (x0 + w) H. The die's width x0 + w is
+  rounded up to whole sites, and the keep-out's height is its 6.0% share
+  over its width, rounded up to a whole micron.
+
+We step the core's width one site at a time. Every width whose core die stays
+within the locked 3,367,000 um2, whose top has sides within 1% of each other
+and whose keep-out stays within 2:1 after rounding is a candidate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core width (um)
+     - core die (um2)
+     - top die (um)
+     - top die (um2)
+     - sides apart
+     - note
+   * - 1,640.00
+     - 3,366,166
+     - 4,246.24 x 4,605.76
+     - 19,557,162
+     - 7.8%
+     - 1.0's core, not near-square
+   * - 1,718.72
+     - 3,365,323
+     - 4,400.32 x 4,405.42
+     - 19,385,258
+     - 0.1%
+     - candidate
+   * - 1,722.08
+     - 3,365,392
+     - 4,406.56 x 4,394.08
+     - 19,362,777
+     - 0.3%
+     - keep-out 762.24 x 1,525 um, over 2:1
+   * - 1,722.56
+     - 3,366,330
+     - 4,408.00 x 4,394.08
+     - 19,369,105
+     - 0.3%
+     - candidate, but the width's root lies 34 nm past a site
+   * - **1,725.44**
+     - **3,365,436**
+     - **4,413.28 x 4,386.52**
+     - **19,358,941**
+     - **0.6%**
+     - **taken**
+   * - 1,728.80
+     - 3,365,455
+     - 4,420.00 x 4,378.96
+     - 19,355,003
+     - 0.9%
+     - candidate, at the edge of near-square
+
+We take 1,725.44 um (1,640 um and 178 sites). 1,728.80 um would give a die
+0.02% smaller, but its sides are 0.93% apart, at the edge of the 1% bound.
+At 1,722.56 um the unrounded die width ends 34 nm past a site boundary, so a
+rounding difference in the sum would give a die one site narrower and a
+keep-out over 2:1. Keeping 1.0's core and making only the keep-out 2:1
+would save less (1.65 mm2 against 1.85 mm2) and leave an aspect of 0.92,
+which is not near-square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - core die
+     - 1,640.00 x 2,052.54 um
+     - 1,725.44 x 1,950.48 um
+   * - core area, starting utilization
+     - 1,619.52 x 2,029.86 um, 51.98%
+     - 1,704.96 x 1,927.80 um, 51.99%
+   * - top die
+     - 4,604.32 x 4,605.76 um (21,206,393 um2)
+     - 4,413.28 x 4,386.52 um (19,358,941 um2, 8.7% less)
+   * - band between the core rows
+     - 298.62 um
+     - 283.50 um
+   * - east column (east cores to core area's edge)
+     - 1,044.16 um
+     - 682.24 um
+   * - keep-out
+     - 1,124.16 x 1,132.00 um, 6.0%
+     - 762.24 x 1,524.00 um (1.999:1), 6.0%
+
+- The core's ports keep their 1.0 places along the core's north edge. Their
+  window ends at 408.50 um from the core's west edge, 10 um short of where
+  u_msg stood in the 1,640 um core. The north row is pinned to the
+  north-east corner and moves 85.44 um east, so without that bound the
+  window would follow it.
+- At the top, everything is placed from the new outline. The cores are 102 um
+  shorter and the east cores 85.44 um further east. The staging SRAMs keep
+  their place against the north cores and east of the west cores' port
+  window, which is where they were relative to the ports in 1.0.
+- The south row keeps u_post_lo and u_post_hi at the west end, so the
+  posterior path is as long as in 1.0. The extra width lies east of
+  u_post_hi, 131 um to the core area's edge where 1.0 had 46 um.
+- The north stream region (600 x 300 um) fits in the 682.24 um column above
+  the keep-out, 20 um from the east cores, as in 1.0. The out_* pins stay on
+  the north edge over the column.
+- The keep-out reaches 1,524 um up the east column where 1.0's reached
+  1,132 um, so the column's TopMetal1 straps are 392 um shorter and u_core3's
+  east side is fed over longer TopMetal2 runs from the west ring. TopMetal2
+  still crosses the keep-out. A resistor model that scales 1.0's measured
+  drop at u_core3 (0.782% at the top at peak, 1.017% at 1.25 times peak over
+  both levels) by the longer straps puts it about 11% higher: about 0.87%
+  against the top's 1.2% share, and about 1.12% against 2%. The IR runs of
+  1.1 replace that estimate.
+- For a chip that integrates 1.0, the outline, the keep-out corner (a fuse
+  bank and clamp wider than 762 um no longer fit), every supply tap and the
+  pin ranges move (doc/integration.rst).
 
 RTL freeze
 ----------
@@ -223,6 +370,28 @@ every flop counted as a scan flop.
 
 The top's die is square to within 1.5 um. Its south-east keep-out is
 1,124.16 x 1,132.00 um (1,272,549 um2), 6.0% of the die.
+
+Release 1.1 changes only the outlines, from the same frozen RTL (the sums
+of the floorplan scripts, confirmed by the runs as they come):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core area
+     - starting utilization
+   * - ldpc_core
+     - 1,725.44 x 1,950.48 um (3,365,436 um2)
+     - 1,704.96 x 1,927.80 um (3,286,822 um2)
+     - 52.0% (609,638 um2 of cells, 1,099,246 um2 of SRAMs)
+   * - seashore_ldpc
+     - 4,413.28 x 4,386.52 um (19,358,941 um2)
+     - 4,212.96 x 4,184.46 um (17,628,963 um2)
+     - 79.3% (four cores, two SRAMs and 366,364 um2 of cells)
+
+The top's sides are 0.6% apart. Its keep-out is 762.24 x 1,524.00 um
+(1,161,654 um2), 6.0% of the die.
 
 Budgets
 -------
