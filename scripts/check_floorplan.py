@@ -13,7 +13,9 @@ UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 2.0
 CORE_PIN_WINDOW_UM = 450.0
 KEEPOUT_SHARE_PCT = 6.0
-KEEPOUT_TOLERANCE_PCT = 2.0
+KEEPOUT_TOLERANCE_PCT = 0.1
+KEEPOUT_ASPECT_MOST = 2.0
+SQUARE_TOLERANCE_PCT = 1.0
 SIGNAL_TOP_LAYER = "Metal5"
 CHAIN_MOST_FLOPS = 3500
 CHANNEL_MOST_UM = 40.0
@@ -30,6 +32,7 @@ LEVELS = {
         },
         "chains": 2,
         "keepout": False,
+        "square": False,
         "utilization": True,
     },
     "seashore_ldpc": {
@@ -44,6 +47,7 @@ LEVELS = {
         "chains": 10,
         "channels": [("u_core0", "u_core1"), ("u_core2", "u_core3")],
         "keepout": True,
+        "square": True,
         "utilization": False,
     },
 }
@@ -394,7 +398,10 @@ def check_keepout(results, design):
     box = max(placement, key=area)
     share = 100.0 * area(box) / area(die)
     results.check("keepout/size", abs(share - KEEPOUT_SHARE_PCT) <= KEEPOUT_TOLERANCE_PCT,
-                  f"{share:.1f}% of the die (plan: about {KEEPOUT_SHARE_PCT:g}%)")
+                  f"{share:.2f}% of the die (plan: {KEEPOUT_SHARE_PCT:g}%)")
+    width, height = box[2] - box[0], box[3] - box[1]
+    results.check("keepout/shape", width < height <= KEEPOUT_ASPECT_MOST * width,
+                  f"{width:.2f} x {height:.2f} um, {height / width:.3f}:1 (taller than wide, at most {KEEPOUT_ASPECT_MOST:g}:1)")
     below = ROUTING_LAYERS[:ROUTING_LAYERS.index("TopMetal2")]
     covered = {layer for layer, other in design.blockages if layer in below and overlap(other, box) >= 0.99 * area(box)}
     open_layers = [layer for layer in below if layer not in covered]
@@ -407,6 +414,13 @@ def check_keepout(results, design):
     results.check("keepout/empty", not inside and not wires,
                   f"{len(inside)} instances and grid wires on {', '.join(wires) or 'no layer'} below TopMetal2 inside it"
                   + (f", such as {inside[0]}" if inside else ""))
+
+
+def check_square(results, design):
+    width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
+    difference = 100.0 * abs(width - height) / max(width, height)
+    results.check("outline/square", difference <= SQUARE_TOLERANCE_PCT,
+                  f"die {width:.2f} x {height:.2f} um, sides {difference:.2f}% apart (at most {SQUARE_TOLERANCE_PCT:g}%)")
 
 
 def check_layers(results, design, level, config):
@@ -596,6 +610,8 @@ def main():
     check_utilization(results, design, masters, LEVELS[arguments.level]["utilization"])
     check_pins(results, design, arguments.level)
     check_macros(results, design, masters, arguments.level)
+    if LEVELS[arguments.level]["square"]:
+        check_square(results, design)
     if LEVELS[arguments.level]["keepout"]:
         check_keepout(results, design)
     check_layers(results, design, arguments.level, arguments.config)

@@ -19,6 +19,12 @@ sdc = ["constraints/seashore_ldpc_shift.sdc"]
 name = "bist"
 sdc = ["constraints/seashore_ldpc_bist.sdc"]
 
+# Release 1.1: the outline derived from a keep-out twice as tall as wide
+# (doc/plan.rst, section Outline of release 1.1).
+[[goal]]
+figure = "die_area_um2"
+max = 19500000
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

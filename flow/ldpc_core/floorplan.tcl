@@ -21,8 +21,11 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The south row of posterior SRAMs sets the width, and the height gives the starting utilization.
-set die_width 1640.0
+# The south row of posterior SRAMs needs 1,640 um. The 178 sites added to it
+# make the core wide and short enough for the top to come out near-square
+# beside a keep-out twice as tall as wide. The height gives the starting
+# utilization.
+set die_width 1725.44
 foreach lib [$db getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
   if {$found ne "NULL"} {

@@ -5,12 +5,18 @@ set die_top [expr {double([$die yMax]) / $dbu}]
 set core [$block getCoreArea]
 
 # PIN WINDOW
-# The west end of the north edge, where the logic band reaches the edge.
+# The west end of the north edge, where the logic band reaches the edge. It
+# ends at 408.50 um, 10 um short of where u_msg stood in the 1,640 um wide
+# outline of release 1.0, so every port keeps its place and the top's wiring
+# to it stays as it was. u_msg now stands further east.
 set window_left [expr {double([$core xMin]) / $dbu + 10.0}]
-set window_right [expr {double([$core xMax]) / $dbu}]
+set window_right 408.50
 foreach inst [$block getInsts] {
   if {[$inst isBlock] && [string match {*u_msg?u_macro} [$inst getName]]} {
-    set window_right [expr {double([[$inst getBBox] xMin]) / $dbu - 10.0}]
+    set msg_left [expr {double([[$inst getBBox] xMin]) / $dbu}]
+    if {$msg_left - 10.0 < $window_right} {
+      utl::error FLW 904 [format "u_msg at %.2f um reaches into the pin window" $msg_left]
+    }
   }
 }
 

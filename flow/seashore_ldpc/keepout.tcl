@@ -25,6 +25,10 @@ set keepout_width [expr {[$die xMax] - $keepout_llx}]
 set micron [ord::microns_to_dbu 1.0]
 set keepout_height [expr {$micron * int(ceil($keepout_share * $die_width * $die_height / $keepout_width / $micron))}]
 set keepout_ury [expr {[$die yMin] + $keepout_height}]
+if {$keepout_height <= $keepout_width || $keepout_height > 2 * $keepout_width} {
+  utl::error FLW 913 [format "Keep-out of %.2f x %.2f um is not taller than wide within 2:1" \
+    [ord::dbu_to_microns $keepout_width] [ord::dbu_to_microns $keepout_height]]
+}
 
 # The obstructions reach 5 um past the blockage, so that the grid's line
 # ends stop short of the fuse bank's edge rather than on it.

@@ -47,13 +47,13 @@ PINS 13 ;
 END PINS
 
 BLOCKAGES 7 ;
-- PLACEMENT RECT ( 3020000 0 ) ( 4000000 980000 ) ;
-- LAYER Metal1 RECT ( 3020000 0 ) ( 4000000 980000 ) ;
-- LAYER Metal2 RECT ( 3020000 0 ) ( 4000000 980000 ) ;
-- LAYER Metal3 RECT ( 3020000 0 ) ( 4000000 980000 ) ;
-- LAYER Metal4 RECT ( 3020000 0 ) ( 4000000 980000 ) ;
-- LAYER Metal5 RECT ( 3020000 0 ) ( 4000000 980000 ) ;
-- LAYER TopMetal1 RECT ( 3020000 0 ) ( 4000000 980000 ) ;
+- PLACEMENT RECT ( 3250000 0 ) ( 4000000 1280000 ) ;
+- LAYER Metal1 RECT ( 3250000 0 ) ( 4000000 1280000 ) ;
+- LAYER Metal2 RECT ( 3250000 0 ) ( 4000000 1280000 ) ;
+- LAYER Metal3 RECT ( 3250000 0 ) ( 4000000 1280000 ) ;
+- LAYER Metal4 RECT ( 3250000 0 ) ( 4000000 1280000 ) ;
+- LAYER Metal5 RECT ( 3250000 0 ) ( 4000000 1280000 ) ;
+- LAYER TopMetal1 RECT ( 3250000 0 ) ( 4000000 1280000 ) ;
 END BLOCKAGES
 
 SPECIALNETS 2 ;
