@@ -107,5 +107,7 @@ workload = "test=workload"
 # the workload run prints it (doc/plan.rst, section Power).
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
-sources.VDD = [["TopMetal2", 1172.32, 4563.76], ["TopMetal2", 3432.32, 4563.76], ["TopMetal2", 607.32, 44.06], ["TopMetal2", 1737.32, 44.06], ["TopMetal2", 42.32, 2303.91]]
-sources.VSS = [["TopMetal2", 1172.32, 4528.76], ["TopMetal2", 3432.32, 4528.76], ["TopMetal2", 607.32, 79.06], ["TopMetal2", 1737.32, 79.06], ["TopMetal2", 77.32, 2303.91]]
+# The five supply taps of each net, where flow/seashore_ldpc/taps.tcl puts them
+# (north 1/4 and 3/4, south 1/8 and 3/8, west 1/2).
+sources.VDD = [["TopMetal2", 1125.04, 4363.42], ["TopMetal2", 3290.48, 4363.42], ["TopMetal2", 583.68, 44.06], ["TopMetal2", 1666.40, 44.06], ["TopMetal2", 42.32, 2203.74]]
+sources.VSS = [["TopMetal2", 1125.04, 4328.42], ["TopMetal2", 3290.48, 4328.42], ["TopMetal2", 583.68, 79.06], ["TopMetal2", 1666.40, 79.06], ["TopMetal2", 77.32, 2203.74]]

@@ -1,6 +1,7 @@
 # The four cores and the band between their rows set the height. The band
 # is as tall as the top's own cells need at the band's utilization, counting
-# every flop at the area of its scan twin, next to the two staging SRAMs.
+# every flop at the area of its scan twin, next to the two staging SRAMs,
+# and leaves a wiring channel under those SRAMs.
 # East of the cores, the column holds the keep-out, which takes 6% of the die
 # and is twice as tall as wide, so the die's width follows from the
 # keep-out's width.
@@ -33,6 +34,7 @@ foreach inst [$block getInsts] {
     set core_height $height
   } elseif {[$master isBlock]} {
     set sram_area [expr {$sram_area + ($width + $sram_halo) * ($height + $sram_halo)}]
+    set sram_height $height
   } else {
     set cell_area [expr {$cell_area + $width * $height}]
   }
@@ -54,6 +56,13 @@ set core_bottom [expr {ceil($margin / $row_height) * $row_height}]
 set band_width  [expr {2 * ($core_width + $channel)}]
 set band_height [expr {($cell_area / $band_utilization + $sram_area) / $band_width}]
 set band_height [expr {ceil($band_height / $row_height) * $row_height}]
+
+# The staging SRAMs hang 20 um below the north cores with their pins facing
+# south, so the band under them carries the south cores' load channels and
+# the SRAMs' own wiring. 72 um there overflowed global routing by 2,838
+# tracks, where release 1.0's 87 um left 293.
+set sram_channel 90.0
+set band_height [expr {max($band_height, ceil(($sram_height + $sram_halo + $sram_channel) / $row_height) * $row_height)}]
 set inner_height [expr {2 * $core_height + $band_height}]
 set die_height [expr {$core_bottom + $inner_height + $margin}]
 

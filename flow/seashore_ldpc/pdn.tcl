@@ -21,14 +21,20 @@ add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 # TopMetal1 straps feed the band and the north-east column, and a pair runs
 # as a spine through the west gap and through each channel between cores, to
 # tie the TopMetal2 straps over the cores together. Their pitch is a whole
-# fraction of a core's width plus its channel, so that a pair lands in the
-# middle of every gap. VDD comes first, next to the outer (VDD) ring, which
-# the jumpers of the ring bridges then reach without crossing VSS.
+# fraction of a core's width plus its channel, near 60 um and on the
+# manufacturing grid, so that a pair lands in the middle of every gap. VDD
+# comes first, next to the outer (VDD) ring, which the jumpers of the ring
+# bridges then reach without crossing VSS.
 set core_master [[ord::get_db] findMaster ldpc_core]
 set core_step [expr {[ord::dbu_to_microns [$core_master getWidth]] + 40.0}]
 set spine_width 8.0
 set spine_gap   4.0
-set spine_pitch [expr {$core_step / round($core_step / 60.0)}]
+set grid_steps [expr {round($core_step / [ord::dbu_to_microns [[ord::get_db_tech] getManufacturingGrid]])}]
+set spine_count [expr {round($core_step / 60.0)}]
+while {$grid_steps % $spine_count != 0} {
+  incr spine_count
+}
+set spine_pitch [expr {$core_step / $spine_count}]
 set spine_offset [expr {20.0 - ($spine_width + $spine_gap) / 2.0}]
 add_pdn_stripe -grid top -layer TopMetal1 -width $spine_width -spacing $spine_gap \
   -pitch $spine_pitch -offset $spine_offset -starts_with POWER -extend_to_core_ring
