@@ -253,7 +253,9 @@ draft. O4 and O6 changed the choice to 1,725.44 um.
      - The band's height had no stated rule.
      - low
      - Stated: the top's cells at 45% and the staging SRAMs with a 20 um
-       halo over the width of both cores and their channels, in whole rows.
+       halo over the width of both cores and their channels, in whole rows,
+       and, after the first top layout, at least a 90 um wiring channel
+       under the staging SRAMs.
      - doc/plan.rst, Outline of release 1.1
    * - O6
      - At 1,722.56 um the keep-out's root lies 34 nm past a site boundary.
@@ -272,7 +274,8 @@ draft. O4 and O6 changed the choice to 1,725.44 um.
    * - O8
      - "Keeping 1.0's core would save as much area": it saves 1.65 mm2.
      - low
-     - Both savings given (1.65 against 1.85 mm2).
+     - Both savings given (1.63 against 1.76 mm2, with the band of the
+       final rule).
      - doc/plan.rst
    * - O9
      - The column's TopMetal1 straps were said to "stop lower". They end at
@@ -284,5 +287,5 @@ draft. O4 and O6 changed the choice to 1,725.44 um.
      - The top's core area in the freeze table was 17,638,680 um2 where the
        product is 17,638,679 um2.
      - low
-     - Recomputed for the chosen outline (17,628,963 um2).
+     - Recomputed for the chosen outline (17,716,658 um2).
      - doc/plan.rst

@@ -226,8 +226,10 @@ The floorplan scripts repeat these sums:
   rounded up to whole rows (3.78 um), plus two 11.34 um margins.
 - The band between the core rows is the top's own cells at 45% plus the
   staging SRAMs with a 20 um halo, over the width of both cores and their
-  channels, rounded up to whole rows. The die's height H is the 102.06 um and
-  100 um margins, both core rows and the band.
+  channels, rounded up to whole rows, but at least the staging SRAMs'
+  height, their 20 um gap to the north cores and a 90 um wiring channel
+  under them, which binds at 80 rows (302.40 um). The die's height H is the
+  102.06 um and 100 um margins, both core rows and the band.
 - The keep-out starts x0 = 20 um east of the east cores, measured from the
   die's west edge (3,651.04 um for the chosen core). For a keep-out w wide
   and 2w tall, 2w\ :sup:`2` = 0.06 (x0 + w) H. The die's width x0 + w is
@@ -236,7 +238,11 @@ The floorplan scripts repeat these sums:
 
 We step the core's width one site at a time. Every width whose core die stays
 within the locked 3,367,000 um2, whose top has sides within 1% of each other
-and whose keep-out stays within 2:1 after rounding is a candidate:
+and whose keep-out stays within 2:1 after rounding is a candidate. The first
+derivation set the band from the cells alone (75 rows near these widths) and
+took 1,725.44 um. The first top layout then overflowed global routing under
+the staging SRAMs (runs/outline-1.rst), the band gained its wiring channel,
+and the table below is derived again with it:
 
 .. list-table::
    :header-rows: 1
@@ -249,48 +255,52 @@ and whose keep-out stays within 2:1 after rounding is a candidate:
      - note
    * - 1,640.00
      - 3,366,166
-     - 4,246.24 x 4,605.76
-     - 19,557,162
-     - 7.8%
+     - 4,246.72 x 4,609.54
+     - 19,575,426
+     - 7.9%
      - 1.0's core, not near-square
    * - 1,718.72
      - 3,365,323
-     - 4,400.32 x 4,405.42
-     - 19,385,258
-     - 0.1%
+     - 4,401.76 x 4,420.54
+     - 19,458,156
+     - 0.4%
      - candidate
    * - 1,722.08
      - 3,365,392
-     - 4,406.56 x 4,394.08
-     - 19,362,777
-     - 0.3%
-     - keep-out 762.24 x 1,525 um, over 2:1
-   * - 1,722.56
-     - 3,366,330
-     - 4,408.00 x 4,394.08
-     - 19,369,105
-     - 0.3%
-     - candidate, but the width's root lies 34 nm past a site
+     - 4,408.48 x 4,412.98
+     - 19,454,534
+     - 0.1%
+     - candidate
    * - **1,725.44**
      - **3,365,436**
-     - **4,413.28 x 4,386.52**
-     - **19,358,941**
-     - **0.6%**
+     - **4,415.20 x 4,405.42**
+     - **19,450,810**
+     - **0.2%**
      - **taken**
    * - 1,728.80
      - 3,365,455
-     - 4,420.00 x 4,378.96
-     - 19,355,003
+     - 4,421.92 x 4,397.86
+     - 19,446,985
+     - 0.5%
+     - candidate
+   * - 1,732.16
+     - 3,365,448
+     - 4,428.64 x 4,390.30
+     - 19,443,058
      - 0.9%
-     - candidate, at the edge of near-square
+     - candidate, the smallest
 
-We take 1,725.44 um (1,640 um and 178 sites). 1,728.80 um would give a die
-0.02% smaller, but its sides are 0.93% apart, at the edge of the 1% bound.
-At 1,722.56 um the unrounded die width ends 34 nm past a site boundary, so a
-rounding difference in the sum would give a die one site narrower and a
-keep-out over 2:1. Keeping 1.0's core and making only the keep-out 2:1
-would save less (1.65 mm2 against 1.85 mm2) and leave an aspect of 0.92,
-which is not near-square.
+We keep 1,725.44 um (1,640 um and 178 sites). With the band's channel the
+smallest candidate is 1,732.16 um, 7,752 um2 (0.04%) smaller, with sides
+0.87% apart, at the edge of the 1% bound. The change came after the core had
+been laid out and judged at this width, and 0.04% does not pay for another
+core layout. Without the channel, the first derivation had found 1,725.44 um
+the smallest die whose sides stayed well inside 1%, and had set aside
+1,722.56 um because its unrounded die width ended 34 nm past a site
+boundary, so that a rounding difference would have given a keep-out over
+2:1. Keeping 1.0's core and making only the keep-out 2:1 would save less
+(1.63 mm2 against 1.76 mm2) and leave an aspect of 0.92, which is not
+near-square.
 
 .. list-table::
    :header-rows: 1
@@ -306,16 +316,16 @@ which is not near-square.
      - 1,704.96 x 1,927.80 um, 51.99%
    * - top die
      - 4,604.32 x 4,605.76 um (21,206,393 um2)
-     - 4,413.28 x 4,386.52 um (19,358,941 um2, 8.7% less)
+     - 4,415.20 x 4,405.42 um (19,450,810 um2, 8.3% less)
    * - band between the core rows
      - 298.62 um
-     - 283.50 um
+     - 302.40 um
    * - east column (east cores to core area's edge)
      - 1,044.16 um
-     - 682.24 um
+     - 684.16 um
    * - keep-out
      - 1,124.16 x 1,132.00 um, 6.0%
-     - 762.24 x 1,524.00 um (1.999:1), 6.0%
+     - 764.16 x 1,528.00 um (2.000:1), 6.0%
 
 - The core's ports keep their 1.0 places along the core's north edge. Their
   window ends at 408.50 um from the core's west edge, 10 um short of where
@@ -323,17 +333,17 @@ which is not near-square.
   north-east corner and moves 85.44 um east, so without that bound the
   window would follow it.
 - At the top, everything is placed from the new outline. The cores are 102 um
-  shorter and the east cores 85.44 um further east. The staging SRAMs keep
+  shorter, the band 4 um taller and the east cores 85.44 um further east. The staging SRAMs keep
   their place against the north cores and east of the west cores' port
   window, which is where they were relative to the ports in 1.0.
 - The south row keeps u_post_lo and u_post_hi at the west end, so the
   posterior path is as long as in 1.0. The extra width lies east of
   u_post_hi, 131 um to the core area's edge where 1.0 had 46 um.
-- The north stream region (600 x 300 um) fits in the 682.24 um column above
+- The north stream region (600 x 300 um) fits in the 684.16 um column above
   the keep-out, 20 um from the east cores, as in 1.0. The out_* pins stay on
   the north edge over the column.
-- The keep-out reaches 1,524 um up the east column where 1.0's reached
-  1,132 um, so the column's TopMetal1 straps are 392 um shorter and u_core3's
+- The keep-out reaches 1,528 um up the east column where 1.0's reached
+  1,132 um, so the column's TopMetal1 straps are 396 um shorter and u_core3's
   east side is fed over longer TopMetal2 runs from the west ring. TopMetal2
   still crosses the keep-out. A resistor model that scales 1.0's measured
   drop at u_core3 (0.782% at the top at peak, 1.017% at 1.25 times peak over
@@ -386,12 +396,14 @@ of the floorplan scripts, confirmed by the runs as they come):
      - 1,704.96 x 1,927.80 um (3,286,822 um2)
      - 52.0% (609,638 um2 of cells, 1,099,246 um2 of SRAMs)
    * - seashore_ldpc
-     - 4,413.28 x 4,386.52 um (19,358,941 um2)
-     - 4,212.96 x 4,184.46 um (17,628,963 um2)
-     - 79.3% (four cores, two SRAMs and 366,364 um2 of cells)
+     - 4,415.20 x 4,405.42 um (19,450,810 um2)
+     - 4,214.88 x 4,203.36 um (17,716,658 um2)
+     - 78.9% (four cores, two SRAMs and 365,554 um2 of cells)
 
-The top's sides are 0.6% apart. Its keep-out is 762.24 x 1,524.00 um
-(1,161,654 um2), 6.0% of the die.
+The top's sides are 0.2% apart. Its keep-out is 764.16 x 1,528.00 um
+(1,167,636 um2), 6.0% of the die. The top's netlist is synthesized again
+from the frozen RTL against the new core's timing view, and counts 365,554
+um2 of cells where 1.0's had 366,364 um2.
 
 Budgets
 -------
