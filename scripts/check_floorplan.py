@@ -272,7 +272,7 @@ def flow_setting(config, name):
 
 
 # CHECKS
-def check_utilization(results, design, masters, held):
+def utilization(design, masters):
     cells = macros = 0.0
     missing = set()
     for master, status, *_ in design.components.values():
@@ -284,16 +284,25 @@ def check_utilization(results, design, masters, held):
             macros += size
         elif not re.search(r"fill|decap|tap", master, re.I):
             cells += size
+    core = area(core_area(design))
+    return 100.0 * (cells + macros) / core, cells, macros, core, missing
+
+
+def check_utilization(results, design, masters, held, start=None):
+    """Holds the starting utilization, from the floorplan's DEF where one is given."""
+    share, cells, macros, core, missing = utilization(start or design, masters)
     if missing:
         return results.check("utilization", False, f"no LEF for {', '.join(sorted(missing)[:5])}")
-    core = area(core_area(design))
-    share = 100.0 * (cells + macros) / core
     if not held:
         return results.report("INFO", "utilization", f"{share:.1f}% (cells {cells:.0f} um2 and macros {macros:.0f} um2 over a core of {core:.0f} um2); "
                               "not held, since the cores and the die size of the plan set this level's outline")
     results.check("utilization", abs(share - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                  f"{share:.1f}% (cells {cells:.0f} um2 and macros {macros:.0f} um2 over a core of {core:.0f} um2; "
-                  f"target {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE_PCT:g})")
+                  f"{share:.1f}% {'at the floorplan ' if start else ''}(cells {cells:.0f} um2 and macros {macros:.0f} um2 "
+                  f"over a core of {core:.0f} um2; target {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE_PCT:g})")
+    if start:
+        later, *_, unknown = utilization(design, masters)
+        if not unknown:
+            results.report("INFO", "utilization/layout", f"{later:.1f}% in the checked layout, with the cells that repair and the tree added")
 
 
 def pin_side(design, pin):
@@ -583,12 +592,13 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files (globs allowed), technology first")
     parser.add_argument("--config", required=True, help="the level's flow config.mk")
     parser.add_argument("--block", action="append", default=[], help="MASTER=DEF of a hardened block, for its chains")
+    parser.add_argument("--floorplan-def", help="the level's DEF after the floorplan, for the starting utilization")
     arguments = parser.parse_args()
 
     results = Results()
     paths = [path for pattern in arguments.lef for path in sorted(glob.glob(os.path.expandvars(pattern)))]
     missing = [pattern for pattern in arguments.lef if not glob.glob(os.path.expandvars(pattern))] + [
-        path for path in (arguments.layout, arguments.config) if not os.path.exists(path)]
+        path for path in (arguments.layout, arguments.config, arguments.floorplan_def) if path and not os.path.exists(path)]
     if missing:
         results.check("inputs", False, f"missing {', '.join(missing)}")
         print("FLOORPLAN FAIL")
@@ -607,7 +617,14 @@ def main():
         master, _, path = entry.partition("=")
         blocks[master] = read_def(path)
 
-    check_utilization(results, design, masters, LEVELS[arguments.level]["utilization"])
+    start = read_def(arguments.floorplan_def) if arguments.floorplan_def else None
+    if start:
+        if any(row[0] not in sites for row in start.rows):
+            results.check("inputs", False, f"no LEF gives a site of {arguments.floorplan_def}")
+            print("FLOORPLAN FAIL")
+            return 1
+        start.rows = [(x, y, count, rows, step_x or sites[site][0], sites[site][1]) for site, x, y, count, rows, step_x in start.rows]
+    check_utilization(results, design, masters, LEVELS[arguments.level]["utilization"], start)
     check_pins(results, design, arguments.level)
     check_macros(results, design, masters, arguments.level)
     if LEVELS[arguments.level]["square"]:

@@ -11,10 +11,12 @@ CASES = ROOT / "tests" / "cases" / "check_floorplan"
 SCRIPT = ROOT / "scripts" / "check_floorplan.py"
 
 
-def run(level, layout, config=None):
+def run(level, layout, config=None, floorplan=None):
     config = config or ("core.mk" if level == "ldpc_core" else "top.mk")
     command = [sys.executable, str(SCRIPT), "--level", level, "--def", str(CASES / layout), "--lef", str(CASES / "cells.lef"),
                "--config", str(CASES / config), "--block", f"decoder_block={CASES / 'core.def'}"]
+    if floorplan:
+        command += ["--floorplan-def", str(CASES / floorplan)]
     done = subprocess.run(command, capture_output=True, text=True)
     failed = {line.split()[1].rstrip(":") for line in done.stdout.splitlines() if line.startswith("FAIL ")}
     return done.returncode, failed, done.stdout
@@ -67,4 +69,13 @@ def test_bad_layout(level, layout, config, check):
 
 def test_missing_input():
     code, failed, text = run("ldpc_core", "absent.def")
+    assert code == 1 and "inputs" in failed, text
+
+
+def test_starting_utilization_from_the_floorplan():
+    code, failed, text = run("ldpc_core", "core_utilization.def", floorplan="core.def")
+    assert "utilization" not in failed and "INFO  utilization/layout" in text, text
+    code, failed, text = run("ldpc_core", "core.def", floorplan="core_utilization.def")
+    assert code == 1 and "utilization" in failed, text
+    code, failed, text = run("ldpc_core", "core.def", floorplan="absent.def")
     assert code == 1 and "inputs" in failed, text
