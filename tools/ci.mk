@@ -68,7 +68,7 @@ ci-core-gate:
 	python3 scripts/check_flow.py $(foreach mode,$(CI_MODES),$(CI_DIR)/ldpc_core/report_$(mode).rpt) \
 	  $(foreach log,$(filter-out %.tmp.log,$(wildcard $(CORE_LOGS)/*.log)),--log $(log))
 	python3 scripts/check_floorplan.py --level ldpc_core --def $(CORE_PLACED_DEF) --config $(CORE_FLOW)/config.mk \
-	  $(foreach lef,$(CORE_LEFS),--lef $(lef))
+	  --floorplan-def $(CORE_FLOORPLAN_DEF) $(foreach lef,$(CORE_LEFS),--lef $(lef))
 
 # EQUIVALENCE
 # eqcheck refuses inputs in its working folder and paths through a link, so it

@@ -17,9 +17,12 @@ OWN_SRAMS := 1024x64 2048x64 512x32
 OWN_LEFS = $(OWN_PLATFORM)/lef/sg13g2_tech.lef $(OWN_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 OWN_TOP_LEFS ?= $(OWN_LEFS) $(CORE_DIR)/abstract/ldpc_core.lef
-OWN_SLOW_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# The standard cells' Liberty is the flow platform's copy, which the layout
+# flow and sign-off time with. The kit's own copy is a later revision whose
+# delays differ (runs/own-checks-5.rst).
+OWN_SLOW_LIBS = $(OWN_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
-OWN_FAST_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+OWN_FAST_LIBS = $(OWN_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
 OWN_CELL_MODELS = $(OWN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(OWN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(OWN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -176,7 +179,7 @@ own-clock-slew:
 # FLOORPLAN ON THE FINAL LAYOUTS
 own-floorplan:
 	python3 scripts/check_floorplan.py --level ldpc_core --def $(OWN_CORE_DEF) --config $(CORE_FLOW)/config.mk \
-	  $(foreach lef,$(OWN_LEFS),--lef $(lef))
+	  --floorplan-def $(CORE_FLOORPLAN_DEF) $(foreach lef,$(OWN_LEFS),--lef $(lef))
 	python3 scripts/check_floorplan.py --level seashore_ldpc --def $(OWN_TOP_DEF) --config $(TOP_FLOW)/config.mk \
 	  $(foreach lef,$(OWN_TOP_LEFS),--lef $(lef)) --block ldpc_core=$(OWN_CORE_DEF)
 
