@@ -20,3 +20,8 @@ top-signoff-3,e82e76f,seashore_ldpc,signoff,3.043,0.000,0.098,,0,422107,,"whole 
 release-1,78327ac,seashore_ldpc,signoff,3.043,0.000,0.098,,0,,,"signoff run --release at both levels on the layouts of core-signoff-3 and top-signoff-3: SIGNOFF PASS ldpc_core (30 checks) and seashore_ldpc (31 checks); the release leaves out the extra DRC rules over 10,000 cells; core mutants 29 of 30 with the bench of 8ff8593"
 signoff-clean-1,78327ac,seashore_ldpc,signoff,3.043,0.000,0.098,,0,422107,,"make signoff from a clean checkout: core SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks, DRC with the extra rules in 49 min), own checks 8 of 8, in 2 h 21 min; both final DEFs equal to those of core-signoff-3 and top-signoff-3; drop 1.017% VDD over both levels at 1.25x; 199.4 mW"
 handoff-1,78327ac,seashore_ldpc,handoff,,,,,,,,"make handoff on the signed-off layouts, and again in the clean checkout of signoff-clean-1: every view written and read back; Liberty within 6.0 ps of the routed block (slow), 2.0 (typical), 1.7 (fast); keep-out free below TopMetal2 in the LEF; ten broken views each caught"
+outline-1,7e2a39e,ldpc_core,place,0.937,0.000,-0.713,1,,632327,52.7,"release 1.1 core 1725.44 x 1950.48 um at placement: u_msg read +0.937 (1.0 +0.949), posterior read +2.101 (+2.283), load channel +4.464 (+4.204); global route 1 track over, tightest 92%; after routing the new routed-layout hold repair took hold from +0.083 to +0.122 ns with 1466 buffers"
+outline-1,7e2a39e,seashore_ldpc,grt,,,,2838,,,,"release 1.1 top with a 75-row band (283.50 um, 72 um under the staging SRAMs): global route ended 2838 tracks over (1.0: 293), tightest 119% under the staging SRAMs; rejected"
+outline-1,5512bf9,seashore_ldpc,route,2.434,0.000,0.101,44,0,,,"release 1.1 top with the band floored at the staging SRAMs plus a 90 um channel (80 rows, 302.40 um): global route 44 tracks over, tightest 97%; router 0 violations; routed hold repair +0.0705 to +0.1008 ns with 431 buffers; die 4415.20 x 4405.42 um"
+core-signoff-4,685cd4f,ldpc_core,signoff,1.578,0.000,0.116,,0,678117,54.1,"whole sign-off with --record of the release 1.1 core: SIGNOFF PASS, 29 checks; 54 min; 47.03 mW; drop 0.025% VDD; 35253 placed cells; die 3365436 um2; hold at fast +0.065 -> +0.116 ns with the routed-layout repair"
+own-checks-5,db93a21,seashore_ldpc,signoff,1.578,0.000,0.100,,,,,"own checks on the core of core-signoff-4 and the top of top-signoff-4: first pass failed flat timing (shift fast -0.038 ns, the kit's Liberty revision 0.1.4 against the platform's 0.1.3 that the flow and sign-off read) and the floorplan utilization (54.1% routed against 52 +/- 2); after the checks read the platform's Liberty and the floorplan DEF, all eight pass; drop at 1.25x 1.127% VDD, 0.857% VSS over both levels; worst density 21.2%; WNS and hold are the flat figures"

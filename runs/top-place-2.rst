@@ -85,7 +85,7 @@ past the next row of the band (78 rows instead of 77). The global placer's
 routing estimate puts the worst 1% of the layout at 0.99 of its target. The
 TopMetal2 spacing check passes on 228 shapes, and the project's floorplan
 check passes but for the scan chains, which are not stitched at the top yet.
-``runs/seashore_ldpc_placed.png`` is this run's placement.
+``runs/seashore_ldpc_placed_1.0.png`` is this run's placement.
 
 Not checked
 -----------
