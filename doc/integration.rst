@@ -11,11 +11,43 @@ for the key store on a second stream at the north edge. The interface
 specification gives the ports, packets, registers and resets, and the plan
 derives the floorplan and the budgets.
 
-Both levels pass a whole sign-off run: the core in core-signoff-3 and the
-top in top-signoff-3 (commit e82e76f, 30 um supply rings, hold repaired
-after routing). The project's own checks pass on those layouts
-(own-checks-4), and the views of the Views section were written from them
-(handoff-1). Every figure names the run it comes from.
+These notes describe release 1.1, a derivative of release 1.0 with the same
+RTL in a smaller outline (section Changes from release 1.0). Both levels
+pass a whole sign-off run: the core in core-signoff-4 and the top in
+top-signoff-4. The project's own checks pass on those layouts
+(own-checks-5), and the views of the Views section were written from them
+(handoff-2). Every figure names the run it comes from. Release 1.0 stays
+buildable from commit 78327ac for a chip that keeps its outline.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 recovers the east column that squared 1.0's die. The keep-out is
+twice as tall as wide, and the cores are wider and shorter so that the die
+stays near-square (the plan, section Outline of release 1.1). A chip that
+integrated 1.0 must redo the following.
+
+- Outline: the die is 4,415.20 x 4,405.42 um (19,450,810 um2) where it was
+  4,604.32 x 4,605.76 um (21,206,393 um2), 8.3% less. The lower-left corner
+  of the core area stays at (100.32, 102.06) um.
+- Keep-out: 764.16 x 1,528.00 um from x = 3,651.04 um, where it was
+  1,124.16 x 1,132.00 um from x = 3,480.16 um. Both are 6.0% of the die at
+  the south-east corner, with nothing below TopMetal2. A fuse bank and clamp
+  wider than 764 um or taller than 1,528 um no longer fit. The requirements
+  give no footprint for them, so this must be checked against the chip's
+  fuse bank. Over the keep-out the block now draws 18 VSS straps on
+  TopMetal2 where it drew 13.
+- Supply: the ring's east and north sides move with the outline, and all
+  ten taps move (section Supplies). The drop left for the chip's supply path
+  changes with the block's own drop (section Supplies).
+- Pins: the west pins lie at y = 2,053 to 2,355 um where they lay at 2,155
+  to 2,453 um, and the north stream at x = 3,651 to 3,891 um where it lay at
+  3,480 to 3,720 um. The full order is in section Pin order.
+- Views: every view is new (section Views), and timing, power and clock
+  figures are those of the 1.1 runs.
+
+The RTL, the constraints, the ports and their budgets, the clocks, the
+resets and the test modes are unchanged.
 
 Placement and orientation
 -------------------------
@@ -29,13 +61,13 @@ band, and the east column holds the north stream above the keep-out.
 =========================  ===============================================  ============================
 figure                     value                                            source
 =========================  ===============================================  ============================
-die                        4,604.32 x 4,605.76 um (21,206,393 um2)          plan, RTL freeze, top-signoff-3
-core area                  4,404.00 x 4,403.70 um (19,393,895 um2), its     plan, RTL freeze, top-signoff-3
+die                        4,415.20 x 4,405.42 um (19,450,810 um2)          plan, RTL freeze, top-signoff-4
+core area                  4,214.88 x 4,203.36 um (17,716,658 um2), its     plan, RTL freeze, top-signoff-4
                            lower-left corner at (100.32, 102.06) um
-utilization                72.1% at the floorplan, 72.4% routed (cells and  plan, RTL freeze,
-                           macros over the core area)                       top-route-1
-decoder core outline       1,640.00 x 2,052.54 um                           core-signoff-3
-instances other than fill  19,969                                           top-signoff-3
+utilization                78.9% at the floorplan (cells and macros over    plan, RTL freeze
+                           the core area)
+decoder core outline       1,725.44 x 1,950.48 um                           core-signoff-4
+placed cells               20,072 (sign-off's count)                        top-signoff-4
 =========================  ===============================================  ============================
 
 We recommend that the chip place the block as built. The specification fixes
@@ -55,40 +87,40 @@ The south-east corner is reserved for the chip's OTP fuse bank and its
 programming clamp. The keep-out reaches from 20 um east of u_core3 to the
 die's east edge, and from the south edge upwards.
 
-- The placement blockage covers x = 3,480.16 to 4,604.32 um and y = 0 to
-  1,132.00 um, 1,124.16 x 1,132.00 um (1,272,549 um2) or 6.0% of the die
-  (own-checks-4, and the DEF of top-signoff-3).
+- The placement blockage covers x = 3,651.04 to 4,415.20 um and y = 0 to
+  1,528.00 um, 764.16 x 1,528.00 um (1,167,636 um2) or 6.0% of the die,
+  twice as tall as wide (own-checks-5, and the DEF of top-signoff-4).
 - Routing obstructions on Metal1 to TopMetal1 reach 5 um further west and
-  north (x from 3,475.16 um, y up to 1,137.00 um), so that the grid's line
+  north (x from 3,646.04 um, y up to 1,533.00 um), so that the grid's line
   ends stop short of the keep-out's edge.
 
-We read the keep-out and what lies in it from the final DEF of top-signoff-3
+We read the keep-out and what lies in it from the final DEF of top-signoff-4
 (``build/seashore_ldpc/seashore_ldpc_final.def``). Inside the keep-out and
 its 5 um guard there is no cell, no signal wire, no via and no supply shape
 below TopMetal2. Metal1 to TopMetal1 are free there for the fuse bank, and
-the abstract LEF leaves them free too (handoff-1).
+the abstract LEF leaves them free too (handoff-2).
 
-On TopMetal2 the block draws supply metal over about 32% of the keep-out's
+On TopMetal2 the block draws supply metal over about 33% of the keep-out's
 area:
 
 ================  ===========  ================================================================  =====
 shape             net          position in the keep-out                                          width
 ================  ===========  ================================================================  =====
-13 straps         VSS          centred at y = 132.06 to 1,092.06 um, 80 um apart, across the     20 um
+18 straps         VSS          centred at y = 132.06 to 1,492.06 um, 80 um apart, across the     20 um
                                whole keep-out from its west edge to the VSS ring at
-                               x = 4,512.32 um
-edge of a strap   VDD          the strap centred at y = 1,132.06 um lies on the keep-out's       20 um
-                               north edge, its southern 9.94 um inside, up to x = 4,498.32 um
+                               x = 4,338.20 um
+edge of a strap   VDD          the strap centred at y = 1,532.06 um lies on the keep-out's       20 um
+                               north edge, its southern 5.94 um inside, up to x = 4,311.24 um
 ring, south side  VDD and VSS  centre lines at y = 44.06 um (VDD) and 79.06 um (VSS)             30 um
-ring, east side   VDD and VSS  centre lines at x = 4,562.32 um (VDD) and 4,527.32 um (VSS)       30 um
+ring, east side   VDD and VSS  centre lines at x = 4,373.20 um (VDD) and 4,338.20 um (VSS)       30 um
 ================  ===========  ================================================================  =====
 
 The VSS straps are the TopMetal2 bridges that join the grid to the east side
-of the VSS ring. The VDD straps of the same rows end at x = 3,448.74 um,
-west of the keep-out. Apart from the edge of the VDD strap on the north
-edge, the straps over the fuse bank are VSS alone, with 60 um gaps between
-them. The east side of the VDD ring has no tap and is fed along the ring
-only, which is why the ring segments in the keep-out must stay whole.
+of the VSS ring. The VDD straps of the same rows end west of the keep-out.
+Apart from the edge of the VDD strap on the north edge, the straps over the
+fuse bank are VSS alone, with 60 um gaps between them. The east side of the
+VDD ring has no tap and is fed along the ring only, which is why the ring
+segments in the keep-out must stay whole.
 
 Pins
 ----
@@ -97,17 +129,17 @@ Every signal port is registered at the top. ``flow/seashore_ldpc/pins.tcl``
 keeps the west pins within the height of the logic band and the north pins
 between 20 um east of the cores and 120 um short of the die's east edge.
 Positions inside those ranges can move when the layout is rebuilt, and the
-spans below are those of the DEF of top-signoff-3.
+spans below are those of the DEF of top-signoff-4.
 
 =============  ===============================================  =====  =========  ===========================
 group          ports                                            side   layer      span along the edge
 =============  ===============================================  =====  =========  ===========================
-clocks         core_clk, link_clk, tck                          west   Metal3     y = 2,351.58 to 2,388.54 um
-resets         core_rst_n, link_rst_n, trst_n                   west   Metal3     y = 2,387.70 to 2,402.82 um
-west stream    in_valid, in_last, in_data[63:0], in_ready       west   Metal3     y = 2,232.30 to 2,405.34 um
-TAP            tms, tdi, tdo                                    west   Metal3     y = 2,370.06 to 2,393.58 um
-scan and test  test_mode, scan_en, scan_in[9:0], scan_out[9:0]  west   Metal3     y = 2,155.02 to 2,453.22 um
-north stream   out_valid, out_last, out_abort, out_data[63:0],  north  Metal2     x = 3,480.48 to 3,719.52 um
+clocks         core_clk, link_clk, tck                          west   Metal3     y = 2,056.74 to 2,140.74 um
+resets         core_rst_n, link_rst_n, trst_n                   west   Metal3     y = 2,055.90 to 2,289.42 um
+west stream    in_valid, in_last, in_data[63:0], in_ready       west   Metal3     y = 2,143.26 to 2,307.06 um
+TAP            tms, tdi, tdo                                    west   Metal3     y = 2,053.38 to 2,055.06 um
+scan and test  test_mode, scan_en, scan_in[9:0], scan_out[9:0]  west   Metal3     y = 2,057.58 to 2,354.94 um
+north stream   out_valid, out_last, out_abort, out_data[63:0],  north  Metal2     x = 3,651.36 to 3,891.36 um
                out_ready
 supply         VDD, VSS, five pins each                         ring   TopMetal2  see Supplies
 =============  ===============================================  =====  =========  ===========================
@@ -123,32 +155,29 @@ Supplies
 
 The block's supply ring is on TopMetal2 alone, one 30 um line for each net,
 5 um apart, with VDD outside and 8 um between the VSS ring and the core area.
-The ring was 40 um wide up to top-signoff-2 and is 30 um from commit 29129b3
-on (top-ring-1), because wider TopMetal2 lines need slits (the kit's
-Slt.c.TM2). The centre lines of the VDD ring are at x = 42.32 and
-4,562.32 um and y = 44.06 and 4,563.76 um, those of the VSS ring at
-x = 77.32 and 4,527.32 um and y = 79.06 and 4,528.76 um (top-signoff-3).
+The centre lines of the VDD ring are at x = 42.32 and 4,373.20 um and
+y = 44.06 and 4,363.42 um, those of the VSS ring at x = 77.32 and
+4,338.20 um and y = 79.06 and 4,328.42 um (top-signoff-4).
 
 Each net enters at five taps, each a 30 x 30 um TopMetal2 pin on the centre
-line of its ring. The taps moved there with the 30 um ring (top-ring-1).
-Sign-off feeds the IR analysis at these points (the power sources of the
-sign-off configuration). The chip must connect its supply at all ten of
-them, because a tap left out invalidates the drop figures below.
+line of its ring. Sign-off feeds the IR analysis at these points (the power
+sources of the sign-off configuration). The chip must connect its supply at
+all ten of them, because a tap left out invalidates the drop figures below.
 Coordinates are in um from the die's lower-left corner.
 
 =======  =====================  ==================  ==================
 tap      position               VDD (x, y)          VSS (x, y)
 =======  =====================  ==================  ==================
-north 1  1/4 of the north side  1,172.32, 4,563.76  1,172.32, 4,528.76
-north 2  3/4 of the north side  3,432.32, 4,563.76  3,432.32, 4,528.76
-south 1  1/8 of the south side  607.32, 44.06       607.32, 79.06
-south 2  3/8 of the south side  1,737.32, 44.06     1,737.32, 79.06
-west     1/2 of the west side   42.32, 2,303.91     77.32, 2,303.91
+north 1  1/4 of the north side  1,125.04, 4,363.42  1,125.04, 4,328.42
+north 2  3/4 of the north side  3,290.48, 4,363.42  3,290.48, 4,328.42
+south 1  1/8 of the south side  583.68, 44.06       583.68, 79.06
+south 2  3/8 of the south side  1,666.40, 44.06     1,666.40, 79.06
+west     1/2 of the west side   42.32, 2,203.74     77.32, 2,203.74
 =======  =====================  ==================  ==================
 
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um (the kit's TM2.bR). The block's own check covers
-its straps and ring (own-checks-4) but not the chip's wiring. Chip TopMetal2
+its straps and ring (own-checks-5) but not the chip's wiring. Chip TopMetal2
 that runs along the ring must keep that distance too.
 
 The specification allows 2% static drop per rail at 1.25 times peak power.
@@ -162,23 +191,23 @@ than that, over the window in which all four cores decode:
 ==================================================  =======  =======  ==============
 drop                                                VDD      VSS      run
 ==================================================  =======  =======  ==============
-core alone, at the window's power                   0.027%   0.016%   core-signoff-3
-top with the cores' power, at the window's power    0.782%   0.60%    top-signoff-3
-both levels at 1.25 times peak (own check)          1.011%   0.766%   own-checks-4
+core alone, at the window's power                   0.025%   0.017%   core-signoff-4
+top with the cores' power, at the window's power    0.876%   0.669%   top-signoff-4
+both levels at 1.25 times peak (own check)          1.127%   0.857%   own-checks-5
 ==================================================  =======  =======  ==============
 
-The worst drop at the top is at u_core3's supply pins near (2,650, 1,128)
-um, the core farthest from the taps. Of the specification's 2%, about
-0.99% (VDD) and 1.23% (VSS) are left for the chip's supply path up to the
-taps at 1.25 times peak power; the plan does not assign that remainder,
-and the chip's share has to be agreed with us. The worst current density
-at 1.25 times peak is 20.0% of the technology LEF's DC limit (a Metal1 cell
-supply pin), 19.1% on TopMetal1, 10.6% on TopMetal2 and at most 4.0% in
-vias (own-checks-4).
+The worst drop at the top is at u_core3's supply pins near (2,776, 1,077)
+um, the core farthest from the taps. It is about 11% higher than in release
+1.0 (1.017% and 0.770% over both levels), because the east cores are fed
+over longer straps. Of the specification's 2%, about 0.87% (VDD) and 1.14%
+(VSS) are left for the chip's supply path up to the taps at 1.25 times peak
+power; the plan does not assign that remainder, and the chip's share has to
+be agreed with us. The worst current density at 1.25 times peak is 21.2% of
+the technology LEF's DC limit (a Metal1 cell supply pin), 17.0% on
+TopMetal1, 12.9% on TopMetal2 and at most 3.6% in vias (own-checks-5).
 
-Each core draws 47.00 mW over the window (core-signoff-3, typical corner),
-and the block 198.3 mW with each core counted at its whole-run 46.72 mW
-(top-signoff-3): about 199.4 mW at peak, or 249 mW at 1.25 times.
+Each core draws 47.03 mW over the window (core-signoff-4, typical corner),
+and the block 199.6 mW (top-signoff-4), or 249.5 mW at 1.25 times.
 
 Clocks
 ------
@@ -203,26 +232,26 @@ may change only while no clock runs.
 
 The insertion delay below is the registers' clock arrival from the block's
 clock pin, read flat across both levels with each level's extracted
-parasitics (own-checks-4), and sign-off's figures for the top's own
-registers (top-signoff-3).
+parasitics (own-checks-5), and sign-off's figures for the top's own
+registers (top-signoff-4).
 
 ==============================================  =====================  =====================
 clock, registers                                slow: mean (range)     fast: mean (range)
 ==============================================  =====================  =====================
-core_clk, top registers                         2.595 ns (1.71-3.04)   1.194 ns (0.74-1.43)
-core_clk, core registers (four cores)           2.647-2.715 ns         1.212-1.245 ns
-tck in shift, top registers                     2.650 ns (1.73-3.27)   1.215 ns (0.74-1.55)
-core_clk, sign-off's latency and skew, top      2.72 ns, skew 0.66 ns
+core_clk, top registers                         2.551 ns (1.61-2.86)   1.151 ns (0.75-1.30)
+core_clk, core registers (four cores)           2.555-2.571 ns         1.171-1.201 ns
+tck in shift, top registers                     2.599 ns (1.62-2.99)   1.177 ns (0.75-1.41)
+core_clk, sign-off's latency and skew, top      2.80 ns, skew 0.56 ns
 ==============================================  =====================  =====================
 
-The top's tree reaches the cores' clock pins at 1.04 to 1.11 ns at slow,
-and each core's own tree adds about 1.61 ns (own-checks-4). The registers
-on port paths lie within 0.37 ns of each other (sign-off's port skew,
-top-signoff-3). link_clk reaches only the top's stream registers and FIFO
-sides; the flat check does not report it, and the last figure recorded is
-a mean of 1.86 ns at slow with 0.15 ns of skew (top-route-1). The staging
-SRAM clocks are scheduled 0.78 ns ahead of the registers at slow and
-0.35 ns at fast (top-route-1).
+The top's tree reaches the cores' clock pins at 1.07 to 1.09 ns at slow,
+and each core's own tree adds about 1.48 ns (own-checks-5). The registers
+on port paths lie within 0.30 ns of each other (sign-off's port skew,
+top-signoff-4). link_clk reaches only the top's stream registers and FIFO
+sides; the flat check does not report it. On the flow's extraction its
+registers see a mean of 1.74 ns at slow with 0.14 ns of skew, and the
+staging SRAM clocks are scheduled 0.84 ns ahead of the registers at slow and
+0.35 ns at fast (top-signoff-4, the flow's report of the same layout).
 
 The constraints assume 3% of the period as setup uncertainty (0.341 ns on
 core_clk, 0.48 ns on link_clk, 1.5 ns on tck), 50 ps as hold uncertainty on
@@ -238,8 +267,8 @@ from the mean clock arrival at the block's registers, not from the clock
 pin. The chip's partner registers must see the same edge at the same time.
 In practice the chip clocks the sifting engine's and key store's port
 registers with the link_clk edge as it reaches the block's registers (about
-1.86 ns after the block's link_clk pin at slow, top-route-1), or takes the
-difference out of its own share.
+1.96 ns after the block's link_clk pin at slow, the mean over the port
+registers in top-signoff-4), or takes the difference out of its own share.
 
 =================================  ===  ========  =================  =====  ============
 ports                              dir  clock     outside, max/min   share  drive, load
@@ -273,11 +302,13 @@ In scan shift the tester drives and strobes every port, resets and stream
 ports included, against tck with 20 ns in and out. The stream registers and
 the test pins' registers then share one port skew window of 1 ns.
 
-These budgets are met in every mode and corner, with setup +3.043 ns (shift,
-slow) and hold +0.098 ns (fast) as the worst over the modes
-(top-signoff-3). Flat timing across both levels gives setup +1.635 ns and
-hold +0.050 ns at fast, the latter at an SRAM mask input inside a core
-(own-checks-4).
+These budgets are met in every mode and corner, with setup +2.834 ns (tdo
+in shift, slow) and hold +0.099 ns (fast) as the worst over the modes
+(top-signoff-4). Flat timing across both levels gives setup +1.578 ns and
+hold +0.100 ns at fast, the latter in shift at the output FIFO's read
+register (own-checks-5). Flat timing with the kit's later Liberty revision,
+which neither the flow nor sign-off reads, gives -0.038 ns on that path;
+it is an open item of the release (runs/own-checks-5.rst).
 
 Resets
 ------
@@ -313,7 +344,7 @@ trst_n      tck                    100 ns    TAP, MBIST_CTRL, scan chain heads a
 - The chip should assert trst_n at power-on with the other two. The TAP and
   the chain heads and tails reset from it, and tdo and scan_out are known
   after reset only then. The own check of the control outputs holds all
-  three resets (own-checks-4).
+  three resets (own-checks-5).
 - trst_n must be high for at least two tck cycles before the first shift
   edge, because the chain ends take trst_n through the TAP's reset
   synchronizer, which test_mode does not bypass.
@@ -336,8 +367,9 @@ In shift, test_mode also forces the clock gates open. Each of the ten chains
 starts in a head flop at its scan_in pin and ends in a tail flop at its
 scan_out pin, both on the TAP's tck branch near the west edge, with lockup
 latches into the muxed trees. Chains 2 to 9 pass through the cores' own
-chains, two in each core. The lengths below are those that own-checks-4
-shifted, and top-route-1 gives the contents.
+chains, two in each core. The lengths below are those that own-checks-5
+shifted, and the contents are those that the stitching step reports at
+placement. Both are as in 1.0.
 
 =======  ===========================  ==========  ===========================================
 chain    ports                        flops       contents between head and tail
@@ -352,7 +384,7 @@ chain    ports                        flops       contents between head and tail
 The longest chain sets the shift length at 3,302 tck cycles, 165.1 us a load
 at 20 MHz. scan_en reaches all its loads behind one buffer at the port, and
 the cores' scan inputs are held low while scan_en is low. All ten chains
-pass 96 random bits unchanged after exactly their length (own-checks-4,
+pass 96 random bits unchanged after exactly their length (own-checks-5,
 ``make own-scan-shift``). No test patterns are part of the hand-off, and the
 documents do not say where they will come from.
 
@@ -386,7 +418,7 @@ The testbench run ``tap`` covers IDCODE, BYPASS, MBIST_CTRL read-back, a
 passing BIST run, an injected failure, a refused request and trst_n during
 traffic. It passed in sign-off's bench check and in its gate simulation,
 which repeats every bench run on the final netlist, at both levels
-(core-signoff-3, top-signoff-3). Scan shift is shown by the own check
+(core-signoff-4, top-signoff-4). Scan shift is shown by the own check
 above, since the testbench does not shift.
 
 Views
@@ -445,1060 +477,1060 @@ edges and from west to east on the north and south edges.
      - x (um)
      - y (um)
    * - west
-     - ``scan_in[9]``
+     - ``tdi``
      - input
      - Metal3
      - 0.36
-     - 2,155.02
-   * - west
-     - ``scan_in[8]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,155.86
-   * - west
-     - ``scan_in[7]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,156.70
-   * - west
-     - ``scan_in[6]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,157.54
-   * - west
-     - ``scan_in[5]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,158.38
-   * - west
-     - ``scan_in[4]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,159.22
-   * - west
-     - ``scan_in[3]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,160.06
-   * - west
-     - ``scan_in[2]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,160.90
-   * - west
-     - ``scan_in[1]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,161.74
-   * - west
-     - ``scan_in[0]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,162.58
-   * - west
-     - ``in_data[8]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,232.30
-   * - west
-     - ``in_data[22]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,233.14
-   * - west
-     - ``in_data[19]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,233.98
-   * - west
-     - ``in_data[12]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,234.82
-   * - west
-     - ``in_data[9]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,235.66
-   * - west
-     - ``in_data[3]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,240.70
-   * - west
-     - ``in_data[4]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,246.58
-   * - west
-     - ``in_data[21]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,248.26
-   * - west
-     - ``in_data[10]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,249.94
-   * - west
-     - ``in_data[17]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,250.78
-   * - west
-     - ``in_data[0]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,251.62
-   * - west
-     - ``in_data[13]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,254.14
-   * - west
-     - ``in_data[20]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,258.34
-   * - west
-     - ``in_data[1]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,260.86
-   * - west
-     - ``in_data[25]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,270.10
-   * - west
-     - ``in_data[18]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,270.94
-   * - west
-     - ``in_data[63]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,271.78
-   * - west
-     - ``in_data[6]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,272.62
-   * - west
-     - ``in_data[23]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,273.46
-   * - west
-     - ``in_data[7]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,275.98
-   * - west
-     - ``in_data[15]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,278.50
-   * - west
-     - ``in_data[5]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,281.02
-   * - west
-     - ``in_data[24]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,282.70
-   * - west
-     - ``in_data[28]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,288.58
-   * - west
-     - ``in_data[14]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,290.26
-   * - west
-     - ``in_data[30]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,292.78
-   * - west
-     - ``in_data[35]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,295.30
-   * - west
-     - ``test_mode``
-     - input
-     - Metal3
-     - 0.36
-     - 2,296.14
-   * - west
-     - ``in_data[32]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,296.98
-   * - west
-     - ``in_data[31]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,300.34
-   * - west
-     - ``in_data[27]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,302.02
-   * - west
-     - ``in_data[2]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,302.86
-   * - west
-     - ``VDD``
-     - inout
-     - TopMetal2
-     - 42.32
-     - 2,303.91
-   * - west
-     - ``VSS``
-     - inout
-     - TopMetal2
-     - 77.32
-     - 2,303.91
-   * - west
-     - ``in_data[26]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,306.22
-   * - west
-     - ``in_data[16]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,307.06
-   * - west
-     - ``in_data[11]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,309.58
-   * - west
-     - ``in_data[37]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,316.30
-   * - west
-     - ``in_data[29]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,318.82
-   * - west
-     - ``in_data[62]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,319.66
-   * - west
-     - ``in_data[38]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,320.50
-   * - west
-     - ``in_data[33]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,321.34
-   * - west
-     - ``in_data[42]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,323.02
-   * - west
-     - ``in_data[34]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,323.86
-   * - west
-     - ``in_data[36]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,325.54
-   * - west
-     - ``in_data[61]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,338.98
-   * - west
-     - ``in_data[46]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,339.82
-   * - west
-     - ``in_data[40]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,341.50
-   * - west
-     - ``in_data[47]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,342.34
-   * - west
-     - ``in_data[43]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,343.18
-   * - west
-     - ``in_data[39]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,344.02
-   * - west
-     - ``in_data[60]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,345.70
-   * - west
-     - ``in_data[58]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,349.06
-   * - west
-     - ``core_clk``
-     - input
-     - Metal3
-     - 0.36
-     - 2,351.58
-   * - west
-     - ``link_clk``
-     - input
-     - Metal3
-     - 0.36
-     - 2,359.14
-   * - west
-     - ``in_data[59]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,361.66
-   * - west
-     - ``in_data[44]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,362.50
-   * - west
-     - ``in_data[41]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,363.34
-   * - west
-     - ``in_data[56]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,364.18
-   * - west
-     - ``in_data[45]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,365.02
-   * - west
-     - ``in_data[54]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,365.86
+     - 2,053.38
    * - west
      - ``tms``
      - input
      - Metal3
      - 0.36
-     - 2,370.06
-   * - west
-     - ``in_data[57]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,380.14
-   * - west
-     - ``in_data[55]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,380.98
-   * - west
-     - ``in_data[51]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,381.82
-   * - west
-     - ``in_data[48]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,382.66
+     - 2,054.22
    * - west
      - ``tdo``
      - output
      - Metal3
      - 0.36
-     - 2,383.50
-   * - west
-     - ``in_data[50]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,384.34
-   * - west
-     - ``in_data[53]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,385.18
-   * - west
-     - ``in_data[52]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,386.02
-   * - west
-     - ``in_data[49]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,386.86
+     - 2,055.06
    * - west
      - ``trst_n``
      - input
      - Metal3
      - 0.36
-     - 2,387.70
+     - 2,055.90
    * - west
      - ``tck``
      - input
      - Metal3
      - 0.36
-     - 2,388.54
+     - 2,056.74
    * - west
-     - ``tdi``
+     - ``scan_in[8]``
      - input
      - Metal3
      - 0.36
-     - 2,393.58
+     - 2,057.58
+   * - west
+     - ``scan_in[7]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,058.42
+   * - west
+     - ``scan_in[6]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,059.26
+   * - west
+     - ``scan_in[5]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,060.10
+   * - west
+     - ``scan_in[4]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,060.94
+   * - west
+     - ``scan_in[3]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,061.78
+   * - west
+     - ``scan_in[2]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,062.62
+   * - west
+     - ``scan_in[1]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,063.46
+   * - west
+     - ``scan_in[0]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,064.30
+   * - west
+     - ``scan_in[9]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,065.14
+   * - west
+     - ``core_clk``
+     - input
+     - Metal3
+     - 0.36
+     - 2,112.18
+   * - west
+     - ``link_clk``
+     - input
+     - Metal3
+     - 0.36
+     - 2,140.74
+   * - west
+     - ``in_data[2]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,143.26
+   * - west
+     - ``in_data[5]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,144.10
+   * - west
+     - ``in_data[60]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,144.94
+   * - west
+     - ``in_data[55]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,146.62
+   * - west
+     - ``in_data[61]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,151.66
+   * - west
+     - ``in_data[62]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,153.34
+   * - west
+     - ``in_data[49]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,154.18
+   * - west
+     - ``in_data[58]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,160.06
+   * - west
+     - ``in_data[47]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,160.90
+   * - west
+     - ``in_data[59]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,161.74
+   * - west
+     - ``in_data[10]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,162.58
+   * - west
+     - ``in_data[9]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,167.62
+   * - west
+     - ``in_data[11]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,170.14
+   * - west
+     - ``in_data[46]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,170.98
+   * - west
+     - ``in_data[0]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,171.82
+   * - west
+     - ``in_data[63]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,173.50
+   * - west
+     - ``in_data[57]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,178.54
+   * - west
+     - ``in_data[4]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,182.74
+   * - west
+     - ``in_data[48]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,183.58
+   * - west
+     - ``in_data[8]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,186.10
+   * - west
+     - ``in_data[56]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,186.94
+   * - west
+     - ``in_data[50]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,187.78
+   * - west
+     - ``in_data[1]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,188.62
+   * - west
+     - ``in_data[6]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,191.14
+   * - west
+     - ``test_mode``
+     - input
+     - Metal3
+     - 0.36
+     - 2,191.98
+   * - west
+     - ``in_data[45]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,194.50
+   * - west
+     - ``in_data[52]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,202.06
+   * - west
+     - ``VDD``
+     - inout
+     - TopMetal2
+     - 42.32
+     - 2,203.74
+   * - west
+     - ``VSS``
+     - inout
+     - TopMetal2
+     - 77.32
+     - 2,203.74
+   * - west
+     - ``in_data[7]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,204.58
+   * - west
+     - ``in_data[54]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,205.42
+   * - west
+     - ``in_data[12]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,206.26
+   * - west
+     - ``in_data[3]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,207.10
+   * - west
+     - ``in_data[51]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,207.94
+   * - west
+     - ``in_data[13]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,208.78
+   * - west
+     - ``in_data[53]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,218.02
+   * - west
+     - ``in_data[44]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,218.86
+   * - west
+     - ``in_data[32]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,224.74
+   * - west
+     - ``in_data[15]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,225.58
+   * - west
+     - ``in_data[17]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,227.26
+   * - west
+     - ``in_data[38]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,228.94
+   * - west
+     - ``in_data[14]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,230.62
+   * - west
+     - ``in_data[29]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,232.30
+   * - west
+     - ``in_data[42]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,233.98
+   * - west
+     - ``in_data[40]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,235.66
+   * - west
+     - ``in_data[43]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,242.38
+   * - west
+     - ``in_data[21]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,244.90
+   * - west
+     - ``in_data[37]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,247.42
+   * - west
+     - ``in_data[25]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,248.26
+   * - west
+     - ``in_data[39]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,251.62
+   * - west
+     - ``in_data[41]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,254.98
+   * - west
+     - ``in_data[28]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,255.82
+   * - west
+     - ``in_data[20]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,257.50
+   * - west
+     - ``in_data[33]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,258.34
+   * - west
+     - ``in_data[35]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,263.38
+   * - west
+     - ``in_data[16]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,265.90
+   * - west
+     - ``in_data[34]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,267.58
+   * - west
+     - ``in_data[18]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,272.62
+   * - west
+     - ``in_data[30]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,275.98
+   * - west
+     - ``in_data[31]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,276.82
+   * - west
+     - ``in_data[27]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,277.66
+   * - west
+     - ``in_data[36]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,278.50
    * - west
      - ``core_rst_n``
      - input
      - Metal3
      - 0.36
-     - 2,401.98
+     - 2,281.86
+   * - west
+     - ``in_data[19]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,282.70
+   * - west
+     - ``in_data[22]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,284.38
    * - west
      - ``link_rst_n``
      - input
      - Metal3
      - 0.36
-     - 2,402.82
+     - 2,289.42
+   * - west
+     - ``in_data[24]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,290.26
+   * - west
+     - ``in_data[26]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,291.10
+   * - west
+     - ``in_data[23]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,291.94
    * - west
      - ``in_last``
      - input
      - Metal3
      - 0.36
-     - 2,403.66
-   * - west
-     - ``in_valid``
-     - input
-     - Metal3
-     - 0.36
-     - 2,404.50
+     - 2,302.86
    * - west
      - ``in_ready``
      - output
      - Metal3
      - 0.36
-     - 2,405.34
+     - 2,306.22
+   * - west
+     - ``in_valid``
+     - input
+     - Metal3
+     - 0.36
+     - 2,307.06
    * - west
      - ``scan_en``
      - input
      - Metal3
      - 0.36
-     - 2,444.82
-   * - west
-     - ``scan_out[7]``
-     - output
-     - Metal3
-     - 0.36
-     - 2,445.66
-   * - west
-     - ``scan_out[4]``
-     - output
-     - Metal3
-     - 0.36
-     - 2,446.50
-   * - west
-     - ``scan_out[2]``
-     - output
-     - Metal3
-     - 0.36
-     - 2,447.34
-   * - west
-     - ``scan_out[0]``
-     - output
-     - Metal3
-     - 0.36
-     - 2,448.18
-   * - west
-     - ``scan_out[6]``
-     - output
-     - Metal3
-     - 0.36
-     - 2,449.02
+     - 2,346.54
    * - west
      - ``scan_out[9]``
      - output
      - Metal3
      - 0.36
-     - 2,449.86
-   * - west
-     - ``scan_out[5]``
-     - output
-     - Metal3
-     - 0.36
-     - 2,450.70
+     - 2,347.38
    * - west
      - ``scan_out[8]``
      - output
      - Metal3
      - 0.36
-     - 2,451.54
+     - 2,348.22
+   * - west
+     - ``scan_out[7]``
+     - output
+     - Metal3
+     - 0.36
+     - 2,349.06
+   * - west
+     - ``scan_out[6]``
+     - output
+     - Metal3
+     - 0.36
+     - 2,349.90
+   * - west
+     - ``scan_out[5]``
+     - output
+     - Metal3
+     - 0.36
+     - 2,350.74
+   * - west
+     - ``scan_out[4]``
+     - output
+     - Metal3
+     - 0.36
+     - 2,351.58
    * - west
      - ``scan_out[3]``
      - output
      - Metal3
      - 0.36
-     - 2,452.38
+     - 2,352.42
+   * - west
+     - ``scan_out[2]``
+     - output
+     - Metal3
+     - 0.36
+     - 2,353.26
    * - west
      - ``scan_out[1]``
      - output
      - Metal3
      - 0.36
-     - 2,453.22
+     - 2,354.10
+   * - west
+     - ``scan_out[0]``
+     - output
+     - Metal3
+     - 0.36
+     - 2,354.94
    * - north
      - ``VDD``
      - inout
      - TopMetal2
-     - 1,172.32
-     - 4,563.76
+     - 1,125.04
+     - 4,363.42
    * - north
      - ``VSS``
      - inout
      - TopMetal2
-     - 1,172.32
-     - 4,528.76
+     - 1,125.04
+     - 4,328.42
    * - north
      - ``VDD``
      - inout
      - TopMetal2
-     - 3,432.32
-     - 4,563.76
+     - 3,290.48
+     - 4,363.42
    * - north
      - ``VSS``
      - inout
      - TopMetal2
-     - 3,432.32
-     - 4,528.76
+     - 3,290.48
+     - 4,328.42
    * - north
      - ``out_ready``
      - input
      - Metal2
-     - 3,480.48
-     - 4,605.40
+     - 3,651.36
+     - 4,405.06
    * - north
      - ``out_valid``
      - output
      - Metal2
-     - 3,481.44
-     - 4,605.40
-   * - north
-     - ``out_abort``
-     - output
-     - Metal2
-     - 3,484.32
-     - 4,605.40
-   * - north
-     - ``out_last``
-     - output
-     - Metal2
-     - 3,485.28
-     - 4,605.40
-   * - north
-     - ``out_data[15]``
-     - output
-     - Metal2
-     - 3,492.96
-     - 4,605.40
-   * - north
-     - ``out_data[16]``
-     - output
-     - Metal2
-     - 3,493.92
-     - 4,605.40
-   * - north
-     - ``out_data[22]``
-     - output
-     - Metal2
-     - 3,495.84
-     - 4,605.40
+     - 3,652.32
+     - 4,405.06
    * - north
      - ``out_data[17]``
      - output
      - Metal2
-     - 3,500.64
-     - 4,605.40
+     - 3,653.28
+     - 4,405.06
    * - north
-     - ``out_data[20]``
+     - ``out_abort``
      - output
      - Metal2
-     - 3,501.60
-     - 4,605.40
-   * - north
-     - ``out_data[47]``
-     - output
-     - Metal2
-     - 3,502.56
-     - 4,605.40
-   * - north
-     - ``out_data[48]``
-     - output
-     - Metal2
-     - 3,507.36
-     - 4,605.40
-   * - north
-     - ``out_data[51]``
-     - output
-     - Metal2
-     - 3,508.32
-     - 4,605.40
-   * - north
-     - ``out_data[52]``
-     - output
-     - Metal2
-     - 3,515.04
-     - 4,605.40
-   * - north
-     - ``out_data[25]``
-     - output
-     - Metal2
-     - 3,517.92
-     - 4,605.40
-   * - north
-     - ``out_data[11]``
-     - output
-     - Metal2
-     - 3,521.76
-     - 4,605.40
-   * - north
-     - ``out_data[23]``
-     - output
-     - Metal2
-     - 3,524.64
-     - 4,605.40
-   * - north
-     - ``out_data[24]``
-     - output
-     - Metal2
-     - 3,530.40
-     - 4,605.40
-   * - north
-     - ``out_data[19]``
-     - output
-     - Metal2
-     - 3,533.28
-     - 4,605.40
-   * - north
-     - ``out_data[46]``
-     - output
-     - Metal2
-     - 3,535.20
-     - 4,605.40
-   * - north
-     - ``out_data[12]``
-     - output
-     - Metal2
-     - 3,539.04
-     - 4,605.40
-   * - north
-     - ``out_data[58]``
-     - output
-     - Metal2
-     - 3,549.60
-     - 4,605.40
-   * - north
-     - ``out_data[9]``
-     - output
-     - Metal2
-     - 3,559.20
-     - 4,605.40
-   * - north
-     - ``out_data[13]``
-     - output
-     - Metal2
-     - 3,561.12
-     - 4,605.40
-   * - north
-     - ``out_data[59]``
-     - output
-     - Metal2
-     - 3,564.96
-     - 4,605.40
-   * - north
-     - ``out_data[6]``
-     - output
-     - Metal2
-     - 3,565.92
-     - 4,605.40
-   * - north
-     - ``out_data[57]``
-     - output
-     - Metal2
-     - 3,570.72
-     - 4,605.40
-   * - north
-     - ``out_data[27]``
-     - output
-     - Metal2
-     - 3,572.64
-     - 4,605.40
-   * - north
-     - ``out_data[55]``
-     - output
-     - Metal2
-     - 3,576.48
-     - 4,605.40
-   * - north
-     - ``out_data[49]``
-     - output
-     - Metal2
-     - 3,580.32
-     - 4,605.40
-   * - north
-     - ``out_data[50]``
-     - output
-     - Metal2
-     - 3,581.28
-     - 4,605.40
-   * - north
-     - ``out_data[60]``
-     - output
-     - Metal2
-     - 3,585.12
-     - 4,605.40
-   * - north
-     - ``out_data[28]``
-     - output
-     - Metal2
-     - 3,586.08
-     - 4,605.40
-   * - north
-     - ``out_data[62]``
-     - output
-     - Metal2
-     - 3,587.04
-     - 4,605.40
-   * - north
-     - ``out_data[21]``
-     - output
-     - Metal2
-     - 3,595.68
-     - 4,605.40
-   * - north
-     - ``out_data[30]``
-     - output
-     - Metal2
-     - 3,596.64
-     - 4,605.40
-   * - north
-     - ``out_data[53]``
-     - output
-     - Metal2
-     - 3,610.08
-     - 4,605.40
-   * - north
-     - ``out_data[56]``
-     - output
-     - Metal2
-     - 3,614.88
-     - 4,605.40
-   * - north
-     - ``out_data[54]``
-     - output
-     - Metal2
-     - 3,618.72
-     - 4,605.40
-   * - north
-     - ``out_data[42]``
-     - output
-     - Metal2
-     - 3,619.68
-     - 4,605.40
-   * - north
-     - ``out_data[29]``
-     - output
-     - Metal2
-     - 3,622.56
-     - 4,605.40
-   * - north
-     - ``out_data[10]``
-     - output
-     - Metal2
-     - 3,625.44
-     - 4,605.40
-   * - north
-     - ``out_data[18]``
-     - output
-     - Metal2
-     - 3,626.40
-     - 4,605.40
-   * - north
-     - ``out_data[45]``
-     - output
-     - Metal2
-     - 3,627.36
-     - 4,605.40
-   * - north
-     - ``out_data[7]``
-     - output
-     - Metal2
-     - 3,629.28
-     - 4,605.40
-   * - north
-     - ``out_data[61]``
-     - output
-     - Metal2
-     - 3,636.00
-     - 4,605.40
-   * - north
-     - ``out_data[38]``
-     - output
-     - Metal2
-     - 3,645.60
-     - 4,605.40
-   * - north
-     - ``out_data[41]``
-     - output
-     - Metal2
-     - 3,655.20
-     - 4,605.40
-   * - north
-     - ``out_data[31]``
-     - output
-     - Metal2
-     - 3,660.96
-     - 4,605.40
-   * - north
-     - ``out_data[26]``
-     - output
-     - Metal2
-     - 3,661.92
-     - 4,605.40
-   * - north
-     - ``out_data[63]``
-     - output
-     - Metal2
-     - 3,662.88
-     - 4,605.40
-   * - north
-     - ``out_data[39]``
-     - output
-     - Metal2
-     - 3,678.24
-     - 4,605.40
-   * - north
-     - ``out_data[3]``
-     - output
-     - Metal2
-     - 3,683.04
-     - 4,605.40
-   * - north
-     - ``out_data[14]``
-     - output
-     - Metal2
-     - 3,684.00
-     - 4,605.40
-   * - north
-     - ``out_data[35]``
-     - output
-     - Metal2
-     - 3,684.96
-     - 4,605.40
-   * - north
-     - ``out_data[5]``
-     - output
-     - Metal2
-     - 3,687.84
-     - 4,605.40
-   * - north
-     - ``out_data[2]``
-     - output
-     - Metal2
-     - 3,689.76
-     - 4,605.40
-   * - north
-     - ``out_data[0]``
-     - output
-     - Metal2
-     - 3,692.64
-     - 4,605.40
-   * - north
-     - ``out_data[8]``
-     - output
-     - Metal2
-     - 3,693.60
-     - 4,605.40
-   * - north
-     - ``out_data[44]``
-     - output
-     - Metal2
-     - 3,694.56
-     - 4,605.40
-   * - north
-     - ``out_data[1]``
-     - output
-     - Metal2
-     - 3,698.40
-     - 4,605.40
-   * - north
-     - ``out_data[34]``
-     - output
-     - Metal2
-     - 3,700.32
-     - 4,605.40
-   * - north
-     - ``out_data[4]``
-     - output
-     - Metal2
-     - 3,702.24
-     - 4,605.40
-   * - north
-     - ``out_data[43]``
-     - output
-     - Metal2
-     - 3,704.16
-     - 4,605.40
-   * - north
-     - ``out_data[33]``
-     - output
-     - Metal2
-     - 3,705.12
-     - 4,605.40
-   * - north
-     - ``out_data[32]``
-     - output
-     - Metal2
-     - 3,706.08
-     - 4,605.40
-   * - north
-     - ``out_data[37]``
-     - output
-     - Metal2
-     - 3,717.60
-     - 4,605.40
-   * - north
-     - ``out_data[36]``
-     - output
-     - Metal2
-     - 3,718.56
-     - 4,605.40
+     - 3,654.24
+     - 4,405.06
    * - north
      - ``out_data[40]``
      - output
      - Metal2
-     - 3,719.52
-     - 4,605.40
+     - 3,655.20
+     - 4,405.06
+   * - north
+     - ``out_last``
+     - output
+     - Metal2
+     - 3,656.16
+     - 4,405.06
+   * - north
+     - ``out_data[8]``
+     - output
+     - Metal2
+     - 3,657.12
+     - 4,405.06
+   * - north
+     - ``out_data[34]``
+     - output
+     - Metal2
+     - 3,658.08
+     - 4,405.06
+   * - north
+     - ``out_data[16]``
+     - output
+     - Metal2
+     - 3,659.04
+     - 4,405.06
+   * - north
+     - ``out_data[9]``
+     - output
+     - Metal2
+     - 3,660.00
+     - 4,405.06
+   * - north
+     - ``out_data[15]``
+     - output
+     - Metal2
+     - 3,660.96
+     - 4,405.06
+   * - north
+     - ``out_data[35]``
+     - output
+     - Metal2
+     - 3,661.92
+     - 4,405.06
+   * - north
+     - ``out_data[7]``
+     - output
+     - Metal2
+     - 3,662.88
+     - 4,405.06
+   * - north
+     - ``out_data[32]``
+     - output
+     - Metal2
+     - 3,663.84
+     - 4,405.06
+   * - north
+     - ``out_data[2]``
+     - output
+     - Metal2
+     - 3,664.80
+     - 4,405.06
+   * - north
+     - ``out_data[5]``
+     - output
+     - Metal2
+     - 3,665.76
+     - 4,405.06
+   * - north
+     - ``out_data[25]``
+     - output
+     - Metal2
+     - 3,666.72
+     - 4,405.06
+   * - north
+     - ``out_data[1]``
+     - output
+     - Metal2
+     - 3,667.68
+     - 4,405.06
+   * - north
+     - ``out_data[18]``
+     - output
+     - Metal2
+     - 3,668.64
+     - 4,405.06
+   * - north
+     - ``out_data[22]``
+     - output
+     - Metal2
+     - 3,669.60
+     - 4,405.06
+   * - north
+     - ``out_data[37]``
+     - output
+     - Metal2
+     - 3,670.56
+     - 4,405.06
+   * - north
+     - ``out_data[39]``
+     - output
+     - Metal2
+     - 3,671.52
+     - 4,405.06
+   * - north
+     - ``out_data[26]``
+     - output
+     - Metal2
+     - 3,672.48
+     - 4,405.06
+   * - north
+     - ``out_data[11]``
+     - output
+     - Metal2
+     - 3,673.44
+     - 4,405.06
+   * - north
+     - ``out_data[33]``
+     - output
+     - Metal2
+     - 3,674.40
+     - 4,405.06
+   * - north
+     - ``out_data[0]``
+     - output
+     - Metal2
+     - 3,675.36
+     - 4,405.06
+   * - north
+     - ``out_data[23]``
+     - output
+     - Metal2
+     - 3,682.08
+     - 4,405.06
+   * - north
+     - ``out_data[14]``
+     - output
+     - Metal2
+     - 3,702.24
+     - 4,405.06
+   * - north
+     - ``out_data[41]``
+     - output
+     - Metal2
+     - 3,708.96
+     - 4,405.06
+   * - north
+     - ``out_data[21]``
+     - output
+     - Metal2
+     - 3,710.88
+     - 4,405.06
+   * - north
+     - ``out_data[3]``
+     - output
+     - Metal2
+     - 3,722.40
+     - 4,405.06
+   * - north
+     - ``out_data[36]``
+     - output
+     - Metal2
+     - 3,730.08
+     - 4,405.06
+   * - north
+     - ``out_data[42]``
+     - output
+     - Metal2
+     - 3,732.00
+     - 4,405.06
+   * - north
+     - ``out_data[4]``
+     - output
+     - Metal2
+     - 3,742.56
+     - 4,405.06
+   * - north
+     - ``out_data[56]``
+     - output
+     - Metal2
+     - 3,747.36
+     - 4,405.06
+   * - north
+     - ``out_data[46]``
+     - output
+     - Metal2
+     - 3,749.28
+     - 4,405.06
+   * - north
+     - ``out_data[53]``
+     - output
+     - Metal2
+     - 3,766.56
+     - 4,405.06
+   * - north
+     - ``out_data[51]``
+     - output
+     - Metal2
+     - 3,768.48
+     - 4,405.06
+   * - north
+     - ``out_data[6]``
+     - output
+     - Metal2
+     - 3,779.04
+     - 4,405.06
+   * - north
+     - ``out_data[10]``
+     - output
+     - Metal2
+     - 3,782.88
+     - 4,405.06
+   * - north
+     - ``out_data[13]``
+     - output
+     - Metal2
+     - 3,783.84
+     - 4,405.06
+   * - north
+     - ``out_data[12]``
+     - output
+     - Metal2
+     - 3,784.80
+     - 4,405.06
+   * - north
+     - ``out_data[48]``
+     - output
+     - Metal2
+     - 3,787.68
+     - 4,405.06
+   * - north
+     - ``out_data[30]``
+     - output
+     - Metal2
+     - 3,795.36
+     - 4,405.06
+   * - north
+     - ``out_data[60]``
+     - output
+     - Metal2
+     - 3,797.28
+     - 4,405.06
+   * - north
+     - ``out_data[44]``
+     - output
+     - Metal2
+     - 3,806.88
+     - 4,405.06
+   * - north
+     - ``out_data[27]``
+     - output
+     - Metal2
+     - 3,809.76
+     - 4,405.06
+   * - north
+     - ``out_data[19]``
+     - output
+     - Metal2
+     - 3,811.68
+     - 4,405.06
+   * - north
+     - ``out_data[20]``
+     - output
+     - Metal2
+     - 3,813.60
+     - 4,405.06
+   * - north
+     - ``out_data[62]``
+     - output
+     - Metal2
+     - 3,815.52
+     - 4,405.06
+   * - north
+     - ``out_data[28]``
+     - output
+     - Metal2
+     - 3,820.32
+     - 4,405.06
+   * - north
+     - ``out_data[63]``
+     - output
+     - Metal2
+     - 3,821.28
+     - 4,405.06
+   * - north
+     - ``out_data[24]``
+     - output
+     - Metal2
+     - 3,822.24
+     - 4,405.06
+   * - north
+     - ``out_data[29]``
+     - output
+     - Metal2
+     - 3,824.16
+     - 4,405.06
+   * - north
+     - ``out_data[31]``
+     - output
+     - Metal2
+     - 3,842.40
+     - 4,405.06
+   * - north
+     - ``out_data[43]``
+     - output
+     - Metal2
+     - 3,843.36
+     - 4,405.06
+   * - north
+     - ``out_data[38]``
+     - output
+     - Metal2
+     - 3,844.32
+     - 4,405.06
+   * - north
+     - ``out_data[45]``
+     - output
+     - Metal2
+     - 3,845.28
+     - 4,405.06
+   * - north
+     - ``out_data[52]``
+     - output
+     - Metal2
+     - 3,850.08
+     - 4,405.06
+   * - north
+     - ``out_data[50]``
+     - output
+     - Metal2
+     - 3,854.88
+     - 4,405.06
+   * - north
+     - ``out_data[47]``
+     - output
+     - Metal2
+     - 3,857.76
+     - 4,405.06
+   * - north
+     - ``out_data[55]``
+     - output
+     - Metal2
+     - 3,868.32
+     - 4,405.06
+   * - north
+     - ``out_data[54]``
+     - output
+     - Metal2
+     - 3,870.24
+     - 4,405.06
+   * - north
+     - ``out_data[49]``
+     - output
+     - Metal2
+     - 3,871.20
+     - 4,405.06
+   * - north
+     - ``out_data[57]``
+     - output
+     - Metal2
+     - 3,883.68
+     - 4,405.06
+   * - north
+     - ``out_data[59]``
+     - output
+     - Metal2
+     - 3,886.56
+     - 4,405.06
+   * - north
+     - ``out_data[58]``
+     - output
+     - Metal2
+     - 3,890.40
+     - 4,405.06
+   * - north
+     - ``out_data[61]``
+     - output
+     - Metal2
+     - 3,891.36
+     - 4,405.06
    * - south
      - ``VDD``
      - inout
      - TopMetal2
-     - 607.32
+     - 583.68
      - 44.06
    * - south
      - ``VSS``
      - inout
      - TopMetal2
-     - 607.32
+     - 583.68
      - 79.06
    * - south
      - ``VDD``
      - inout
      - TopMetal2
-     - 1,737.32
+     - 1,666.40
      - 44.06
    * - south
      - ``VSS``
      - inout
      - TopMetal2
-     - 1,737.32
+     - 1,666.40
      - 79.06
 
 .. pin-order-end

@@ -471,15 +471,16 @@ Size
 The plan started from 16,000 cells for the core and 12,000 for the top's own
 logic. The measured sizes are larger:
 
-- Core: 27,456 cells after synthesis at 16 lanes (6,546 registers), 33,646
-  placed cells in the signed-off layout (signoff-clean-1 at 78327ac, the
-  same layout as core-signoff-3). The locked sign-off limit plans 32,000 for
-  the partition.
-- Top: 14,056 cells after synthesis (4,349 registers) and 19,969 instances
-  other than fill in the signed-off layout (signoff-clean-1, the same layout
-  as top-signoff-3), 541 of them the hold buffers of the routed-layout
-  repair. Both levels together hold
-  154,553 placed cells, against about 76,000 planned.
+- Core: 27,456 cells after synthesis at 16 lanes (6,546 registers). The
+  signed-off layout of release 1.0 holds 33,646 placed cells (signoff-clean-1
+  at 78327ac) and that of release 1.1 holds 35,253 (core-signoff-4), of
+  which 1,466 are the buffers of the hold repair on the routed layout. The
+  locked sign-off limit plans 32,000 for the partition.
+- Top: 14,056 cells after synthesis (4,349 registers) in 1.0, and 14,007 in
+  1.1, where the same RTL is synthesized against the new core's timing view.
+  Sign-off counts 19,963 placed cells in 1.0 and 20,072 in 1.1. Both levels
+  together hold about 161,000 placed cells in 1.1, against about 76,000
+  planned.
 
 LANES stays 16. No synthesis at 12 lanes was run; the decision was made on
 the 16-lane netlist. Of its 6,546 registers, 1,104 sit in the lanes and

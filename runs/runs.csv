@@ -25,3 +25,4 @@ outline-1,7e2a39e,seashore_ldpc,grt,,,,2838,,,,"release 1.1 top with a 75-row ba
 outline-1,5512bf9,seashore_ldpc,route,2.434,0.000,0.101,44,0,,,"release 1.1 top with the band floored at the staging SRAMs plus a 90 um channel (80 rows, 302.40 um): global route 44 tracks over, tightest 97%; router 0 violations; routed hold repair +0.0705 to +0.1008 ns with 431 buffers; die 4415.20 x 4405.42 um"
 core-signoff-4,685cd4f,ldpc_core,signoff,1.578,0.000,0.116,,0,678117,54.1,"whole sign-off with --record of the release 1.1 core: SIGNOFF PASS, 29 checks; 54 min; 47.03 mW; drop 0.025% VDD; 35253 placed cells; die 3365436 um2; hold at fast +0.065 -> +0.116 ns with the routed-layout repair"
 own-checks-5,db93a21,seashore_ldpc,signoff,1.578,0.000,0.100,,,,,"own checks on the core of core-signoff-4 and the top of top-signoff-4: first pass failed flat timing (shift fast -0.038 ns, the kit's Liberty revision 0.1.4 against the platform's 0.1.3 that the flow and sign-off read) and the floorplan utilization (54.1% routed against 52 +/- 2); after the checks read the platform's Liberty and the floorplan DEF, all eight pass; drop at 1.25x 1.127% VDD, 0.857% VSS over both levels; worst density 21.2%; WNS and hold are the flat figures"
+top-signoff-4,685cd4f,seashore_ldpc,signoff,2.834,0.000,0.099,,0,423093,,"whole sign-off with --record of the release 1.1 top (4415.20 x 4405.42 um, keep-out 764.16 x 1528 um): SIGNOFF PASS, 30 checks; 65 min, DRC with the extra rules 0 markers in 40 min; die-area goal 19,450,810 <= 19,500,000 um2; drop 0.876% VDD at u_core3; 199.6 mW; 20,072 placed cells"
