@@ -222,8 +222,8 @@ The floorplan scripts repeat these sums:
 - The core's width is 1,640 um plus whole sites (0.48 um), so that the
   channels at the top stay exactly 40.00 um. Its core area is the width less
   two 10.08 um margins, rounded down to whole sites, and its height is the
-  cells and SRAMs over 52%,
-  rounded up to whole rows (3.78 um), plus two 11.34 um margins.
+  cells and SRAMs over 52%, rounded up to whole rows (3.78 um), plus two
+  11.34 um margins.
 - The band between the core rows is the top's own cells at 45% plus the
   staging SRAMs with a 20 um halo, over the width of both cores and their
   channels, rounded up to whole rows, but at least the staging SRAMs'
