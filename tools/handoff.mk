@@ -257,7 +257,11 @@ handoff-readback-test: $(addprefix $(HANDOFF_DIR)/,seashore_ldpc.lef seashore_ld
 	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
 	  open(sys.argv[2], 'w').write(re.sub(r'^  PIN in_valid\n.*?^  END in_valid\n', '', text, flags=re.S | re.M))" \
 	  $(HANDOFF_DIR)/seashore_ldpc.lef $(HANDOFF_BROKEN)/no_pin.lef
-	@sed 's/^    LAYER Metal3 ;$$/    LAYER Metal3 ;\n     RECT  3500 20 3600 120 ;/' $(HANDOFF_DIR)/seashore_ldpc.lef > $(HANDOFF_BROKEN)/keepout.lef
+	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  width = float(re.search(r'^  SIZE ([0-9.]+) BY', text, re.M)[1]); \
+	  rect = '     RECT  %.2f 20 %.2f 120 ;' % (width - 200, width - 100); \
+	  open(sys.argv[2], 'w').write(re.sub(r'^    LAYER Metal3 ;$$', lambda match: match[0] + chr(10) + rect, text, count=1, flags=re.M))" \
+	  $(HANDOFF_DIR)/seashore_ldpc.lef $(HANDOFF_BROKEN)/keepout.lef
 	@{ cat $(HANDOFF_DIR)/seashore_ldpc_func.sdc; echo 'set_input_delay 1.0 -clock [get_clocks {link_clk}] [get_ports {in_spare}]'; } \
 	  > $(HANDOFF_BROKEN)/missing_port.sdc
 	@{ cat $(HANDOFF_DIR)/seashore_ldpc_func.sdc; echo 'source /opt/signoff/sdc.tcl'; \
