@@ -448,13 +448,14 @@ report        against 70% of the technology LEF's DC limit, at     sign-off's po
               1.25 times peak power
 ============  ===================================================  =====================================
 
-The views of handoff-1 were written from the layouts of top-signoff-3 and
-core-signoff-3. The SPEF files are sign-off's, which extracts once with the
-kit's nominal rules and applies each corner's resistance and capacitance
-factors when it times, so the three files of a level differ only in their
-headers. Each Liberty model lies within 6.0 ps of the routed block's own
-port timing at its corner (slow 6.0 ps, typical 2.0 ps, fast 1.7 ps); the
-resets, which have no input delay, are not compared.
+The views of handoff-2 were written from the layouts of signoff-clean-2,
+the same files as those of top-signoff-4 and core-signoff-4. The SPEF files
+are sign-off's, which extracts once with the kit's nominal rules and applies
+each corner's resistance and capacitance factors when it times, so the three
+files of a level differ only in their headers. Each Liberty model lies
+within 5.4 ps of the routed block's own port timing at its corner (slow
+5.4 ps, typical 2.4 ps, fast 1.8 ps); the resets, which have no input delay,
+are not compared.
 
 Pin order
 ---------

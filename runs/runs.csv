@@ -26,3 +26,5 @@ outline-1,5512bf9,seashore_ldpc,route,2.434,0.000,0.101,44,0,,,"release 1.1 top 
 core-signoff-4,685cd4f,ldpc_core,signoff,1.578,0.000,0.116,,0,678117,54.1,"whole sign-off with --record of the release 1.1 core: SIGNOFF PASS, 29 checks; 54 min; 47.03 mW; drop 0.025% VDD; 35253 placed cells; die 3365436 um2; hold at fast +0.065 -> +0.116 ns with the routed-layout repair"
 own-checks-5,db93a21,seashore_ldpc,signoff,1.578,0.000,0.100,,,,,"own checks on the core of core-signoff-4 and the top of top-signoff-4: first pass failed flat timing (shift fast -0.038 ns, the kit's Liberty revision 0.1.4 against the platform's 0.1.3 that the flow and sign-off read) and the floorplan utilization (54.1% routed against 52 +/- 2); after the checks read the platform's Liberty and the floorplan DEF, all eight pass; drop at 1.25x 1.127% VDD, 0.857% VSS over both levels; worst density 21.2%; WNS and hold are the flat figures"
 top-signoff-4,685cd4f,seashore_ldpc,signoff,2.834,0.000,0.099,,0,423093,,"whole sign-off with --record of the release 1.1 top (4415.20 x 4405.42 um, keep-out 764.16 x 1528 um): SIGNOFF PASS, 30 checks; 65 min, DRC with the extra rules 0 markers in 40 min; die-area goal 19,450,810 <= 19,500,000 um2; drop 0.876% VDD at u_core3; 199.6 mW; 20,072 placed cells"
+signoff-clean-2,083518a,seashore_ldpc,signoff,2.834,0.000,0.099,,0,423093,,"make signoff SIGNOFF_THREADS=14 from a clean checkout of release 1.1: core SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks, DRC with the extra rules in 45 min), own checks 8 of 8, in 2 h 16 min; both final DEFs equal to those of core-signoff-4 and top-signoff-4; record passed at both levels; die 19,450,810 um2 within the 19,500,000 goal"
+handoff-2,083518a,seashore_ldpc,handoff,,,,,,,,"make handoff in the clean checkout of signoff-clean-2: every view written and read back; Liberty within 5.4 ps (slow), 2.4 (typical), 1.8 (fast); the broken-view test caught 8 of 9 with its 1.0 keep-out coordinates and 9 of 9 with the generator of faa4d9a"
