@@ -28,3 +28,4 @@ own-checks-5,db93a21,seashore_ldpc,signoff,1.578,0.000,0.100,,,,,"own checks on 
 top-signoff-4,685cd4f,seashore_ldpc,signoff,2.834,0.000,0.099,,0,423093,,"whole sign-off with --record of the release 1.1 top (4415.20 x 4405.42 um, keep-out 764.16 x 1528 um): SIGNOFF PASS, 30 checks; 65 min, DRC with the extra rules 0 markers in 40 min; die-area goal 19,450,810 <= 19,500,000 um2; drop 0.876% VDD at u_core3; 199.6 mW; 20,072 placed cells"
 signoff-clean-2,083518a,seashore_ldpc,signoff,2.834,0.000,0.099,,0,423093,,"make signoff SIGNOFF_THREADS=14 from a clean checkout of release 1.1: core SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks, DRC with the extra rules in 45 min), own checks 8 of 8, in 2 h 16 min; both final DEFs equal to those of core-signoff-4 and top-signoff-4; record passed at both levels; die 19,450,810 um2 within the 19,500,000 goal"
 handoff-2,083518a,seashore_ldpc,handoff,,,,,,,,"make handoff in the clean checkout of signoff-clean-2: every view written and read back; Liberty within 5.4 ps (slow), 2.4 (typical), 1.8 (fast); the broken-view test caught 8 of 9 with its 1.0 keep-out coordinates and 9 of 9 with the generator of faa4d9a"
+release-2,083518a,seashore_ldpc,signoff,2.834,0.000,0.099,,0,,,"signoff run --release at both levels on the release 1.1 layouts: SIGNOFF PASS ldpc_core (30 checks, 33 min) and seashore_ldpc (31 checks, 35 min); the release leaves out the extra DRC rules over 10,000 cells"
