@@ -6,23 +6,29 @@ OWN_TIMEOUT ?= 3600
 OWN_MODES := func shift bist
 OWN_CORNERS := slow fast
 
-SIGNOFF_CORE_RUN ?= $(SIGNOFF_DIR)/ldpc_core
-SIGNOFF_TOP_RUN ?= $(SIGNOFF_DIR)/seashore_ldpc
-SIGNOFF_CORE_TARGET ?= core-final
-SIGNOFF_TOP_TARGET ?= top-gds
+# Release 1.2 is signed off on the ECO layouts, with the kit's standard-cell
+# Liberty (0.1.4) of record and the platform's (0.1.3) for timing. The 1.1
+# configurations stay runnable on the 1.1 layouts.
+SIGNOFF_CORE_RUN ?= $(SIGNOFF_DIR)/ldpc_core_eco
+SIGNOFF_TOP_RUN ?= $(SIGNOFF_DIR)/seashore_ldpc_eco
+SIGNOFF_CORE_OLD_RUN ?= $(SIGNOFF_DIR)/ldpc_core_eco_013
+SIGNOFF_TOP_OLD_RUN ?= $(SIGNOFF_DIR)/seashore_ldpc_eco_013
 
 OWN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OWN_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 OWN_SRAMS := 1024x64 2048x64 512x32
 OWN_LEFS = $(OWN_PLATFORM)/lef/sg13g2_tech.lef $(OWN_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
-OWN_TOP_LEFS ?= $(OWN_LEFS) $(CORE_DIR)/abstract/ldpc_core.lef
-# The standard cells' Liberty is the flow platform's copy, which the layout
-# flow and sign-off time with. The kit's own copy is a later revision whose
-# delays differ (runs/own-checks-5.rst).
-OWN_SLOW_LIBS = $(OWN_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# The core's views of the revision of record; $(CORE_DIR)/abstract for 1.1.
+OWN_CORE_VIEWS ?= $(ECO_CORE_DIR)/views_0.1.4
+OWN_TOP_LEFS ?= $(OWN_LEFS) $(OWN_CORE_VIEWS)/ldpc_core.lef
+
+# Flat timing runs on each revision of the standard cells' Liberty, the
+# first of record; the clock slew check on the first alone.
+OWN_REVISIONS ?= 0.1.4 0.1.3
+OWN_SLOW_LIBS = $(call eco_cells,$(firstword $(OWN_REVISIONS)))/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
-OWN_FAST_LIBS = $(OWN_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+OWN_FAST_LIBS = $(call eco_cells,$(firstword $(OWN_REVISIONS)))/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
 OWN_CELL_MODELS = $(OWN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(OWN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(OWN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -50,16 +56,25 @@ own_verdict = grep -q '^$(2) PASS' $(1) && echo "$(2) PASS" || { echo "$(2) FAIL
   own-current-density own-tm2 own-clock-slew own-floorplan own-checks-test
 
 # WHOLE SIGN-OFF
-# Every level is built to GDS, core first, and each sign-off run goes alone,
-# with its own output folder. Every step runs, and make fails at the end if
-# any of them failed.
+# Both levels of 1.1 are built to GDS, then the ECOs, core first. Each
+# sign-off run goes alone, with its own output folder: the whole run of
+# record on 0.1.4 and a timing run on 0.1.3 at each level. Every step runs,
+# and make fails at the end if any of them failed.
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory core-clean top-clean; \
-	$(MAKE) --no-print-directory $(SIGNOFF_CORE_TARGET) || failed="$$failed core-build"; \
-	signoff run signoff/ldpc_core.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_RUN) || failed="$$failed core-signoff"; \
-	$(MAKE) --no-print-directory $(SIGNOFF_TOP_TARGET) || failed="$$failed top-build"; \
-	signoff run signoff/seashore_ldpc.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_RUN) || failed="$$failed top-signoff"; \
+	$(MAKE) --no-print-directory core-clean top-clean eco-clean; \
+	$(MAKE) --no-print-directory core-final || failed="$$failed core-build"; \
+	$(MAKE) --no-print-directory top-gds || failed="$$failed top-build"; \
+	$(MAKE) --no-print-directory core-eco core-eco-views || failed="$$failed core-eco"; \
+	signoff run signoff/ldpc_core_eco.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_RUN) \
+	  || failed="$$failed core-signoff"; \
+	signoff run signoff/ldpc_core_eco_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_OLD_RUN) \
+	  || failed="$$failed core-timing-0.1.3"; \
+	$(MAKE) --no-print-directory top-eco || failed="$$failed top-eco"; \
+	signoff run signoff/seashore_ldpc_eco.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_RUN) \
+	  || failed="$$failed top-signoff"; \
+	signoff run signoff/seashore_ldpc_eco_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_OLD_RUN) \
+	  || failed="$$failed top-timing-0.1.3"; \
 	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
@@ -75,22 +90,33 @@ own-checks:
 
 # FLAT TIMING
 # laypnr links the top's netlist with the partition's and reads each
-# partition's parasitics under its instance, one session a mode and corner.
+# partition's parasitics under its instance, one session a revision, mode
+# and corner.
+OWN_SRAM_LIBS = $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(1).lib)
+
 own-flat-timing:
-	@mkdir -p $(OWN_DIR)/flat
 	@failed=0; \
-	for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
-	  case $$corner in slow) libs="$(OWN_SLOW_LIBS)";; fast) libs="$(OWN_FAST_LIBS)";; esac; \
-	  log=$(OWN_DIR)/flat/$${mode}_$$corner.log; \
-	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LEFS="$(OWN_LEFS)" FLAT_LIBS="$$libs" \
-	    FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_CORE_NETLIST=$(OWN_CORE_NETLIST) \
-	    FLAT_TOP_SPEF=$$(ls $(SIGNOFF_TOP_RUN)/parasitics/$$corner*.spef 2>/dev/null | head -1) \
-	    FLAT_CORE_SPEF=$$(ls $(SIGNOFF_CORE_RUN)/parasitics/$$corner*.spef 2>/dev/null | head -1) \
-	    FLAT_SDC=constraints/seashore_ldpc_$$mode.sdc FLAT_PARTITIONS="u_core0 u_core1 u_core2 u_core3" \
-	    timeout $(OWN_TIMEOUT) $(LAYPNR) -no_splash -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1; \
-	  grep -hE '^(figure|latency|FAIL)' $$log; \
-	  grep -q "^FLAT TIMING PASS $$mode $$corner" $$log || { echo "FLAT TIMING FAIL $$mode $$corner, see $$log"; failed=1; }; \
-	done; done; \
+	for revision in $(OWN_REVISIONS); do \
+	  case $$revision in 0.1.4) cells=$(ECO_KIT_CELLS);; *) cells=$(ECO_PLATFORM_CELLS);; esac; \
+	  mkdir -p $(OWN_DIR)/flat/$$revision; \
+	  for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
+	    case $$corner in \
+	      slow) libs="$$cells/sg13g2_stdcell_slow_1p08V_125C.lib $(call OWN_SRAM_LIBS,slow_1p08V_125C)";; \
+	      fast) libs="$$cells/sg13g2_stdcell_fast_1p32V_m40C.lib $(call OWN_SRAM_LIBS,fast_1p32V_m55C)";; \
+	    esac; \
+	    log=$(OWN_DIR)/flat/$$revision/$${mode}_$$corner.log; \
+	    env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LEFS="$(OWN_LEFS)" FLAT_LIBS="$$libs" \
+	      FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_CORE_NETLIST=$(OWN_CORE_NETLIST) \
+	      FLAT_TOP_SPEF=$$(ls $(SIGNOFF_TOP_RUN)/parasitics/$$corner*.spef 2>/dev/null | head -1) \
+	      FLAT_CORE_SPEF=$$(ls $(SIGNOFF_CORE_RUN)/parasitics/$$corner*.spef 2>/dev/null | head -1) \
+	      FLAT_SDC=constraints/seashore_ldpc_$$mode.sdc FLAT_PARTITIONS="u_core0 u_core1 u_core2 u_core3" \
+	      timeout $(OWN_TIMEOUT) $(LAYPNR) -no_splash -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	    echo "$$revision $$mode $$corner: $$(grep -o 'Revision: *[0-9.]*' $$(echo $$libs | cut -d' ' -f1))"; \
+	    grep -hE '^(figure|latency|FAIL)' $$log; \
+	    grep -q "^FLAT TIMING PASS $$mode $$corner" $$log \
+	      || { echo "FLAT TIMING FAIL $$revision $$mode $$corner, see $$log"; failed=1; }; \
+	  done; done; \
+	done; \
 	test $$failed -eq 0 && echo "FLAT TIMING PASS"
 
 # RESET OUTPUTS
@@ -166,7 +192,7 @@ own-clock-slew:
 	  case $$corner in slow) libs="$(OWN_SLOW_LIBS)";; fast) libs="$(OWN_FAST_LIBS)";; esac; \
 	  case $$level in ldpc_core) run=$(SIGNOFF_CORE_RUN); netlist=$(OWN_CORE_NETLIST); lefs="$(OWN_LEFS)";; \
 	    *) run=$(SIGNOFF_TOP_RUN); netlist=$(OWN_TOP_NETLIST); lefs="$(OWN_TOP_LEFS)"; \
-	       libs="$$libs $(CORE_DIR)/abstract/ldpc_core_$$corner.lib";; esac; \
+	       libs="$$libs $(OWN_CORE_VIEWS)/ldpc_core_$$corner.lib";; esac; \
 	  log=$(OWN_DIR)/clock_slew/$${level}_$${mode}_$$corner.log; \
 	  env SLEW_MODE=$$mode SLEW_CORNER=$$corner SLEW_LEFS="$$lefs" SLEW_LIBS="$$libs" SLEW_NETLIST=$$netlist SLEW_TOP=$$level \
 	    SLEW_SPEF=$$(ls $$run/parasitics/$$corner*.spef 2>/dev/null | head -1) SLEW_SDC=$(OWN_SDC_DIR)/$${level}_$$mode.sdc \
