@@ -29,3 +29,4 @@ top-signoff-4,685cd4f,seashore_ldpc,signoff,2.834,0.000,0.099,,0,423093,,"whole 
 signoff-clean-2,083518a,seashore_ldpc,signoff,2.834,0.000,0.099,,0,423093,,"make signoff SIGNOFF_THREADS=14 from a clean checkout of release 1.1: core SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks, DRC with the extra rules in 45 min), own checks 8 of 8, in 2 h 16 min; both final DEFs equal to those of core-signoff-4 and top-signoff-4; record passed at both levels; die 19,450,810 um2 within the 19,500,000 goal"
 handoff-2,083518a,seashore_ldpc,handoff,,,,,,,,"make handoff in the clean checkout of signoff-clean-2: every view written and read back; Liberty within 5.4 ps (slow), 2.4 (typical), 1.8 (fast); the broken-view test caught 8 of 9 with its 1.0 keep-out coordinates and 9 of 9 with the generator of faa4d9a"
 release-2,083518a,seashore_ldpc,signoff,2.834,0.000,0.099,,0,,,"signoff run --release at both levels on the release 1.1 layouts: SIGNOFF PASS ldpc_core (30 checks, 33 min) and seashore_ldpc (31 checks, 35 min); the release leaves out the extra DRC rules over 10,000 cells"
+liberty-0.1.4-1,331df05,seashore_ldpc,signoff,3.050,0.000,-0.039,,,,,"release 1.1 layouts timed on the kit's standard-cell Liberty 0.1.4 (sign-off timing at both levels, flat on both revisions, slow/typ/fast): top hold in shift at fast -0.039 ns at 15 u_output_fifo.rd_data endpoints (TNS -0.369; flat -0.038), core +0.095 ns; cause: 0.1.4's input capacitance ranges, early low end on the launch clock and data, late high end on the capture clock (delay tables unchanged); with the ranges removed, flat equals 0.1.3"
