@@ -405,6 +405,269 @@ The top's sides are 0.2% apart. Its keep-out is 764.16 x 1,528.00 um
 from the frozen RTL against the new core's timing view, and counts 365,554
 um2 of cells where 1.0's had 366,364 um2.
 
+Release 1.2 changes neither outline nor netlist from synthesis. Its ECO
+adds hold buffers on the routed 1.1 databases only (section Release 1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - cells added by the ECO
+     - start cells moved, resized or removed
+   * - ldpc_core
+     - 1,725.44 x 1,950.48 um, as 1.1
+     - none (fill renamed only)
+     - none
+   * - seashore_ldpc
+     - 4,415.20 x 4,405.42 um, as 1.1
+     - 1,440 hold buffers and one antenna diode
+     - none
+
+Release 1.2
+-----------
+
+Release 1.1 was laid out, signed off and checked with the flow platform's
+copy of the standard-cell Liberty, revision 0.1.3. Synthesis reads the
+kit's own copy, revision 0.1.4, which is the kit's current release. Timed on
+0.1.4, the 1.1 layouts fail flat hold in shift at the fast corner by
+0.038 ns on the paths into u_output_fifo.rd_data, where 0.1.3 gives
++0.100 ns (runs/own-checks-5.rst). Release 1.2 moves the sign-off of record
+to 0.1.4 and keeps the block clean on 0.1.3, by a timing ECO on the routed
+1.1 databases.
+
+The RTL, the constraints, the budgets and the 1.1 layout scripts stay as
+they are, and make still rebuilds the 1.1 databases from them. The outlines,
+pins, grid, taps, clock trees and keep-out of both levels do not change.
+
+Library revisions
+~~~~~~~~~~~~~~~~~
+
+The platform holds copies of the standard-cell views and of two SRAMs
+(RM_IHPSG13_1P_1024x64_c2_bm_bist and RM_IHPSG13_1P_2048x64_c2_bm_bist). We
+compared every view that both copies hold. The timing tables of the
+standard cells are covered in the next section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - platform's copy
+     - kit's copy
+     - effect on this design
+   * - cell Liberty, library level
+     - revision 0.1.3 (June 2025)
+     - revision 0.1.4 (November 2025)
+     - Same 84 cells, areas, pins, functions, units and operating
+       conditions at all six corners. Leakage moves by at most 0.03%.
+   * - cell Liberty, pin capacitance
+     - one value a pin
+     - ranges; the values move by under 0.1%, except RESET_B of sdfrbp_1
+       (4.2% less at slow) and sdfrbp_2 (5.7% more at fast)
+     - Negligible, on the reset nets only.
+   * - cell Liberty, footprints
+     - one footprint a size for nand2b
+     - nand2b_1 and nand2b_2 share one
+     - None for the ECO, which resizes no cell.
+   * - cell LEF
+     - ``BUSBITCHARS "<>"``
+     - ``BUSBITCHARS "[]"``
+     - None. No cell has a bus pin.
+   * - technology LEF, Metal2
+     - ``WIREEXTENSION 0.10``
+     - no such line
+     - None. 0.10 um is half the wire width, the default, and no routed
+       wire carries an extension of its own.
+   * - technology LEF, TopMetal1
+     - ``PITCH 2.28``
+     - ``PITCH 3.28``
+     - None. Both levels set their own TopMetal1 tracks and route signals
+       only up to Metal5.
+   * - technology LEF, TopMetal2
+     - ``SPACING 2`` only
+     - adds a spacing table, 5 um between lines 5 um wide or more that run
+       side by side over 50 um (TM2.bR)
+     - None. The two 30 um rings are exactly 5.00 um apart, the closest
+       TopMetal2 pair, and all 229 TopMetal2 shapes meet both copies. The
+       own TM2.bR check already judges the rule.
+   * - technology LEF, TopVia1 rule
+     - ``viagen56``, enclosures 0 (Metal5) and 0.61 um (TopMetal1)
+     - ``viaTop1Array``, enclosures 0.1 and 0.42 um
+     - Both final DEFs cite ``viagen56`` by name (2 via definitions each).
+       Their vias already have 0.10 to 0.45 um of Metal5 and 0.42 um or more
+       of TopMetal1.
+   * - technology LEF, TopVia2 rule
+     - ``viagen67``, enclosures 0.5 (TopMetal1) and 0.55 um (TopMetal2)
+     - ``viaTop2Array``, enclosures 0.5 and 0.5 um
+     - The top's DEF cites ``viagen67`` in 9 via definitions.
+   * - SRAM Liberty, 1024x64 and 2048x64
+     - ``max_capacitance`` of A_DOUT written as ``"6.4e-14"``
+     - written as ``0.064`` (pF)
+     - None. Both are 64 fF and every table is equal. The flow reads the
+       kit's files, and sign-off rewrites the platform's into files equal
+       to the kit's.
+   * - SRAM GDS
+     - no boundary shape
+     - a prBoundary box over the outline
+     - None. Both levels merge the kit's SRAM GDS.
+
+The ECO layout keeps the platform's technology LEF, which it was routed
+with. Read with the kit's technology LEF, both final DEFs stop in the DEF
+reader at the via rules ``viagen56`` and ``viagen67``, which only the
+platform's copy defines. The vias already meet the kit's enclosures and the
+TopMetal2 shapes its spacing table, so a switch would change no shape. The
+cell LEF stays with it. The hand-off states both: timing views on the kit's
+Liberty 0.1.4, abstracts and DEF on the platform's technology LEF.
+
+Cause of the hold change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the 1.1 layouts on 0.1.4 at both levels and flat, in every mode
+at slow, typical and fast (runs/liberty-0.1.4-1.rst). Setup moves by at most
+0.12 ns. Hold fails only at the top, in shift at fast, on 15 endpoints
+u_output_fifo.rd_data[N] (worst -0.039 ns, TNS -0.369 ns). The core's worst
+hold drops from +0.116 to +0.095 ns at fast and passes.
+
+The delay and constraint tables of every cell on the failing paths are the
+same in both revisions. What changed is that 0.1.4 gives every input pin a
+capacitance range around the unchanged nominal value (sg13g2_inv_16 A, for
+example, 34.9 to 56.2 fF around 46.9 fF), where 0.1.3 gave one value. The
+timer takes the low end on early paths and the high end on late ones. In a
+hold check the launch clock and the data are early and the capture clock is
+late. In shift, tck reaches the output FIFO's entries through the core_clk
+mux and tree and its read register through the link_clk mux and tree, and
+the two branches share only the port, so the spread is not given back by
+reconvergence. On the worst path the launch branch is 0.054 ns earlier, the
+data 0.009 ns and the capture branch 0.076 ns later, 0.140 ns in all. With
+only the range lines removed from a copy of the 0.1.4 file, flat timing
+gives the 0.1.3 figures exactly.
+
+Any path whose branches part near a clock root carries this spread, so a
+repair timed on 0.1.3, as the 1.1 layout flow is, cannot see it. The fix
+must be on the data side, since the clock trees stay, and these endpoints
+have at least 3.44 ns of setup in func and 20 ns in shift.
+
+The ECO
+~~~~~~~
+
+We build in this order: core 1.1, top 1.1, the core's ECO, the top's ECO.
+Each ECO works on a copy of its level's routed 1.1 database in a folder of
+its own (build/ldpc_core_eco, build/seashore_ldpc_eco), so that no input of
+a 1.1 stage changes. This matters because the top's stage keys hash the
+core's views, and its GDS merge reads the core's GDS. Each reader of the
+core takes the 1.2 path below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reader
+     - release 1.1
+     - release 1.2
+   * - top's GDS merge
+     - build/ldpc_core/ldpc_core_final.gds
+     - build/ldpc_core_eco/ldpc_core_final.gds
+   * - top ECO's timing of the cores
+     - (the 1.1 top flow) build/ldpc_core/abstract
+     - build/ldpc_core_eco/views_0.1.4
+   * - sign-off's core macro at the top, 0.1.4
+     - build/ldpc_core/abstract, core run build/signoff/ldpc_core
+     - build/ldpc_core_eco/views_0.1.4 and the ECO GDS, core run
+       build/signoff/ldpc_core_eco
+   * - sign-off's core macro at the top, 0.1.3
+     - (as above)
+     - build/ldpc_core_eco/views_0.1.3 and the ECO GDS, core run
+       build/signoff/ldpc_core_eco_013
+   * - own checks
+     - build/signoff/ldpc_core and seashore_ldpc, build/ldpc_core/abstract
+     - build/signoff/ldpc_core_eco and seashore_ldpc_eco,
+       build/ldpc_core_eco/views_0.1.4
+   * - hand-off
+     - build/ldpc_core, build/seashore_ldpc, build/ldpc_core/abstract
+     - build/ldpc_core_eco, build/seashore_ldpc_eco,
+       build/ldpc_core_eco/views_0.1.4
+
+The ECO script (eco/hold_eco.tcl) runs at each level in the same steps:
+
+- Read the 1.1 final database with the kit's 0.1.4 standard cells at the
+  slow and fast corners, and the macros' libraries (at the top, the ECO
+  core's 0.1.4 views).
+- Hold every cell of the start database in place (FIRM) and out of sizing
+  (dont_touch), clock-tree cells and registers among them, then take out
+  the fill, so that new cells can only go into sites that fill held.
+- Time func and shift, each at slow and fast, on the routed layout
+  extracted with the kit's extraction rules and the technology LEF's cut
+  resistances, and repair hold to the 0.1 ns margin of the routed repair of
+  1.1, and setup, slew or capacitance where one fails. The repair routes its
+  changes incrementally and extracts again. bist holds the test pins as
+  func does and has its paths, as in the 1.1 flow.
+- Fail unless every start cell is still there, on its master, place and
+  orientation. Give each start cell its 1.1 placement status back, lay fill
+  again under the prefix ECO_FILLER_, connect supplies and check placement.
+- Write the database; the flow's final step writes the DEF, netlist and
+  parasitics, and its GDS step merges the GDS.
+
+The core's ECO comes first. Its abstract and Liberty views are written on
+both revisions, one corner a session, into views_0.1.4 and views_0.1.3, and
+make fails unless the abstract equals the one that the 1.1 top was laid out
+with. The top's ECO reads the 0.1.4 views.
+
+The repair loads only 0.1.4. A hold buffer adds delay on a data path and
+moves no clock, so it cannot cost hold on either revision, and setup has
+1.5 ns or more to spare at both levels. The sign-off timing runs on 0.1.3
+below show it on the layouts.
+
+At the flow's extraction, the first trial found the core's hold on 0.1.4 at
++0.108 ns, above the margin, so the core's ECO adds nothing and its layout
+differs from 1.1 only in the names of its fill. The top's hold on 0.1.4 was
+-0.038 ns, and the repair added 1,440 hold buffers for +0.101 ns, with setup
+at +2.28 ns.
+
+Sign-off of 1.2
+~~~~~~~~~~~~~~~
+
+Both copies use the same file and library names, so one configuration
+cannot time both. Each level gets two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - standard cells
+     - core views and run (top)
+     - runs
+   * - signoff/ldpc_core_eco.toml
+     - kit's 0.1.4
+     -
+     - whole, of record
+   * - signoff/ldpc_core_eco_013.toml
+     - platform's 0.1.3
+     -
+     - timing
+   * - signoff/seashore_ldpc_eco.toml
+     - kit's 0.1.4
+     - views_0.1.4, build/signoff/ldpc_core_eco
+     - whole, of record
+   * - signoff/seashore_ldpc_eco_013.toml
+     - platform's 0.1.3
+     - views_0.1.3, build/signoff/ldpc_core_eco_013
+     - timing
+
+Each names the three corners as the kit's Liberty files end, with the
+revision's file as the corner's library, includes the level's locked
+limits, and has a [frozen] table against the 1.1 final DEF that keeps
+logic, clock_tree, placement, pins, pin_order and outline. The check leaves
+fill out of placement, and the ECO moves no start cell, so placement is
+kept. The top keeps the 1.1 die-area goal of 19,500,000 um2, and the core
+the locked 3,367,000 um2. The renamed fill also keeps the core's final DEF
+apart from its start, since the check refuses a start that is the final
+layout itself.
+
+make signoff rebuilds 1.1, applies both ECOs, runs each level's 0.1.4
+configuration whole and its 0.1.3 configuration for timing, then the own
+checks, and fails where any of them fails. Flat timing runs on both
+revisions in func, shift and bist at slow and fast, 0.1.4 of record. The
+1.1 configurations stay runnable on the 1.1 layouts.
+
 Budgets
 -------
 
