@@ -151,3 +151,18 @@ def test_clock_slew(constraints, passes, says):
                       SIGNOFF_CORE_RUN=f"{STUBS}/core")
     assert (code == 0) == passes, text
     assert says in text, text
+
+
+# ECO CLOCK ARRIVALS AND TIMING
+@pytest.mark.parametrize("final, log, says", [
+    ("final_close.txt", "check_clean.log", "ECO CHECK PASS"),
+    ("final_moved.txt", "check_clean.log", "late arrival moved +20.00 ps"),
+    ("final_missing.txt", "check_clean.log", "no clock arrival in the ECO layout"),
+    ("final_close.txt", "check_hold.log", "FAIL hold -0.0100 ns"),
+    ("final_close.txt", "check_cut.log", "no complete eco_check report"),
+])
+def test_eco_compare(final, log, says):
+    code, text = script("eco_compare.py", "--start", f"{CASES}/eco/start.txt", "--final", f"{CASES}/eco/{final}",
+                        "--log", f"{CASES}/eco/{log}")
+    assert (code == 0) == (says == "ECO CHECK PASS"), text
+    assert says in text, text
