@@ -289,3 +289,151 @@ draft. O4 and O6 changed the choice to 1,725.44 um.
      - low
      - Recomputed for the chosen outline (17,716,658 um2).
      - doc/plan.rst
+
+Release 1.2 ECO
+---------------
+
+The plan of the 1.2 ECO (doc/plan.rst, Release 1.2) had two reviews by
+reviewers who had only the requirements and the plan. The first, at the
+plan's first draft, gave E1 to E10 below. The second gave R12-1 to R12-5,
+stated against the ECO's aims before its scripts existed. The runs named
+are records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The top's ECO writes no abstract or Liberty, so a hand-off would
+       ship 1.1's views, timed on 0.1.3 and without the 1,441 ECO cells,
+       beside the 1.2 GDS, netlists and parasitics.
+     - high
+     - The hand-off writes the top's abstract and Liberty itself from the
+       ECO database, on 0.1.4, and ``libraries.txt`` fails unless each
+       model's session read the 0.1.4 cells. The plan's reader table says
+       so.
+     - handoff-3
+   * - E2
+     - The core's hold on 0.1.4 is +0.108 ns at the flow's extraction and
+       +0.095 ns at sign-off, so the ECO adds nothing while sign-off sits
+       5 ps under the 0.1 ns margin.
+     - medium
+     - None to the margin. It is the routed repair's margin at the flow's
+       extraction, as in 1.1 (sign-off +0.116 and +0.099 ns there), and
+       sign-off's bar is 0. The plan gives both figures for each level.
+     - core-eco-signoff-1; eco-1
+   * - E3
+     - Held cells do not hold wires. Incremental routing can move untouched
+       nets, clock leaves near the buffers among them, and the frozen check
+       compares cells only. The session's routing layers were not stated.
+     - medium
+     - The router cannot be kept off the nets it passes, so the ECO check
+       times start and ECO layout on 0.1.4 and fails if any register's
+       clock moves by more than 10 ps. 378 start nets with unchanged pins
+       were rewired at the top, 22 of them clock nets, and clock arrivals
+       moved by -0.75 to +5.62 ps. The database keeps the 1.1 routing
+       layers (Metal2 to Metal5); the plan says so.
+     - eco-1 (top-eco-check); sign-off routing
+   * - E4
+     - Nothing times the ECO layout after its routing: a shortfall would
+       first show at sign-off.
+     - medium
+     - eco_check times the final database on a fresh extraction and fails
+       on negative setup or hold; the top reads +0.1006 ns.
+     - eco-1; test_eco_compare
+   * - E5
+     - The core's ECO changes nothing, and its fill is renamed only so that
+       the frozen check, which refuses a start equal to the final layout,
+       will run.
+     - medium
+     - Fill laid by the ECO carries its own prefix at both levels, so that
+       it can be told from 1.1's; at the top, names by row and site would
+       otherwise pass to other masters. At the core this is also what lets
+       the check run, and the plan says so. The reader table gains the
+       core's netlist, parasitics and GDS.
+     - core-eco-signoff-1 (frozen 6 of 6)
+   * - E6
+     - The library table called the capacitance change negligible, while
+       the next section makes it the cause; table equality was shown for
+       the failing paths' cells only.
+     - medium
+     - The row gives the ranges as the cause. The 59 types in use were
+       compared table by table, the other 25 at the library level, and the
+       plan says which.
+     - liberty-0.1.4-1
+   * - E7
+     - Both final DEFs stop in a reader that has the kit's technology LEF
+       (rules viagen56 and viagen67), and the configurations do not say
+       which LEF they read.
+     - medium
+     - The hand-off carries no DEF. Its abstract names layers only and is
+       read back with both copies of the technology LEF. All four
+       configurations read the platform's copy, as the layouts were
+       routed with it.
+     - handoff-3
+   * - E8
+     - "A hold buffer cannot cost hold on either revision" fails for a
+       buffer that unloads a driver whose other sink meets hold narrowly.
+     - low
+     - The argument is now that 0.1.4 is the more pessimistic revision for
+       both checks (equal or near-equal tables, ranges that contain the
+       0.1.3 values), with the 0.1.3 timing runs as the check.
+     - eco-013-1
+   * - E9
+     - Figures that disagree: -0.038 and -0.039 ns, parts summing to
+       0.139 ns, a diode that no step adds, the cell count not carried to
+       1.2, "start cell" undefined, and viagen67 said to be in the core.
+     - low
+     - Each figure names its timer (flat or the top's sign-off), the diode
+       comes from the repair's antenna step, Size gives 1.2's count, start
+       cells are defined, and the core cites viagen56 only.
+     - doc/plan.rst
+   * - E10
+     - Clock slew and capacitance on 0.1.4, at the ranges' upper ends, are
+       neither reported nor repairable by this ECO.
+     - low
+     - Sign-off's electrical check on 0.1.4 judges every net, clock nets
+       included. A failure there would need a clock tree change, which the
+       plan says this ECO does not make.
+     - core-eco-signoff-1, top-eco-signoff-1 (electrical)
+   * - R12-1
+     - The ECO's outputs would change the 1.1 stages' inputs: the top's
+       stage keys hash the core's views, and its GDS merge reads the core's
+       GDS.
+     - high
+     - ECO folders of their own; build order core 1.1, top 1.1, core ECO,
+       top ECO; make fails unless the ECO core's abstract equals 1.1's.
+     - signoff-clean-3 (1.1 final DEFs equal to signoff-clean-2's); the top
+       ECO's frozen check
+   * - R12-2
+     - The flat check would stay on 0.1.3 and miss the failure.
+     - high
+     - Flat timing on both revisions, 0.1.4 of record, and make signoff
+       fails on either.
+     - signoff-clean-3 (own checks)
+   * - R12-3
+     - Repair and legalization in a filled layout move clock cells.
+     - high
+     - Start cells held in place and out of sizing, new cells only in
+       sites that fill held, fill laid again; the ECO fails if a start
+       cell moved.
+     - frozen ``clock_tree`` and ``cells_moved`` (top-eco-signoff-1)
+   * - R12-4
+     - One configuration cannot time both revisions; the top's 0.1.3 run
+       would read 0.1.4 core arcs.
+     - high
+     - Two configurations a level; the core's views on both revisions,
+       each top configuration reading its own revision's views and core
+       run.
+     - eco-013-1
+   * - R12-5
+     - The technology LEF differences were listed incompletely.
+     - medium
+     - Every difference listed (doc/plan.rst, Library revisions), both
+       revisions stated in the hand-off.
+     - handoff-3 (read-back)

@@ -434,7 +434,8 @@ kit's own copy, revision 0.1.4, which is the kit's current release. Timed on
 0.038 ns on the paths into u_output_fifo.rd_data, where 0.1.3 gives
 +0.100 ns (runs/own-checks-5.rst). Release 1.2 moves the sign-off of record
 to 0.1.4 and keeps the block clean on 0.1.3, by a timing ECO on the routed
-1.1 databases.
+1.1 databases. The 1.1 figures below are flat (own check) unless a level is
+named, and the 0.1.4 ones at a level are sign-off's.
 
 The RTL, the constraints, the budgets and the 1.1 layout scripts stay as
 they are, and make still rebuilds the 1.1 databases from them. The outlines,
@@ -445,8 +446,9 @@ Library revisions
 
 The platform holds copies of the standard-cell views and of two SRAMs
 (RM_IHPSG13_1P_1024x64_c2_bm_bist and RM_IHPSG13_1P_2048x64_c2_bm_bist). We
-compared every view that both copies hold. The timing tables of the
-standard cells are covered in the next section.
+compared every view that both copies hold. The delay, transition and
+constraint tables of the 59 cell types that the netlists use were compared
+table by table; the other 25 types were compared at the library level only.
 
 .. list-table::
    :header-rows: 1
@@ -462,9 +464,16 @@ standard cells are covered in the next section.
        conditions at all six corners. Leakage moves by at most 0.03%.
    * - cell Liberty, pin capacitance
      - one value a pin
-     - ranges; the values move by under 0.1%, except RESET_B of sdfrbp_1
-       (4.2% less at slow) and sdfrbp_2 (5.7% more at fast)
-     - Negligible, on the reset nets only.
+     - a rise and a fall range around each nominal value, about -27% to
+       +39% of it; nominal values move by under 0.1%
+     - The cause of the hold miss (next section): the timer takes the low
+       end on early paths and the high end on late ones.
+   * - cell Liberty, tables of the 59 types in use
+     - as 0.1.4 but for eight types
+     - six combinational types move by at most 0.7% (under 0.1% at 50 ps
+       and 10 fF), and dfrbpq_1 and dfrbpq_2 change their constraint
+       tables by at most 4.6 ps
+     - Negligible. No cell on the failing paths has a changed table.
    * - cell Liberty, footprints
      - one footprint a size for nand2b
      - nand2b_1 and nand2b_2 share one
@@ -499,7 +508,8 @@ standard cells are covered in the next section.
    * - technology LEF, TopVia2 rule
      - ``viagen67``, enclosures 0.5 (TopMetal1) and 0.55 um (TopMetal2)
      - ``viaTop2Array``, enclosures 0.5 and 0.5 um
-     - The top's DEF cites ``viagen67`` in 9 via definitions.
+     - The top's DEF cites ``viagen67`` in 9 via definitions; the core's
+       DEF cites none.
    * - SRAM Liberty, 1024x64 and 2048x64
      - ``max_capacitance`` of A_DOUT written as ``"6.4e-14"``
      - written as ``0.064`` (pF)
@@ -516,8 +526,11 @@ with. Read with the kit's technology LEF, both final DEFs stop in the DEF
 reader at the via rules ``viagen56`` and ``viagen67``, which only the
 platform's copy defines. The vias already meet the kit's enclosures and the
 TopMetal2 shapes its spacing table, so a switch would change no shape. The
-cell LEF stays with it. The hand-off states both: timing views on the kit's
-Liberty 0.1.4, abstracts and DEF on the platform's technology LEF.
+cell LEF stays with it, and sign-off reads the same two files in all four
+configurations below. The hand-off carries no DEF. Its abstract names
+layers, not via rules, and make handoff reads it back with each copy of the
+technology LEF. The hand-off states both revisions: timing views on the
+kit's Liberty 0.1.4, abstract and layouts on the platform's technology LEF.
 
 Cause of the hold change
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -525,8 +538,9 @@ Cause of the hold change
 We timed the 1.1 layouts on 0.1.4 at both levels and flat, in every mode
 at slow, typical and fast (runs/liberty-0.1.4-1.rst). Setup moves by at most
 0.12 ns. Hold fails only at the top, in shift at fast, on 15 endpoints
-u_output_fifo.rd_data[N] (worst -0.039 ns, TNS -0.369 ns). The core's worst
-hold drops from +0.116 to +0.095 ns at fast and passes.
+u_output_fifo.rd_data[N] (worst -0.039 ns at the top's sign-off, TNS
+-0.369 ns, and -0.038 ns flat). The core's worst hold drops from +0.116 to
++0.095 ns at fast and passes.
 
 The delay and constraint tables of every cell on the failing paths are the
 same in both revisions. What changed is that 0.1.4 gives every input pin a
@@ -538,7 +552,8 @@ late. In shift, tck reaches the output FIFO's entries through the core_clk
 mux and tree and its read register through the link_clk mux and tree, and
 the two branches share only the port, so the spread is not given back by
 reconvergence. On the worst path the launch branch is 0.054 ns earlier, the
-data 0.009 ns and the capture branch 0.076 ns later, 0.140 ns in all. With
+data 0.009 ns and the capture branch 0.076 ns later (flat, rounded parts
+of a 0.140 ns change from +0.101 to -0.039 ns on this path). With
 only the range lines removed from a copy of the 0.1.4 file, flat timing
 gives the 0.1.3 figures exactly.
 
@@ -577,50 +592,76 @@ core takes the 1.2 path below:
      - (as above)
      - build/ldpc_core_eco/views_0.1.3 and the ECO GDS, core run
        build/signoff/ldpc_core_eco_013
-   * - own checks
+   * - top's LVS (sign-off, through the core macro's GDS)
+     - build/ldpc_core/ldpc_core_final.gds
+     - build/ldpc_core_eco/ldpc_core_final.gds
+   * - own checks (flat timing reads each run's layout/final.v and
+       parasitics)
      - build/signoff/ldpc_core and seashore_ldpc, build/ldpc_core/abstract
      - build/signoff/ldpc_core_eco and seashore_ldpc_eco,
        build/ldpc_core_eco/views_0.1.4
-   * - hand-off
-     - build/ldpc_core, build/seashore_ldpc, build/ldpc_core/abstract
+   * - hand-off (writes the top's abstract and Liberty itself)
+     - build/ldpc_core, build/seashore_ldpc, build/ldpc_core/abstract,
+       on 0.1.3
      - build/ldpc_core_eco, build/seashore_ldpc_eco,
-       build/ldpc_core_eco/views_0.1.4
+       build/ldpc_core_eco/views_0.1.4, on 0.1.4
 
 The ECO script (eco/hold_eco.tcl) runs at each level in the same steps:
 
 - Read the 1.1 final database with the kit's 0.1.4 standard cells at the
   slow and fast corners, and the macros' libraries (at the top, the ECO
   core's 0.1.4 views).
-- Hold every cell of the start database in place (FIRM) and out of sizing
-  (dont_touch), clock-tree cells and registers among them, then take out
-  the fill, so that new cells can only go into sites that fill held.
+- Hold every start cell, that is every instance of the 1.1 final database
+  but fill, in place (FIRM) and out of sizing (dont_touch), clock-tree
+  cells and registers among them, then take out the fill, so that new cells
+  can only go into sites that fill held.
 - Time func and shift, each at slow and fast, on the routed layout
   extracted with the kit's extraction rules and the technology LEF's cut
   resistances, and repair hold to the 0.1 ns margin of the routed repair of
   1.1, and setup, slew or capacitance where one fails. The repair routes its
-  changes incrementally and extracts again. bist holds the test pins as
-  func does and has its paths, as in the 1.1 flow.
+  changes incrementally on the database's own routing layers (Metal2 to
+  Metal5, stored at the 1.1 floorplan), repairs antennas on the nets it
+  routed and extracts again. bist holds the test pins as func does and has
+  its paths, as in the 1.1 flow. The margin is taken at the flow's
+  extraction, as in 1.1, where it gave +0.116 ns (core) and +0.099 ns (top)
+  at sign-off.
 - Fail unless every start cell is still there, on its master, place and
   orientation. Give each start cell its 1.1 placement status back, lay fill
   again under the prefix ECO_FILLER_, connect supplies and check placement.
 - Write the database; the flow's final step writes the DEF, netlist and
   parasitics, and its GDS step merges the GDS.
+- Check the result (eco/eco_check.tcl, scripts/eco_compare.py). The start
+  and the ECO database are each timed on 0.1.4 on a fresh extraction, in
+  sessions of their own. The ECO layout must meet setup and hold, and no
+  register's clock may arrive more than 10 ps (a fifth of the hold
+  uncertainty) from where it did. The router can move wires of nets that it
+  passes, clock nets among them, and no setting stops it, so the check
+  bounds the effect rather than forbidding it.
 
 The core's ECO comes first. Its abstract and Liberty views are written on
 both revisions, one corner a session, into views_0.1.4 and views_0.1.3, and
 make fails unless the abstract equals the one that the 1.1 top was laid out
 with. The top's ECO reads the 0.1.4 views.
 
-The repair loads only 0.1.4. A hold buffer adds delay on a data path and
-moves no clock, so it cannot cost hold on either revision, and setup has
-1.5 ns or more to spare at both levels. The sign-off timing runs on 0.1.3
-below show it on the layouts.
+The repair loads only 0.1.4. Its tables equal 0.1.3's on every cell type
+that the failing paths use and differ by at most 0.7% and 4.6 ps on eight
+others, and each 0.1.4 capacitance range contains the 0.1.3 value. A path
+is therefore at least as slow on 0.1.4 for setup and at least as fast for
+hold as on 0.1.3, so a layout that meets the margin on 0.1.4 is expected to
+meet it on 0.1.3 too. A buffer can still move a neighbour's timing, since it
+changes its driver's load, so the sign-off timing runs on 0.1.3 below are
+the check.
 
-At the flow's extraction, the first trial found the core's hold on 0.1.4 at
-+0.108 ns, above the margin, so the core's ECO adds nothing and its layout
-differs from 1.1 only in the names of its fill. The top's hold on 0.1.4 was
--0.038 ns, and the repair added 1,440 hold buffers for +0.101 ns, with setup
-at +2.28 ns.
+At the flow's extraction the core's hold on 0.1.4 is +0.108 ns (sign-off:
++0.095 ns), above the margin, so the core's ECO adds nothing. Its layout is
+the 1.1 layout with its fill renamed, signed off again on 0.1.4. The top's
+hold on 0.1.4 was -0.038 ns at the flow's extraction. The repair added
+1,440 hold buffers and its antenna repair one diode, for +0.101 ns after
+routing (sign-off: +0.104 ns on 0.1.4 and +0.110 ns on 0.1.3), with setup
+at +2.28 ns. The top's clock arrivals moved by -0.75 to +5.62 ps over func
+and shift at slow and fast, the largest at the slow corner. Fill is renamed at
+both levels so that the ECO's fill can be told from 1.1's; fill named by
+row and site would otherwise pass to other masters under the same names.
 
 Sign-off of 1.2
 ~~~~~~~~~~~~~~~
@@ -658,9 +699,13 @@ limits, and has a [frozen] table against the 1.1 final DEF that keeps
 logic, clock_tree, placement, pins, pin_order and outline. The check leaves
 fill out of placement, and the ECO moves no start cell, so placement is
 kept. The top keeps the 1.1 die-area goal of 19,500,000 um2, and the core
-the locked 3,367,000 um2. The renamed fill also keeps the core's final DEF
-apart from its start, since the check refuses a start that is the final
-layout itself.
+the locked 3,367,000 um2. At the core the renamed fill is also what lets the
+check run at all, since it refuses a start that is the final layout itself;
+it then shows that nothing but fill changed. Electrical checks on 0.1.4
+judge slew and capacitance on every net, clock nets included, at the upper
+ends of the capacitance ranges. A clock net that failed there could not be
+mended by this ECO, which leaves the trees alone, and would need a clock
+tree change.
 
 make signoff rebuilds 1.1, applies both ECOs, runs each level's 0.1.4
 configuration whole and its 0.1.3 configuration for timing, then the own
@@ -743,7 +788,8 @@ logic. The measured sizes are larger:
   1.1, where the same RTL is synthesized against the new core's timing view.
   Sign-off counts 19,963 placed cells in 1.0 and 20,072 in 1.1. Both levels
   together hold about 161,000 placed cells in 1.1, against about 76,000
-  planned.
+  planned. The ECO of 1.2 adds 1,441 cells at the top and none in the core,
+  about 162,500 in all.
 
 LANES stays 16. No synthesis at 12 lanes was run; the decision was made on
 the 16-lane netlist. Of its 6,546 registers, 1,104 sit in the lanes and
