@@ -11,19 +11,23 @@ HANDOFF_FLOW := flow/seashore_ldpc
 
 # The inputs are named by absolute path, so that make never reaches the
 # layout's own rules through them: the hand-off reads the final databases as
-# they are and fails where one is missing.
-HANDOFF_TOP_ODB ?= $(abspath build/seashore_ldpc/results/base/6_final.odb)
-HANDOFF_TOP_DEF ?= $(abspath build/seashore_ldpc/seashore_ldpc_final.def)
-HANDOFF_TOP_GDS ?= $(abspath build/seashore_ldpc/seashore_ldpc_final.gds)
-HANDOFF_CORE_ODB ?= $(abspath build/ldpc_core/results/base/6_final.odb)
-HANDOFF_CORE_DEF ?= $(abspath build/ldpc_core/ldpc_core_final.def)
-HANDOFF_CORE_VIEWS ?= $(abspath build/ldpc_core/abstract)
-HANDOFF_TOP_SIGNOFF ?= build/signoff/seashore_ldpc
-HANDOFF_CORE_SIGNOFF ?= build/signoff/ldpc_core
+# they are and fails where one is missing. Release 1.2 hands on the ECO
+# layouts; the 1.1 ones are named on the command line.
+HANDOFF_TOP_ODB ?= $(abspath $(ECO_TOP_RESULTS)/6_final.odb)
+HANDOFF_TOP_DEF ?= $(abspath $(ECO_TOP_DIR)/seashore_ldpc_final.def)
+HANDOFF_TOP_GDS ?= $(abspath $(ECO_TOP_FINAL_GDS))
+HANDOFF_CORE_ODB ?= $(abspath $(ECO_CORE_RESULTS)/6_final.odb)
+HANDOFF_CORE_DEF ?= $(abspath $(ECO_CORE_DIR)/ldpc_core_final.def)
+HANDOFF_CORE_VIEWS ?= $(abspath $(ECO_CORE_DIR)/views_0.1.4)
+HANDOFF_TOP_SIGNOFF ?= build/signoff/seashore_ldpc_eco
+HANDOFF_CORE_SIGNOFF ?= build/signoff/ldpc_core_eco
 
 # EXTRACTION AND LIBRARY CORNERS
 # The parasitics are the sign-off runs' own, one file for each extraction
-# corner. The cells' Liberty is the flow platform's, which sign-off reads too.
+# corner. The cells' Liberty is the revision of record (HANDOFF_REVISION),
+# the kit's 0.1.4 for 1.2; the technology LEF is the platform's, which the
+# layouts were routed with.
+HANDOFF_REVISION ?= 0.1.4
 HANDOFF_RC_slow := slow_1p08V_125C
 HANDOFF_RC_typ := typ_1p20V_25C
 HANDOFF_RC_fast := fast_1p32V_m40C
@@ -34,7 +38,7 @@ HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_TECH_LEF = $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef
 HANDOFF_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # $(1): corner, $(2): SRAM sizes
-handoff_libs = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_RC_$(1)).lib \
+handoff_libs = $(call eco_cells,$(HANDOFF_REVISION))/sg13g2_stdcell_$(HANDOFF_RC_$(1)).lib \
   $(foreach size,$(2),$(HANDOFF_SRAM_DIR)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(HANDOFF_SRAM_$(1)).lib)
 handoff_macro_libs = $(HANDOFF_SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(HANDOFF_SRAM_$(1)).lib \
   $(HANDOFF_CORE_VIEWS)/ldpc_core_$(1).lib
@@ -46,11 +50,11 @@ HANDOFF_CORE_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ldpc_co
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,seashore_ldpc.gds seashore_ldpc.lef \
   $(foreach corner,$(HANDOFF_CORNERS),seashore_ldpc_$(corner).lib) \
   seashore_ldpc.v seashore_ldpc_pwr.v ldpc_core.v ldpc_core_pwr.v \
-  $(foreach mode,$(HANDOFF_MODES),seashore_ldpc_$(mode).sdc) pin_order.rst current_density.rpt) \
+  $(foreach mode,$(HANDOFF_MODES),seashore_ldpc_$(mode).sdc) pin_order.rst current_density.rpt libraries.txt) \
   $(HANDOFF_TOP_SPEFS) $(HANDOFF_CORE_SPEFS)
 HANDOFF_READBACKS := $(addprefix $(HANDOFF_WORK)/,$(foreach corner,$(HANDOFF_CORNERS),readback_model_$(corner).log \
   readback_spef_seashore_ldpc_$(corner).log readback_spef_ldpc_core_$(corner).log) \
-  $(foreach mode,$(HANDOFF_MODES),readback_sdc_$(mode).log))
+  $(foreach mode,$(HANDOFF_MODES),readback_sdc_$(mode).log) readback_kit_lef.log)
 
 # The flow scripts' environment for sessions on the final database. The
 # typical corner is named here, since the layout flow times only slow and
@@ -59,7 +63,7 @@ HANDOFF_ORFS = env -u SDC_TEST_PINS $(MAKE) --no-print-directory -C $(HANDOFF_WO
   DESIGN_CONFIG=$(abspath $(HANDOFF_FLOW)/config.mk) WORK_HOME=$(abspath $(HANDOFF_WORK)) \
   RESULTS_DIR=$(abspath $(HANDOFF_WORK))/results LOG_DIR=$(abspath $(HANDOFF_WORK))/logs \
   REPORTS_DIR=$(abspath $(HANDOFF_WORK))/reports OBJECTS_DIR=$(abspath $(HANDOFF_WORK))/objects \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(HANDOFF_THREADS) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(HANDOFF_THREADS) $(call eco_libs,$(HANDOFF_REVISION)) \
   ADDITIONAL_SLOW_LIBS="$(call handoff_macro_libs,slow)" ADDITIONAL_TYP_LIBS="$(call handoff_macro_libs,typ)" \
   ADDITIONAL_FAST_LIBS="$(call handoff_macro_libs,fast)" HANDOFF_FLOW_DIR=$(abspath $(HANDOFF_FLOW))
 HANDOFF_LAYPNR = timeout 1800 $(LAYPNR) -no_splash -threads $(HANDOFF_THREADS) -exit
@@ -102,6 +106,23 @@ $(HANDOFF_DIR)/seashore_ldpc_%.lib: $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_SPEFS) $(HA
 
 $(HANDOFF_WORK)/seashore_ldpc_raw.lef: $(HANDOFF_DIR)/seashore_ldpc_slow.lib
 	test -s $@
+
+# LIBRARY REVISIONS
+# The cells' Liberty revision that each timing model was written with, read
+# from the sessions' logs, and the technology LEF of the layouts.
+$(HANDOFF_DIR)/libraries.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/seashore_ldpc_$(corner).lib)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  file=$$(grep -ho 'read_liberty -corner [a-z]* [^ ]*stdcell[^ ]*\.lib' $(HANDOFF_WORK)/views_$$corner.log | head -1 | cut -d' ' -f4); \
+	  test -n "$$file" || { echo "no standard-cell Liberty in $(HANDOFF_WORK)/views_$$corner.log"; exit 1; }; \
+	  revision=$$(grep -o 'Revision: *[0-9.]*' $$file | head -1 | sed 's/Revision: *//'); \
+	  test "$$revision" = "$(HANDOFF_REVISION)" || { echo "$$corner model written on $$revision, not $(HANDOFF_REVISION)"; exit 1; }; \
+	  echo "seashore_ldpc_$$corner.lib: standard cells $$(basename $$file), revision $$revision"; \
+	done > $@.tmp
+	echo "ldpc_core views: $(HANDOFF_CORE_VIEWS)" >> $@.tmp
+	for rule in viagen56 viagen67; do grep -qi "^VIARULE $$rule " $(HANDOFF_TECH_LEF) || { echo "no via rule $$rule"; exit 1; }; done
+	echo "technology LEF: $(HANDOFF_TECH_LEF), the flow platform's, with the via rules viagen56 and viagen67 that the DEFs cite" >> $@.tmp
+	cat $@.tmp
+	mv $@.tmp $@
 
 # ABSTRACT
 # The raw abstract blocks the whole die on every layer in use; the fuse
@@ -184,9 +205,10 @@ $(HANDOFF_DIR)/current_density.rpt: scripts/check_current_density.py $(HANDOFF_W
 	mv $@.tmp $@
 
 # READ-BACK
-# $(1): abstract, $(2): timing model, $(3): corner, $(4): log, $(5): the model's port timing
+# $(1): abstract, $(2): timing model, $(3): corner, $(4): log, $(5): the model's port timing,
+# $(6): technology LEF, if not the layouts' own
 define handoff_model_readback
-	env READBACK_TECH_LEF=$(HANDOFF_TECH_LEF) READBACK_LEF=$(1) READBACK_LIB=$(2) \
+	env READBACK_TECH_LEF=$(or $(6),$(HANDOFF_TECH_LEF)) READBACK_LEF=$(1) READBACK_LIB=$(2) \
 	  READBACK_WRAPPER=$(HANDOFF_WORK)/seashore_ldpc_wrapper.v READBACK_TOP=seashore_ldpc \
 	  READBACK_SDC=$(HANDOFF_WORK)/views.sdc READBACK_PORTS_TCL=$(HANDOFF_FLOW)/handoff_ports.tcl \
 	  READBACK_PORTS=$(5) $(HANDOFF_LAYPNR) $(HANDOFF_FLOW)/handoff_readback_model.tcl > $(4) 2>&1; \
@@ -227,6 +249,16 @@ $(HANDOFF_WORK)/readback_model_%.log: $(HANDOFF_DIR)/seashore_ldpc.lef $(HANDOFF
   $(HANDOFF_WORK)/seashore_ldpc_wrapper.v $(HANDOFF_FLOW)/handoff_readback_model.tcl
 	@echo "read-back $(@F:.log=)"
 	@$(call handoff_model_readback,$(HANDOFF_DIR)/seashore_ldpc.lef,$(HANDOFF_DIR)/seashore_ldpc_$*.lib,$*,$@.tmp,$(HANDOFF_WORK)/model_ports_$*.txt)
+	mv $@.tmp $@
+
+# The abstract names layers only, so a chip on the kit's own technology LEF
+# reads it too.
+HANDOFF_KIT_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+$(HANDOFF_WORK)/readback_kit_lef.log: $(HANDOFF_DIR)/seashore_ldpc.lef $(HANDOFF_DIR)/seashore_ldpc_slow.lib \
+  $(HANDOFF_WORK)/seashore_ldpc_wrapper.v $(HANDOFF_FLOW)/handoff_readback_model.tcl
+	@echo "read-back $(@F:.log=)"
+	@$(call handoff_model_readback,$(HANDOFF_DIR)/seashore_ldpc.lef,$(HANDOFF_DIR)/seashore_ldpc_slow.lib,slow,$@.tmp,$(HANDOFF_WORK)/model_ports_kit_lef.txt,$(HANDOFF_KIT_TECH_LEF))
 	mv $@.tmp $@
 
 $(HANDOFF_WORK)/readback_spef_seashore_ldpc_%.log: $(HANDOFF_DIR)/seashore_ldpc.v $(HANDOFF_TOP_SPEFS) \

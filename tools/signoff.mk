@@ -65,12 +65,12 @@ signoff:
 	$(MAKE) --no-print-directory core-clean top-clean eco-clean; \
 	$(MAKE) --no-print-directory core-final || failed="$$failed core-build"; \
 	$(MAKE) --no-print-directory top-gds || failed="$$failed top-build"; \
-	$(MAKE) --no-print-directory core-eco core-eco-views || failed="$$failed core-eco"; \
+	$(MAKE) --no-print-directory core-eco core-eco-views core-eco-check || failed="$$failed core-eco"; \
 	signoff run signoff/ldpc_core_eco.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_RUN) \
 	  || failed="$$failed core-signoff"; \
 	signoff run signoff/ldpc_core_eco_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_OLD_RUN) \
 	  || failed="$$failed core-timing-0.1.3"; \
-	$(MAKE) --no-print-directory top-eco || failed="$$failed top-eco"; \
+	$(MAKE) --no-print-directory top-eco top-eco-check || failed="$$failed top-eco"; \
 	signoff run signoff/seashore_ldpc_eco.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_RUN) \
 	  || failed="$$failed top-signoff"; \
 	signoff run signoff/seashore_ldpc_eco_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_OLD_RUN) \
