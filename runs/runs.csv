@@ -30,3 +30,4 @@ signoff-clean-2,083518a,seashore_ldpc,signoff,2.834,0.000,0.099,,0,423093,,"make
 handoff-2,083518a,seashore_ldpc,handoff,,,,,,,,"make handoff in the clean checkout of signoff-clean-2: every view written and read back; Liberty within 5.4 ps (slow), 2.4 (typical), 1.8 (fast); the broken-view test caught 8 of 9 with its 1.0 keep-out coordinates and 9 of 9 with the generator of faa4d9a"
 release-2,083518a,seashore_ldpc,signoff,2.834,0.000,0.099,,0,,,"signoff run --release at both levels on the release 1.1 layouts: SIGNOFF PASS ldpc_core (30 checks, 33 min) and seashore_ldpc (31 checks, 35 min); the release leaves out the extra DRC rules over 10,000 cells"
 liberty-0.1.4-1,331df05,seashore_ldpc,signoff,3.050,0.000,-0.039,,,,,"release 1.1 layouts timed on the kit's standard-cell Liberty 0.1.4 (sign-off timing at both levels, flat on both revisions, slow/typ/fast): top hold in shift at fast -0.039 ns at 15 u_output_fifo.rd_data endpoints (TNS -0.369; flat -0.038), core +0.095 ns; cause: 0.1.4's input capacitance ranges, early low end on the launch clock and data, late high end on the capture clock (delay tables unchanged); with the ranges removed, flat equals 0.1.3"
+eco-1,19d17bd,seashore_ldpc,final,2.860,0.000,0.104,,,,,"release 1.2 hold ECO on the routed 1.1 databases, repaired on the kit's Liberty 0.1.4 to 0.1 ns at the flow's extraction: core unchanged (+0.108 flow, +0.095 sign-off), top +1,440 hold buffers and one diode (-0.038 to +0.101 flow; sign-off +0.104 on 0.1.4, +0.110 on 0.1.3); no start cell moved; 378 untouched nets rewired (22 clock), clock arrivals within -0.75/+5.62 ps; a delay-cell-only trial gave 1,220 cells and was not adopted"
