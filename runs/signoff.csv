@@ -25,6 +25,32 @@ ldpc_core,setup_slack_ns,1.57819
 ldpc_core,synth_cells,27456
 ldpc_core,timed_endpoints,48985
 ldpc_core,wire_length_um,2.11811e+06
+ldpc_core_eco,bench_adversarial_first_iteration_cycles,3210
+ldpc_core_eco,bench_adversarial_first_iteration_cycles_port,3210.6
+ldpc_core_eco,bench_adversarial_iteration_cycles,3236
+ldpc_core_eco,bench_adversarial_iteration_cycles_port,3245.8
+ldpc_core_eco,bench_frames_in_window,8
+ldpc_core_eco,bench_iteration_cycles,3074
+ldpc_core_eco,bench_lanes,16
+ldpc_core_eco,bench_load_cycles_estimate,862.2
+ldpc_core_eco,bench_peak_core_idle_pct,2.2
+ldpc_core_eco,bench_peak_frames_ended,12
+ldpc_core_eco,bench_peak_from_ns,48399.2
+ldpc_core_eco,bench_peak_to_ns,1.24715e+06
+ldpc_core_eco,bench_throughput_mbps,102.4
+ldpc_core_eco,bench_unload_port_cycles,595.8
+ldpc_core_eco,cell_area_um2,678117
+ldpc_core_eco,core_area_um2,3.28682e+06
+ldpc_core_eco,die_area_um2,3.36544e+06
+ldpc_core_eco,excepted_endpoints,0
+ldpc_core_eco,exceptions,4
+ldpc_core_eco,hold_slack_ns,0.095485
+ldpc_core_eco,period_ns,11.36
+ldpc_core_eco,power_mw,47.2905
+ldpc_core_eco,setup_slack_ns,1.5568
+ldpc_core_eco,synth_cells,27456
+ldpc_core_eco,timed_endpoints,48985
+ldpc_core_eco,wire_length_um,2.11811e+06
 seashore_ldpc,bench_adversarial_first_iteration_cycles,3210
 seashore_ldpc,bench_adversarial_first_iteration_cycles_port,3210.6
 seashore_ldpc,bench_adversarial_iteration_cycles,3236
