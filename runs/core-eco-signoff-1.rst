@@ -65,7 +65,8 @@ here.
 The layout is the same, so every change comes from the Liberty revision.
 Hold at fast lost 0.021 ns at the same SRAM input, from the capacitance
 ranges of 0.1.4 (runs/liberty-0.1.4-1.rst), and setup 0.021 ns on the u_msg
-read path. Power rose 0.26 mW (0.6%), since the switching power is taken at
-the upper ends of the pin capacitance ranges. The same layout timed on
+read path. Power rose 0.26 mW (0.6%). The power tables of the two
+revisions were not compared, so how much of that the capacitance ranges
+cause is not known. The same layout timed on
 0.1.3 (``signoff run signoff/ldpc_core_eco_013.toml --only timing``, 8
 checks passing) gives the 1.1 figures, +1.578 ns and +0.116 ns.
