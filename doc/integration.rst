@@ -19,6 +19,33 @@ top-signoff-4. The project's own checks pass on those layouts
 (handoff-2). Every figure names the run it comes from. Release 1.0 stays
 buildable from commit 78327ac for a chip that keeps its outline.
 
+Changes from release 1.1
+------------------------
+
+Release 1.2 is release 1.1 timed on the kit's current standard-cell
+Liberty, revision 0.1.4, where 1.1 was built and signed off on the flow
+platform's copy, revision 0.1.3. On 0.1.4, the 1.1 top missed hold in scan
+shift at the fast corner by 0.039 ns on 15 bits into the output FIFO's read
+register, because 0.1.4 gives input pins capacitance ranges that the timer
+takes low on early paths and high on late ones (the plan, section Release
+1.2). A timing ECO on the routed 1.1 databases mends it. A chip that
+integrates 1.1 must take the following.
+
+- Liberty: time the block with the 1.2 models, written on 0.1.4, and the
+  chip's own standard cells on the kit's 0.1.4 as well. The block meets
+  timing on 0.1.3 too, but its models of record are 0.1.4's.
+- ECO cells: 1,441 cells at the top (1,440 hold buffers and one antenna
+  diode, in sites that fill held), none in the cores. No cell of 1.1 moved,
+  changed size or was removed, and the ECO's fill is named ECO_FILLER_*.
+- Views: every view is new (section Views): GDS, abstract, Liberty,
+  netlists, parasitics, constraints, drop and current density. The
+  abstract is unchanged in outline, pins and obstructions. The layouts stay
+  on the platform's technology LEF, whose via rules their DEFs name; the
+  abstract reads with either copy.
+
+The outline, keep-out, pins, supply ring and taps, clock trees, RTL,
+constraints, budgets and test modes are those of 1.1.
+
 Changes from release 1.0
 ------------------------
 
