@@ -25,13 +25,15 @@ ci-tests:
 	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_flow.py tests/test_own_checks.py model
 
 # SIGN-OFF ON THE SOURCES
-# Both levels run the same bench, so they run side by side. Mutants start
+# Every configuration is read first, the ECO's too. Both levels run the same
+# bench, so they run side by side. Mutants start
 # once the bench passes at a level, since every run must pass unmutated.
 CI_LEVELS := seashore_ldpc ldpc_core
 CI_BENCH_PASSED = python3 -c "import json, sys; sys.exit(json.load(open('$(1)/report.json'))['checks']['bench']['status'] != 'pass')"
 
 ci-signoff:
 	@mkdir -p $(CI_DIR)/signoff $(CI_DIR)/mutants
+	for config in signoff/*.toml; do printf '%s: ' $$config; signoff validate $$config || exit 1; done
 	pids=""; for level in $(CI_LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$$level \
 	    > $(CI_DIR)/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
