@@ -32,3 +32,4 @@ release-2,083518a,seashore_ldpc,signoff,2.834,0.000,0.099,,0,,,"signoff run --re
 liberty-0.1.4-1,331df05,seashore_ldpc,signoff,3.050,0.000,-0.039,,,,,"release 1.1 layouts timed on the kit's standard-cell Liberty 0.1.4 (sign-off timing at both levels, flat on both revisions, slow/typ/fast): top hold in shift at fast -0.039 ns at 15 u_output_fifo.rd_data endpoints (TNS -0.369; flat -0.038), core +0.095 ns; cause: 0.1.4's input capacitance ranges, early low end on the launch clock and data, late high end on the capture clock (delay tables unchanged); with the ranges removed, flat equals 0.1.3"
 eco-1,19d17bd,seashore_ldpc,final,2.860,0.000,0.104,,,,,"release 1.2 hold ECO on the routed 1.1 databases, repaired on the kit's Liberty 0.1.4 to 0.1 ns at the flow's extraction: core unchanged (+0.108 flow, +0.095 sign-off), top +1,440 hold buffers and one diode (-0.038 to +0.101 flow; sign-off +0.104 on 0.1.4, +0.110 on 0.1.3); no start cell moved; 378 untouched nets rewired (22 clock), clock arrivals within -0.75/+5.62 ps; a delay-cell-only trial gave 1,220 cells and was not adopted"
 core-eco-signoff-1,3215232,ldpc_core,signoff,1.557,0.000,0.095,,0,678117,54.1,"whole sign-off with --record of the release 1.2 core on the kit's Liberty 0.1.4: SIGNOFF PASS, 30 checks; 59 min; frozen 6 of 6 against the 1.1 final DEF (0 cells added, moved or resized, 0 nets rerouted); 47.29 mW; drop 0.026% VDD; on 0.1.3 the same layout gives +1.578 / +0.116 ns (--only timing, 8 passed)"
+eco-013-1,43923c4,seashore_ldpc,signoff,2.831,0.000,0.110,,,,,"release 1.2 ECO layouts timed on the platform's Liberty 0.1.3 (--only timing, 8 checks passing at each level): core +1.578 / +0.116 ns as 1.1, top +2.831 / +0.110 ns (1.1: +2.834 / +0.099)"
