@@ -110,7 +110,9 @@ $(ECO_CORE_DIR)/views.done: $(ECO_CORE_FINAL_GDS) $(CORE_FLOW)/abstract.tcl $(CO
 	touch $@
 
 # TOP
-$(ECO_TOP_DIR)/eco.key: $(TOP_FINAL_GDS) $(ECO_CORE_DIR)/views.done FORCE
+# The top's 1.1 names are set by top.mk, which make reads after this file.
+.SECONDEXPANSION:
+$(ECO_TOP_DIR)/eco.key: $$(TOP_FINAL_GDS) $(ECO_CORE_DIR)/views.done FORCE
 	$(call core_key,$(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(ECO_CORE_FINAL_GDS) $(ECO_INPUTS) $(TOP_FLOW)/modes.tcl \
 	  $(TOP_SDC) $(TOP_SHIFT_SDC) $(wildcard $(ECO_CORE_DIR)/views_0.1.4/ldpc_core_*.lib),$(ECO_KIT_CELLS))
 

@@ -30,3 +30,16 @@ $(ECO_CORE_DIR)/eco_check.log: $(ECO_CORE_FINAL_GDS) eco/eco_check.tcl scripts/e
 $(ECO_TOP_DIR)/eco_check.log: $(ECO_TOP_FINAL_GDS) eco/eco_check.tcl scripts/eco_compare.py
 	$(call eco_check,$(ECO_TOP_ORFS) $(call eco_libs,0.1.4) $(call eco_top_views,0.1.4),$(ECO_TOP_DIR))
 
+
+# PICTURE
+# The routed top of release 1.2, drawn as the 1.1 one is.
+.PHONY: top-eco-image
+top-eco-image: $(ECO_TOP_DIR)/seashore_ldpc_routed.png
+
+$(ECO_TOP_DIR)/seashore_ldpc_routed.png: $(ECO_TOP_FINAL_GDS) flow/seashore_ldpc/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_TOP_DIR)/seashore_ldpc_final.def PICTURE_PNG=$@.full.png \
+	  PICTURE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(ECO_CORE_DIR)/views_0.1.4/ldpc_core.lef $(TOP_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" \
+	  $(OPENROAD) -no_splash -exit flow/seashore_ldpc/picture.tcl > $(ECO_TOP_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_DIR)/picture.log; exit 1; }
+	convert $@.full.png -resize 900x900 -colors 64 $@
+	rm $@.full.png
