@@ -80,3 +80,32 @@ seashore_ldpc,synth_cells,14007
 seashore_ldpc,throughput_16_lanes_mbps,102.4
 seashore_ldpc,timed_endpoints,35405
 seashore_ldpc,wire_length_um,2.32231e+06
+seashore_ldpc_eco,bench_adversarial_first_iteration_cycles,3210
+seashore_ldpc_eco,bench_adversarial_first_iteration_cycles_port,3210.6
+seashore_ldpc_eco,bench_adversarial_iteration_cycles,3236
+seashore_ldpc_eco,bench_adversarial_iteration_cycles_port,3245.8
+seashore_ldpc_eco,bench_frames_in_window,8
+seashore_ldpc_eco,bench_iteration_cycles,3074
+seashore_ldpc_eco,bench_lanes,16
+seashore_ldpc_eco,bench_load_cycles_estimate,862.2
+seashore_ldpc_eco,bench_peak_core_idle_pct,2.2
+seashore_ldpc_eco,bench_peak_frames_ended,12
+seashore_ldpc_eco,bench_peak_from_ns,48399.2
+seashore_ldpc_eco,bench_peak_to_ns,1.24715e+06
+seashore_ldpc_eco,bench_throughput_mbps,102.4
+seashore_ldpc_eco,bench_unload_port_cycles,595.8
+seashore_ldpc_eco,cell_area_um2,434531
+seashore_ldpc_eco,core_area_um2,1.16624e+07
+seashore_ldpc_eco,die_area_um2,1.94508e+07
+seashore_ldpc_eco,excepted_endpoints,768
+seashore_ldpc_eco,exceptions,30
+seashore_ldpc_eco,hold_slack_ns,0.103906
+seashore_ldpc_eco,iteration_cycles_16_lanes,3074
+seashore_ldpc_eco,max_delays_ns,37.36
+seashore_ldpc_eco,period_ns,11.36
+seashore_ldpc_eco,power_mw,200.745
+seashore_ldpc_eco,setup_slack_ns,2.86007
+seashore_ldpc_eco,synth_cells,14007
+seashore_ldpc_eco,throughput_16_lanes_mbps,102.4
+seashore_ldpc_eco,timed_endpoints,35407
+seashore_ldpc_eco,wire_length_um,2.33921e+06
