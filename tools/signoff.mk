@@ -2,6 +2,8 @@ SIGNOFF_DIR ?= build/signoff
 OWN_DIR ?= build/own_checks
 OWN_THREADS ?= 4
 SIGNOFF_THREADS ?= 8
+# Added to the whole runs of record only, such as --release.
+SIGNOFF_FLAGS ?=
 OWN_TIMEOUT ?= 3600
 OWN_MODES := func shift bist
 OWN_CORNERS := slow fast
@@ -66,12 +68,12 @@ signoff:
 	$(MAKE) --no-print-directory core-final || failed="$$failed core-build"; \
 	$(MAKE) --no-print-directory top-gds || failed="$$failed top-build"; \
 	$(MAKE) --no-print-directory core-eco core-eco-views core-eco-check || failed="$$failed core-eco"; \
-	signoff run signoff/ldpc_core_eco.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_RUN) \
+	signoff run signoff/ldpc_core_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_RUN) \
 	  || failed="$$failed core-signoff"; \
 	signoff run signoff/ldpc_core_eco_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_OLD_RUN) \
 	  || failed="$$failed core-timing-0.1.3"; \
 	$(MAKE) --no-print-directory top-eco top-eco-check || failed="$$failed top-eco"; \
-	signoff run signoff/seashore_ldpc_eco.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_RUN) \
+	signoff run signoff/seashore_ldpc_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_RUN) \
 	  || failed="$$failed top-signoff"; \
 	signoff run signoff/seashore_ldpc_eco_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_OLD_RUN) \
 	  || failed="$$failed top-timing-0.1.3"; \
