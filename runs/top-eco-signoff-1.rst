@@ -3,14 +3,14 @@ top-eco-signoff-1: the release 1.2 top on the kit's Liberty 0.1.4
 
 The top of release 1.2 is the ECO layout of eco-1, 1,440 hold buffers and
 one antenna diode added to the 1.1 top, with the cores of
-core-eco-signoff-1. The whole sign-off ran with the record on at 0dd994a,
+core-eco-signoff-1. The whole sign-off ran with the record on at 3215232,
 on the configuration of record, which times the standard cells with the
 kit's Liberty 0.1.4 and the cores by their 0.1.4 views::
 
    signoff run signoff/seashore_ldpc_eco.toml --record -j 14 --out build/signoff/seashore_ldpc_eco
 
-It took 72 min (21:16 to 22:29), 72 of them in DRC with the kit's extra
-rules (4,314 s).
+It took 72 min (21:16 to 22:29). DRC with the kit's extra rules ran from
+21:50 and ended last, at 4,314 s.
 
 Result
 ------
