@@ -34,3 +34,4 @@ eco-1,19d17bd,seashore_ldpc,final,2.860,0.000,0.104,,,,,"release 1.2 hold ECO on
 core-eco-signoff-1,3215232,ldpc_core,signoff,1.557,0.000,0.095,,0,678117,54.1,"whole sign-off with --record of the release 1.2 core on the kit's Liberty 0.1.4: SIGNOFF PASS, 30 checks; 59 min; frozen 6 of 6 against the 1.1 final DEF (0 cells added, moved or resized, 0 nets rerouted); 47.29 mW; drop 0.026% VDD; on 0.1.3 the same layout gives +1.578 / +0.116 ns (--only timing, 8 passed)"
 eco-013-1,43923c4,seashore_ldpc,signoff,2.831,0.000,0.110,,,,,"release 1.2 ECO layouts timed on the platform's Liberty 0.1.3 (--only timing, 8 checks passing at each level): core +1.578 / +0.116 ns as 1.1, top +2.831 / +0.110 ns (1.1: +2.834 / +0.099)"
 top-eco-signoff-1,3215232,seashore_ldpc,signoff,2.860,0.000,0.104,,0,434530,,"whole sign-off with --record of the release 1.2 top on the kit's Liberty 0.1.4: SIGNOFF PASS, 31 checks; 72 min, DRC with the extra rules 0 markers (ended at 72 min); frozen 6 of 6 against the 1.1 final DEF (1,440 cells added, 0 moved or resized, 3,016 nets rerouted); 200.7 mW; drop 0.881% VDD at u_core3; 21,513 placed cells; the core's run folder was emptied at 22:00 by an accidental run, after this run had read its verdict"
+own-checks-6,0dd994a,seashore_ldpc,signoff,1.557,0.000,0.058,,,,,"own checks on the release 1.2 layouts (core of core-eco-signoff-1, top of top-eco-signoff-1): all eight pass; flat timing on 0.1.4 setup +1.557 / hold +0.058 ns (shift, output hold of out_data[33]) and on 0.1.3 +1.578 / +0.110 ns; drop at 1.25x 1.134% VDD, 0.863% VSS over both levels; worst density 21.3%"
