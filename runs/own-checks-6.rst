@@ -56,8 +56,7 @@ to +0.110 ns in shift, since the ECO padded the output FIFO's read
 register. On 0.1.4 the flat shift hold is +0.058 ns, at an output port.
 Flat timing reads the top's SDC for the whole design, so the cores'
 registers count towards the mean clock arrival from which the port budgets
-run. That moves the output ports' hold by the cores' later mean (0.003 to
-0.026 ns at fast), and the capacitance ranges of 0.1.4 take the rest. The
-top's own sign-off, which judges the port budgets, reads at least +0.104 ns
-on 0.1.4. Drop over both levels rose by 0.007 percentage points with the
+run (signoff/README.rst, Caveats), and the flat port figures differ from
+the top's own sign-off, which judges the port budgets and reads at least
++0.104 ns on 0.1.4. We did not break the 0.058 ns down further. Drop over both levels rose by 0.007 percentage points with the
 ECO's buffers and the 0.1.4 power.
