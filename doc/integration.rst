@@ -11,13 +11,16 @@ for the key store on a second stream at the north edge. The interface
 specification gives the ports, packets, registers and resets, and the plan
 derives the floorplan and the budgets.
 
-These notes describe release 1.1, a derivative of release 1.0 with the same
-RTL in a smaller outline (section Changes from release 1.0). Both levels
-pass a whole sign-off run: the core in core-signoff-4 and the top in
-top-signoff-4. The project's own checks pass on those layouts
-(own-checks-5), and the views of the Views section were written from them
-(handoff-2). Every figure names the run it comes from. Release 1.0 stays
-buildable from commit 78327ac for a chip that keeps its outline.
+These notes describe release 1.2, a derivative of release 1.1 with the same
+RTL, outline and set of views, signed off on the kit's standard-cell Liberty
+0.1.4 after a hold ECO on the routed 1.1 databases (section Changes from
+release 1.1). The ECO ran in eco-1. Both levels pass a whole sign-off run on
+0.1.4, the core in core-eco-signoff-1 and the top in top-eco-signoff-1, and
+both meet timing on the platform's 0.1.3 as well (eco-013-1). The project's
+own checks pass on those layouts (own-checks-6), and the views of the Views
+section are written from them (handoff-3). Every figure names the run it
+comes from. Release 1.1 stays buildable from commit 083518a, and release 1.0
+from commit 78327ac for a chip that keeps the 1.0 outline.
 
 Changes from release 1.1
 ------------------------
@@ -70,8 +73,7 @@ integrated 1.0 must redo the following.
 - Pins: the west pins lie at y = 2,053 to 2,355 um where they lay at 2,155
   to 2,453 um, and the north stream at x = 3,651 to 3,891 um where it lay at
   3,480 to 3,720 um. The full order is in section Pin order.
-- Views: every view is new (section Views), and timing, power and clock
-  figures are those of the 1.1 runs.
+- Views: every view is new (section Views).
 
 The RTL, the constraints, the ports and their budgets, the clocks, the
 resets and the test modes are unchanged.
@@ -85,17 +87,18 @@ about the x axis (MX) and the south row (u_core2, u_core3) is in R0, so
 that the ports of all four face the band. The staging SRAMs stand in the
 band, and the east column holds the north stream above the keep-out.
 
-=========================  ===============================================  ============================
+=========================  ===============================================  ===================================
 figure                     value                                            source
-=========================  ===============================================  ============================
-die                        4,415.20 x 4,405.42 um (19,450,810 um2)          plan, RTL freeze, top-signoff-4
-core area                  4,214.88 x 4,203.36 um (17,716,658 um2), its     plan, RTL freeze, top-signoff-4
+=========================  ===============================================  ===================================
+die                        4,415.20 x 4,405.42 um (19,450,810 um2)          plan, RTL freeze, top-eco-signoff-1
+core area                  4,214.88 x 4,203.36 um (17,716,658 um2), its     plan, RTL freeze, as in 1.1
                            lower-left corner at (100.32, 102.06) um
 utilization                78.9% at the floorplan (cells and macros over    plan, RTL freeze
                            the core area)
-decoder core outline       1,725.44 x 1,950.48 um                           core-signoff-4
-placed cells               20,072 (sign-off's count)                        top-signoff-4
-=========================  ===============================================  ============================
+decoder core outline       1,725.44 x 1,950.48 um                           core-eco-signoff-1
+placed cells               21,513 (sign-off's count, the 20,072 of 1.1      top-eco-signoff-1
+                           and the ECO's 1,441)
+=========================  ===============================================  ===================================
 
 We recommend that the chip place the block as built. The specification fixes
 its sides against its neighbours: the sifting engine beside the west edge,
@@ -116,19 +119,25 @@ die's east edge, and from the south edge upwards.
 
 - The placement blockage covers x = 3,651.04 to 4,415.20 um and y = 0 to
   1,528.00 um, 764.16 x 1,528.00 um (1,167,636 um2) or 6.0% of the die,
-  twice as tall as wide (own-checks-5, and the DEF of top-signoff-4).
+  twice as tall as wide (own-checks-6, and the abstract check of
+  handoff-3).
 - Routing obstructions on Metal1 to TopMetal1 reach 5 um further west and
   north (x from 3,646.04 um, y up to 1,533.00 um), so that the grid's line
   ends stop short of the keep-out's edge.
 
-We read the keep-out and what lies in it from the final DEF of top-signoff-4
-(``build/seashore_ldpc/seashore_ldpc_final.def``). Inside the keep-out and
-its 5 um guard there is no cell, no signal wire, no via and no supply shape
-below TopMetal2. Metal1 to TopMetal1 are free there for the fuse bank, and
-the abstract LEF leaves them free too (handoff-2).
+We read the keep-out and what lies in it from the final DEF of 1.1
+(top-signoff-4, ``build/seashore_ldpc/seashore_ldpc_final.def``). Inside the
+keep-out and its 5 um guard there is no cell, no signal wire, no via and no
+supply shape below TopMetal2. On the 1.2 layout the floorplan check of
+own-checks-6 finds no cell and no supply shape below TopMetal2 in the
+keep-out, and routing obstructions on every layer from Metal1 to TopMetal1
+over it. The ECO's new signal wires were not searched for there, and the
+guard was not measured again. Metal1 to TopMetal1 are free for the fuse
+bank, and the abstract LEF leaves them free too (handoff-3).
 
 On TopMetal2 the block draws supply metal over about 33% of the keep-out's
-area:
+area. The abstract check of handoff-3 finds the shapes below in the 1.2
+layout, and their extents along the keep-out are those read in 1.1:
 
 ================  ===========  ================================================================  =====
 shape             net          position in the keep-out                                          width
@@ -155,8 +164,10 @@ Pins
 Every signal port is registered at the top. ``flow/seashore_ldpc/pins.tcl``
 keeps the west pins within the height of the logic band and the north pins
 between 20 um east of the cores and 120 um short of the die's east edge.
-Positions inside those ranges can move when the layout is rebuilt, and the
-spans below are those of the DEF of top-signoff-4.
+Positions inside those ranges can move when the layout is rebuilt. The
+spans below are those of the final DEF of 1.1 (top-signoff-4), which the ECO
+kept, since the frozen check of top-eco-signoff-1 finds no change in pins or
+pin order.
 
 =============  ===============================================  =====  =========  ===========================
 group          ports                                            side   layer      span along the edge
@@ -184,7 +195,7 @@ The block's supply ring is on TopMetal2 alone, one 30 um line for each net,
 5 um apart, with VDD outside and 8 um between the VSS ring and the core area.
 The centre lines of the VDD ring are at x = 42.32 and 4,373.20 um and
 y = 44.06 and 4,363.42 um, those of the VSS ring at x = 77.32 and
-4,338.20 um and y = 79.06 and 4,328.42 um (top-signoff-4).
+4,338.20 um and y = 79.06 and 4,328.42 um (as in 1.1, top-signoff-4).
 
 Each net enters at five taps, each a 30 x 30 um TopMetal2 pin on the centre
 line of its ring. Sign-off feeds the IR analysis at these points (the power
@@ -204,7 +215,7 @@ west     1/2 of the west side   42.32, 2,203.74     77.32, 2,203.74
 
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um (the kit's TM2.bR). The block's own check covers
-its straps and ring (own-checks-5) but not the chip's wiring. Chip TopMetal2
+its straps and ring (own-checks-6) but not the chip's wiring. Chip TopMetal2
 that runs along the ring must keep that distance too.
 
 The specification allows 2% static drop per rail at 1.25 times peak power.
@@ -215,26 +226,31 @@ ideal sources. The plan therefore gives the whole 2% to the block and
 reserves no share for the chip's wiring up to the taps. The block uses less
 than that, over the window in which all four cores decode:
 
-==================================================  =======  =======  ==============
+==================================================  =======  =======  ==================
 drop                                                VDD      VSS      run
-==================================================  =======  =======  ==============
-core alone, at the window's power                   0.025%   0.017%   core-signoff-4
-top with the cores' power, at the window's power    0.876%   0.669%   top-signoff-4
-both levels at 1.25 times peak (own check)          1.127%   0.857%   own-checks-5
-==================================================  =======  =======  ==============
+==================================================  =======  =======  ==================
+core alone, at the window's power                   0.026%   0.017%   core-eco-signoff-1
+top with the cores' power, at the window's power    0.881%   0.673%   top-eco-signoff-1
+both levels at 1.25 times peak (own check)          1.134%   0.863%   own-checks-6
+==================================================  =======  =======  ==================
 
 The worst drop at the top is at u_core3's supply pins near (2,776, 1,077)
-um, the core farthest from the taps. It is about 11% higher than in release
-1.0 (1.017% and 0.770% over both levels), because the east cores are fed
-over longer straps. Of the specification's 2%, about 0.87% (VDD) and 1.14%
-(VSS) are left for the chip's supply path up to the taps at 1.25 times peak
-power; the plan does not assign that remainder, and the chip's share has to
-be agreed with us. The worst current density at 1.25 times peak is 21.2% of
-the technology LEF's DC limit (a Metal1 cell supply pin), 17.0% on
-TopMetal1, 12.9% on TopMetal2 and at most 3.6% in vias (own-checks-5).
+um, the core farthest from the taps (top-eco-signoff-1). It is 11 to 12%
+higher than in release 1.0 (1.017% and 0.770% over both levels), because
+since 1.1 the east cores are fed over longer straps. The ECO's buffers and
+the power on 0.1.4 add 0.006 to 0.007 percentage points to 1.1's drop over
+both levels. Of the specification's 2%, about 0.87% (VDD) and 1.14% (VSS) are
+left for the chip's supply path up to the taps at 1.25 times peak power.
+The plan does not assign that remainder, and the chip's share has to be
+agreed with us. The worst current density at 1.25 times peak is 21.3% of
+the technology LEF's DC limit (a Metal1 cell supply pin), 17.1% on
+TopMetal1 and 12.9% on TopMetal2 (own-checks-6). In vias it is at most
+3.6%, a figure that the run record of own-checks-6 does not give and that
+comes from the same check's report among the hand-off views (handoff-3).
 
-Each core draws 47.03 mW over the window (core-signoff-4, typical corner),
-and the block 199.6 mW (top-signoff-4), or 249.5 mW at 1.25 times.
+Each core draws 47.29 mW over the window (core-eco-signoff-1, typical
+corner, on 0.1.4), and the block 200.7 mW (top-eco-signoff-1), or 250.9 mW
+at 1.25 times.
 
 Clocks
 ------
@@ -258,27 +274,31 @@ test_mode is static. It is 0 in functional use and in memory BIST, and it
 may change only while no clock runs.
 
 The insertion delay below is the registers' clock arrival from the block's
-clock pin, read flat across both levels with each level's extracted
-parasitics (own-checks-5), and sign-off's figures for the top's own
-registers (top-signoff-4).
+clock pin, read flat across both levels on the kit's Liberty 0.1.4 with each
+level's extracted parasitics (own-checks-6), and sign-off's figures for the
+top's own registers (top-eco-signoff-1). Sign-off's latency is the largest
+mean arrival over the clocks, that of tck in func at slow.
 
 ==============================================  =====================  =====================
 clock, registers                                slow: mean (range)     fast: mean (range)
 ==============================================  =====================  =====================
-core_clk, top registers                         2.551 ns (1.61-2.86)   1.151 ns (0.75-1.30)
-core_clk, core registers (four cores)           2.555-2.571 ns         1.171-1.201 ns
-tck in shift, top registers                     2.599 ns (1.62-2.99)   1.177 ns (0.75-1.41)
-core_clk, sign-off's latency and skew, top      2.80 ns, skew 0.56 ns
+core_clk, top registers                         2.546 ns (1.55-2.93)   1.158 ns (0.71-1.36)
+core_clk, core registers (four cores)           2.549-2.565 ns         1.174-1.203 ns
+tck in shift, top registers                     2.594 ns (1.56-3.14)   1.184 ns (0.72-1.51)
+sign-off's latency and skew, top registers      2.80 ns, skew 0.57 ns
 ==============================================  =====================  =====================
 
-The top's tree reaches the cores' clock pins at 1.07 to 1.09 ns at slow,
-and each core's own tree adds about 1.48 ns (own-checks-5). The registers
+The top's tree reaches the cores' clock pins at 1.07 to 1.08 ns at slow,
+and each core's own tree adds about 1.48 ns (own-checks-6). The registers
 on port paths lie within 0.30 ns of each other (sign-off's port skew,
-top-signoff-4). link_clk reaches only the top's stream registers and FIFO
-sides; the flat check does not report it. On the flow's extraction its
-registers see a mean of 1.74 ns at slow with 0.14 ns of skew, and the
-staging SRAM clocks are scheduled 0.84 ns ahead of the registers at slow and
-0.35 ns at fast (top-signoff-4, the flow's report of the same layout).
+top-eco-signoff-1). link_clk reaches only the top's stream registers and
+FIFO sides, and the flat check does not report it. On the flow's extraction
+of the 1.1 layout, timed on 0.1.3, its registers see a mean of 1.74 ns at
+slow with 0.14 ns of skew, and the staging SRAM clocks are scheduled
+0.84 ns ahead of the registers at slow and 0.35 ns at fast (top-signoff-4,
+the flow's report of that layout). The ECO kept the clock trees (the frozen
+check of top-eco-signoff-1) and moved no register's clock arrival by more
+than 5.62 ps (eco-1).
 
 The constraints assume 3% of the period as setup uncertainty (0.341 ns on
 core_clk, 0.48 ns on link_clk, 1.5 ns on tck), 50 ps as hold uncertainty on
@@ -294,8 +314,9 @@ from the mean clock arrival at the block's registers, not from the clock
 pin. The chip's partner registers must see the same edge at the same time.
 In practice the chip clocks the sifting engine's and key store's port
 registers with the link_clk edge as it reaches the block's registers (about
-1.96 ns after the block's link_clk pin at slow, the mean over the port
-registers in top-signoff-4), or takes the difference out of its own share.
+1.95 ns after the block's link_clk pin at slow, the mean over the port
+registers in top-eco-signoff-1), or takes the difference out of its own
+share.
 
 =================================  ===  ========  =================  =====  ============
 ports                              dir  clock     outside, max/min   share  drive, load
@@ -329,13 +350,21 @@ In scan shift the tester drives and strobes every port, resets and stream
 ports included, against tck with 20 ns in and out. The stream registers and
 the test pins' registers then share one port skew window of 1 ns.
 
-These budgets are met in every mode and corner, with setup +2.834 ns (tdo
-in shift, slow) and hold +0.099 ns (fast) as the worst over the modes
-(top-signoff-4). Flat timing across both levels gives setup +1.578 ns and
-hold +0.100 ns at fast, the latter in shift at the output FIFO's read
-register (own-checks-5). Flat timing with the kit's later Liberty revision,
-which neither the flow nor sign-off reads, gives -0.038 ns on that path;
-it is an open item of the release (runs/own-checks-5.rst).
+These budgets are met in every mode and corner on the kit's Liberty 0.1.4,
+with setup +2.860 ns (tdo in shift, slow) and hold +0.104 ns (fast) as the
+worst over the modes (top-eco-signoff-1). On the platform's 0.1.3 the same
+layouts give +2.831 ns and +0.110 ns (eco-013-1).
+
+Flat timing across both levels gives setup +1.557 ns and hold +0.058 ns on
+0.1.4, the hold in shift at fast at the output hold of out_data[33], and
++1.578 ns and +0.110 ns on 0.1.3 (own-checks-6). Flat timing reads the
+top's constraints for the whole design, so the cores' registers count
+towards the mean clock arrival from which the port budgets run. Its port
+figures therefore differ from those of the top's sign-off, which judges the
+budgets. The flat hold miss of the 1.1 layouts on 0.1.4 (-0.038 ns in shift
+at fast, into the output FIFO's read register) was an open item of release
+1.1. The ECO of release 1.2 closes it (eco-1), and nothing fails on either
+revision.
 
 Resets
 ------
@@ -371,7 +400,7 @@ trst_n      tck                    100 ns    TAP, MBIST_CTRL, scan chain heads a
 - The chip should assert trst_n at power-on with the other two. The TAP and
   the chain heads and tails reset from it, and tdo and scan_out are known
   after reset only then. The own check of the control outputs holds all
-  three resets (own-checks-5).
+  three resets (own-checks-6).
 - trst_n must be high for at least two tck cycles before the first shift
   edge, because the chain ends take trst_n through the TAP's reset
   synchronizer, which test_mode does not bypass.
@@ -394,9 +423,9 @@ In shift, test_mode also forces the clock gates open. Each of the ten chains
 starts in a head flop at its scan_in pin and ends in a tail flop at its
 scan_out pin, both on the TAP's tck branch near the west edge, with lockup
 latches into the muxed trees. Chains 2 to 9 pass through the cores' own
-chains, two in each core. The lengths below are those that own-checks-5
-shifted, and the contents are those that the stitching step reports at
-placement. Both are as in 1.0.
+chains, two in each core. The lengths below are those that own-checks-6
+shifted on the 1.2 netlists, and the contents are those that the stitching
+step reports at placement. Both are as in 1.0 and 1.1.
 
 =======  ===========================  ==========  ===========================================
 chain    ports                        flops       contents between head and tail
@@ -411,7 +440,7 @@ chain    ports                        flops       contents between head and tail
 The longest chain sets the shift length at 3,302 tck cycles, 165.1 us a load
 at 20 MHz. scan_en reaches all its loads behind one buffer at the port, and
 the cores' scan inputs are held low while scan_en is low. All ten chains
-pass 96 random bits unchanged after exactly their length (own-checks-5,
+pass 96 random bits unchanged after exactly their length (own-checks-6,
 ``make own-scan-shift``). No test patterns are part of the hand-off, and the
 documents do not say where they will come from.
 
@@ -445,14 +474,14 @@ The testbench run ``tap`` covers IDCODE, BYPASS, MBIST_CTRL read-back, a
 passing BIST run, an injected failure, a refused request and trst_n during
 traffic. It passed in sign-off's bench check and in its gate simulation,
 which repeats every bench run on the final netlist, at both levels
-(core-signoff-4, top-signoff-4). Scan shift is shown by the own check
+(core-eco-signoff-1, top-eco-signoff-1). Scan shift is shown by the own check
 above, since the testbench does not shift.
 
 Views
 -----
 
 ``make handoff`` builds every view into ``build/handoff`` from the final
-databases of both levels, at the corners below.
+databases of the ECO at both levels, at the corners below.
 
 ============  ===================================================  =====================================
 view          contents                                             corners
@@ -461,8 +490,12 @@ GDS           top with the four cores and both staging SRAMs       none
               merged, as DRC and LVS read it
 abstract LEF  outline, pins and their layers, obstructions, with   none
               the keep-out left free below TopMetal2
-Liberty       port timing of the top, one file a corner            slow_1p08V_125C, typ_1p20V_25C,
-                                                                   fast_1p32V_m40C
+Liberty       port timing of the top, one file a corner, timed on  slow_1p08V_125C, typ_1p20V_25C,
+              the kit's standard-cell Liberty 0.1.4                fast_1p32V_m40C
+libraries     libraries.txt, the standard-cell Liberty file and    none
+              revision of each model, the core views that they
+              read, and the technology LEF of the layouts and the
+              abstract
 netlists      top and core as routed, with and without power pins  none
 SPEF          top and core, extracted as sign-off extracts them    slow_1p08V_125C (max RC),
                                                                    typ_1p20V_25C, fast_1p32V_m40C
@@ -475,14 +508,22 @@ report        against 70% of the technology LEF's DC limit, at     sign-off's po
               1.25 times peak power
 ============  ===================================================  =====================================
 
-The views of handoff-2 were written from the layouts of signoff-clean-2,
-the same files as those of top-signoff-4 and core-signoff-4. The SPEF files
-are sign-off's, which extracts once with the kit's nominal rules and applies
-each corner's resistance and capacitance factors when it times, so the three
-files of a level differ only in their headers. Each Liberty model lies
-within 5.4 ps of the routed block's own port timing at its corner (slow
-5.4 ps, typical 2.4 ps, fast 1.8 ps); the resets, which have no input delay,
-are not compared.
+The views of handoff-3 are written from the 1.2 layouts of eco-1, signed
+off in core-eco-signoff-1 and top-eco-signoff-1. The Liberty models are
+timed on the kit's standard-cell Liberty 0.1.4, and libraries.txt names that
+revision for all three. The layouts and the abstract stay on the flow
+platform's technology LEF, whose via rules viagen56 and viagen67 the DEFs
+cite, and libraries.txt names that file too. The abstract names layers but
+no via rule, so it reads with either copy of the technology LEF, and the
+hand-off reads it back with both, the platform's and the kit's
+(handoff-3).
+
+The SPEF files are sign-off's, which extracts once with the kit's nominal
+rules and applies each corner's resistance and capacitance factors when it
+times, so the three files of a level differ only in their headers. Each
+Liberty model lies within 5.4 ps of the routed block's own port timing at
+its corner (slow 5.4 ps, typical 2.4 ps, fast 1.9 ps, handoff-3). The
+resets, which have no input delay, are not compared.
 
 Pin order
 ---------
