@@ -131,8 +131,9 @@ keep-out and its 5 um guard there is no cell, no signal wire, no via and no
 supply shape below TopMetal2. On the 1.2 layout the floorplan check of
 own-checks-6 finds no cell and no supply shape below TopMetal2 in the
 keep-out, and routing obstructions on every layer from Metal1 to TopMetal1
-over it. The ECO's new signal wires were not searched for there, and the
-guard was not measured again. Metal1 to TopMetal1 are free for the fuse
+over it. No routed point of any signal net of the 1.2 DEF lies inside the
+keep-out (a search of the ECO's final DEF); the 5 um guard was not measured
+again. Metal1 to TopMetal1 are free for the fuse
 bank, and the abstract LEF leaves them free too (handoff-3).
 
 On TopMetal2 the block draws supply metal over about 33% of the keep-out's
