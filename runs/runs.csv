@@ -35,3 +35,5 @@ core-eco-signoff-1,3215232,ldpc_core,signoff,1.557,0.000,0.095,,0,678117,54.1,"w
 eco-013-1,43923c4,seashore_ldpc,signoff,2.831,0.000,0.110,,,,,"release 1.2 ECO layouts timed on the platform's Liberty 0.1.3 (--only timing, 8 checks passing at each level): core +1.578 / +0.116 ns as 1.1, top +2.831 / +0.110 ns (1.1: +2.834 / +0.099)"
 top-eco-signoff-1,3215232,seashore_ldpc,signoff,2.860,0.000,0.104,,0,434530,,"whole sign-off with --record of the release 1.2 top on the kit's Liberty 0.1.4: SIGNOFF PASS, 31 checks; 72 min, DRC with the extra rules 0 markers (ended at 72 min); frozen 6 of 6 against the 1.1 final DEF (1,440 cells added, 0 moved or resized, 3,016 nets rerouted); 200.7 mW; drop 0.881% VDD at u_core3; 21,513 placed cells; the core's run folder was emptied at 22:00 by an accidental run, after this run had read its verdict"
 own-checks-6,0dd994a,seashore_ldpc,signoff,1.557,0.000,0.058,,,,,"own checks on the release 1.2 layouts (core of core-eco-signoff-1, top of top-eco-signoff-1): all eight pass; flat timing on 0.1.4 setup +1.557 / hold +0.058 ns (shift, output hold of out_data[33]) and on 0.1.3 +1.578 / +0.110 ns; drop at 1.25x 1.134% VDD, 0.863% VSS over both levels; worst density 21.3%"
+signoff-clean-3,1579aed,seashore_ldpc,signoff,2.860,0.000,0.104,,0,434530,,"make signoff SIGNOFF_THREADS=14 SIGNOFF_FLAGS=--release from a clean checkout of release 1.2: 1.1 rebuilt (final DEFs equal to signoff-clean-2's), both ECOs applied and checked, core SIGNOFF PASS (31 checks, --release) and top SIGNOFF PASS (32, --release) on 0.1.4 with the frozen tables and record, 0.1.3 timing 8 of 8 at both levels, own checks 8 of 8, in 1 h 31 min; ECO DEFs equal to those of the whole runs"
+handoff-3,1579aed,seashore_ldpc,handoff,,,,,,,,"make handoff in the clean checkout of signoff-clean-3: every view written on the kit's Liberty 0.1.4 (libraries.txt) and read back, the abstract also with the kit's technology LEF; Liberty within 5.4/2.4/1.9 ps; the broken-view test caught 9 of 9"
