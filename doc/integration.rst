@@ -509,7 +509,8 @@ report        against 70% of the technology LEF's DC limit, at     sign-off's po
               1.25 times peak power
 ============  ===================================================  =====================================
 
-The views of handoff-3 are written from the 1.2 layouts of eco-1, signed
+The views of handoff-3 are written from the 1.2 layouts as signoff-clean-3
+rebuilt them in a clean checkout, whose DEFs equal those of eco-1, signed
 off in core-eco-signoff-1 and top-eco-signoff-1. The Liberty models are
 timed on the kit's standard-cell Liberty 0.1.4, and libraries.txt names that
 revision for all three. The layouts and the abstract stay on the flow
