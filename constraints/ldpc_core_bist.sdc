@@ -1,4 +1,6 @@
-set period 11.36
+# core_clk period: constraints/core_clk_period.tcl
+source [file join [file dirname [file normalize [info script]]] core_clk_period.tcl]
+set period $core_clk_period
 set port_budget [expr {0.5 * $period}]
 
 # CORE_CLK

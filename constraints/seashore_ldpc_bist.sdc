@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name core_clk -period 11.36 [get_ports core_clk]
+# core_clk period: constraints/core_clk_period.tcl
+source [file join [file dirname [file normalize [info script]]] core_clk_period.tcl]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 create_clock -name link_clk -period 16.0 [get_ports link_clk]
 create_clock -name tck -period 50.0 [get_ports tck]
 
@@ -65,13 +67,13 @@ set_false_path -hold -from [get_ports {core_rst_n link_rst_n trst_n}]
 # synchronizer, a Gray-coded FIFO pointer or a FIFO word that such a pointer
 # qualifies, so it is bounded by the faster clock's period and has no hold
 # check.
-set_max_delay -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk] 11.36
+set_max_delay -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk] $core_clk_period
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk] 11.36
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk] $core_clk_period
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
-set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk] 11.36
+set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk] $core_clk_period
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck] 11.36
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck] $core_clk_period
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 
 # The scan chain of the link_clk domain starts in a flop on the tck branch.

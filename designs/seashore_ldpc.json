@@ -43,8 +43,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 11.36,
-      "target_ns": 11.36
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "link_clk",
