@@ -11,6 +11,7 @@ import sys
 # TARGETS
 UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 2.0
+UTILIZATION_MOST_PCT = 52.5
 CORE_PIN_WINDOW_UM = 450.0
 KEEPOUT_SHARE_PCT = 6.0
 KEEPOUT_TOLERANCE_PCT = 0.1
@@ -296,9 +297,10 @@ def check_utilization(results, design, masters, held, start=None):
     if not held:
         return results.report("INFO", "utilization", f"{share:.1f}% (cells {cells:.0f} um2 and macros {macros:.0f} um2 over a core of {core:.0f} um2); "
                               "not held, since the cores and the die size of the plan set this level's outline")
-    results.check("utilization", abs(share - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                  f"{share:.1f}% {'at the floorplan ' if start else ''}(cells {cells:.0f} um2 and macros {macros:.0f} um2 "
-                  f"over a core of {core:.0f} um2; target {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE_PCT:g})")
+    least = UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT
+    results.check("utilization", least <= share <= UTILIZATION_MOST_PCT,
+                  f"{share:.2f}% {'at the floorplan ' if start else ''}(cells {cells:.0f} um2 and macros {macros:.0f} um2 "
+                  f"over a core of {core:.0f} um2; target {UTILIZATION_PCT:g}%, at least {least:g}% and at most {UTILIZATION_MOST_PCT:g}%)")
     if start:
         later, *_, unknown = utilization(design, masters)
         if not unknown:
@@ -624,6 +626,8 @@ def main():
             print("FLOORPLAN FAIL")
             return 1
         start.rows = [(x, y, count, rows, step_x or sites[site][0], sites[site][1]) for site, x, y, count, rows, step_x in start.rows]
+    if arguments.level == "ldpc_core":
+        results.report("INFO", "die", f"{design.die[2] - design.die[0]:,.2f} x {design.die[3] - design.die[1]:,.2f} um")
     check_utilization(results, design, masters, LEVELS[arguments.level]["utilization"], start)
     check_pins(results, design, arguments.level)
     check_macros(results, design, masters, arguments.level)

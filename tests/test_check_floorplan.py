@@ -1,6 +1,7 @@
 """Each floorplan and scan check passes on the good layouts and fails on its own bad one."""
 
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -34,6 +35,7 @@ def test_good_layout(level, layout):
 
 @pytest.mark.parametrize("level, layout, config, check", [
     ("ldpc_core", "core_utilization.def", None, "utilization"),
+    ("ldpc_core", "core_utilization_over.def", None, "utilization"),
     ("ldpc_core", "core_pin_south.def", None, "pins/side"),
     ("ldpc_core", "core_pin_window.def", None, "pins/window"),
     ("ldpc_core", "core_pin_layer.def", None, "layers/pins"),
@@ -79,3 +81,19 @@ def test_starting_utilization_from_the_floorplan():
     assert code == 1 and "utilization" in failed, text
     code, failed, text = run("ldpc_core", "core.def", floorplan="absent.def")
     assert code == 1 and "inputs" in failed, text
+
+
+def test_utilization_over_the_limit():
+    code, failed, text = run("ldpc_core", "core_utilization_over.def")
+    share = float(re.search(r"^FAIL  utilization: ([\d.]+)%", text, re.M)[1])
+    assert 52.5 < share < 54.0, text
+    assert code == 1 and failed == {"utilization"}, text
+    code, failed, text = run("ldpc_core", "core.def", floorplan="core_utilization_over.def")
+    assert code == 1 and failed == {"utilization"}, text
+
+
+def test_core_die_reported():
+    code, failed, text = run("ldpc_core", "core.def")
+    assert code == 0 and "INFO  die: 620.00 x 625.00 um" in text, text
+    code, failed, text = run("seashore_ldpc", "top.def")
+    assert "INFO  die" not in text, text
