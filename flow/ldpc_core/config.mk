@@ -26,10 +26,30 @@ export ADDITIONAL_TYP_LIBS = \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 export LOAD_ADDITIONAL_FILES = 0
+
+# TECHNOLOGY AND CELL LEF
+# The kit's, from release 1.3 on: floorplan and grid came out the same as
+# with the platform's copies but for the names of the TopVia rules
+# (doc/plan.rst, section Library revisions).
+KIT_CELL_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
+export TECH_LEF = $(KIT_CELL_LEF)/sg13g2_tech.lef
+export SC_LEF = $(KIT_CELL_LEF)/sg13g2_stdcell.lef
+
+# STANDARD CELLS
+# The kit's standard-cell Liberty, revision 0.1.4, in every step from
+# release 1.3 on (doc/plan.rst, section Release 1.3); the platform's copy is
+# revision 0.1.3.
+KIT_CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(KIT_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(KIT_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
 # FLOORPLAN
+# The die is fixed (floorplan.tcl); the netlist's starting utilization in it
+# is planned at 52% and may be at most 52.5%.
 export CORE_UTILIZATION = 52
+export CORE_UTILIZATION_MAX = 52.5
 export CORE_MARGIN = 10
 export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/ldpc_core/floorplan.tcl
 export MAKE_TRACKS = $(DESIGN_HOME)/ldpc_core/tracks.tcl

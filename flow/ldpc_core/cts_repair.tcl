@@ -103,25 +103,49 @@ proc remove_branch {buffers} {
 
 # EARLY SRAM CLOCKS
 # Hold into the SRAM inputs is worst at slow (about 1 ns of hold time), and
-# the SRAM reads bind the period, so each SRAM is clocked about 0.8 ns ahead
-# of the registers. Its two clock pins get a buffered branch of their own,
-# which leaves the tree at the net, from the SRAM's old leaf up to the root,
-# that brings the pins nearest that time at slow.
-set sram_lead 0.8
+# the SRAM reads bind the period, so each SRAM is clocked ahead of the
+# registers by the lead that its macro is given in sram_clock_lead.tcl. The
+# macros and their clock pins are found by query. The clock pins get a
+# buffered branch of their own, which leaves the tree at the net, from the
+# SRAM's old leaf up to the root, that brings them nearest that time at slow.
+source [file join $::env(DESIGN_HOME) ldpc_core sram_clock_lead.tcl]
 set branch_spacing [expr {600 * $dbu}]
 set branch_master [$db findMaster sg13g2_buf_8]
 set register_arrival [mean_clock_arrival core_clk slow]
-set target [expr {$register_arrival - $sram_lead}]
-utl::info FLW 931 [format "Registers' mean clock arrival at slow %.3f ns, SRAM target %.3f ns" $register_arrival $target]
+utl::info FLW 931 [format "Registers' mean clock arrival at slow %.3f ns" $register_arrival]
+
+# Clock pins of a macro, from its Liberty; the register clock first.
+proc macro_clock_pins {master} {
+  set register {}
+  set other {}
+  foreach lib_pin [get_lib_pins -quiet -of_objects [get_lib_cells -quiet */$master] -filter is_clock==1] {
+    if {[get_property $lib_pin is_register_clock]} {
+      lappend register [get_name $lib_pin]
+    } else {
+      lappend other [get_name $lib_pin]
+    }
+  }
+  concat [lsort -unique $register] [lsort -unique $other]
+}
 
 set srams [lsearch -all -inline -glob [lmap inst [$block getInsts] {
   expr {[$inst isBlock] ? [$inst getName] : ""}
 }] ?*]
 foreach name $srams {
   set inst [$block findInst $name]
-  set clock_pin [$inst findITerm A_CLK]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $sram_clock_lead $master]} {
+    utl::error FLW 933 "No clock lead for $name ($master) in sram_clock_lead.tcl"
+  }
+  set target [expr {$register_arrival - [dict get $sram_clock_lead $master]}]
+  set clock_pins [macro_clock_pins $master]
+  if {![llength $clock_pins]} {
+    utl::error FLW 934 "No clock pin found on $name ($master)"
+  }
+  set reference [lindex $clock_pins 0]
+  set clock_pin [$inst findITerm $reference]
   set leaf_net [$clock_pin getNet]
-  set before [clock_arrival $name/A_CLK slow]
+  set before [clock_arrival $name/$reference slow]
   set pin_xy [pin_location $clock_pin]
 
   set tree_nets {}
@@ -135,7 +159,7 @@ foreach name $srams {
     set net [[[$driver getInst] findITerm A] getNet]
   }
 
-  foreach pin {A_CLK A_BIST_CLK} {
+  foreach pin $clock_pins {
     [$inst findITerm $pin] disconnect
   }
   set best ""
@@ -143,29 +167,31 @@ foreach name $srams {
   foreach net $tree_nets {
     lassign [add_branch $block $branch_master [string map {. _} $name]_clock $net [nearest_pin $net {*}$pin_xy] $pin_xy \
       $branch_spacing] buffers sram_net
-    foreach pin {A_CLK A_BIST_CLK} {
+    foreach pin $clock_pins {
       [$inst findITerm $pin] connect $sram_net
     }
     estimate_parasitics -placement
-    set error [expr {abs([clock_arrival $name/A_CLK slow] - $target)}]
+    set error [expr {abs([clock_arrival $name/$reference slow] - $target)}]
     if {$error < $best_error} {
       set best $net
       set best_error $error
     }
-    foreach pin {A_CLK A_BIST_CLK} {
+    foreach pin $clock_pins {
       [$inst findITerm $pin] disconnect
     }
     remove_branch $buffers
   }
   lassign [add_branch $block $branch_master [string map {. _} $name]_clock $best [nearest_pin $best {*}$pin_xy] $pin_xy \
     $branch_spacing] buffers sram_net
-  foreach pin {A_CLK A_BIST_CLK} {
+  foreach pin $clock_pins {
     [$inst findITerm $pin] connect $sram_net
   }
   remove_unloaded_buffer $leaf_net
   estimate_parasitics -placement
-  utl::info FLW 932 [format "%s clock from %s over %d buffers: %.3f ns before, %.3f ns now at slow" \
-    $name [$best getName] [llength $buffers] $before [clock_arrival $name/A_CLK slow]]
+  set after [clock_arrival $name/$reference slow]
+  utl::info FLW 932 [format "%s (%s, pins %s) clock from %s over %d buffers: %.3f ns before, %.3f ns now at slow, lead %.3f ns (planned %s)" \
+    $name $master [join $clock_pins ,] [$best getName] [llength $buffers] $before $after \
+    [expr {$register_arrival - $after}] [dict get $sram_clock_lead $master]]
 }
 detailed_placement
 

@@ -14,6 +14,22 @@ export ADDITIONAL_FAST_LIBS = $(dir $(DESIGN_CONFIG))../../build/ldpc_core/abstr
                               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 export ADDITIONAL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
+# TECHNOLOGY AND CELL LEF
+# The kit's, from release 1.3 on: floorplan and grid came out the same as
+# with the platform's copies but for the names of the TopVia rules
+# (doc/plan.rst, section Library revisions).
+KIT_CELL_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
+export TECH_LEF = $(KIT_CELL_LEF)/sg13g2_tech.lef
+export SC_LEF = $(KIT_CELL_LEF)/sg13g2_stdcell.lef
+
+# STANDARD CELLS
+# The kit's standard-cell Liberty, revision 0.1.4, in every step from
+# release 1.3 on (doc/plan.rst, section Release 1.3).
+KIT_CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(KIT_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(KIT_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
 # CORNERS
 export CORNERS        = slow fast
 export LIB_FILES      = $(SLOW_LIB_FILES)

@@ -5,13 +5,14 @@ source [file join [file dirname [info script]] modes.tcl]
 
 # STAGING SRAM CLOCKS
 # The SRAMs' data input hold is worst at the slow corner, so their clock
-# pins are scheduled about 0.8 ns ahead of the core_clk registers there. They
+# pins are scheduled ahead of the core_clk registers there, by the lead that
+# sram_clock_lead.tcl gives their macro. They
 # join the tree net whose slow arrival comes nearest that time, with room
 # for two more loads and near by, and the choice is made again once from the
 # arrival that the pins then see.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set sram_lead 0.8
+set sram_lead [dict get $::sram_clock_lead $::sram_masters]
 set fanout_most 6
 
 proc slow_arrival {pin} {
@@ -111,7 +112,8 @@ set best {}
 foreach attempt {1 2 3} {
   lassign [best_candidate $candidates $target] net arrival distance
   hang_srams $net
-  set pin_arrival [slow_arrival [get_pins [[[lindex $::sram_clock_pins 0] getInst] getName]/A_CLK]]
+  set reference [lindex $::sram_clock_pins 0]
+  set pin_arrival [slow_arrival [get_pins [[$reference getInst] getName]/[[$reference getMTerm] getName]]]
   set lead [expr {$register_mean - $pin_arrival}]
   utl::info FLW 942 [format "SRAM clock on %s (driver at %.3f ns, %.0f um away): pins at %.3f ns, %.3f ns ahead of the registers' mean %.3f ns at slow" \
     [$net getName] $arrival $distance $pin_arrival $lead $register_mean]
