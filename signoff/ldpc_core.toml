@@ -2,10 +2,37 @@ include = "signoff/ldpc_core.limits.toml"
 design = "designs/ldpc_core.json"
 patience = 2
 
+# Release 1.3: the 100 MHz speed grade, laid out from the RTL on the kit's
+# standard-cell Liberty and LEF, revision 0.1.4, and signed off on them
+# (doc/plan.rst, section Release 1.3).
+[vars]
+cell_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+cell_lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef"
+
 [files]
 synth = "build/ldpc_core/synth/ldpc_core.v"
 def = "build/ldpc_core/ldpc_core_final.def"
 gds = "build/ldpc_core/ldpc_core_final.gds"
+
+[platform]
+lef = ["$cell_lef/sg13g2_tech.lef", "$cell_lef/sg13g2_stdcell.lef"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$cell_lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$cell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# The speed grade: core_clk at 100 MHz
+[[goal]]
+figure = "period_core_clk_ns"
+max = 10.0
 
 [[mode]]
 name = "func"
@@ -31,8 +58,8 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 [[timing.port]]
 name = ["*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 5.68]
-output_ns = [0.0, 5.68]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["*"]

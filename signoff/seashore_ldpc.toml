@@ -2,10 +2,35 @@ include = "signoff/seashore_ldpc.limits.toml"
 design = "designs/seashore_ldpc.json"
 patience = 8
 
+# Release 1.3: the 100 MHz speed grade, laid out from the RTL on the kit's
+# standard-cell Liberty and LEF, revision 0.1.4, and signed off on them,
+# with the core's views and sign-off run of the same revision
+# (doc/plan.rst, section Release 1.3).
+[vars]
+cell_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+cell_lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef"
+core_views = "build/ldpc_core/abstract"
+core_report = "build/signoff/ldpc_core/report.json"
+
 [files]
 synth = "build/seashore_ldpc/synth/seashore_ldpc.v"
 def = "build/seashore_ldpc/seashore_ldpc_final.def"
 gds = "build/seashore_ldpc/seashore_ldpc_final.gds"
+
+[platform]
+lef = ["$cell_lef/sg13g2_tech.lef", "$cell_lef/sg13g2_stdcell.lef"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$cell_lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$cell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [[mode]]
 name = "func"
@@ -19,11 +44,22 @@ sdc = ["constraints/seashore_ldpc_shift.sdc"]
 name = "bist"
 sdc = ["constraints/seashore_ldpc_bist.sdc"]
 
-# Release 1.1: the outline derived from a keep-out twice as tall as wide
+# The outline of release 1.1, derived from a keep-out twice as tall as wide
 # (doc/plan.rst, section Outline of release 1.1).
 [[goal]]
 figure = "die_area_um2"
 max = 19500000
+
+# The speed grade: core_clk at 100 MHz, and the bench's throughput at that
+# clock, 98.3 Mb/s scaled by 100/88 (doc/plan.rst, section Release 1.3).
+[[goal]]
+figure = "period_core_clk_ns"
+max = 10.0
+
+[[goal]]
+figure = "throughput_100mhz_16_lanes_mbps"
+value = "bench_throughput_mbps * 16 / bench_lanes"
+min = 111.7
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -36,9 +72,10 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 [[macro]]
 name = "ldpc_core"
-lef = "build/ldpc_core/abstract/ldpc_core.lef"
+lef = "$core_views/ldpc_core.lef"
 gds = "build/ldpc_core/ldpc_core_final.gds"
-lib = { slow = "build/ldpc_core/abstract/ldpc_core_slow.lib", typical = "build/ldpc_core/abstract/ldpc_core_typ.lib", fast = "build/ldpc_core/abstract/ldpc_core_fast.lib" }
+lib = { slow = "$core_views/ldpc_core_slow.lib", typical = "$core_views/ldpc_core_typ.lib", fast = "$core_views/ldpc_core_fast.lib" }
+report = "$core_report"
 
 [[crossing]]
 scheme = "other"
