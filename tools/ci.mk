@@ -22,7 +22,8 @@ ci: ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top
 
 # OWN TESTS
 ci-tests:
-	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_flow.py tests/test_own_checks.py model
+	python3 scripts/core_clk_period.py --check
+	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_flow.py tests/test_own_checks.py tests/test_core_clk_period.py model
 
 # SIGN-OFF ON THE SOURCES
 # Every configuration is read first, the ECO's too. Both levels run the same

@@ -24,8 +24,9 @@ CORE_GRT_ODB := $(CORE_DIR)/ldpc_core_grt.odb
 CORE_ROUTED_ODB := $(CORE_DIR)/ldpc_core_routed.odb
 CORE_FINAL_DEF := $(CORE_DIR)/ldpc_core_final.def
 CORE_FINAL_GDS := $(CORE_DIR)/ldpc_core_final.gds
+CORE_VIEWS_013 := $(CORE_DIR)/views_0.1.3
 
-CORE_FLOORPLAN_INPUTS := $(CORE_NETLIST) $(CORE_SDC) $(CORE_FLOW)/config.mk \
+CORE_FLOORPLAN_INPUTS := $(CORE_NETLIST) $(CORE_SDC) $(CORE_CLK_PERIOD_TCL) $(CORE_FLOW)/config.mk \
   $(addprefix $(CORE_FLOW)/,floorplan.tcl tracks.tcl fastroute.tcl scan_swap.tcl macros.tcl pins.tcl rows.tcl pdn.tcl)
 CORE_PLACE_INPUTS := $(CORE_DIR)/floorplan.key $(CORE_FLOW)/config.mk $(CORE_FLOW)/scan_stitch.tcl
 
@@ -38,7 +39,7 @@ CORE_ORFS = env SDC_TEST_PINS=free $(MAKE) --no-print-directory -C $(CORE_DIR) \
   POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_hold_eco.tcl) HOLD_MODES_TCL=$(abspath $(CORE_FLOW)/modes.tcl) \
   CORE_FUNC_SDC=$(abspath $(CORE_SDC)) CORE_SHIFT_SDC=$(abspath constraints/ldpc_core_shift.sdc)
 
-CORE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+CORE_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) \
   $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_,1024x64_c2_bm_bist.lef 2048x64_c2_bm_bist.lef 512x32_c2_bm_bist.lef)
 
 CORE_LAYPNR = $(LAYPNR) -no_splash -threads $(CORE_THREADS) -exit
@@ -53,7 +54,7 @@ define core_key
 endef
 
 .PHONY: core-synth core-floorplan core-place core-report core-ir core-image core-abstract core-clean FORCE
-.PHONY: core-cts core-grt core-route core-final core-route-report core-route-image
+.PHONY: core-cts core-grt core-route core-final core-route-report core-route-image core-views-013
 
 core-synth: $(CORE_NETLIST)
 core-floorplan: $(CORE_FLOORPLAN_DEF)
@@ -62,6 +63,7 @@ core-report: $(CORE_DIR)/reports/place_timing.rpt
 core-ir: $(CORE_DIR)/reports/place_ir.rpt
 core-image: $(CORE_DIR)/ldpc_core_placed.png
 core-abstract: $(CORE_DIR)/abstract/ldpc_core.lef
+core-views-013: $(CORE_VIEWS_013)/ldpc_core.lef
 core-cts: $(CORE_CTS_ODB)
 core-grt: $(CORE_GRT_ODB)
 core-route: $(CORE_ROUTED_ODB)
@@ -71,7 +73,7 @@ core-route-image: $(CORE_DIR)/ldpc_core_routed.png
 
 # SYNTHESIS
 $(CORE_DIR)/synth.key: FORCE
-	$(call core_key,$(CORE_RTL_FILES) tools/core_synth.tcl $(CORE_SDC),$(CORE_RTL_FILES))
+	$(call core_key,$(CORE_RTL_FILES) tools/core_synth.tcl $(CORE_SDC) $(CORE_CLK_PERIOD_TCL),$(CORE_RTL_FILES))
 
 $(CORE_NETLIST): $(CORE_DIR)/synth.key
 	@mkdir -p $(@D)
@@ -90,6 +92,7 @@ $(CORE_FLOORPLAN_DEF): $(CORE_DIR)/floorplan.key
 	mkdir -p $(CORE_RESULTS)
 	cp $(CORE_NETLIST) $(CORE_RESULTS)/1_2_yosys.v
 	cp $(CORE_SDC) $(CORE_RESULTS)/1_2_yosys.sdc
+	$(call sdc_period,$(CORE_RESULTS))
 	$(CORE_ORFS) do-1_synth do-floorplan
 	cp $(CORE_RESULTS)/2_floorplan.odb $(CORE_DIR)/ldpc_core_floorplan.odb
 	env LAYOUT_ODB=$(CORE_DIR)/ldpc_core_floorplan.odb LAYOUT_DEF=$@ $(CORE_LAYPNR) $(CORE_FLOW)/write_def.tcl
@@ -107,7 +110,7 @@ $(CORE_PLACED_DEF): $(CORE_DIR)/place.key $(CORE_FLOORPLAN_DEF)
 # CLOCK TREE
 # The tree, the early SRAM clocks, and setup and hold repair at both corners.
 $(CORE_DIR)/cts.key: $(CORE_DIR)/place.key FORCE
-	$(call core_key,$(CORE_DIR)/place.key $(CORE_FLOW)/cts_repair.tcl,)
+	$(call core_key,$(CORE_DIR)/place.key $(CORE_FLOW)/cts_repair.tcl $(CORE_FLOW)/sram_clock_lead.tcl,)
 
 $(CORE_CTS_ODB): $(CORE_DIR)/cts.key $(CORE_PLACED_DEF)
 	$(CORE_ORFS) do-cts
@@ -191,15 +194,33 @@ $(CORE_DIR)/ldpc_core_routed.png: $(CORE_FINAL_DEF) $(CORE_FLOW)/image.tcl
 # PARTITION VIEWS
 # From the routed core, with extracted parasitics. The test pins stay free,
 # so the views also carry the scan arcs that the top times in shift.
-$(CORE_DIR)/abstract/ldpc_core.lef: $(CORE_FINAL_GDS) $(CORE_FLOW)/abstract.tcl $(CORE_SDC)
+$(CORE_DIR)/abstract/ldpc_core.lef: $(CORE_FINAL_GDS) $(CORE_FLOW)/abstract.tcl $(CORE_SDC) $(CORE_CLK_PERIOD_TCL)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(CORE_SDC) > $(@D)/ldpc_core_views.sdc
+	$(call sdc_period,$(@D))
 	for corner in slow fast typ; do \
 	  $(CORE_ORFS) run RUN_SCRIPT=$(abspath $(CORE_FLOW)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_SOURCE=6_final ABSTRACT_SDC=$(abspath $(@D))/ldpc_core_views.sdc \
 	    ABSTRACT_DIR=$(abspath $(@D)) > $(abspath $(@D))/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(@D)/abstract_$$corner.log; exit 1; }; \
 	done
+
+# The same views on the platform's standard-cell Liberty, revision 0.1.3,
+# for the top's timing on that revision. The abstract must equal the one of
+# record.
+$(CORE_VIEWS_013)/ldpc_core.lef: $(CORE_DIR)/abstract/ldpc_core.lef
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(CORE_SDC) > $(@D)/ldpc_core_views.sdc
+	$(call sdc_period,$(@D))
+	for corner in slow fast typ; do \
+	  $(CORE_ORFS) $(call eco_libs,0.1.3) run RUN_SCRIPT=$(abspath $(CORE_FLOW)/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_0.1.3_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final \
+	    ABSTRACT_SDC=$(abspath $(@D))/ldpc_core_views.sdc ABSTRACT_DIR=$(abspath $(@D)) \
+	    > $(abspath $(@D))/abstract_$$corner.log 2>&1 \
+	    || { tail -30 $(@D)/abstract_$$corner.log; exit 1; }; \
+	done
+	grep -h '^read_liberty .*stdcell' $(@D)/abstract_*.log
+	cmp $@ $(CORE_DIR)/abstract/ldpc_core.lef || { echo "the views of revision 0.1.3 have another abstract"; exit 1; }
 
 core-clean:
 	rm -rf $(CORE_DIR)

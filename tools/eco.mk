@@ -75,6 +75,7 @@ $(ECO_CORE_FINAL_GDS): $(ECO_CORE_DIR)/eco.key
 	cp $(CORE_RESULTS)/6_final.odb $(ECO_CORE_RESULTS)/eco_start.odb
 	cp $(CORE_RESULTS)/6_final.sdc $(ECO_CORE_RESULTS)/eco_start.sdc
 	cp $(CORE_RESULTS)/5_route.sdc $(CORE_RESULTS)/1_2_yosys.v $(CORE_RESULTS)/1_2_yosys.sdc $(ECO_CORE_RESULTS)/
+	$(call sdc_period,$(ECO_CORE_RESULTS))
 	$(ECO_CORE_ORFS) $(call eco_libs,0.1.4) run RUN_SCRIPT=$(abspath eco/hold_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_START_ODB=eco_start.odb ECO_START_SDC=eco_start.sdc > $(ECO_CORE_DIR)/eco.log 2>&1 \
 	  || { tail -30 $(ECO_CORE_DIR)/eco.log; exit 1; }
@@ -93,6 +94,7 @@ $(ECO_CORE_DIR)/views.done: $(ECO_CORE_FINAL_GDS) $(CORE_FLOW)/abstract.tcl $(CO
 	for revision in $(ECO_REVISIONS); do \
 	  mkdir -p $(ECO_CORE_DIR)/views_$$revision; \
 	  grep -v '^set_driving_cell' $(CORE_SDC) > $(ECO_CORE_DIR)/views_$$revision/ldpc_core_views.sdc; \
+	  $(call sdc_period,$(ECO_CORE_DIR)/views_$$revision); \
 	done
 	$(foreach revision,$(ECO_REVISIONS),for corner in slow fast typ; do \
 	  $(ECO_CORE_ORFS) $(call eco_libs,$(revision)) run RUN_SCRIPT=$(abspath $(CORE_FLOW)/abstract.tcl) \
@@ -122,7 +124,9 @@ $(ECO_TOP_FINAL_GDS): $(ECO_TOP_DIR)/eco.key
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/eco_start.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO_TOP_RESULTS)/
+	$(call sdc_period,$(ECO_TOP_RESULTS))
 	cp $(TOP_FLOW_SDC) $(ECO_TOP_DIR)/
+	$(call sdc_period,$(ECO_TOP_DIR))
 	$(ECO_TOP_ORFS) $(call eco_libs,0.1.4) $(call eco_top_views,0.1.4) run RUN_SCRIPT=$(abspath eco/hold_eco.tcl) \
 	  RUN_LOG_NAME_STEM=5_4_eco ECO_START_ODB=eco_start.odb ECO_START_SDC=eco_start.sdc \
 	  > $(abspath $(ECO_TOP_DIR))/eco.log 2>&1 || { tail -30 $(ECO_TOP_DIR)/eco.log; exit 1; }

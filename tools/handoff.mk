@@ -11,22 +11,22 @@ HANDOFF_FLOW := flow/seashore_ldpc
 
 # The inputs are named by absolute path, so that make never reaches the
 # layout's own rules through them: the hand-off reads the final databases as
-# they are and fails where one is missing. Release 1.2 hands on the ECO
-# layouts; the 1.1 ones are named on the command line.
-HANDOFF_TOP_ODB ?= $(abspath $(ECO_TOP_RESULTS)/6_final.odb)
-HANDOFF_TOP_DEF ?= $(abspath $(ECO_TOP_DIR)/seashore_ldpc_final.def)
-HANDOFF_TOP_GDS ?= $(abspath $(ECO_TOP_FINAL_GDS))
-HANDOFF_CORE_ODB ?= $(abspath $(ECO_CORE_RESULTS)/6_final.odb)
-HANDOFF_CORE_DEF ?= $(abspath $(ECO_CORE_DIR)/ldpc_core_final.def)
-HANDOFF_CORE_VIEWS ?= $(abspath $(ECO_CORE_DIR)/views_0.1.4)
-HANDOFF_TOP_SIGNOFF ?= build/signoff/seashore_ldpc_eco
-HANDOFF_CORE_SIGNOFF ?= build/signoff/ldpc_core_eco
+# they are and fails where one is missing. Release 1.3 hands on the flow's
+# final layouts.
+HANDOFF_TOP_ODB ?= $(abspath $(TOP_RESULTS)/6_final.odb)
+HANDOFF_TOP_DEF ?= $(abspath $(TOP_FINAL_DEF))
+HANDOFF_TOP_GDS ?= $(abspath $(TOP_FINAL_GDS))
+HANDOFF_CORE_ODB ?= $(abspath $(CORE_RESULTS)/6_final.odb)
+HANDOFF_CORE_DEF ?= $(abspath $(CORE_FINAL_DEF))
+HANDOFF_CORE_VIEWS ?= $(abspath $(CORE_DIR)/abstract)
+HANDOFF_TOP_SIGNOFF ?= build/signoff/seashore_ldpc
+HANDOFF_CORE_SIGNOFF ?= build/signoff/ldpc_core
 
 # EXTRACTION AND LIBRARY CORNERS
 # The parasitics are the sign-off runs' own, one file for each extraction
 # corner. The cells' Liberty is the revision of record (HANDOFF_REVISION),
-# the kit's 0.1.4 for 1.2; the technology LEF is the platform's, which the
-# layouts were routed with.
+# the kit's 0.1.4; the technology LEF is the kit's, which the layouts were
+# routed with from release 1.3 on.
 HANDOFF_REVISION ?= 0.1.4
 HANDOFF_RC_slow := slow_1p08V_125C
 HANDOFF_RC_typ := typ_1p20V_25C
@@ -34,8 +34,7 @@ HANDOFF_RC_fast := fast_1p32V_m40C
 HANDOFF_SRAM_slow := slow_1p08V_125C
 HANDOFF_SRAM_typ := typ_1p20V_25C
 HANDOFF_SRAM_fast := fast_1p32V_m55C
-HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-HANDOFF_TECH_LEF = $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef
+HANDOFF_TECH_LEF = $(KIT_TECH_LEF)
 HANDOFF_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # $(1): corner, $(2): SRAM sizes
 handoff_libs = $(call eco_cells,$(HANDOFF_REVISION))/sg13g2_stdcell_$(HANDOFF_RC_$(1)).lib \
@@ -54,7 +53,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,seashore_ldpc.gds seashore_ldpc.lef
   $(HANDOFF_TOP_SPEFS) $(HANDOFF_CORE_SPEFS)
 HANDOFF_READBACKS := $(addprefix $(HANDOFF_WORK)/,$(foreach corner,$(HANDOFF_CORNERS),readback_model_$(corner).log \
   readback_spef_seashore_ldpc_$(corner).log readback_spef_ldpc_core_$(corner).log) \
-  $(foreach mode,$(HANDOFF_MODES),readback_sdc_$(mode).log) readback_kit_lef.log)
+  $(foreach mode,$(HANDOFF_MODES),readback_sdc_$(mode).log) readback_platform_lef.log)
 
 # The flow scripts' environment for sessions on the final database. The
 # typical corner is named here, since the layout flow times only slow and
@@ -91,6 +90,7 @@ $(HANDOFF_DIR)/seashore_ldpc.gds: $(HANDOFF_TOP_GDS) scripts/handoff_views.py
 $(HANDOFF_WORK)/views.sdc: constraints/seashore_ldpc_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
+	$(call sdc_period,$(@D))
 
 $(HANDOFF_DIR)/seashore_ldpc_%.lib: $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_SPEFS) $(HANDOFF_WORK)/views.sdc \
   $(HANDOFF_FLOW)/handoff_views.tcl $(HANDOFF_FLOW)/handoff_ports.tcl
@@ -119,8 +119,10 @@ $(HANDOFF_DIR)/libraries.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)
 	  echo "seashore_ldpc_$$corner.lib: standard cells $$(basename $$file), revision $$revision"; \
 	done > $@.tmp
 	echo "ldpc_core views: $(HANDOFF_CORE_VIEWS)" >> $@.tmp
-	for rule in viagen56 viagen67; do grep -qi "^VIARULE $$rule " $(HANDOFF_TECH_LEF) || { echo "no via rule $$rule"; exit 1; }; done
-	echo "technology LEF: $(HANDOFF_TECH_LEF), the flow platform's, with the via rules viagen56 and viagen67 that the DEFs cite" >> $@.tmp
+	for rule in $$(sed -n 's/.* + VIARULE \([^ ]*\) .*/\1/p' $(HANDOFF_TOP_DEF) $(HANDOFF_CORE_DEF) | sort -u); do \
+	  grep -qi "^VIARULE $$rule " $(HANDOFF_TECH_LEF) || { echo "no via rule $$rule in $(HANDOFF_TECH_LEF)"; exit 1; }; \
+	done
+	echo "technology LEF: $(HANDOFF_TECH_LEF), the kit's, with every via rule that the DEFs cite" >> $@.tmp
 	cat $@.tmp
 	mv $@.tmp $@
 
@@ -251,14 +253,14 @@ $(HANDOFF_WORK)/readback_model_%.log: $(HANDOFF_DIR)/seashore_ldpc.lef $(HANDOFF
 	@$(call handoff_model_readback,$(HANDOFF_DIR)/seashore_ldpc.lef,$(HANDOFF_DIR)/seashore_ldpc_$*.lib,$*,$@.tmp,$(HANDOFF_WORK)/model_ports_$*.txt)
 	mv $@.tmp $@
 
-# The abstract names layers only, so a chip on the kit's own technology LEF
-# reads it too.
-HANDOFF_KIT_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The abstract names layers only, so a chip on the flow platform's copy of
+# the technology LEF reads it too.
+HANDOFF_PLATFORM_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-$(HANDOFF_WORK)/readback_kit_lef.log: $(HANDOFF_DIR)/seashore_ldpc.lef $(HANDOFF_DIR)/seashore_ldpc_slow.lib \
+$(HANDOFF_WORK)/readback_platform_lef.log: $(HANDOFF_DIR)/seashore_ldpc.lef $(HANDOFF_DIR)/seashore_ldpc_slow.lib \
   $(HANDOFF_WORK)/seashore_ldpc_wrapper.v $(HANDOFF_FLOW)/handoff_readback_model.tcl
 	@echo "read-back $(@F:.log=)"
-	@$(call handoff_model_readback,$(HANDOFF_DIR)/seashore_ldpc.lef,$(HANDOFF_DIR)/seashore_ldpc_slow.lib,slow,$@.tmp,$(HANDOFF_WORK)/model_ports_kit_lef.txt,$(HANDOFF_KIT_TECH_LEF))
+	@$(call handoff_model_readback,$(HANDOFF_DIR)/seashore_ldpc.lef,$(HANDOFF_DIR)/seashore_ldpc_slow.lib,slow,$@.tmp,$(HANDOFF_WORK)/model_ports_platform_lef.txt,$(HANDOFF_PLATFORM_TECH_LEF))
 	mv $@.tmp $@
 
 $(HANDOFF_WORK)/readback_spef_seashore_ldpc_%.log: $(HANDOFF_DIR)/seashore_ldpc.v $(HANDOFF_TOP_SPEFS) \

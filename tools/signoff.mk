@@ -8,21 +8,19 @@ OWN_TIMEOUT ?= 3600
 OWN_MODES := func shift bist
 OWN_CORNERS := slow fast
 
-# Release 1.2 is signed off on the ECO layouts, with the kit's standard-cell
-# Liberty (0.1.4) of record and the platform's (0.1.3) for timing. The 1.1
-# configurations stay runnable on the 1.1 layouts.
-SIGNOFF_CORE_RUN ?= $(SIGNOFF_DIR)/ldpc_core_eco
-SIGNOFF_TOP_RUN ?= $(SIGNOFF_DIR)/seashore_ldpc_eco
-SIGNOFF_CORE_OLD_RUN ?= $(SIGNOFF_DIR)/ldpc_core_eco_013
-SIGNOFF_TOP_OLD_RUN ?= $(SIGNOFF_DIR)/seashore_ldpc_eco_013
+# Release 1.3 is laid out and signed off on the kit's standard-cell Liberty
+# and LEF (0.1.4), and timed on the platform's Liberty (0.1.3) as well.
+SIGNOFF_CORE_RUN ?= $(SIGNOFF_DIR)/ldpc_core
+SIGNOFF_TOP_RUN ?= $(SIGNOFF_DIR)/seashore_ldpc
+SIGNOFF_CORE_OLD_RUN ?= $(SIGNOFF_DIR)/ldpc_core_013
+SIGNOFF_TOP_OLD_RUN ?= $(SIGNOFF_DIR)/seashore_ldpc_013
 
 OWN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-OWN_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 OWN_SRAMS := 1024x64 2048x64 512x32
-OWN_LEFS = $(OWN_PLATFORM)/lef/sg13g2_tech.lef $(OWN_PLATFORM)/lef/sg13g2_stdcell.lef \
+OWN_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) \
   $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
-# The core's views of the revision of record; $(CORE_DIR)/abstract for 1.1.
-OWN_CORE_VIEWS ?= $(ECO_CORE_DIR)/views_0.1.4
+# The core's views of the revision of record.
+OWN_CORE_VIEWS ?= $(CORE_DIR)/abstract
 OWN_TOP_LEFS ?= $(OWN_LEFS) $(OWN_CORE_VIEWS)/ldpc_core.lef
 
 # Flat timing runs on each revision of the standard cells' Liberty, the
@@ -58,24 +56,23 @@ own_verdict = grep -q '^$(2) PASS' $(1) && echo "$(2) PASS" || { echo "$(2) FAIL
   own-current-density own-tm2 own-clock-slew own-floorplan own-checks-test
 
 # WHOLE SIGN-OFF
-# Both levels of 1.1 are built to GDS, then the ECOs, core first. Each
-# sign-off run goes alone, with its own output folder: the whole run of
-# record on 0.1.4 and a timing run on 0.1.3 at each level. Every step runs,
-# and make fails at the end if any of them failed.
+# Both levels are built from the RTL to GDS, core first, with the core's
+# views on each Liberty revision. Each sign-off run goes alone, with its own
+# output folder: the whole run of record on 0.1.4 and a timing run on 0.1.3
+# at each level. Every step runs, and make fails at the end if any of them
+# failed.
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory core-clean top-clean eco-clean; \
-	$(MAKE) --no-print-directory core-final || failed="$$failed core-build"; \
+	$(MAKE) --no-print-directory core-clean top-clean; \
+	$(MAKE) --no-print-directory core-final core-abstract core-views-013 || failed="$$failed core-build"; \
 	$(MAKE) --no-print-directory top-gds || failed="$$failed top-build"; \
-	$(MAKE) --no-print-directory core-eco core-eco-views core-eco-check || failed="$$failed core-eco"; \
-	signoff run signoff/ldpc_core_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_RUN) \
+	signoff run signoff/ldpc_core.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_RUN) \
 	  || failed="$$failed core-signoff"; \
-	signoff run signoff/ldpc_core_eco_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_OLD_RUN) \
+	signoff run signoff/ldpc_core_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_OLD_RUN) \
 	  || failed="$$failed core-timing-0.1.3"; \
-	$(MAKE) --no-print-directory top-eco top-eco-check || failed="$$failed top-eco"; \
-	signoff run signoff/seashore_ldpc_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_RUN) \
+	signoff run signoff/seashore_ldpc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_RUN) \
 	  || failed="$$failed top-signoff"; \
-	signoff run signoff/seashore_ldpc_eco_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_OLD_RUN) \
+	signoff run signoff/seashore_ldpc_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_OLD_RUN) \
 	  || failed="$$failed top-timing-0.1.3"; \
 	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \

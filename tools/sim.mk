@@ -3,7 +3,7 @@
 PDK_ROOT     ?= /opt/pdk
 BENCH_BUILD  ?= build/bench
 BENCH_SEED   ?= 1
-BENCH_PERIOD ?= 11.36
+BENCH_PERIOD ?= $(CORE_CLK_PERIOD)
 BENCH_RUNS   ?= workload reveal config reset_core reset_link reset_sweep tap
 BENCH_RUN    ?= workload
 

@@ -48,11 +48,11 @@ TOP_ROUTED_DEF := $(TOP_DIR)/seashore_ldpc_routed.def
 TOP_FINAL_DEF := $(TOP_DIR)/seashore_ldpc_final.def
 TOP_FINAL_GDS := $(TOP_DIR)/seashore_ldpc_final.gds
 
-TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_VIEW) tools/top.mk $(TOP_FLOW)/config.mk $(TOP_CORE_FILES) \
+TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(CORE_CLK_PERIOD_TCL) $(TOP_FLOW_VIEW) tools/top.mk $(TOP_FLOW)/config.mk $(TOP_CORE_FILES) \
   $(addprefix $(TOP_FLOW)/,floorplan.tcl tracks.tcl fastroute.tcl macros.tcl keepout.tcl rows.tcl pdn.tcl taps.tcl \
     tm2_check.tcl scan_swap.tcl clock_roots.tcl)
 TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.key $(addprefix $(TOP_FLOW)/,pins.tcl regions.tcl scan_stitch.tcl)
-TOP_CTS_INPUTS := $(TOP_DIR)/place.key $(TOP_SHIFT_SDC) $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl modes.tcl)
+TOP_CTS_INPUTS := $(TOP_DIR)/place.key $(TOP_SHIFT_SDC) $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl modes.tcl sram_clock_lead.tcl)
 TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.key $(addprefix $(TOP_FLOW)/,grt_prepare.tcl antenna.tcl modes.tcl) tools/routed_hold_eco.tcl
 
 # Up to placement the stages read the constraints with test_mode and scan_en
@@ -97,11 +97,12 @@ top-route-image: $(TOP_DIR)/seashore_ldpc_routed.png
 
 # SYNTHESIS
 $(TOP_DIR)/synth.key: $(TOP_CORE_BUILD) FORCE
-	$(call top_key,$(TOP_RTL_FILES) tools/top_synth.tcl $(TOP_SDC) $(TOP_FLOW_VIEW) $(TOP_CORE_DIR)/ldpc_core_slow.lib,)
+	$(call top_key,$(TOP_RTL_FILES) tools/top_synth.tcl $(TOP_SDC) $(CORE_CLK_PERIOD_TCL) $(TOP_FLOW_VIEW) $(TOP_CORE_DIR)/ldpc_core_slow.lib,)
 
-$(TOP_FLOW_SDC): $(TOP_SDC) $(TOP_FLOW_VIEW)
+$(TOP_FLOW_SDC): $(TOP_SDC) $(TOP_FLOW_VIEW) $(CORE_CLK_PERIOD_TCL)
 	@mkdir -p $(@D)
-	cat $^ > $@
+	cat $(TOP_SDC) $(TOP_FLOW_VIEW) > $@
+	$(call sdc_period,$(@D))
 
 $(TOP_NETLIST): $(TOP_DIR)/synth.key $(TOP_FLOW_SDC)
 	@mkdir -p $(@D)
@@ -121,6 +122,7 @@ $(TOP_FLOORPLAN_DEF): $(TOP_DIR)/floorplan.key
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call sdc_period,$(TOP_RESULTS))
 	$(TOP_ORFS) do-1_synth do-floorplan
 	env LAYOUT_ODB=$(TOP_RESULTS)/2_floorplan.odb $(TOP_LAYPNR) $(TOP_FLOW)/tm2_check.tcl > $(TOP_DIR)/tm2_check.log 2>&1 \
 	  || { grep -E '^TM2' $(TOP_DIR)/tm2_check.log | tail -20; exit 1; }
