@@ -3,6 +3,6 @@
 # clocked, in ns, by macro (doc/plan.rst, section Release 1.3).
 set sram_clock_lead {
   RM_IHPSG13_1P_512x32_c2_bm_bist  0.8
-  RM_IHPSG13_1P_1024x64_c2_bm_bist 0.8
-  RM_IHPSG13_1P_2048x64_c2_bm_bist 0.8
+  RM_IHPSG13_1P_1024x64_c2_bm_bist 0.9
+  RM_IHPSG13_1P_2048x64_c2_bm_bist 0.95
 }
