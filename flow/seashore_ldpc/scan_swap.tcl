@@ -10,11 +10,12 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
-# The RTL ties each core's scan_en low until the chains exist.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ldpc_core"} {
-    continue
-  }
+# The RTL ties each core's scan_en low until the chains exist. The cores are
+# listed first, since a tie cell that goes may come later in the list.
+set cores [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "ldpc_core" ? $inst : ""}
+}] {}]
+foreach inst $cores {
   set pin [$inst findITerm scan_en]
   set old_net [$pin getNet]
   $pin disconnect
