@@ -2,6 +2,9 @@
 
 module reset_outputs_tb;
 
+  // core_clk's period in ns, from the make variable of the period file
+  parameter real CORE_PERIOD_NS = 10.0;
+
   logic        core_clk = 1'b0;
   logic        link_clk = 1'b0;
   logic        tck = 1'b0;
@@ -51,7 +54,7 @@ module reset_outputs_tb;
   );
 
   // CLOCKS
-  always #5.68 core_clk = ~core_clk;
+  always #(CORE_PERIOD_NS / 2) core_clk = ~core_clk;
   always #8.0 link_clk = ~link_clk;
   always #25.0 tck = ~tck;
 
