@@ -76,7 +76,7 @@ Clocks and modes
      - period
      - domain
    * - core_clk
-     - 11.36 ns (88 MHz)
+     - 10.0 ns (100 MHz) from release 1.3, 11.36 ns (88 MHz) in 1.1 and 1.2
      - cores, parser, staging, dispatcher, controller, arbiter, BIST
    * - link_clk
      - 16 ns (62.5 MHz)
@@ -86,7 +86,9 @@ Clocks and modes
      - TAP; every flop in scan shift
 
 The three clocks are asynchronous. Every crossing goes through a two-flop
-synchronizer or an asynchronous FIFO with Gray pointers.
+synchronizer or an asynchronous FIFO with Gray pointers. core_clk's period
+is set in one file, constraints/core_clk_period.tcl, which the func and
+bist constraints of both levels source.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +112,12 @@ top, one for each top clock domain. Each chain starts and ends in a top-level
 flop near the west edge on the TAP's tck branch, with lockup latches into the
 muxed trees, so the test pins' registers stay inside the port-skew window.
 
-SRAM clock pins are scheduled about 0.8 ns ahead of their registers at the
-slow corner. The data input hold of these macros is worst at the slow corner
-(1.03 ns against 0.40 ns at the fast one), and the early clock also gives the
-read path its margin.
+SRAM clock pins are scheduled ahead of their registers at the slow corner.
+The data input hold of these macros is worst at the slow corner (1.03 ns
+against 0.40 ns at the fast one), and the early clock also gives the read
+path its margin. In 1.1 and 1.2 every SRAM led by about 0.8 ns. From 1.3
+the lead is set by macro type: 0.95 ns for the 2048x64, 0.9 ns for the
+1024x64 and 0.8 ns for the 512x32 (section SRAM clock leads).
 
 Throughput
 ----------
@@ -127,11 +131,12 @@ any legal table is 3,072 + sum over layers of (2d + 9) = 3,072 + 128 + 54 =
 3,254 cycles. The hard cap is 3,300, enforced by the watchdog.
 
 About 98 Mb/s is 36,864 bits (four frames) every 33,000 cycles at 88 MHz,
-that is 98.3 Mb/s. Load and unload cannot hide behind decoding, because two
-frames need 1,152 posterior words of 1,024. A frame's ten iterations plus
-about 1,200 cycles of load and unload must then fit 33,000 cycles, so the
-workload's iterations must average at most about 3,180 cycles, or 108 stall
-cycles. The code table orders each layer's edges to stay under that.
+that is 98.3 Mb/s. At the 100 MHz of release 1.3 the same cycles give
+111.7 Mb/s, which is that release's goal. Load and unload cannot hide
+behind decoding, because two frames need 1,152 posterior words of 1,024. A
+frame's ten iterations plus about 1,200 cycles of load and unload must then
+fit 33,000 cycles, so the workload's iterations must average at most about
+3,180 cycles, or 108 stall cycles. The code table orders each layer's edges to stay under that.
 
 Floorplan
 ---------
@@ -424,6 +429,31 @@ adds hold buffers on the routed 1.1 databases only (section Release 1.2):
      - 1,440 hold buffers and one antenna diode
      - none
 
+Release 1.3 synthesizes the frozen RTL again, at 10.0 ns on the kit's
+Liberty 0.1.4, and lays both levels out afresh in the 1.1 outlines (section
+Release 1.3). The core's die is set by its floorplan script rather than
+from the netlist, so the netlist must fit it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core area
+     - starting utilization
+   * - ldpc_core
+     - 1,725.44 x 1,950.48 um (3,365,436 um2), fixed
+     - 1,704.96 x 1,927.80 um (3,286,822 um2)
+     - 52% planned, at most 52.5%, that is at most 626,335 um2 of cells
+       beside the 1,099,246 um2 of SRAMs (1.1: 609,638 um2)
+   * - seashore_ldpc
+     - 4,415.20 x 4,405.42 um (19,450,810 um2), as 1.1
+     - 4,214.88 x 4,203.36 um (17,716,658 um2), as 1.1
+     - the band stays at its 80-row floor while the top's cells stay
+       under about 397,400 um2 at 45% (1.1: 365,554 um2)
+
+The first floorplan run of each 1.3 netlist gives its measured figure.
+
 Release 1.2
 -----------
 
@@ -532,6 +562,17 @@ layers, not via rules, and make handoff reads it back with each copy of the
 technology LEF. The hand-off states both revisions: timing views on the
 kit's Liberty 0.1.4, abstract and layouts on the platform's technology LEF.
 
+From release 1.3 both levels are laid out with the kit's technology and
+cell LEF. We built the 1.3 core's floorplan both ways from the same
+netlist. The two DEFs were identical, with the same 27,715 components, 96
+pins, grid and special nets, except that two via definitions name the rule
+``viaTop1Array`` on the kit's LEF where the platform's copy gives
+``viagen56``. Detailed routing on the kit's LEF ended with 0 violations at
+both levels. The global route overflow of both levels is given in the run
+record runs/outline-13-1.rst. The 1.3 sign-off configurations name the
+kit's LEF under [platform]. The 1.1 and 1.2 layouts stay on the platform's
+copy, because their DEFs name ``viagen56`` and ``viagen67``.
+
 Cause of the hold change
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -627,7 +668,7 @@ The ECO script (eco/hold_eco.tcl) runs at each level in the same steps:
   at sign-off.
 - Fail unless every start cell is still there, on its master, place and
   orientation. Give each start cell its 1.1 placement status back, lay fill
-  again under the prefix ECO_FILLER_, connect supplies and check placement.
+  again under the prefix ``ECO_FILLER_``, connect supplies and check placement.
 - Write the database; the flow's final step writes the DEF, netlist and
   parasitics, and its GDS step merges the GDS.
 - Check the result (eco/eco_check.tcl, scripts/eco_compare.py). The start
@@ -713,6 +754,432 @@ checks, and fails where any of them fails. Flat timing runs on both
 revisions in func, shift and bist at slow and fast, 0.1.4 of record. The
 1.1 configurations stay runnable on the 1.1 layouts.
 
+Release 1.3
+-----------
+
+Release 1.3 is a faster speed grade of the same frozen RTL. core_clk runs
+at 10.0 ns (100 MHz), where releases 1.1 and 1.2 ran at 11.36 ns, and both
+levels are laid out afresh from the RTL with the kit's standard-cell Liberty
+0.1.4 in every step: synthesis, every layout stage, sign-off, the own checks
+and the hand-off. The layout flow no longer reads the platform's 0.1.3,
+which ends the 1.2 arrangement of a layout flow on 0.1.3 under a sign-off
+on 0.1.4. No ECO follows the routed layout. The hold ECO of 1.2 made up
+for a repair that could not see the capacitance ranges of 0.1.4, and the
+1.3 repair reads them.
+
+The period is set once, in constraints/core_clk_period.tcl. The other
+constraints keep their 1.2 values or follow from the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.1 and 1.2
+     - release 1.3
+   * - core_clk
+     - 11.36 ns (88 MHz)
+     - 10.0 ns (100 MHz)
+   * - setup and hold uncertainty on core_clk
+     - 0.341 ns (3.0%), 50 ps
+     - 0.341 ns (3.4%), 50 ps
+   * - OCV, corners
+     - 5%, slow and fast
+     - 5%, slow and fast
+   * - the core's port budgets, half the period
+     - 5.68 ns
+     - 5.0 ns
+   * - bounds between core_clk and link_clk or tck (set_max_delay),
+       core_clk's period
+     - 11.36 ns
+     - 10.0 ns
+   * - placed timing before detailed routing, 5% of the period
+     - -0.57 ns
+     - -0.50 ns
+   * - link_clk, tck and every port budget on them
+     - 16 ns, 50 ns
+     - as 1.2
+
+A block signed off at 10.0 ns serves a chip that clocks it at 88 MHz with
+more setup margin and the same hold. The 10.0 ns period, the throughput at
+100 MHz (at least 111.7 Mb/s, which is 98.3 Mb/s x 100/88) and the power at
+100 MHz are the project's own goals. The locked limits do not change.
+
+Timing at 10.0 ns
+~~~~~~~~~~~~~~~~~
+
+We timed the 1.2 layouts at 10.0 ns for this plan. The timer (OpenROAD)
+read the final netlists and sign-off parasitics of the core and top runs of
+signoff-clean-3, the kit's cell Liberty 0.1.4 and SRAM Liberty, at the top
+the core's 0.1.4 views, and the func constraints of both levels with the
+period at 10.0 ns, one corner a session, at slow and at fast (outputs in
+build/plan13). The figures "timed at 10.0 ns" below come from it. They
+equal the 1.2 sign-off figures less 1.36 ns on paths between registers and
+less 0.68 ns on the core's port paths, whose outside budget also shrinks by
+0.68 ns. bist gave the func figures in 1.2 and was not timed here. shift
+runs on tck and does not change, and hold does not depend on the period.
+
+Setup at slow, func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 1.2 at 11.36 ns
+     - 1.2 layout timed at 10.0 ns
+     - expected in 1.3
+   * - u_msg read, A_DOUT[29] to u_msg.rdata[29] (the core's worst)
+     - +1.557 ns (core-eco-signoff-1)
+     - +0.197 ns
+     - about +0.40 ns at the lead below (estimate)
+   * - posterior read, u_post_lo A_DOUT[30] to u_post_lo.rdata[30]
+     - +2.559 ns
+     - +1.199 ns
+     - about +1.3 ns at the lead below (estimate)
+   * - lanes, u_decoder.u_row_buffer.read_index[0] to
+       g_lane[10].u_lane.posterior_new[4] (worst between registers)
+     - +2.042 ns
+     - +0.682 ns
+     - +0.7 ns or better
+   * - core reset recovery, core_rst_n to u_decoder.post_addr[8]
+     - +1.905 ns (signoff-clean-3)
+     - +1.225 ns
+     - about +1.2 ns after repair
+   * - load channel, ld_data[27] to u_ports.ld_data_q[27]
+     - +4.160 ns
+     - +3.480 ns
+     - about +3.5 ns
+   * - core outputs, u_msg.rdata[30] to scan_out[0]
+     - +3.706 ns
+     - +3.026 ns
+     - about +3.0 ns
+   * - top into a core port, u_core_reset_sync.released to
+       u_core0/core_rst_n (the top's worst core_clk path)
+     - +3.313 ns (signoff-clean-3)
+     - +1.953 ns
+     - about +1.9 ns
+   * - core port to the top, u_core2/rs_data[12] to
+       g_core[2].u_result.out_data[12]
+     - +5.380 ns
+     - +4.020 ns
+     - about +4.0 ns
+   * - top reset recovery, u_core_reset_sync.released to
+       u_output_fifo.g_rd_pointer_sync[2].u_sync.q
+     - +3.632 ns (signoff-clean-3)
+     - +2.272 ns
+     - about +2.3 ns
+   * - staging read, u_stage1 A_DOUT[12] to u_stage1.rdata[12]
+     - +4.156 ns
+     - +2.796 ns
+     - about +2.8 ns
+   * - worst crossing bound, u_core3/scan_out[0] to scan_lockup_out_8
+       (core_clk to tck)
+     - +7.686 ns
+     - +6.326 ns
+     - about +6.3 ns
+   * - top, north stream, out_ready to u_link_tx.out_data[6] (link_clk)
+     - +2.998 ns (signoff-clean-3)
+     - +2.998 ns
+     - as 1.2
+   * - top, tdo (tck)
+     - +3.051 ns (signoff-clean-3)
+     - +3.051 ns
+     - as 1.2
+
+The 1.2 figures without a run are those timed at 10.0 ns plus 1.36 ns
+(0.68 ns on the core's port paths). The expected figures are those of the
+1.2 layout with the leads below, since a new layout lands near but not on
+them.
+
+- The u_msg read path still binds. It keeps +0.197 ns at the 1.2 lead and
+  needs the larger lead of the next section.
+- The worst path between registers had 2 ns to spare at 11.36 ns and is now
+  second, at +0.682 ns. Its launch, the row buffer's read index, fans out to
+  every lane through a chain of ten sg13g2_buf_1, about 3.0 ns of the path,
+  which the repair left weak while it had slack. The 21 core endpoints under
+  +1.0 ns besides u_msg's 64 are all of this kind. A repair at 10.0 ns is
+  expected to build that fanout from larger buffers.
+- The core's reset recovery has about 4.2 ns from the port to the farthest
+  RESET_B at 10.0 ns, after the 5.0 ns outside, the uncertainty, the
+  recovery time and the capture clock. The routed 1.2 path takes 2.96 ns.
+  The placed runs recorded in flow/ldpc_core/README.rst used up to 4.9 ns
+  of the 5.68 ns inside the core, and the inside is now 5.0 ns, so this path
+  is judged after the placement's repair has buffered core_rst_n.
+- The top's worst func path of 1.2 is on link_clk and does not move. Its
+  worst core_clk path gives +1.953 ns at 10.0 ns. Taking the 1.1 layout's
+  func figure (+3.050 ns, liberty-0.1.4-1) less 1.36 ns would give
+  +1.69 ns, but that figure is not a core_clk path.
+- Hold stays at the 1.2 figures for the same layout (core +0.095 ns at
+  u_post_hi.u_macro/A_DIN[3], top +0.104 ns, both at fast). The 1.3 repair
+  on 0.1.4 sets its own.
+- Flat timing at 10.0 ns was not run. In 1.2 the flat worst was the core's
+  u_msg read path.
+
+SRAM clock leads
+~~~~~~~~~~~~~~~~
+
+In 1.1 and 1.2 cts_repair.tcl (EARLY SRAM CLOCKS) gives every SRAM clock pin
+a buffered branch that leaves the tree at the net whose arrival comes
+nearest to 0.8 ns ahead of the registers' mean clock arrival at slow. At the
+top the staging SRAMs get the same 0.8 ns. The lead is the registers' mean
+arrival less the SRAM clock pin's, both midway between early and late. A
+larger lead at slow, with the lead at fast about 0.42 to 0.49 times it on
+these layouts, does the following:
+
+- The read path (SRAM clock to A_DOUT into the capture register) gains the
+  same amount.
+- Setup into the macro (address, data, mask, enables and the BIST engine's
+  A_BIST_* pins) loses the same amount.
+- Hold at the macro inputs gains, because an earlier SRAM clock closes the
+  hold window earlier. Hold at the inputs therefore bounds the lead from
+  below, not from above. Below about 0.9 ns the repair pads the inputs
+  (about 1,000 buffers before routing, README.rst).
+- Hold at the capture registers loses.
+
+Figures of the 1.2 layouts, timed at 10.0 ns (slow unless fast is named;
+hold at the inputs is after the 1.2 repair's padding):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance (macro)
+     - lead, slow / fast
+     - read path
+     - setup into the macro, worst pin
+     - hold at the inputs, slow / fast
+     - hold at the capture registers, fast
+   * - u_post_lo (1024x64)
+     - 0.777 / 0.339 ns
+     - +1.199 ns
+     - +7.441 ns (A_MEN)
+     - +0.205 / +0.100 ns
+     - +2.180 ns
+   * - u_post_hi (1024x64)
+     - 0.813 / 0.354 ns
+     - +1.545 ns
+     - +7.342 ns (A_BIST_REN)
+     - +0.198 / +0.095 ns
+     - +2.161 ns
+   * - u_msg (2048x64)
+     - 0.750 / 0.318 ns
+     - +0.197 ns
+     - +7.891 ns (A_BIST_WEN)
+     - +0.296 / +0.105 ns
+     - +2.874 ns
+   * - u_ctrl (512x32)
+     - 0.702 / 0.345 ns
+     - +2.555 ns
+     - +7.315 ns (A_DIN[25])
+     - +0.252 / +0.127 ns
+     - +1.921 ns
+   * - u_stage0 (512x32, top)
+     - 0.860 / 0.368 ns
+     - +3.060 ns
+     - +6.688 ns (A_WEN)
+     - +0.591 / +0.252 ns
+     - +1.842 ns
+   * - u_stage1 (512x32, top)
+     - 0.850 / 0.360 ns
+     - +2.796 ns
+     - +6.645 ns (A_MEN)
+     - +0.332 / +0.109 ns
+     - +1.853 ns
+
+The registers' mean arrival is 1.554 ns at slow and 0.694 ns at fast in the
+core, 2.546 and 1.158 ns at the top. On the worst bit the SRAMs' clock to
+A_DOUT is 9.48 ns (2048x64), 7.76 ns (1024x64) and 6.75 ns (512x32) at slow
+with the late derate. Their input hold times are 0.92 to 1.02 ns at slow and
+0.37 to 0.40 ns at fast on data, mask and BIST data of the two larger types,
+0.75 to 0.85 and 0.30 to 0.34 ns on the 512x32, and under 0.33 ns on the
+enables.
+
+The window of each type, at slow. The minimum is the lead that gives the
+read path +0.3 ns at 10.0 ns: 0.1 ns for the scheduler's step between branch
+points and its placement estimate, 0.1 ns for the difference between the
+flow's extraction and sign-off's, and 0.1 ns for a new layout (this path
+moved by 0.08 ns from 1.0 to 1.1). The maxima from timing keep +0.3 ns on
+setup into the macro and +0.1 ns on hold at the capture registers. The
+tree's reach is what a branch can give at all. The posterior SRAMs and u_ctrl
+already leave the tree at the root buffer's output (clknet_0_core_clk), and
+a branch from the port net before it saves that buffer's 0.16 ns. u_msg
+leaves at the second level (clknet_1_0__f_core_clk). From the root buffer's
+output it would need two sg13g2_buf_8 over about 450 um and arrive about
+0.25 ns earlier, going by u_ctrl's branch at 0.17 ns a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro type, instances
+     - minimum for the read path
+     - inputs free of hold padding (estimate)
+     - maximum from timing
+     - tree's reach (estimate)
+     - lead at slow
+   * - RM_IHPSG13_1P_2048x64_c2_bm_bist, u_msg
+     - 0.85 ns
+     - from about 0.92 ns
+     - about 7 ns
+     - about 1.0 ns (root buffer's output), 1.1 ns (port net)
+     - **0.95 ns**
+   * - RM_IHPSG13_1P_1024x64_c2_bm_bist, u_post_lo and u_post_hi
+     - none (u_post_lo +0.42 ns at no lead)
+     - from about 0.92 ns
+     - about 5.5 ns
+     - about 0.93 and 0.96 ns (port net)
+     - **0.9 ns**
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist, u_ctrl, u_stage0 and u_stage1
+     - none (u_ctrl +1.85 ns at no lead)
+     - from about 0.8 ns
+     - about 4.4 ns
+     - about 0.85 ns for u_ctrl (port net), well over 1 ns at the top,
+       where the registers' mean arrival is 2.55 ns
+     - **0.8 ns**
+
+The estimate of hold padding comes from outline-1: before repair, at
+placement with ideal clocks (no lead), the SRAM inputs of the 1.1 core
+showed -0.713 ns at slow and -0.295 ns at fast. A +0.1 ns margin without
+padding then needs 0.81 ns at slow and 0.395 ns at fast, which is about
+0.92 ns at slow by the ratio above. The 512x32's input hold is about 0.15 ns
+lower at slow and 0.05 ns lower at fast, hence about 0.8 ns. The maxima from
+timing lie far beyond the tree's reach, so the tree bounds the lead.
+
+- 2048x64 at 0.95 ns. The read path gets about +0.40 ns (estimate), within
+  the window of 0.85 ns to the tree's 1.0 ns, and u_msg's inputs come near
+  the padding-free lead. The branch is expected to move to the root
+  buffer's output. If the flow's lead comes out under 0.85 ns, the next
+  step is a later clock on the u_msg capture registers (u_msg.rdata), whose
+  paths onward have +2.682 ns at 10.0 ns and whose hold from u_msg has
+  +2.874 ns at fast.
+- 1024x64 at 0.9 ns. The read path has over 1.2 ns at this lead, so the
+  lead serves hold at the inputs, where u_post_hi holds the core's worst
+  hold of 1.2. The branches are expected to move to the port net, near the
+  most the tree gives.
+- 512x32 at 0.8 ns, as in 1.2, at both levels. The read paths need no lead,
+  and 0.8 ns is about where the inputs need no padding. u_ctrl's branch is
+  expected to move to the port net (about 0.85 ns against 0.70 ns in 1.2).
+
+The leads stand by macro in flow/ldpc_core/sram_clock_lead.tcl. The clock
+scripts of both levels find the SRAMs by query and give each the lead of
+its macro, so the top's staging SRAMs take the 512x32 lead.
+
+Port budgets, power and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every core port keeps its registers on both sides. At 10.0 ns each
+core_clk port gets 5.0 ns outside the core, from the registers' mean clock
+arrival, and the core keeps 5.0 ns less the 0.341 ns uncertainty inside.
+The minimum delays stay 0 ns in both directions, and in shift every port
+keeps 20 ns of the 50 ns tck period. The top's stream and test-pin budgets
+(6.0, 8.0 and 20 ns) and the 10 ns bound on its reset ports do not change.
+The port paths timed at 10.0 ns are in the table above: +3.480 ns (load
+channel) and +3.026 ns (outputs) inside the core, +1.225 ns on reset
+recovery, +1.953 ns and +4.020 ns from the top's side.
+
+Power is scaled from signoff-clean-3, whose power report at the typical
+corner over the peak window splits the core's 47.29 mW into 47.28 mW of
+internal and switching power and 0.012 mW of leakage, and the top's own
+11.58 mW into 11.577 and 0.006 mW. Dynamic power is multiplied by
+11.36 / 10.0 = 1.136 at the same activity a cycle, and leakage is kept. The
+factor is also applied to the link_clk and tck logic, whose clocks do not
+change, which overstates it slightly. Drop and current density scale with
+the current, by 228.0 / 200.7 = 1.136. All 1.3 figures in this table are
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 at 88 MHz (signoff-clean-3)
+     - 1.3 at 100 MHz
+     - limit
+   * - power of a core over the peak window
+     - 47.29 mW
+     - 53.72 mW
+     - none
+   * - power of the block over the peak window
+     - 200.7 mW
+     - 228.0 mW
+     - none
+   * - core's own drop at the window, VDD
+     - 0.026%
+     - 0.030%
+     - 0.4%
+   * - top's drop at the window, VDD
+     - 0.881%
+     - 1.001%
+     - 1.2%
+   * - drop at 1.25x peak over both levels, VDD / VSS
+     - 1.134% / 0.863%
+     - 1.288% / 0.980%
+     - 2% a rail
+   * - worst current density at 1.25x peak
+     - 21.3% (TopMetal1 17.1%, TopMetal2 12.9%)
+     - 24.2% (19.4%, 14.7%)
+     - under 70% of the DC limit
+
+The bench's throughput counts frames over simulated time, and its cycle
+counts do not depend on the period: 3,074 cycles an iteration on the
+workload, 3,236 on the adversarial table, capped at 3,300 (signoff-clean-3).
+The west stream is not the limit, since a frame and its syndrome take 180
+link_clk cycles (2.9 us) and a core decodes a frame in up to about 310 us.
+At 100 MHz the workload's 102.4 Mb/s (signoff-clean-3) becomes 102.4 x
+1.136 = 116.3 Mb/s (estimate), 4% over the 111.7 Mb/s goal, and the peak
+window moves to about 42.6 to 1,097.8 us. The bench runs of 1.3, which take the
+period from constraints/core_clk_period.tcl, measure both.
+
+Layout
+~~~~~~
+
+Kept from 1.1:
+
+- Both outlines. The core is 1,725.44 x 1,950.48 um and the top 4,415.20 x
+  4,405.42 um, with the keep-out of 764.16 x 1,528.00 um, the 80-row band,
+  the east column and the north stream region.
+- Macro places and orientations, the 15 um halo around every macro, the
+  core's port window (20.08 to 408.50 um) and port order, and the top's pin
+  ranges.
+- The supply taps, rings and grids of both levels, and the 40 um channels.
+- Scan (two chains a core, ten at the top), the clock tree settings (8 sinks
+  a leaf, 0.25 ns skew bound), signal layers Metal2 to Metal5 with 30% held
+  back in global routing, and fill without decap cells.
+
+Changed:
+
+- The period, 10.0 ns, from constraints/core_clk_period.tcl.
+- Liberty 0.1.4 in every step, read from the kit.
+- The core's die is set by its floorplan script instead of from the
+  netlist. The floorplan stops if the starting utilization is over 52.5%,
+  and area is then recovered in synthesis. One more row would make the core
+  1,725.44 x 1,954.26 um (3,371,958 um2), over the locked 3,367,000 um2.
+- The SRAM clock leads by macro type, as above.
+
+Fixes are judged in the order of the flow, and a miss is mended at the
+earliest stage that can mend it:
+
+1. Synthesis at 10.0 ns on 0.1.4, within the 52.5% utilization.
+2. Placement. Placed timing must come within -0.50 ns before detailed
+   routing. Clocks are ideal there, so an SRAM read path is judged with its
+   planned lead added. 1.1's placed u_msg read path (+0.937 ns at 11.36 ns,
+   outline-1) gives -0.42 ns at 10.0 ns, and +0.53 ns with the 0.95 ns lead.
+3. Global route, judged against 1.1's overflow and tightest area (core 1
+   track over at the end and 92%, top 44 tracks and 97%, outline-1), and
+   timed on its own parasitics.
+4. Clock schedule: the SRAM leads, then a later clock on the u_msg capture
+   registers where the read path still misses.
+5. Repair of setup and hold at slow and fast together, with the 0.1 ns hold
+   margin, on 0.1.4.
+
+The RTL changes only on a placed-timing report at 10.0 ns that placement,
+clock schedule and repair cannot meet. Such a change keeps every cycle
+figure (iteration cycles, the posterior loop's 9 cycles beyond the row
+scan, the one-cycle compare-select, load and unload), and it is recorded
+with its report as the section RTL freeze asks.
+
+The flow tried the kit's technology LEF at the floorplan and power grid,
+to take it if the grid, the pins and global route came up clean, and
+otherwise keep the platform's, as 1.2 did. They did, and both levels are
+laid out with the kit's technology and cell LEF (section Library revisions,
+runs/outline-13-1.rst).
+
 Budgets
 -------
 
@@ -721,16 +1188,23 @@ Timing
 
 - Setup at the slow corner (1.08 V, 125 C) with 5% OCV, early and late, on
   cells and nets, and 3% of the period as setup uncertainty: 0.341 ns on
-  core_clk, 0.48 ns on link_clk, 1.5 ns on tck.
+  core_clk, 0.48 ns on link_clk, 1.5 ns on tck. core_clk keeps the 0.341 ns
+  of its 11.36 ns period in release 1.3, which is 3.4% of 10.0 ns.
 - Hold with 50 ps of uncertainty at the fast and at the slow corner.
 - The 2048x64 read path binds core_clk. Its 9.1 ns slow-corner access leaves
-  about 1.1 ns at a plain clock, so its capture flops sit at its pins and its
-  clock pin is scheduled early.
-- Placed timing must come within about 5% of the period (WNS no worse than
-  -0.57 ns on core_clk) before detailed routing starts.
+  about 1.1 ns at a plain clock at 11.36 ns, so its capture flops sit at its
+  pins and its clock pin is scheduled early. At 10.0 ns it needs a lead of
+  at least 0.85 ns (section SRAM clock leads).
+- Placed timing must come within about 5% of the period before detailed
+  routing starts: WNS no worse than -0.50 ns on core_clk at 10.0 ns
+  (-0.57 ns at 11.36 ns).
 - Every port is registered, at the top and at the core boundary. Top port
-  budgets are those of the interface table; the core's are derived in
+  budgets are those of the interface table. The core's are half the
+  period, 5.0 ns at 10.0 ns (5.68 ns in 1.1 and 1.2), derived in
   flow/ldpc_core/README.rst.
+- Paths between core_clk and link_clk or tck are bounded by core_clk's
+  period (set_max_delay), 10.0 ns from release 1.3 and 11.36 ns before, and
+  have no hold check.
 
 IR drop and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -759,7 +1233,8 @@ still being configured and loaded, and without the drain, when they run dry
 one by one after the last frame is released. The bench prints that window on
 the workload run: from the release of the fourth frame into a core, when
 each core holds one, to the release of the last frame (FIGURE peak_from_ns
-and peak_to_ns; 48.4 us to 1,247.2 us of a 1.75 ms run at seed 1). Both
+and peak_to_ns; 48.4 us to 1,247.2 us of a 1.75 ms run at seed 1 and 88 MHz,
+which section Release 1.3 scales to about 42.6 to 1,097.8 us at 100 MHz). Both
 levels' sign-off power and drop, and the project's current-density and drop
 check, which reads the sign-off run's currents, take that window. Inside it a
 core is without a frame between its result and the release of its next
