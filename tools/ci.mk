@@ -26,7 +26,7 @@ ci-tests:
 	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_flow.py tests/test_own_checks.py tests/test_core_clk_period.py model
 
 # SIGN-OFF ON THE SOURCES
-# Every configuration is read first, the ECO's too. Both levels run the same
+# Every configuration is read first. Both levels run the same
 # bench, so they run side by side. Mutants start
 # once the bench passes at a level, since every run must pass unmutated.
 CI_LEVELS := seashore_ldpc ldpc_core

@@ -38,7 +38,7 @@ top-eco-image: $(ECO_TOP_DIR)/seashore_ldpc_routed.png
 
 $(ECO_TOP_DIR)/seashore_ldpc_routed.png: $(ECO_TOP_FINAL_GDS) flow/seashore_ldpc/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_TOP_DIR)/seashore_ldpc_final.def PICTURE_PNG=$@.full.png \
-	  PICTURE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(ECO_CORE_DIR)/views_0.1.4/ldpc_core.lef $(TOP_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" \
+	  PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(ECO_CORE_DIR)/views_0.1.4/ldpc_core.lef $(TOP_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" \
 	  $(OPENROAD) -no_splash -exit flow/seashore_ldpc/picture.tcl > $(ECO_TOP_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_TOP_DIR)/picture.log; exit 1; }
 	convert $@.full.png -resize 900x900 -colors 64 $@

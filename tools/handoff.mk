@@ -122,7 +122,7 @@ $(HANDOFF_DIR)/libraries.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)
 	for rule in $$(sed -n 's/.* + VIARULE \([^ ]*\) .*/\1/p' $(HANDOFF_TOP_DEF) $(HANDOFF_CORE_DEF) | sort -u); do \
 	  grep -qi "^VIARULE $$rule " $(HANDOFF_TECH_LEF) || { echo "no via rule $$rule in $(HANDOFF_TECH_LEF)"; exit 1; }; \
 	done
-	echo "technology LEF: $(HANDOFF_TECH_LEF), the kit's, with every via rule that the DEFs cite" >> $@.tmp
+	echo "technology LEF: $(HANDOFF_TECH_LEF), with every via rule that the DEFs cite" >> $@.tmp
 	cat $@.tmp
 	mv $@.tmp $@
 

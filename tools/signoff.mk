@@ -126,6 +126,7 @@ own-reset-outputs:
 	@printf '%s\n' $(OWN_CELL_MODELS) $(OWN_SIM_CORE) $(OWN_SIM_TOP) scripts/reset_outputs_tb.sv > $(OWN_DIR)/reset_outputs/files.f
 	@echo "netlists: $(OWN_SIM_TOP) $(OWN_SIM_CORE)"
 	@timeout $(OWN_TIMEOUT) poppy sim -f $(OWN_DIR)/reset_outputs/files.f -nospecify --top reset_outputs_tb --seed 1 \
+	  -GCORE_PERIOD_NS=$(CORE_CLK_PERIOD) \
 	  --threads $(OWN_THREADS) > $(OWN_DIR)/reset_outputs/sim.log 2>&1; \
 	grep -h '^RESET OUTPUTS' $(OWN_DIR)/reset_outputs/sim.log; \
 	$(call own_verdict,$(OWN_DIR)/reset_outputs/sim.log,RESET OUTPUTS)

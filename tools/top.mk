@@ -222,7 +222,7 @@ $(TOP_DIR)/reports/scan_chains.rpt: $(TOP_PLACED_DEF)
 
 $(TOP_DIR)/seashore_ldpc_placed.png: $(TOP_PLACED_DEF) $(TOP_FLOW)/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_PLACED_DEF) PICTURE_PNG=$@.full.png \
-	  PICTURE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(TOP_CORE_DIR)/ldpc_core.lef $(TOP_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" \
+	  PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_CORE_DIR)/ldpc_core.lef $(TOP_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" \
 	  $(OPENROAD) -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 	convert $@.full.png -resize 900x900 $@
@@ -230,7 +230,7 @@ $(TOP_DIR)/seashore_ldpc_placed.png: $(TOP_PLACED_DEF) $(TOP_FLOW)/picture.tcl
 
 $(TOP_DIR)/seashore_ldpc_routed.png: $(TOP_ROUTED_DEF) $(TOP_FLOW)/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_ROUTED_DEF) PICTURE_PNG=$@.full.png \
-	  PICTURE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(TOP_CORE_DIR)/ldpc_core.lef $(TOP_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" \
+	  PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_CORE_DIR)/ldpc_core.lef $(TOP_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" \
 	  $(OPENROAD) -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 	convert $@.full.png -resize 900x900 -colors 64 $@
