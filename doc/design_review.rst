@@ -437,3 +437,144 @@ are records in runs/.
      - Every difference listed (doc/plan.rst, Library revisions), both
        revisions stated in the hand-off.
      - handoff-3 (read-back)
+
+Release 1.3
+-----------
+
+The plan of release 1.3 (doc/plan.rst, Release 1.3) was reviewed as the
+change to the plan was made, which gave R13-1 and R13-8. It then had one
+review by a reviewer who had no part in it and had only the requirements
+and the plan, which gave R13-2 to R13-7. Runs marked "to come" had not been
+made when this table was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13-1
+     - Timing-driven synthesis at 10.0 ns changes the core's netlist, and
+       the core's floorplan script sized the die height from the netlist at
+       52%. One more row makes the core 1,725.44 x 1,954.26 um
+       (3,371,958 um2), over the locked 3,367,000 um2, and moves the top's
+       outline, keep-out and taps. At exactly 52% the 1.1 outline holds
+       only about 260 um2 more cells.
+     - serious
+     - The core keeps the 1.1 die, which its floorplan script
+       (flow/ldpc_core/floorplan.tcl) now sets. The starting utilization
+       may be at most 52.5%. The floorplan stops above it, and area is then
+       recovered in synthesis.
+     - The floorplan report on the 10.0 ns netlist, 52.04%
+       (runs/outline-13-1.rst). scripts/check_floorplan.py bounds the
+       starting utilization at 50 to 52.5% and reports the die: a 53.07%
+       fixture fails, and the 1.3 core passes at 52.04% with a die of
+       1,725.44 x 1,950.48 um. Sign-off's die-area goals at both levels
+       (core-signoff-13-1 and top-signoff-13-1, to come).
+   * - R13-2
+     - The plan shows only one limit of the 2048x64 at 10.0 ns, its read
+       path. A lead moves the phase of A_CLK and not its period, so a
+       minimum cycle time over 10.0 ns at slow, or a minimum pulse width
+       over about 4.9 ns, would fail u_msg in func, shift capture and bist
+       alike. The plan gave neither figure for any of the three types.
+     - serious
+     - The kit's SRAM datasheet for RM_IHPSG13_1P_2048x64_c2_bm_bist
+       (sections Operating Conditions and Timing Characteristics) gives no
+       minimum cycle time. It gives a minimum clock pulse width tCKH of
+       0.12 to 0.4 ns and 9.05 ns from clock to data out at wc_1d08V_125C,
+       and calls the access one-cycle. The Liberty gives min_pulse_width
+       0.4 ns on A_CLK and no minimum_period. Sign-off times the pulse width
+       and times the access as the read path.
+
+       Open, as a weakness: the design relies on the kit's views. No view
+       states a minimum period, so a cycle limit inside the macro beyond
+       its access time and pulse width would not be seen by any check. The
+       gate-level BIST and workload runs at 10.0 ns use the kit's SRAM
+       model without timing checks.
+     - Sign-off's pulse_width items (about +4.6 ns at slow in the core's
+       1.3 slack run) and setup on the read path, u_msg A_DOUT to
+       u_msg.rdata (+0.469 ns at slow in the same run). Whole runs
+       core-signoff-13-1 and top-signoff-13-1 to come.
+   * - R13-3
+     - The plan named no modes for the repair, and the one hold failure so
+       far was in shift (u_output_fifo.rd_data, +0.100 ns on 0.1.3 and
+       -0.038 ns on 0.1.4). A repair that skips shift would leave the top's
+       15 rd_data endpoints about 0.04 ns short at fast, and no ECO follows
+       the routed layout.
+     - minor
+     - The routed hold repair, the flow's step after routing, runs func and
+       shift together at slow and fast on 0.1.4, to 0.1 ns at both levels.
+       The repairs at placement and after the clock tree see the shift
+       paths, because the flow leaves test_mode and scan_en free. bist is
+       not in the repair. Sign-off times bist, shift and func at slow,
+       typical and fast.
+     - Hold in every mode in the whole runs core-signoff-13-1 and
+       top-signoff-13-1 (to come). The own flat timing in shift.
+   * - R13-4
+     - The fallback for a short u_msg lead, a later clock on u_msg.rdata,
+       retimes a port register, since u_msg.rdata[30] drives scan_out[0].
+       With the lead at 0.65 ns, about 0.2 ns of delay there moves a port
+       register off the registers' mean clock and costs about 0.09 ns of
+       shift hold at fast.
+     - minor
+     - None. The fallback was not taken. The flow reached a lead of
+       0.944 ns on u_msg (0.95 ns planned), and the read path has
+       +0.469 ns at sign-off.
+     - The core's 1.3 slack run (read path +0.469 ns at slow).
+   * - R13-5
+     - The specification sets the cores at 52% starting utilization. At
+       exactly 52.0% the 1.1 core area holds 609,901 um2 of cells, 263 um2
+       over 1.1's 609,638 um2, so the plan's 52.5% (626,335 um2) lets any
+       growth at 10.0 ns pass the written 52%. The plan did not say which
+       tolerance the CI floorplan check applies.
+     - minor
+     - The 52.5% ceiling is our own choice, set with R13-1. The 10.0 ns
+       netlist reads 52.04% at the floorplan, which rounds to the planned
+       52%. The CI floorplan check bounds the starting utilization at 50
+       to 52.5% (scripts/check_floorplan.py).
+     - The floorplan report on the 10.0 ns netlist
+       (runs/outline-13-1.rst). scripts/check_floorplan.py in CI.
+   * - R13-6
+     - 1.2's statements that make signoff rebuilds 1.1 and applies both
+       ECOs still stood. From a clean checkout it would rebuild a different
+       1.1, at 10.0 ns on 0.1.4, apply the hold ECO and judge the frozen
+       tables against it, so it would fail or sign off the wrong design.
+     - minor
+     - make signoff builds 1.3 from the RTL at both levels and signs off
+       the configurations at the head: signoff/ldpc_core.toml and
+       signoff/seashore_ldpc.toml on 0.1.4, and the ``*_013.toml`` timing
+       configurations on 0.1.3. They read the kit's technology LEF. The 1.2
+       ECO configurations left the head. 1.2 stays buildable from 1579aed
+       and 1.1 from 083518a.
+     - The clean-checkout run signoff-clean-13 (to come).
+   * - R13-7
+     - Figures that did not add up: 310 us a frame, where the cap's 33,000
+       cycles take 330 us at 100 MHz; the peak window's end at 1,097.8 us,
+       where 1,247.2 / 1.136 gives 1,097.9 us; a window start of 42.6 us
+       that leaves out the first frames' arrival on link_clk; the Budgets
+       section's 0.341 ns called 3% of the period; and u_post_hi's reach of
+       0.96 ns, where 0.813 + 0.16 gives 0.97 ns.
+     - minor
+     - Corrected in doc/plan.rst: 330 us a frame at the cap and about
+       342 us with load and unload, 0.341 ns stated as kept (3.4% of
+       10.0 ns, stricter than 3%), and u_post_hi's reach 0.97 ns. The
+       scaled window and throughput are replaced by the bench's: 116.0 Mb/s
+       and a window of 40,255.2 to 1,096,975.2 ns, with 3,074 cycles an
+       iteration. The measured start lies under the scaled 42.6 us, so the
+       plan gives only the bench's window.
+     - The RTL bench at 10.0 ns (make bench, runs/outline-13-1.rst), 7 of
+       7 runs passing.
+   * - R13-8
+     - The plan's draft took the top's +2.860 ns of 1.2 as its func slack,
+       but it is the shift slack. The worst func slack is +3.050 ns, which gives
+       about +1.69 ns at 10.0 ns, and the path table should use it.
+     - minor
+     - The path table was built by timing the 1.2 layout at 10.0 ns. This
+       showed that +3.050 ns is 1.1's worst func slack and not a core_clk
+       path. The table gives the worst core_clk path of the 1.2 top,
+       +1.953 ns at 10.0 ns.
+     - The top's sign-off: about +2.3 ns at slow in the 1.3 top's slack
+       run, and the whole run top-signoff-13-1 (to come).

@@ -1024,7 +1024,7 @@ output it would need two sg13g2_buf_8 over about 450 um and arrive about
      - none (u_post_lo +0.42 ns at no lead)
      - from about 0.92 ns
      - about 5.5 ns
-     - about 0.93 and 0.96 ns (port net)
+     - about 0.93 and 0.97 ns (port net)
      - **0.9 ns**
    * - RM_IHPSG13_1P_512x32_c2_bm_bist, u_ctrl, u_stage0 and u_stage1
      - none (u_ctrl +1.85 ns at no lead)
@@ -1120,11 +1120,18 @@ The bench's throughput counts frames over simulated time, and its cycle
 counts do not depend on the period: 3,074 cycles an iteration on the
 workload, 3,236 on the adversarial table, capped at 3,300 (signoff-clean-3).
 The west stream is not the limit, since a frame and its syndrome take 180
-link_clk cycles (2.9 us) and a core decodes a frame in up to about 310 us.
-At 100 MHz the workload's 102.4 Mb/s (signoff-clean-3) becomes 102.4 x
-1.136 = 116.3 Mb/s (estimate), 4% over the 111.7 Mb/s goal, and the peak
-window moves to about 42.6 to 1,097.8 us. The bench runs of 1.3, which take the
-period from constraints/core_clk_period.tcl, measure both.
+link_clk cycles (2.9 us), while a core takes up to 330 us for a frame's
+ten iterations at the cap (33,000 cycles at 100 MHz), about 342 us with
+load and unload.
+
+The RTL bench at 10.0 ns (make bench, runs/outline-13-1.rst), which takes
+the period from constraints/core_clk_period.tcl, passes 7 of 7 runs. On the
+workload it measures 3,074 cycles an iteration, as at 88 MHz, and
+116.0 Mb/s, about 4% over the 111.7 Mb/s goal (the estimate scaled from
+88 MHz was 102.4 x 1.136 = 116.3 Mb/s). The peak window runs from 40,255.2
+to 1,096,975.2 ns. It replaces the estimate of 42.6 to 1,097.9 us scaled
+from 88 MHz, whose start does not scale with core_clk alone, because the
+first frames arrive on link_clk.
 
 Layout
 ~~~~~~
@@ -1188,8 +1195,10 @@ Timing
 
 - Setup at the slow corner (1.08 V, 125 C) with 5% OCV, early and late, on
   cells and nets, and 3% of the period as setup uncertainty: 0.341 ns on
-  core_clk, 0.48 ns on link_clk, 1.5 ns on tck. core_clk keeps the 0.341 ns
-  of its 11.36 ns period in release 1.3, which is 3.4% of 10.0 ns.
+  core_clk at 11.36 ns, 0.48 ns on link_clk, 1.5 ns on tck. In release
+  1.3 core_clk keeps the 0.341 ns of its 11.36 ns period. That is 3.4% of
+  10.0 ns, a choice of ours that is stricter than the specification's 3%
+  (0.300 ns).
 - Hold with 50 ps of uncertainty at the fast and at the slow corner.
 - The 2048x64 read path binds core_clk. Its 9.1 ns slow-corner access leaves
   about 1.1 ns at a plain clock at 11.36 ns, so its capture flops sit at its
@@ -1234,14 +1243,15 @@ one by one after the last frame is released. The bench prints that window on
 the workload run: from the release of the fourth frame into a core, when
 each core holds one, to the release of the last frame (FIGURE peak_from_ns
 and peak_to_ns; 48.4 us to 1,247.2 us of a 1.75 ms run at seed 1 and 88 MHz,
-which section Release 1.3 scales to about 42.6 to 1,097.8 us at 100 MHz). Both
-levels' sign-off power and drop, and the project's current-density and drop
-check, which reads the sign-off run's currents, take that window. Inside it a
-core is without a frame between its result and the release of its next
-frame: 12 frames ended inside the window, and each left its core empty for a
-while, 2.2% of the four cores' time in all (FIGURE peak_frames_ended and
-peak_core_idle_pct). That idle share is kept in the figure, not scaled out:
-the 1.25 factor of the specification covers far more.
+and about 40.3 to 1,097.0 us at 100 MHz in the RTL bench at 10.0 ns, given
+in section Release 1.3). Both levels' sign-off power and drop, and the
+project's current-density and drop check, which reads the sign-off run's
+currents, take that window. Inside it a core is without a frame between
+its result and the release of its next frame: 12 frames ended inside the
+window, and each left its core empty for a while, 2.2% of the four cores'
+time in all (FIGURE peak_frames_ended and peak_core_idle_pct). That idle
+share is kept in the figure, not scaled out: the 1.25 factor of the
+specification covers far more.
 
 Current density in every strap and via stays under 70% of the technology
 LEF's DC limit at 1.25 times peak power. TopMetal2 lines wider than 5 um keep
