@@ -1,3 +1,4 @@
+# Settings that the other includes read; make reads this file first.
 # core_clk's period is set once, in constraints/core_clk_period.tcl, which the
 # func and bist constraints source from their own folder. Every copy of a
 # constraint file that make writes elsewhere gets the period file beside it.

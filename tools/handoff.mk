@@ -12,10 +12,11 @@ HANDOFF_FLOW := flow/seashore_ldpc
 # The inputs are named by absolute path, so that make never reaches the
 # layout's own rules through them: the hand-off reads the final databases as
 # they are and fails where one is missing. Release 1.3 hands on the flow's
-# final layouts.
-HANDOFF_TOP_ODB ?= $(abspath $(TOP_RESULTS)/6_final.odb)
-HANDOFF_TOP_DEF ?= $(abspath $(TOP_FINAL_DEF))
-HANDOFF_TOP_GDS ?= $(abspath $(TOP_FINAL_GDS))
+# final layouts. The top's are named by path, since make reads top.mk after
+# this file and prerequisites are expanded as they are read.
+HANDOFF_TOP_ODB ?= $(abspath build/seashore_ldpc/results/base/6_final.odb)
+HANDOFF_TOP_DEF ?= $(abspath build/seashore_ldpc/seashore_ldpc_final.def)
+HANDOFF_TOP_GDS ?= $(abspath build/seashore_ldpc/seashore_ldpc_final.gds)
 HANDOFF_CORE_ODB ?= $(abspath $(CORE_RESULTS)/6_final.odb)
 HANDOFF_CORE_DEF ?= $(abspath $(CORE_FINAL_DEF))
 HANDOFF_CORE_VIEWS ?= $(abspath $(CORE_DIR)/abstract)
