@@ -2,10 +2,9 @@ own-checks-13-1: the project's own checks on the release 1.3 layouts
 ====================================================================
 
 We ran every own check on the core of core-signoff-13-1 and the top of
-top-signoff-13-1 (layout C of outline-13-1), at a17d5c1 and later commits
-that change no input of these checks but the reset bench's period
-parameter, while the top's whole run was in its later checks; every file
-that they read was already written::
+top-signoff-13-1 (layout C of outline-13-1), at 0a7c34a, while the top's
+whole run was in its later checks; every file that they read was already
+written::
 
    make own-flat-timing own-reset-outputs own-scan-shift-core own-scan-shift own-tm2 own-clock-slew own-floorplan OWN_THREADS=4
    make own-current-density

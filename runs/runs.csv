@@ -37,3 +37,10 @@ top-eco-signoff-1,3215232,seashore_ldpc,signoff,2.860,0.000,0.104,,0,434530,,"wh
 own-checks-6,0dd994a,seashore_ldpc,signoff,1.557,0.000,0.058,,,,,"own checks on the release 1.2 layouts (core of core-eco-signoff-1, top of top-eco-signoff-1): all eight pass; flat timing on 0.1.4 setup +1.557 / hold +0.058 ns (shift, output hold of out_data[33]) and on 0.1.3 +1.578 / +0.110 ns; drop at 1.25x 1.134% VDD, 0.863% VSS over both levels; worst density 21.3%"
 signoff-clean-3,1579aed,seashore_ldpc,signoff,2.860,0.000,0.104,,0,434530,,"make signoff SIGNOFF_THREADS=14 SIGNOFF_FLAGS=--release from a clean checkout of release 1.2: 1.1 rebuilt (final DEFs equal to signoff-clean-2's), both ECOs applied and checked, core SIGNOFF PASS (31 checks, --release) and top SIGNOFF PASS (32, --release) on 0.1.4 with the frozen tables and record, 0.1.3 timing 8 of 8 at both levels, own checks 8 of 8, in 1 h 31 min; ECO DEFs equal to those of the whole runs"
 handoff-3,1579aed,seashore_ldpc,handoff,,,,,,,,"make handoff in the clean checkout of signoff-clean-3: every view written on the kit's Liberty 0.1.4 (libraries.txt) and read back, the abstract also with the kit's technology LEF; Liberty within 5.4/2.4/1.9 ps; the broken-view test caught 9 of 9"
+outline-13-1,79ebca3,ldpc_core,signoff,0.357,0.000,0.103,3,0,,52.0,"release 1.3 layout A at 10.0 ns on the kit's 0.1.4 Liberty and LEF, every SRAM lead 0.8 ns: sign-off --only slack,electrical passing; placed -0.371 ns (u_msg read, ideal clocks, before the leads); starting utilization 52.04% in the fixed 1.1 die"
+outline-13-1,f47dc1a,ldpc_core,signoff,0.469,0.000,0.101,3,0,,52.0,"layout B: the plan's SRAM leads (u_msg 0.944 ns reached); --only slack,electrical passing; on 0.1.3 +0.497 / +0.117 ns"
+outline-13-1,f47dc1a,seashore_ldpc,signoff,2.347,0.000,0.097,185,0,,,"layout B top: --only slack,electrical passing; global route 185 tracks over the adjusted capacity on 183 edges (Metal5 and Metal3, all with free tracks)"
+outline-13-1,c6dee66,seashore_ldpc,signoff,2.733,0.000,0.087,8,0,,,"layout C top: Metal3 and Metal5 at 20% in global route, overflow 8 tracks; --only slack,electrical passing; on 0.1.3 +2.878 / +0.111 ns"
+core-signoff-13-1,a17d5c1,ldpc_core,signoff,0.469,0.000,0.101,3,0,681897,52.0,"whole sign-off with --record of the release 1.3 core at 10.0 ns on 0.1.4: SIGNOFF PASS, 29 checks, 61 min (DRC with the extra rules 0 markers); 54.45 mW; drop 0.025%; 34,992 placed cells; goals period 10.0 ns and die 3,365,436 um2"
+own-checks-13-1,0a7c34a,seashore_ldpc,signoff,0.468,0.000,0.091,,,,,"own checks on the 1.3 layouts of core-signoff-13-1 and top-signoff-13-1: all eight pass; flat +0.468 / +0.091 ns on 0.1.4 and +0.497 / +0.111 ns on 0.1.3; drop at 1.25x 1.297% VDD, 0.990% VSS; density 22.1%"
+top-signoff-13-1,0a7c34a,seashore_ldpc,signoff,2.733,0.000,0.087,8,0,,,"whole sign-off with --record of the release 1.3 top at 10.0 ns on 0.1.4: SIGNOFF PASS, 30 checks, 63 min (DRC with the extra rules 0 markers, 63 min); goals period 10.0 ns, throughput 116.0 Mb/s at 100 MHz (at least 111.7), die 19,450,810 um2; 230.5 mW; drop 1.013% VDD at u_core3; 21,084 placed cells"

@@ -1,30 +1,30 @@
 name,figure,value
 ldpc_core,bench_adversarial_first_iteration_cycles,3210
-ldpc_core,bench_adversarial_first_iteration_cycles_port,3210.6
+ldpc_core,bench_adversarial_first_iteration_cycles_port,3210
 ldpc_core,bench_adversarial_iteration_cycles,3236
-ldpc_core,bench_adversarial_iteration_cycles_port,3245.8
+ldpc_core,bench_adversarial_iteration_cycles_port,3245.4
 ldpc_core,bench_frames_in_window,8
 ldpc_core,bench_iteration_cycles,3074
 ldpc_core,bench_lanes,16
-ldpc_core,bench_load_cycles_estimate,862.2
-ldpc_core,bench_peak_core_idle_pct,2.2
+ldpc_core,bench_load_cycles_estimate,862
+ldpc_core,bench_peak_core_idle_pct,1.9
 ldpc_core,bench_peak_frames_ended,12
-ldpc_core,bench_peak_from_ns,48399.2
-ldpc_core,bench_peak_to_ns,1.24715e+06
-ldpc_core,bench_throughput_mbps,102.4
-ldpc_core,bench_unload_port_cycles,595.8
-ldpc_core,cell_area_um2,678117
+ldpc_core,bench_peak_from_ns,40255.2
+ldpc_core,bench_peak_to_ns,1.09698e+06
+ldpc_core,bench_throughput_mbps,116
+ldpc_core,bench_unload_port_cycles,595.2
+ldpc_core,cell_area_um2,681897
 ldpc_core,core_area_um2,3.28682e+06
 ldpc_core,die_area_um2,3.36544e+06
 ldpc_core,excepted_endpoints,0
 ldpc_core,exceptions,4
-ldpc_core,hold_slack_ns,0.115725
-ldpc_core,period_ns,11.36
-ldpc_core,power_mw,47.0262
-ldpc_core,setup_slack_ns,1.57819
-ldpc_core,synth_cells,27456
+ldpc_core,hold_slack_ns,0.100886
+ldpc_core,period_ns,10
+ldpc_core,power_mw,54.447
+ldpc_core,setup_slack_ns,0.469124
+ldpc_core,synth_cells,27333
 ldpc_core,timed_endpoints,48985
-ldpc_core,wire_length_um,2.11811e+06
+ldpc_core,wire_length_um,2.13575e+06
 ldpc_core_eco,bench_adversarial_first_iteration_cycles,3210
 ldpc_core_eco,bench_adversarial_first_iteration_cycles_port,3210.6
 ldpc_core_eco,bench_adversarial_iteration_cycles,3236
@@ -52,34 +52,35 @@ ldpc_core_eco,synth_cells,27456
 ldpc_core_eco,timed_endpoints,48985
 ldpc_core_eco,wire_length_um,2.11811e+06
 seashore_ldpc,bench_adversarial_first_iteration_cycles,3210
-seashore_ldpc,bench_adversarial_first_iteration_cycles_port,3210.6
+seashore_ldpc,bench_adversarial_first_iteration_cycles_port,3210
 seashore_ldpc,bench_adversarial_iteration_cycles,3236
-seashore_ldpc,bench_adversarial_iteration_cycles_port,3245.8
+seashore_ldpc,bench_adversarial_iteration_cycles_port,3245.4
 seashore_ldpc,bench_frames_in_window,8
 seashore_ldpc,bench_iteration_cycles,3074
 seashore_ldpc,bench_lanes,16
-seashore_ldpc,bench_load_cycles_estimate,862.2
-seashore_ldpc,bench_peak_core_idle_pct,2.2
+seashore_ldpc,bench_load_cycles_estimate,862
+seashore_ldpc,bench_peak_core_idle_pct,1.9
 seashore_ldpc,bench_peak_frames_ended,12
-seashore_ldpc,bench_peak_from_ns,48399.2
-seashore_ldpc,bench_peak_to_ns,1.24715e+06
-seashore_ldpc,bench_throughput_mbps,102.4
-seashore_ldpc,bench_unload_port_cycles,595.8
-seashore_ldpc,cell_area_um2,423093
+seashore_ldpc,bench_peak_from_ns,40255.2
+seashore_ldpc,bench_peak_to_ns,1.09698e+06
+seashore_ldpc,bench_throughput_mbps,116
+seashore_ldpc,bench_unload_port_cycles,595.2
+seashore_ldpc,cell_area_um2,436336
 seashore_ldpc,core_area_um2,1.16624e+07
 seashore_ldpc,die_area_um2,1.94508e+07
 seashore_ldpc,excepted_endpoints,764
 seashore_ldpc,exceptions,30
-seashore_ldpc,hold_slack_ns,0.0987
+seashore_ldpc,hold_slack_ns,0.086601
 seashore_ldpc,iteration_cycles_16_lanes,3074
-seashore_ldpc,max_delays_ns,37.36
-seashore_ldpc,period_ns,11.36
-seashore_ldpc,power_mw,199.579
-seashore_ldpc,setup_slack_ns,2.83391
-seashore_ldpc,synth_cells,14007
-seashore_ldpc,throughput_16_lanes_mbps,102.4
+seashore_ldpc,max_delays_ns,26
+seashore_ldpc,period_ns,10
+seashore_ldpc,power_mw,230.498
+seashore_ldpc,setup_slack_ns,2.7327
+seashore_ldpc,synth_cells,14004
+seashore_ldpc,throughput_100mhz_16_lanes_mbps,116
+seashore_ldpc,throughput_16_lanes_mbps,116
 seashore_ldpc,timed_endpoints,35405
-seashore_ldpc,wire_length_um,2.32231e+06
+seashore_ldpc,wire_length_um,2.4361e+06
 seashore_ldpc_eco,bench_adversarial_first_iteration_cycles,3210
 seashore_ldpc_eco,bench_adversarial_first_iteration_cycles_port,3210.6
 seashore_ldpc_eco,bench_adversarial_iteration_cycles,3236
