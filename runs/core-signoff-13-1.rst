@@ -45,7 +45,7 @@ and die_area_um2 3,365,436 (at most 3,367,000).
      - 0.026% / 0.017%
      - 0.025% / 0.018%
    * - clock latency, skew, port skew
-     - 1.55 ns, 0.20 ns
+     - 1.55 ns, 0.20 ns, 0.103 ns
      - 1.60 ns, 0.11 ns, 0.063 ns
    * - cells synthesized, placed
      - 27,456, 35,253
