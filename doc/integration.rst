@@ -11,16 +11,77 @@ for the key store on a second stream at the north edge. The interface
 specification gives the ports, packets, registers and resets, and the plan
 derives the floorplan and the budgets.
 
-These notes describe release 1.2, a derivative of release 1.1 with the same
-RTL, outline and set of views, signed off on the kit's standard-cell Liberty
-0.1.4 after a hold ECO on the routed 1.1 databases (section Changes from
-release 1.1). The ECO ran in eco-1. Both levels pass a whole sign-off run on
-0.1.4, the core in core-eco-signoff-1 and the top in top-eco-signoff-1, and
-both meet timing on the platform's 0.1.3 as well (eco-013-1). The project's
-own checks pass on those layouts (own-checks-6), and the views of the Views
-section are written from them (handoff-3). Every figure names the run it
-comes from. Release 1.1 stays buildable from commit 083518a, and release 1.0
-from commit 78327ac for a chip that keeps the 1.0 outline.
+These notes describe release 1.3, a 100 MHz speed grade of the same RTL.
+core_clk runs at 10.0 ns, where releases 1.1 and 1.2 ran at 11.36 ns. Both
+levels were laid out afresh from the RTL in the 1.1 outlines, on the kit's
+standard-cell Liberty 0.1.4 and the kit's technology and cell LEF (section
+Changes from release 1.2). The core passes a whole sign-off run on 0.1.4 in
+core-signoff-13-1 and the top in top-signoff-13-1, and both levels meet
+timing on the platform's 0.1.3 as well. The project's own checks pass on
+those layouts (own-checks-13-1). Every figure names the run it comes from.
+Release 1.2 stays buildable from commit 0d5e7c8, release 1.1 from commit
+083518a, and release 1.0 from commit 78327ac for a chip that keeps the 1.0
+outline.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 is the same RTL timed at 10.0 ns (100 MHz) and laid out again
+from synthesis onwards, with the kit's Liberty 0.1.4 in every step (the plan,
+section Release 1.3). No ECO follows the routed layout. A chip that
+integrates 1.2 must take the following.
+
+- Layout: every cell position is new, because both levels were synthesized,
+  placed and routed again. The outline, keep-out, pin windows and sides,
+  supply taps, grid and channels are those of 1.1. The top's die stays
+  4,415.20 x 4,405.42 um and the core's 1,725.44 x 1,950.48 um. Pin
+  positions inside the windows and their order along each edge have moved
+  (section Pin order).
+- Timing views and constraints: new Liberty models and stand-alone SDC at
+  100 MHz. core_clk is 10.0 ns, the core's port budgets are 5.0 ns (half
+  the period, 5.68 ns in 1.2) and the bounds on paths between core_clk and
+  link_clk or tck are 10.0 ns (11.36 ns in 1.2). link_clk, tck and every
+  budget on the block's ports are unchanged. The setup uncertainty on
+  core_clk stays at 0.341 ns, which is 3.4% of the new period.
+- Power, drop and current density: all figures are now at 100 MHz
+  (section Supplies).
+- Liberty: revision 0.1.4 in synthesis, every layout step, sign-off, the own
+  checks and the hand-off. The 1.2 layout was built on the platform's 0.1.3
+  and only signed off on 0.1.4.
+- Technology LEF: the layouts use the kit's copy, where 1.2 used the
+  platform's. The DEFs name the via rule ``viaTop1Array`` where the 1.2 DEFs
+  named ``viagen56`` and ``viagen67``. The hand-off reads its views back with
+  both copies of the technology LEF (section Views).
+
+A chip that clocks the block at 88 MHz (11.36 ns), as with 1.2, can take 1.3
+as it is:
+
+- Setup margin grows by 1.36 ns on every core_clk path between registers
+  (by 0.68 ns on the core's port paths if their budgets are set again at
+  half the period). The core's worst setup of +0.469 ns at 10.0 ns
+  (core-signoff-13-1) becomes about +1.83 ns, and the top's worst core_clk
+  path goes from +2.73 ns to about +4.1 ns.
+  These are arithmetic on the 10.0 ns figures, not a timing run at
+  11.36 ns. Paths on link_clk and tck do not move, so at 88 MHz the top's
+  worst setup would be tdo at +2.986 ns and then out_ready at +3.085 ns
+  (func at slow, top-signoff-13-1).
+- Hold does not depend on the period, so the hold figures in these notes
+  apply at 88 MHz unchanged.
+- Power at 88 MHz is expected near the 1.2 figure of 200.7 mW, because the
+  dynamic part scales with the clock and 1.3's own cells differ only
+  slightly from 1.2's. Scaling the 230.5 mW of top-signoff-13-1 by
+  10.0 / 11.36 gives about 203 mW. No power run was made at 88 MHz.
+- The hand-off's SDC and Liberty are written at 10.0 ns. A chip at 88 MHz
+  can use them as they are, since a longer period only adds setup margin,
+  or time the block again with its own period. No port of the block is
+  timed on core_clk, so the Liberty's port timing does not depend on that
+  period.
+- The drop figures of record are those at 100 MHz, which leave 0.703%
+  (VDD) and 1.010% (VSS) of the 2% for the chip's supply path (section
+  Supplies). At 88 MHz the block's drop falls with its current, roughly to
+  the 1.2 figures and a remainder of about 0.87% and 1.14%, but no drop
+  analysis was run at 88 MHz. The chip's share should be taken from the
+  100 MHz figures.
 
 Changes from release 1.1
 ------------------------
@@ -90,14 +151,14 @@ band, and the east column holds the north stream above the keep-out.
 =========================  ===============================================  ===================================
 figure                     value                                            source
 =========================  ===============================================  ===================================
-die                        4,415.20 x 4,405.42 um (19,450,810 um2)          plan, RTL freeze, top-eco-signoff-1
+die                        4,415.20 x 4,405.42 um (19,450,810 um2)          top-signoff-13-1, as in 1.1
 core area                  4,214.88 x 4,203.36 um (17,716,658 um2), its     plan, RTL freeze, as in 1.1
                            lower-left corner at (100.32, 102.06) um
-utilization                78.9% at the floorplan (cells and macros over    plan, RTL freeze
-                           the core area)
-decoder core outline       1,725.44 x 1,950.48 um                           core-eco-signoff-1
-placed cells               21,513 (sign-off's count, the 20,072 of 1.1      top-eco-signoff-1
-                           and the ECO's 1,441)
+utilization                78.9% at the floorplan (cells and macros over    outline-13-1 (365,505 um2 of the
+                           the core area)                                   top's cells)
+decoder core outline       1,725.44 x 1,950.48 um                           core-signoff-13-1
+placed cells               21,084 at the top and 34,992 in each core        top-signoff-13-1, core-signoff-13-1
+                           (sign-off's counts)
 =========================  ===============================================  ===================================
 
 We recommend that the chip place the block as built. The specification fixes
@@ -119,26 +180,23 @@ die's east edge, and from the south edge upwards.
 
 - The placement blockage covers x = 3,651.04 to 4,415.20 um and y = 0 to
   1,528.00 um, 764.16 x 1,528.00 um (1,167,636 um2) or 6.0% of the die,
-  twice as tall as wide (own-checks-6, and the abstract check of
-  handoff-3).
+  twice as tall as wide (the floorplan check of own-checks-13-1).
 - Routing obstructions on Metal1 to TopMetal1 reach 5 um further west and
   north (x from 3,646.04 um, y up to 1,533.00 um), so that the grid's line
   ends stop short of the keep-out's edge.
 
-We read the keep-out and what lies in it from the final DEF of 1.1
-(top-signoff-4, ``build/seashore_ldpc/seashore_ldpc_final.def``). Inside the
-keep-out and its 5 um guard there is no cell, no signal wire, no via and no
-supply shape below TopMetal2. On the 1.2 layout the floorplan check of
-own-checks-6 finds no cell and no supply shape below TopMetal2 in the
-keep-out, and routing obstructions on every layer from Metal1 to TopMetal1
-over it. No routed point of any signal net of the 1.2 DEF lies inside the
-keep-out (a search of the ECO's final DEF); the 5 um guard was not measured
-again. Metal1 to TopMetal1 are free for the fuse
-bank, and the abstract LEF leaves them free too (handoff-3).
+We read the keep-out and what lies in it from the final DEF of the 1.3 top
+(top-signoff-13-1, ``build/seashore_ldpc/seashore_ldpc_final.def``). Inside
+the keep-out and its 5 um guard there is no cell and no routed point of any
+signal net. The floorplan check of own-checks-13-1 finds no supply shape
+below TopMetal2 there, and the DEF holds the routing obstructions above.
+Metal1 to TopMetal1 are therefore free for the fuse bank. The abstract LEF
+of 1.2 left them free too (handoff-3), and the 1.3 abstract has not yet
+been checked for this.
 
 On TopMetal2 the block draws supply metal over about 33% of the keep-out's
-area. The abstract check of handoff-3 finds the shapes below in the 1.2
-layout, and their extents along the keep-out are those read in 1.1:
+area. The grid is that of 1.1, and the final DEF of top-signoff-13-1 holds
+the shapes below:
 
 ================  ===========  ================================================================  =====
 shape             net          position in the keep-out                                          width
@@ -165,20 +223,18 @@ Pins
 Every signal port is registered at the top. ``flow/seashore_ldpc/pins.tcl``
 keeps the west pins within the height of the logic band and the north pins
 between 20 um east of the cores and 120 um short of the die's east edge.
-Positions inside those ranges can move when the layout is rebuilt. The
-spans below are those of the final DEF of 1.1 (top-signoff-4), which the ECO
-kept, since the frozen check of top-eco-signoff-1 finds no change in pins or
-pin order.
+Positions inside those ranges move when the layout is rebuilt, and they did
+in 1.3. The spans below are those of the final DEF of top-signoff-13-1.
 
 =============  ===============================================  =====  =========  ===========================
 group          ports                                            side   layer      span along the edge
 =============  ===============================================  =====  =========  ===========================
-clocks         core_clk, link_clk, tck                          west   Metal3     y = 2,056.74 to 2,140.74 um
-resets         core_rst_n, link_rst_n, trst_n                   west   Metal3     y = 2,055.90 to 2,289.42 um
-west stream    in_valid, in_last, in_data[63:0], in_ready       west   Metal3     y = 2,143.26 to 2,307.06 um
-TAP            tms, tdi, tdo                                    west   Metal3     y = 2,053.38 to 2,055.06 um
-scan and test  test_mode, scan_en, scan_in[9:0], scan_out[9:0]  west   Metal3     y = 2,057.58 to 2,354.94 um
-north stream   out_valid, out_last, out_abort, out_data[63:0],  north  Metal2     x = 3,651.36 to 3,891.36 um
+clocks         core_clk, link_clk, tck                          west   Metal3     y = 2,350.74 to 2,353.26 um
+resets         core_rst_n, link_rst_n, trst_n                   west   Metal3     y = 2,346.54 to 2,348.22 um
+west stream    in_valid, in_last, in_data[63:0], in_ready       west   Metal3     y = 2,116.38 to 2,304.54 um
+TAP            tms, tdi, tdo                                    west   Metal3     y = 2,349.06 to 2,351.58 um
+scan and test  test_mode, scan_en, scan_in[9:0], scan_out[9:0]  west   Metal3     y = 2,053.38 to 2,354.94 um
+north stream   out_valid, out_last, out_abort, out_data[63:0],  north  Metal2     x = 3,651.36 to 3,876.00 um
                out_ready
 supply         VDD, VSS, five pins each                         ring   TopMetal2  see Supplies
 =============  ===============================================  =====  =========  ===========================
@@ -196,7 +252,8 @@ The block's supply ring is on TopMetal2 alone, one 30 um line for each net,
 5 um apart, with VDD outside and 8 um between the VSS ring and the core area.
 The centre lines of the VDD ring are at x = 42.32 and 4,373.20 um and
 y = 44.06 and 4,363.42 um, those of the VSS ring at x = 77.32 and
-4,338.20 um and y = 79.06 and 4,328.42 um (as in 1.1, top-signoff-4).
+4,338.20 um and y = 79.06 and 4,328.42 um, as in 1.1 (final DEF of
+top-signoff-13-1).
 
 Each net enters at five taps, each a 30 x 30 um TopMetal2 pin on the centre
 line of its ring. Sign-off feeds the IR analysis at these points (the power
@@ -216,7 +273,7 @@ west     1/2 of the west side   42.32, 2,203.74     77.32, 2,203.74
 
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um (the kit's TM2.bR). The block's own check covers
-its straps and ring (own-checks-6) but not the chip's wiring. Chip TopMetal2
+its straps and ring (own-checks-13-1) but not the chip's wiring. Chip TopMetal2
 that runs along the ring must keep that distance too.
 
 The specification allows 2% static drop per rail at 1.25 times peak power.
@@ -230,28 +287,28 @@ than that, over the window in which all four cores decode:
 ==================================================  =======  =======  ==================
 drop                                                VDD      VSS      run
 ==================================================  =======  =======  ==================
-core alone, at the window's power                   0.026%   0.017%   core-eco-signoff-1
-top with the cores' power, at the window's power    0.881%   0.673%   top-eco-signoff-1
-both levels at 1.25 times peak (own check)          1.134%   0.863%   own-checks-6
+core alone, at the window's power                   0.025%   0.018%   core-signoff-13-1
+top with the cores' power, at the window's power    1.013%   0.774%   top-signoff-13-1
+both levels at 1.25 times peak (own check)          1.297%   0.990%   own-checks-13-1
 ==================================================  =======  =======  ==================
 
 The worst drop at the top is at u_core3's supply pins near (2,776, 1,077)
-um, the core farthest from the taps (top-eco-signoff-1). It is 11 to 12%
-higher than in release 1.0 (1.017% and 0.770% over both levels), because
-since 1.1 the east cores are fed over longer straps. The ECO's buffers and
-the power on 0.1.4 add 0.006 to 0.007 percentage points to 1.1's drop over
-both levels. Of the specification's 2%, about 0.87% (VDD) and 1.14% (VSS) are
-left for the chip's supply path up to the taps at 1.25 times peak power.
-The plan does not assign that remainder, and the chip's share has to be
-agreed with us. The worst current density at 1.25 times peak is 21.3% of
-the technology LEF's DC limit (a Metal1 cell supply pin), 17.1% on
-TopMetal1 and 12.9% on TopMetal2 (own-checks-6). In vias it is at most
-3.6%, a figure that the run record of own-checks-6 does not give and that
-comes from the same check's report among the hand-off views (handoff-3).
+um, the core farthest from the taps (own-checks-13-1). Over both levels it is
+about 14% higher than in release 1.2 (1.134% and 0.863%), because the block
+draws about 15% more current at 100 MHz. Of the specification's 2%, 0.703%
+(VDD) and 1.010% (VSS) are left for the chip's supply path up to the taps at
+1.25 times peak power (1.2: about 0.87% and 1.14%). The plan does not assign
+that remainder, and the chip's share has to be agreed with us.
 
-Each core draws 47.29 mW over the window (core-eco-signoff-1, typical
-corner, on 0.1.4), and the block 200.7 mW (top-eco-signoff-1), or 250.9 mW
-at 1.25 times.
+The worst current density at 1.25 times peak is 22.1% of the technology
+LEF's DC limit (a Metal1 cell supply pin at the top), 19.6% on TopMetal1,
+14.8% on TopMetal2 and at most 4.2% in vias (own-checks-13-1). The
+TopMetal2 figure is that of the VDD rail in the check's report. The run
+record gives the VSS rail's 9.4%.
+
+Each core draws 54.45 mW over the window (core-signoff-13-1, typical corner,
+on 0.1.4), and the block 230.5 mW (top-signoff-13-1), or 288.1 mW at 1.25
+times. In 1.2, at 88 MHz, they drew 47.29 and 200.7 mW.
 
 Clocks
 ------
@@ -259,7 +316,7 @@ Clocks
 ========  ==================  ======================================================================
 clock     period              ports timed on it
 ========  ==================  ======================================================================
-core_clk  11.36 ns (88 MHz)   none, the clock is used inside the block only
+core_clk  10.0 ns (100 MHz)   none, the clock is used inside the block only
 link_clk  16.0 ns (62.5 MHz)  in_valid, in_last, in_data, in_ready, out_valid, out_last, out_abort,
                               out_data, out_ready
 tck       50.0 ns (20 MHz)    tms, tdi, tdo, test_mode, scan_en, scan_in, scan_out
@@ -276,36 +333,41 @@ may change only while no clock runs.
 
 The insertion delay below is the registers' clock arrival from the block's
 clock pin, read flat across both levels on the kit's Liberty 0.1.4 with each
-level's extracted parasitics (own-checks-6), and sign-off's figures for the
-top's own registers (top-eco-signoff-1). Sign-off's latency is the largest
-mean arrival over the clocks, that of tck in func at slow.
+level's extracted parasitics (own-checks-13-1), and sign-off's figures for
+the top's own registers (top-signoff-13-1). Sign-off's latency is the
+largest mean arrival over the clocks, that of core_clk in func at slow.
 
 ==============================================  =====================  =====================
 clock, registers                                slow: mean (range)     fast: mean (range)
 ==============================================  =====================  =====================
-core_clk, top registers                         2.546 ns (1.55-2.93)   1.158 ns (0.71-1.36)
-core_clk, core registers (four cores)           2.549-2.565 ns         1.174-1.203 ns
-tck in shift, top registers                     2.594 ns (1.56-3.14)   1.184 ns (0.72-1.51)
-sign-off's latency and skew, top registers      2.80 ns, skew 0.57 ns
+core_clk, top registers                         2.608 ns (1.77-3.07)   1.162 ns (0.76-1.34)
+core_clk, core registers (four cores)           2.636-2.775 ns         1.169-1.227 ns
+tck in shift, top registers                     2.595 ns (1.78-3.07)   1.155 ns (0.76-1.34)
+sign-off's latency and skew, top registers      2.61 ns, skew 0.52 ns
 ==============================================  =====================  =====================
 
-The top's tree reaches the cores' clock pins at 1.07 to 1.08 ns at slow,
-and each core's own tree adds about 1.48 ns (own-checks-6). The registers
-on port paths lie within 0.30 ns of each other (sign-off's port skew,
-top-eco-signoff-1). link_clk reaches only the top's stream registers and
-FIFO sides, and the flat check does not report it. On the flow's extraction
-of the 1.1 layout, timed on 0.1.3, its registers see a mean of 1.74 ns at
-slow with 0.14 ns of skew, and the staging SRAM clocks are scheduled
-0.84 ns ahead of the registers at slow and 0.35 ns at fast (top-signoff-4,
-the flow's report of that layout). The ECO kept the clock trees (the frozen
-check of top-eco-signoff-1) and moved no register's clock arrival by more
-than 5.62 ps (eco-1).
+The top's tree reaches the cores' clock pins at 1.10 to 1.23 ns at slow,
+and each core's own tree adds 1.53 to 1.55 ns (own-checks-13-1). The
+cores' registers therefore see core_clk 0.028 to 0.167 ns later on average
+than the top's at slow, u_core0 and u_core2 the latest, where 1.2 balanced
+them within 0.019 ns. The top's tree was balanced against the core's
+timing views. Sign-off's port skew and clock checks pass at both levels,
+and no flat path is bound by the difference, but a chip that times the
+block flat sees it. The registers on port paths lie within 0.26 ns of each
+other (sign-off's port skew, top-signoff-13-1, in shift at slow).
 
-The constraints assume 3% of the period as setup uncertainty (0.341 ns on
-core_clk, 0.48 ns on link_clk, 1.5 ns on tck), 50 ps as hold uncertainty on
-every clock, and 5% OCV derates, early and late. Jitter or skew of the
-chip's clocks at the block's pins beyond this is not covered by the block's
-sign-off.
+link_clk reaches only the top's stream registers and FIFO sides, and the
+flat check does not report it. Sign-off gives its 211 port registers a mean
+arrival of 2.16 ns at slow and 0.95 ns at fast, within 0.11 ns of each
+other (top-signoff-13-1). The staging SRAM clocks were scheduled about
+0.8 ns ahead of the top's registers at slow by the clock tree step, as
+planned (outline-13-1). That lead was not measured on the routed layout.
+
+The constraints assume 3% of the period as setup uncertainty on link_clk
+(0.48 ns) and tck (1.5 ns). core_clk keeps the 0.341 ns of its 1.2 period,
+which is 3.4% of 10.0 ns. Hold uncertainty is 50 ps on every clock, and
+the OCV derates are 5%, early and late. Jitter or skew of the chip's clocks
+at the block's pins beyond this is not covered by the block's sign-off.
 
 Port budgets
 ------------
@@ -314,10 +376,10 @@ The port delays are the chip's share of each period. Sign-off counts them
 from the mean clock arrival at the block's registers, not from the clock
 pin. The chip's partner registers must see the same edge at the same time.
 In practice the chip clocks the sifting engine's and key store's port
-registers with the link_clk edge as it reaches the block's registers (about
-1.95 ns after the block's link_clk pin at slow, the mean over the port
-registers in top-eco-signoff-1), or takes the difference out of its own
-share.
+registers with the link_clk edge as it reaches the block's registers, or
+takes the difference out of its own share. That edge arrives about 2.16 ns
+after the block's link_clk pin at slow, the mean over the 211 link_clk port
+registers in top-signoff-13-1 (1.95 ns in 1.2).
 
 =================================  ===  ========  =================  =====  ============
 ports                              dir  clock     outside, max/min   share  drive, load
@@ -351,21 +413,24 @@ In scan shift the tester drives and strobes every port, resets and stream
 ports included, against tck with 20 ns in and out. The stream registers and
 the test pins' registers then share one port skew window of 1 ns.
 
-These budgets are met in every mode and corner on the kit's Liberty 0.1.4,
-with setup +2.860 ns (tdo in shift, slow) and hold +0.104 ns (fast) as the
-worst over the modes (top-eco-signoff-1). On the platform's 0.1.3 the same
-layouts give +2.831 ns and +0.110 ns (eco-013-1).
+These budgets are met in every mode and corner on the kit's Liberty 0.1.4
+(top-signoff-13-1). The worst setup over the modes is +2.733 ns, on a
+core_clk path inside the block (u_input_fifo.rd_up to
+u_input_fifo.rd_data[9], func at slow), and the worst hold +0.087 ns, at the
+output FIFO's write pointer synchronizer in shift at fast. The worst port
+paths are tdo at +2.986 ns and out_ready into the north stream register at
++3.085 ns, both in func at slow. On the platform's 0.1.3 the same layout
+gives +2.878 ns and +0.111 ns (the timing run of top-signoff-13-1 on
+0.1.3).
 
-Flat timing across both levels gives setup +1.557 ns and hold +0.058 ns on
-0.1.4, the hold in shift at fast at the output hold of out_data[33], and
-+1.578 ns and +0.110 ns on 0.1.3 (own-checks-6). Flat timing reads the
-top's constraints for the whole design, so the cores' registers count
-towards the mean clock arrival from which the port budgets run. Its port
-figures therefore differ from those of the top's sign-off, which judges the
-budgets. The flat hold miss of the 1.1 layouts on 0.1.4 (-0.038 ns in shift
-at fast, into the output FIFO's read register) was an open item of release
-1.1. The ECO of release 1.2 closes it (eco-1), and nothing fails on either
-revision.
+Flat timing across both levels gives setup +0.468 ns (the core's u_msg read
+path, func and bist at slow) and hold +0.091 ns (shift at fast, at
+u_output_fifo.u_wr_up_sync.meta) on 0.1.4, and +0.497 ns and +0.111 ns on
+0.1.3 (own-checks-13-1). Flat timing reads the top's constraints for the
+whole design, so the cores' registers count towards the mean clock arrival
+from which the port budgets run. Its port figures therefore differ from
+those of the top's sign-off, which judges the budgets. Nothing fails on
+either revision.
 
 Resets
 ------
@@ -401,7 +466,7 @@ trst_n      tck                    100 ns    TAP, MBIST_CTRL, scan chain heads a
 - The chip should assert trst_n at power-on with the other two. The TAP and
   the chain heads and tails reset from it, and tdo and scan_out are known
   after reset only then. The own check of the control outputs holds all
-  three resets (own-checks-6).
+  three resets, with core_clk at 10.0 ns (own-checks-13-1).
 - trst_n must be high for at least two tck cycles before the first shift
   edge, because the chain ends take trst_n through the TAP's reset
   synchronizer, which test_mode does not bypass.
@@ -424,9 +489,10 @@ In shift, test_mode also forces the clock gates open. Each of the ten chains
 starts in a head flop at its scan_in pin and ends in a tail flop at its
 scan_out pin, both on the TAP's tck branch near the west edge, with lockup
 latches into the muxed trees. Chains 2 to 9 pass through the cores' own
-chains, two in each core. The lengths below are those that own-checks-6
-shifted on the 1.2 netlists, and the contents are those that the stitching
-step reports at placement. Both are as in 1.0 and 1.1.
+chains, two in each core. The lengths below are those that own-checks-13-1
+shifted on the 1.3 netlists, and the contents are those that the stitching
+step of the 1.3 top reports at placement (outline-13-1). Both are as in
+every earlier release.
 
 =======  ===========================  ==========  ===========================================
 chain    ports                        flops       contents between head and tail
@@ -441,7 +507,7 @@ chain    ports                        flops       contents between head and tail
 The longest chain sets the shift length at 3,302 tck cycles, 165.1 us a load
 at 20 MHz. scan_en reaches all its loads behind one buffer at the port, and
 the cores' scan inputs are held low while scan_en is low. All ten chains
-pass 96 random bits unchanged after exactly their length (own-checks-6,
+pass 96 random bits unchanged after exactly their length (own-checks-13-1,
 ``make own-scan-shift``). No test patterns are part of the hand-off, and the
 documents do not say where they will come from.
 
@@ -475,14 +541,14 @@ The testbench run ``tap`` covers IDCODE, BYPASS, MBIST_CTRL read-back, a
 passing BIST run, an injected failure, a refused request and trst_n during
 traffic. It passed in sign-off's bench check and in its gate simulation,
 which repeats every bench run on the final netlist, at both levels
-(core-eco-signoff-1, top-eco-signoff-1). Scan shift is shown by the own check
+(core-signoff-13-1, top-signoff-13-1), with core_clk at 10.0 ns. Scan shift is shown by the own check
 above, since the testbench does not shift.
 
 Views
 -----
 
-``make handoff`` builds every view into ``build/handoff`` from the final
-databases of the ECO at both levels, at the corners below.
+``make handoff`` builds every view into ``build/handoff`` from the flow's
+final databases at both levels, at the corners below.
 
 ============  ===================================================  =====================================
 view          contents                                             corners
@@ -502,36 +568,37 @@ SPEF          top and core, extracted as sign-off extracts them    slow_1p08V_12
                                                                    typ_1p20V_25C, fast_1p32V_m40C
                                                                    (min RC)
 SDC           func, shift and bist, standing alone, with the       none, one for every corner
-              budgets as numbers
+              budgets as numbers and core_clk at 10.0 ns
 pin order     every pin with side, layer, position and direction   none
 IR and EM     worst drop per rail and level, current density       typ_1p20V_25C, the corner of
 report        against 70% of the technology LEF's DC limit, at     sign-off's power and IR analysis
               1.25 times peak power
 ============  ===================================================  =====================================
 
-The views of handoff-3 are written from the 1.2 layouts as signoff-clean-3
-rebuilt them in a clean checkout, whose DEFs equal those of eco-1, signed
-off in core-eco-signoff-1 and top-eco-signoff-1. The Liberty models are
-timed on the kit's standard-cell Liberty 0.1.4, and libraries.txt names that
-revision for all three. The layouts and the abstract stay on the flow
-platform's technology LEF, whose via rules viagen56 and viagen67 the DEFs
-cite, and libraries.txt names that file too. The abstract names layers but
-no via rule, so it reads with either copy of the technology LEF, and the
-hand-off reads it back with both, the platform's and the kit's
-(handoff-3).
+In release 1.3 the views are written from the layouts that
+core-signoff-13-1 and top-signoff-13-1 signed off, with no ECO between. The
+Liberty models are timed on the kit's standard-cell Liberty 0.1.4 at
+10.0 ns, and libraries.txt names that revision for all three. The layouts
+and the abstract are on the kit's technology LEF, whose via rule
+viaTop1Array the DEFs cite, and libraries.txt names that file too. The
+abstract names layers but no via rule, so it reads with either copy of the
+technology LEF, and the hand-off reads its views back with both, the kit's
+and the platform's.
 
 The SPEF files are sign-off's, which extracts once with the kit's nominal
 rules and applies each corner's resistance and capacitance factors when it
-times, so the three files of a level differ only in their headers. Each
-Liberty model lies within 5.4 ps of the routed block's own port timing at
-its corner (slow 5.4 ps, typical 2.4 ps, fast 1.9 ps, handoff-3). The
-resets, which have no input delay, are not compared.
+times, so the three files of a level differ only in their headers. The
+hand-off fails if a Liberty model lies more than 10 ps from the routed
+block's own port timing at its corner. In 1.2 the models lay within 5.4 ps
+(slow 5.4 ps, typical 2.4 ps, fast 1.9 ps, handoff-3). No hand-off of 1.3
+has been recorded yet, so these figures were not measured again on the 1.3
+views. The resets, which have no input delay, are not compared.
 
 Pin order
 ---------
 
 This table is generated by ``scripts/pin_order.py`` from the top's final DEF
-(``make pin-order-doc``), with each pin at the centre of its shape in um from
+of release 1.3 (``make pin-order-doc``, top-signoff-13-1), with each pin at the centre of its shape in um from
 the die's lower-left corner, listed from south to north on the west and east
 edges and from west to east on the north and south edges.
 
@@ -548,227 +615,251 @@ edges and from west to east on the north and south edges.
      - x (um)
      - y (um)
    * - west
-     - ``tdi``
+     - ``scan_in[9]``
      - input
      - Metal3
      - 0.36
      - 2,053.38
    * - west
-     - ``tms``
+     - ``scan_in[8]``
      - input
      - Metal3
      - 0.36
      - 2,054.22
    * - west
-     - ``tdo``
-     - output
-     - Metal3
-     - 0.36
-     - 2,055.06
-   * - west
-     - ``trst_n``
-     - input
-     - Metal3
-     - 0.36
-     - 2,055.90
-   * - west
-     - ``tck``
-     - input
-     - Metal3
-     - 0.36
-     - 2,056.74
-   * - west
-     - ``scan_in[8]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,057.58
-   * - west
      - ``scan_in[7]``
      - input
      - Metal3
      - 0.36
-     - 2,058.42
+     - 2,055.06
    * - west
      - ``scan_in[6]``
      - input
      - Metal3
      - 0.36
-     - 2,059.26
+     - 2,055.90
    * - west
      - ``scan_in[5]``
      - input
      - Metal3
      - 0.36
-     - 2,060.10
+     - 2,056.74
    * - west
      - ``scan_in[4]``
      - input
      - Metal3
      - 0.36
-     - 2,060.94
+     - 2,057.58
    * - west
      - ``scan_in[3]``
      - input
      - Metal3
      - 0.36
-     - 2,061.78
+     - 2,058.42
    * - west
      - ``scan_in[2]``
      - input
      - Metal3
      - 0.36
-     - 2,062.62
+     - 2,059.26
    * - west
      - ``scan_in[1]``
      - input
      - Metal3
      - 0.36
-     - 2,063.46
+     - 2,060.10
    * - west
      - ``scan_in[0]``
      - input
      - Metal3
      - 0.36
-     - 2,064.30
-   * - west
-     - ``scan_in[9]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,065.14
-   * - west
-     - ``core_clk``
-     - input
-     - Metal3
-     - 0.36
-     - 2,112.18
-   * - west
-     - ``link_clk``
-     - input
-     - Metal3
-     - 0.36
-     - 2,140.74
-   * - west
-     - ``in_data[2]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,143.26
-   * - west
-     - ``in_data[5]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,144.10
-   * - west
-     - ``in_data[60]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,144.94
+     - 2,060.94
    * - west
      - ``in_data[55]``
      - input
      - Metal3
      - 0.36
-     - 2,146.62
-   * - west
-     - ``in_data[61]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,151.66
-   * - west
-     - ``in_data[62]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,153.34
+     - 2,116.38
    * - west
      - ``in_data[49]``
      - input
      - Metal3
      - 0.36
-     - 2,154.18
+     - 2,117.22
    * - west
-     - ``in_data[58]``
+     - ``in_data[52]``
      - input
      - Metal3
      - 0.36
-     - 2,160.06
+     - 2,118.06
    * - west
-     - ``in_data[47]``
+     - ``in_data[60]``
      - input
      - Metal3
      - 0.36
-     - 2,160.90
-   * - west
-     - ``in_data[59]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,161.74
-   * - west
-     - ``in_data[10]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,162.58
-   * - west
-     - ``in_data[9]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,167.62
-   * - west
-     - ``in_data[11]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,170.14
-   * - west
-     - ``in_data[46]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,170.98
-   * - west
-     - ``in_data[0]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,171.82
+     - 2,118.90
    * - west
      - ``in_data[63]``
      - input
      - Metal3
      - 0.36
-     - 2,173.50
+     - 2,119.74
+   * - west
+     - ``in_data[62]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,120.58
+   * - west
+     - ``in_data[61]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,121.42
+   * - west
+     - ``in_data[51]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,122.26
+   * - west
+     - ``in_data[58]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,128.14
+   * - west
+     - ``in_data[54]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,135.70
    * - west
      - ``in_data[57]``
      - input
      - Metal3
      - 0.36
-     - 2,178.54
+     - 2,136.54
    * - west
-     - ``in_data[4]``
+     - ``in_data[46]``
      - input
      - Metal3
      - 0.36
-     - 2,182.74
+     - 2,137.38
+   * - west
+     - ``in_data[3]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,138.22
+   * - west
+     - ``in_data[2]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,139.06
+   * - west
+     - ``in_data[0]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,139.90
+   * - west
+     - ``in_data[44]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,146.62
    * - west
      - ``in_data[48]``
      - input
      - Metal3
      - 0.36
-     - 2,183.58
+     - 2,149.98
+   * - west
+     - ``in_data[45]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,154.18
+   * - west
+     - ``in_data[47]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,155.02
+   * - west
+     - ``in_data[4]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,155.86
+   * - west
+     - ``in_data[5]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,156.70
+   * - west
+     - ``in_data[1]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,157.54
+   * - west
+     - ``in_data[53]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,161.74
    * - west
      - ``in_data[8]``
      - input
      - Metal3
      - 0.36
-     - 2,186.10
+     - 2,166.78
+   * - west
+     - ``in_data[40]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,167.62
+   * - west
+     - ``in_data[43]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,171.82
+   * - west
+     - ``in_data[59]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,172.66
+   * - west
+     - ``in_data[6]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,175.18
+   * - west
+     - ``in_data[10]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,180.22
+   * - west
+     - ``in_data[9]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,181.06
+   * - west
+     - ``in_data[50]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,183.58
    * - west
      - ``in_data[56]``
      - input
@@ -776,41 +867,29 @@ edges and from west to east on the north and south edges.
      - 0.36
      - 2,186.94
    * - west
-     - ``in_data[50]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,187.78
-   * - west
-     - ``in_data[1]``
+     - ``in_data[7]``
      - input
      - Metal3
      - 0.36
      - 2,188.62
    * - west
-     - ``in_data[6]``
+     - ``in_data[41]``
      - input
      - Metal3
      - 0.36
-     - 2,191.14
+     - 2,192.82
    * - west
-     - ``test_mode``
+     - ``in_data[39]``
      - input
      - Metal3
      - 0.36
-     - 2,191.98
+     - 2,196.18
    * - west
-     - ``in_data[45]``
+     - ``in_data[11]``
      - input
      - Metal3
      - 0.36
-     - 2,194.50
-   * - west
-     - ``in_data[52]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,202.06
+     - 2,197.02
    * - west
      - ``VDD``
      - inout
@@ -824,325 +903,313 @@ edges and from west to east on the north and south edges.
      - 77.32
      - 2,203.74
    * - west
-     - ``in_data[7]``
+     - ``in_data[12]``
      - input
      - Metal3
      - 0.36
      - 2,204.58
    * - west
-     - ``in_data[54]``
+     - ``in_data[36]``
      - input
      - Metal3
      - 0.36
      - 2,205.42
    * - west
-     - ``in_data[12]``
+     - ``in_data[42]``
      - input
      - Metal3
      - 0.36
      - 2,206.26
    * - west
-     - ``in_data[3]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,207.10
-   * - west
-     - ``in_data[51]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,207.94
-   * - west
-     - ``in_data[13]``
+     - ``in_data[25]``
      - input
      - Metal3
      - 0.36
      - 2,208.78
    * - west
-     - ``in_data[53]``
+     - ``in_data[19]``
      - input
      - Metal3
      - 0.36
-     - 2,218.02
-   * - west
-     - ``in_data[44]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,218.86
-   * - west
-     - ``in_data[32]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,224.74
+     - 2,210.46
    * - west
      - ``in_data[15]``
      - input
      - Metal3
      - 0.36
-     - 2,225.58
-   * - west
-     - ``in_data[17]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,227.26
+     - 2,211.30
    * - west
      - ``in_data[38]``
      - input
      - Metal3
      - 0.36
-     - 2,228.94
-   * - west
-     - ``in_data[14]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,230.62
-   * - west
-     - ``in_data[29]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,232.30
-   * - west
-     - ``in_data[42]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,233.98
-   * - west
-     - ``in_data[40]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,235.66
-   * - west
-     - ``in_data[43]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,242.38
-   * - west
-     - ``in_data[21]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,244.90
-   * - west
-     - ``in_data[37]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,247.42
-   * - west
-     - ``in_data[25]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,248.26
-   * - west
-     - ``in_data[39]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,251.62
-   * - west
-     - ``in_data[41]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,254.98
-   * - west
-     - ``in_data[28]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,255.82
-   * - west
-     - ``in_data[20]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,257.50
-   * - west
-     - ``in_data[33]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,258.34
+     - 2,212.14
    * - west
      - ``in_data[35]``
      - input
      - Metal3
      - 0.36
-     - 2,263.38
+     - 2,217.18
    * - west
-     - ``in_data[16]``
+     - ``in_data[13]``
      - input
      - Metal3
      - 0.36
-     - 2,265.90
-   * - west
-     - ``in_data[34]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,267.58
-   * - west
-     - ``in_data[18]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,272.62
-   * - west
-     - ``in_data[30]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,275.98
-   * - west
-     - ``in_data[31]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,276.82
-   * - west
-     - ``in_data[27]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,277.66
-   * - west
-     - ``in_data[36]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,278.50
-   * - west
-     - ``core_rst_n``
-     - input
-     - Metal3
-     - 0.36
-     - 2,281.86
-   * - west
-     - ``in_data[19]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,282.70
-   * - west
-     - ``in_data[22]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,284.38
-   * - west
-     - ``link_rst_n``
-     - input
-     - Metal3
-     - 0.36
-     - 2,289.42
-   * - west
-     - ``in_data[24]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,290.26
-   * - west
-     - ``in_data[26]``
-     - input
-     - Metal3
-     - 0.36
-     - 2,291.10
+     - 2,218.86
    * - west
      - ``in_data[23]``
      - input
      - Metal3
      - 0.36
-     - 2,291.94
+     - 2,221.38
+   * - west
+     - ``in_data[21]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,222.22
+   * - west
+     - ``in_data[31]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,229.78
+   * - west
+     - ``in_data[34]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,230.62
+   * - west
+     - ``in_data[27]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,231.46
+   * - west
+     - ``in_data[32]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,235.66
+   * - west
+     - ``in_data[20]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,236.50
+   * - west
+     - ``in_data[22]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,241.54
+   * - west
+     - ``in_data[29]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,248.26
+   * - west
+     - ``in_data[17]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,249.94
+   * - west
+     - ``in_data[18]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,250.78
+   * - west
+     - ``in_data[33]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,251.62
+   * - west
+     - ``in_data[30]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,252.46
+   * - west
+     - ``in_data[24]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,253.30
+   * - west
+     - ``in_data[14]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,263.38
+   * - west
+     - ``in_data[37]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,264.22
+   * - west
+     - ``in_data[16]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,265.06
+   * - west
+     - ``in_data[28]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,266.74
+   * - west
+     - ``in_data[26]``
+     - input
+     - Metal3
+     - 0.36
+     - 2,267.58
    * - west
      - ``in_last``
      - input
      - Metal3
      - 0.36
-     - 2,302.86
-   * - west
-     - ``in_ready``
-     - output
-     - Metal3
-     - 0.36
-     - 2,306.22
+     - 2,297.82
    * - west
      - ``in_valid``
      - input
      - Metal3
      - 0.36
-     - 2,307.06
+     - 2,303.70
+   * - west
+     - ``in_ready``
+     - output
+     - Metal3
+     - 0.36
+     - 2,304.54
    * - west
      - ``scan_en``
      - input
      - Metal3
      - 0.36
-     - 2,346.54
+     - 2,338.14
    * - west
-     - ``scan_out[9]``
-     - output
+     - ``test_mode``
+     - input
      - Metal3
      - 0.36
-     - 2,347.38
-   * - west
-     - ``scan_out[8]``
-     - output
-     - Metal3
-     - 0.36
-     - 2,348.22
-   * - west
-     - ``scan_out[7]``
-     - output
-     - Metal3
-     - 0.36
-     - 2,349.06
-   * - west
-     - ``scan_out[6]``
-     - output
-     - Metal3
-     - 0.36
-     - 2,349.90
-   * - west
-     - ``scan_out[5]``
-     - output
-     - Metal3
-     - 0.36
-     - 2,350.74
-   * - west
-     - ``scan_out[4]``
-     - output
-     - Metal3
-     - 0.36
-     - 2,351.58
+     - 2,338.98
    * - west
      - ``scan_out[3]``
      - output
      - Metal3
      - 0.36
-     - 2,352.42
+     - 2,339.82
    * - west
      - ``scan_out[2]``
      - output
      - Metal3
      - 0.36
-     - 2,353.26
+     - 2,340.66
+   * - west
+     - ``scan_out[6]``
+     - output
+     - Metal3
+     - 0.36
+     - 2,341.50
    * - west
      - ``scan_out[1]``
      - output
      - Metal3
      - 0.36
-     - 2,354.10
+     - 2,342.34
+   * - west
+     - ``scan_out[4]``
+     - output
+     - Metal3
+     - 0.36
+     - 2,343.18
+   * - west
+     - ``scan_out[7]``
+     - output
+     - Metal3
+     - 0.36
+     - 2,344.02
+   * - west
+     - ``scan_out[5]``
+     - output
+     - Metal3
+     - 0.36
+     - 2,344.86
+   * - west
+     - ``scan_out[9]``
+     - output
+     - Metal3
+     - 0.36
+     - 2,345.70
+   * - west
+     - ``link_rst_n``
+     - input
+     - Metal3
+     - 0.36
+     - 2,346.54
+   * - west
+     - ``core_rst_n``
+     - input
+     - Metal3
+     - 0.36
+     - 2,347.38
+   * - west
+     - ``trst_n``
+     - input
+     - Metal3
+     - 0.36
+     - 2,348.22
+   * - west
+     - ``tdo``
+     - output
+     - Metal3
+     - 0.36
+     - 2,349.06
+   * - west
+     - ``tdi``
+     - input
+     - Metal3
+     - 0.36
+     - 2,349.90
+   * - west
+     - ``tck``
+     - input
+     - Metal3
+     - 0.36
+     - 2,350.74
+   * - west
+     - ``tms``
+     - input
+     - Metal3
+     - 0.36
+     - 2,351.58
+   * - west
+     - ``core_clk``
+     - input
+     - Metal3
+     - 0.36
+     - 2,352.42
+   * - west
+     - ``link_clk``
+     - input
+     - Metal3
+     - 0.36
+     - 2,353.26
    * - west
      - ``scan_out[0]``
+     - output
+     - Metal3
+     - 0.36
+     - 2,354.10
+   * - west
+     - ``scan_out[8]``
      - output
      - Metal3
      - 0.36
@@ -1184,226 +1251,232 @@ edges and from west to east on the north and south edges.
      - 3,652.32
      - 4,405.06
    * - north
-     - ``out_data[17]``
+     - ``out_data[62]``
      - output
      - Metal2
      - 3,653.28
      - 4,405.06
    * - north
-     - ``out_abort``
+     - ``out_data[63]``
      - output
      - Metal2
      - 3,654.24
      - 4,405.06
    * - north
-     - ``out_data[40]``
+     - ``out_abort``
      - output
      - Metal2
      - 3,655.20
      - 4,405.06
    * - north
-     - ``out_last``
+     - ``out_data[3]``
      - output
      - Metal2
      - 3,656.16
      - 4,405.06
    * - north
-     - ``out_data[8]``
+     - ``out_data[0]``
      - output
      - Metal2
      - 3,657.12
      - 4,405.06
    * - north
-     - ``out_data[34]``
+     - ``out_data[8]``
      - output
      - Metal2
      - 3,658.08
      - 4,405.06
    * - north
-     - ``out_data[16]``
+     - ``out_data[1]``
      - output
      - Metal2
      - 3,659.04
      - 4,405.06
    * - north
-     - ``out_data[9]``
+     - ``out_data[6]``
      - output
      - Metal2
      - 3,660.00
      - 4,405.06
    * - north
-     - ``out_data[15]``
+     - ``out_data[2]``
      - output
      - Metal2
      - 3,660.96
      - 4,405.06
    * - north
-     - ``out_data[35]``
+     - ``out_data[60]``
      - output
      - Metal2
      - 3,661.92
      - 4,405.06
    * - north
-     - ``out_data[7]``
-     - output
-     - Metal2
-     - 3,662.88
-     - 4,405.06
-   * - north
-     - ``out_data[32]``
-     - output
-     - Metal2
-     - 3,663.84
-     - 4,405.06
-   * - north
-     - ``out_data[2]``
-     - output
-     - Metal2
-     - 3,664.80
-     - 4,405.06
-   * - north
-     - ``out_data[5]``
-     - output
-     - Metal2
-     - 3,665.76
-     - 4,405.06
-   * - north
-     - ``out_data[25]``
-     - output
-     - Metal2
-     - 3,666.72
-     - 4,405.06
-   * - north
-     - ``out_data[1]``
-     - output
-     - Metal2
-     - 3,667.68
-     - 4,405.06
-   * - north
-     - ``out_data[18]``
+     - ``out_data[4]``
      - output
      - Metal2
      - 3,668.64
      - 4,405.06
    * - north
-     - ``out_data[22]``
+     - ``out_last``
      - output
      - Metal2
      - 3,669.60
      - 4,405.06
    * - north
-     - ``out_data[37]``
-     - output
-     - Metal2
-     - 3,670.56
-     - 4,405.06
-   * - north
-     - ``out_data[39]``
-     - output
-     - Metal2
-     - 3,671.52
-     - 4,405.06
-   * - north
-     - ``out_data[26]``
-     - output
-     - Metal2
-     - 3,672.48
-     - 4,405.06
-   * - north
-     - ``out_data[11]``
-     - output
-     - Metal2
-     - 3,673.44
-     - 4,405.06
-   * - north
      - ``out_data[33]``
      - output
      - Metal2
-     - 3,674.40
+     - 3,680.16
      - 4,405.06
    * - north
-     - ``out_data[0]``
-     - output
-     - Metal2
-     - 3,675.36
-     - 4,405.06
-   * - north
-     - ``out_data[23]``
+     - ``out_data[7]``
      - output
      - Metal2
      - 3,682.08
      - 4,405.06
    * - north
-     - ``out_data[14]``
+     - ``out_data[9]``
+     - output
+     - Metal2
+     - 3,688.80
+     - 4,405.06
+   * - north
+     - ``out_data[32]``
+     - output
+     - Metal2
+     - 3,691.68
+     - 4,405.06
+   * - north
+     - ``out_data[34]``
      - output
      - Metal2
      - 3,702.24
      - 4,405.06
    * - north
-     - ``out_data[41]``
+     - ``out_data[38]``
      - output
      - Metal2
-     - 3,708.96
+     - 3,704.16
      - 4,405.06
    * - north
-     - ``out_data[21]``
+     - ``out_data[40]``
      - output
      - Metal2
-     - 3,710.88
-     - 4,405.06
-   * - north
-     - ``out_data[3]``
-     - output
-     - Metal2
-     - 3,722.40
-     - 4,405.06
-   * - north
-     - ``out_data[36]``
-     - output
-     - Metal2
-     - 3,730.08
-     - 4,405.06
-   * - north
-     - ``out_data[42]``
-     - output
-     - Metal2
-     - 3,732.00
-     - 4,405.06
-   * - north
-     - ``out_data[4]``
-     - output
-     - Metal2
-     - 3,742.56
-     - 4,405.06
-   * - north
-     - ``out_data[56]``
-     - output
-     - Metal2
-     - 3,747.36
+     - 3,711.84
      - 4,405.06
    * - north
      - ``out_data[46]``
      - output
      - Metal2
-     - 3,749.28
-     - 4,405.06
-   * - north
-     - ``out_data[53]``
-     - output
-     - Metal2
-     - 3,766.56
+     - 3,720.48
      - 4,405.06
    * - north
      - ``out_data[51]``
      - output
      - Metal2
+     - 3,726.24
+     - 4,405.06
+   * - north
+     - ``out_data[57]``
+     - output
+     - Metal2
+     - 3,731.04
+     - 4,405.06
+   * - north
+     - ``out_data[56]``
+     - output
+     - Metal2
+     - 3,735.84
+     - 4,405.06
+   * - north
+     - ``out_data[53]``
+     - output
+     - Metal2
+     - 3,736.80
+     - 4,405.06
+   * - north
+     - ``out_data[55]``
+     - output
+     - Metal2
+     - 3,738.72
+     - 4,405.06
+   * - north
+     - ``out_data[5]``
+     - output
+     - Metal2
+     - 3,739.68
+     - 4,405.06
+   * - north
+     - ``out_data[39]``
+     - output
+     - Metal2
+     - 3,748.32
+     - 4,405.06
+   * - north
+     - ``out_data[52]``
+     - output
+     - Metal2
+     - 3,755.04
+     - 4,405.06
+   * - north
+     - ``out_data[12]``
+     - output
+     - Metal2
+     - 3,756.96
+     - 4,405.06
+   * - north
+     - ``out_data[44]``
+     - output
+     - Metal2
+     - 3,762.72
+     - 4,405.06
+   * - north
+     - ``out_data[59]``
+     - output
+     - Metal2
+     - 3,764.64
+     - 4,405.06
+   * - north
+     - ``out_data[45]``
+     - output
+     - Metal2
+     - 3,766.56
+     - 4,405.06
+   * - north
+     - ``out_data[41]``
+     - output
+     - Metal2
      - 3,768.48
      - 4,405.06
    * - north
-     - ``out_data[6]``
+     - ``out_data[17]``
      - output
      - Metal2
-     - 3,779.04
+     - 3,772.32
+     - 4,405.06
+   * - north
+     - ``out_data[58]``
+     - output
+     - Metal2
+     - 3,775.20
+     - 4,405.06
+   * - north
+     - ``out_data[54]``
+     - output
+     - Metal2
+     - 3,776.16
+     - 4,405.06
+   * - north
+     - ``out_data[43]``
+     - output
+     - Metal2
+     - 3,778.08
+     - 4,405.06
+   * - north
+     - ``out_data[11]``
+     - output
+     - Metal2
+     - 3,780.96
      - 4,405.06
    * - north
      - ``out_data[10]``
@@ -1415,169 +1488,163 @@ edges and from west to east on the north and south edges.
      - ``out_data[13]``
      - output
      - Metal2
-     - 3,783.84
+     - 3,789.60
      - 4,405.06
    * - north
-     - ``out_data[12]``
+     - ``out_data[15]``
      - output
      - Metal2
-     - 3,784.80
-     - 4,405.06
-   * - north
-     - ``out_data[48]``
-     - output
-     - Metal2
-     - 3,787.68
-     - 4,405.06
-   * - north
-     - ``out_data[30]``
-     - output
-     - Metal2
-     - 3,795.36
-     - 4,405.06
-   * - north
-     - ``out_data[60]``
-     - output
-     - Metal2
-     - 3,797.28
-     - 4,405.06
-   * - north
-     - ``out_data[44]``
-     - output
-     - Metal2
-     - 3,806.88
-     - 4,405.06
-   * - north
-     - ``out_data[27]``
-     - output
-     - Metal2
-     - 3,809.76
-     - 4,405.06
-   * - north
-     - ``out_data[19]``
-     - output
-     - Metal2
-     - 3,811.68
-     - 4,405.06
-   * - north
-     - ``out_data[20]``
-     - output
-     - Metal2
-     - 3,813.60
-     - 4,405.06
-   * - north
-     - ``out_data[62]``
-     - output
-     - Metal2
-     - 3,815.52
-     - 4,405.06
-   * - north
-     - ``out_data[28]``
-     - output
-     - Metal2
-     - 3,820.32
-     - 4,405.06
-   * - north
-     - ``out_data[63]``
-     - output
-     - Metal2
-     - 3,821.28
-     - 4,405.06
-   * - north
-     - ``out_data[24]``
-     - output
-     - Metal2
-     - 3,822.24
-     - 4,405.06
-   * - north
-     - ``out_data[29]``
-     - output
-     - Metal2
-     - 3,824.16
-     - 4,405.06
-   * - north
-     - ``out_data[31]``
-     - output
-     - Metal2
-     - 3,842.40
-     - 4,405.06
-   * - north
-     - ``out_data[43]``
-     - output
-     - Metal2
-     - 3,843.36
-     - 4,405.06
-   * - north
-     - ``out_data[38]``
-     - output
-     - Metal2
-     - 3,844.32
-     - 4,405.06
-   * - north
-     - ``out_data[45]``
-     - output
-     - Metal2
-     - 3,845.28
-     - 4,405.06
-   * - north
-     - ``out_data[52]``
-     - output
-     - Metal2
-     - 3,850.08
-     - 4,405.06
-   * - north
-     - ``out_data[50]``
-     - output
-     - Metal2
-     - 3,854.88
+     - 3,790.56
      - 4,405.06
    * - north
      - ``out_data[47]``
      - output
      - Metal2
-     - 3,857.76
+     - 3,794.40
      - 4,405.06
    * - north
-     - ``out_data[55]``
+     - ``out_data[48]``
      - output
      - Metal2
-     - 3,868.32
+     - 3,795.36
      - 4,405.06
    * - north
-     - ``out_data[54]``
+     - ``out_data[25]``
      - output
      - Metal2
-     - 3,870.24
+     - 3,804.00
+     - 4,405.06
+   * - north
+     - ``out_data[42]``
+     - output
+     - Metal2
+     - 3,805.92
+     - 4,405.06
+   * - north
+     - ``out_data[50]``
+     - output
+     - Metal2
+     - 3,810.72
+     - 4,405.06
+   * - north
+     - ``out_data[14]``
+     - output
+     - Metal2
+     - 3,812.64
+     - 4,405.06
+   * - north
+     - ``out_data[26]``
+     - output
+     - Metal2
+     - 3,815.52
      - 4,405.06
    * - north
      - ``out_data[49]``
      - output
      - Metal2
-     - 3,871.20
-     - 4,405.06
-   * - north
-     - ``out_data[57]``
-     - output
-     - Metal2
-     - 3,883.68
-     - 4,405.06
-   * - north
-     - ``out_data[59]``
-     - output
-     - Metal2
-     - 3,886.56
-     - 4,405.06
-   * - north
-     - ``out_data[58]``
-     - output
-     - Metal2
-     - 3,890.40
+     - 3,825.12
      - 4,405.06
    * - north
      - ``out_data[61]``
      - output
      - Metal2
-     - 3,891.36
+     - 3,826.08
+     - 4,405.06
+   * - north
+     - ``out_data[24]``
+     - output
+     - Metal2
+     - 3,827.04
+     - 4,405.06
+   * - north
+     - ``out_data[37]``
+     - output
+     - Metal2
+     - 3,831.84
+     - 4,405.06
+   * - north
+     - ``out_data[18]``
+     - output
+     - Metal2
+     - 3,838.56
+     - 4,405.06
+   * - north
+     - ``out_data[19]``
+     - output
+     - Metal2
+     - 3,840.48
+     - 4,405.06
+   * - north
+     - ``out_data[28]``
+     - output
+     - Metal2
+     - 3,843.36
+     - 4,405.06
+   * - north
+     - ``out_data[22]``
+     - output
+     - Metal2
+     - 3,845.28
+     - 4,405.06
+   * - north
+     - ``out_data[23]``
+     - output
+     - Metal2
+     - 3,846.24
+     - 4,405.06
+   * - north
+     - ``out_data[27]``
+     - output
+     - Metal2
+     - 3,849.12
+     - 4,405.06
+   * - north
+     - ``out_data[35]``
+     - output
+     - Metal2
+     - 3,859.68
+     - 4,405.06
+   * - north
+     - ``out_data[30]``
+     - output
+     - Metal2
+     - 3,861.60
+     - 4,405.06
+   * - north
+     - ``out_data[20]``
+     - output
+     - Metal2
+     - 3,862.56
+     - 4,405.06
+   * - north
+     - ``out_data[21]``
+     - output
+     - Metal2
+     - 3,863.52
+     - 4,405.06
+   * - north
+     - ``out_data[29]``
+     - output
+     - Metal2
+     - 3,864.48
+     - 4,405.06
+   * - north
+     - ``out_data[16]``
+     - output
+     - Metal2
+     - 3,866.40
+     - 4,405.06
+   * - north
+     - ``out_data[36]``
+     - output
+     - Metal2
+     - 3,867.36
+     - 4,405.06
+   * - north
+     - ``out_data[31]``
+     - output
+     - Metal2
+     - 3,876.00
      - 4,405.06
    * - south
      - ``VDD``

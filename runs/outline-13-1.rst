@@ -61,20 +61,31 @@ after placement repair.
 
 SRAM clock leads reached by the tree script, at slow:
 
-==================  ========  ===========  ===========
-SRAM                macro     A            B and C
-==================  ========  ===========  ===========
-u_msg               2048x64   0.736 ns     0.944 ns
-u_post_lo           1024x64   0.744 ns     0.973 ns
-u_post_hi           1024x64   0.780 ns     0.766 ns
-u_ctrl              512x32    0.751 ns     0.751 ns
-u_stage0/1 (top)    512x32    not kept     0.861 ns
-==================  ========  ===========  ===========
+==================  ========  ===========  ===========  ===========
+SRAM                macro     A            B            C
+==================  ========  ===========  ===========  ===========
+u_msg               2048x64   0.736 ns     0.944 ns     as B
+u_post_lo           1024x64   0.744 ns     0.973 ns     as B
+u_post_hi           1024x64   0.780 ns     0.766 ns     as B
+u_ctrl              512x32    0.751 ns     0.751 ns     as B
+u_stage0/1 (top)    512x32    not kept     0.861 ns     0.759 ns
+==================  ========  ===========  ===========  ===========
+
+These are the tree script's figures, at placement's wire estimate. Timed
+on the routed layouts with sign-off's parasitics (OpenSTA, func, the
+registers' mean arrival against each A_CLK), C's leads at slow and fast are
+u_msg 0.986 / 0.413 ns, u_post_lo 1.040 / 0.453 ns, u_post_hi 0.833 /
+0.348 ns, u_ctrl 0.692 / 0.324 ns, u_stage0 0.671 / 0.323 ns and u_stage1
+0.667 / 0.320 ns; 1.2's were 0.750 / 0.318, 0.777 / 0.339, 0.813 / 0.354,
+0.702 / 0.345, 0.858 / 0.367 and 0.848 / 0.360 ns.
 
 The script takes the tree net whose arrival comes nearest the target, so
 the leads land near, not on, the plan's. u_post_hi stays at 0.766 ns, since
 no net between its leaf and the root comes nearer 0.9 ns; its read path
-needs no lead and its inputs' hold is repaired. After the tree, repair gave
+needs no lead and its inputs' hold is repaired. The top's staging SRAMs
+come out below the 0.8 ns planned once routed; sign-off passes their read
+and input paths at every corner (top-signoff-13-1), and in A, with a
+similar lead, their input hold kept +0.26 ns at slow. After the tree, repair gave
 +0.346 ns (A) with 982 hold buffers.
 
 Routing and sign-off slack

@@ -48,7 +48,7 @@ All eight checks passed, at the period of constraints/core_clk_period.tcl
        top's own 1.267% / 0.968% against its share of 1.5% at 1.25 x (1.2%
        at the peak), worst at u_core3's supply pin; the core's 0.031% /
        0.023%; worst density 22.1% of the DC limit (a Metal1 cell supply
-       pin at the top), TopMetal1 19.6%, TopMetal2 9.4%, vias at most 4.2%
+       pin at the top), TopMetal1 19.6%, TopMetal2 14.8% (VDD), vias at most 4.2%
    * - TopMetal2 spacing (TM2.bR)
      - PASS
      - no pair of wide shapes closer than 5 um
