@@ -44,3 +44,5 @@ outline-13-1,c6dee66,seashore_ldpc,signoff,2.733,0.000,0.087,8,0,,,"layout C top
 core-signoff-13-1,a17d5c1,ldpc_core,signoff,0.469,0.000,0.101,3,0,681897,52.0,"whole sign-off with --record of the release 1.3 core at 10.0 ns on 0.1.4: SIGNOFF PASS, 29 checks, 61 min (DRC with the extra rules 0 markers); 54.45 mW; drop 0.025%; 34,992 placed cells; goals period 10.0 ns and die 3,365,436 um2"
 own-checks-13-1,0a7c34a,seashore_ldpc,signoff,0.468,0.000,0.091,,,,,"own checks on the 1.3 layouts of core-signoff-13-1 and top-signoff-13-1: all eight pass; flat +0.468 / +0.091 ns on 0.1.4 and +0.497 / +0.111 ns on 0.1.3; drop at 1.25x 1.297% VDD, 0.990% VSS; density 22.1%"
 top-signoff-13-1,0a7c34a,seashore_ldpc,signoff,2.733,0.000,0.087,8,0,,,"whole sign-off with --record of the release 1.3 top at 10.0 ns on 0.1.4: SIGNOFF PASS, 30 checks, 63 min (DRC with the extra rules 0 markers, 63 min); goals period 10.0 ns, throughput 116.0 Mb/s at 100 MHz (at least 111.7), die 19,450,810 um2; 230.5 mW; drop 1.013% VDD at u_core3; 21,084 placed cells"
+signoff-clean-13,bc4b523,seashore_ldpc,signoff,2.733,0.000,0.087,8,0,,,"make signoff SIGNOFF_THREADS=14 SIGNOFF_FLAGS=--release from a clean checkout of release 1.3: both levels built from the RTL at 10.0 ns on 0.1.4 (synthesized netlists and final DEFs equal to those of the whole runs), core SIGNOFF PASS (30 checks, --release, record 28 of 28) and top SIGNOFF PASS (31, --release, record 32 of 32), 0.1.3 timing 8 of 8 at both levels (core +0.497 / +0.117, top +2.878 / +0.111 ns), own checks 8 of 8, in 1 h 28 min; core +0.469 / +0.101 ns"
+handoff-13,bc4b523,seashore_ldpc,handoff,,,,,,,,"make handoff in the clean checkout of signoff-clean-13: every view written on the kit's Liberty 0.1.4 at core_clk 10.0 ns and read back, the abstract also with the platform's technology LEF; Liberty within 4.7/2.2/1.8 ps; the broken-view test caught every broken view"
