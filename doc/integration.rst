@@ -191,8 +191,9 @@ the keep-out and its 5 um guard there is no cell and no routed point of any
 signal net. The floorplan check of own-checks-13-1 finds no supply shape
 below TopMetal2 there, and the DEF holds the routing obstructions above.
 Metal1 to TopMetal1 are therefore free for the fuse bank. The abstract LEF
-of 1.2 left them free too (handoff-3), and the 1.3 abstract has not yet
-been checked for this.
+of 1.3 leaves them free too: the hand-off cuts the keep-out out of its
+obstructions below TopMetal2 and finds Metal1 to TopMetal1 free there
+(handoff-13).
 
 On TopMetal2 the block draws supply metal over about 33% of the keep-out's
 area. The grid is that of 1.1, and the final DEF of top-signoff-13-1 holds
@@ -359,9 +360,11 @@ other (sign-off's port skew, top-signoff-13-1, in shift at slow).
 link_clk reaches only the top's stream registers and FIFO sides, and the
 flat check does not report it. Sign-off gives its 211 port registers a mean
 arrival of 2.16 ns at slow and 0.95 ns at fast, within 0.11 ns of each
-other (top-signoff-13-1). The staging SRAM clocks were scheduled about
-0.8 ns ahead of the top's registers at slow by the clock tree step, as
-planned (outline-13-1). That lead was not measured on the routed layout.
+other (top-signoff-13-1). The staging SRAM clocks were scheduled 0.759 ns
+ahead of the top's registers at slow by the clock tree step, against the
+0.8 ns planned; on the routed layout, with sign-off's parasitics, they lead
+by 0.671 and 0.667 ns at slow and 0.323 and 0.320 ns at fast
+(outline-13-1).
 
 The constraints assume 3% of the period as setup uncertainty on link_clk
 (0.48 ns) and tck (1.5 ns). core_clk keeps the 0.341 ns of its 1.2 period,
@@ -589,10 +592,10 @@ The SPEF files are sign-off's, which extracts once with the kit's nominal
 rules and applies each corner's resistance and capacitance factors when it
 times, so the three files of a level differ only in their headers. The
 hand-off fails if a Liberty model lies more than 10 ps from the routed
-block's own port timing at its corner. In 1.2 the models lay within 5.4 ps
-(slow 5.4 ps, typical 2.4 ps, fast 1.9 ps, handoff-3). No hand-off of 1.3
-has been recorded yet, so these figures were not measured again on the 1.3
-views. The resets, which have no input delay, are not compared.
+block's own port timing at its corner. In 1.3 the models lie within 4.7 ps
+(slow 4.7 ps, typical 2.2 ps, fast 1.8 ps, handoff-13; 1.2: 5.4, 2.4 and
+1.9 ps, handoff-3). The resets, which have no input delay, are not
+compared.
 
 Pin order
 ---------
