@@ -21,7 +21,7 @@ Top ports
    * - core_clk, link_clk, tck
      - in
      - 1
-     - 88 MHz, 62.5 MHz, 20 MHz, asynchronous to each other
+     - 100 MHz, 62.5 MHz, 20 MHz, asynchronous to each other
      - west
    * - core_rst_n, link_rst_n, trst_n
      - in
@@ -73,6 +73,9 @@ Top ports
      - 10
      - tck, 20 ns
      - west
+
+Releases 1.0 to 1.2 run core_clk at 88 MHz; from release 1.3 it runs at
+100 MHz.
 
 Both streams use valid/ready. A word moves on a rising link_clk edge where
 valid and ready are both high. ``in_last`` and ``out_last`` mark the last word
@@ -159,6 +162,21 @@ packet still take effect.
      - reveal time-out
      - [15:0], in units of 1,024 core_clk cycles, 1 to 65,535
      - 1,024
+   * - 0x44
+     - min-sum offset (release 1.4)
+     - [1:0], 0 to 3
+     - 1
+
+A frame takes the registers in force when the block takes its header word,
+and keeps them through every iteration and every reveal restart. A later
+write changes only frames whose header comes after it, including frames
+already waiting in staging or for reveal data, which keep the values they
+took. The min-sum offset returns to 1 on a core reset. A link reset alone
+and memory BIST keep it, as they keep the other registers. A value of 0x44
+with any bit above bit 1 set is illegal. Addresses 0x45 to 0x4F are unknown.
+
+Releases up to 1.3 subtract a fixed offset of 1 and have no register 0x44.
+They answer a write to 0x44 with ``BAD_CONFIG``, as for any unknown address.
 
 A base-matrix entry word holds ``[4:0]`` block, ``[13:5]`` shift and ``[14]``
 layer end. The table is checked as it arrives. It is refused with
@@ -338,8 +356,9 @@ decoder runs layered offset min-sum in fixed point:
   smallest and second smallest of ``min(|Q_e|, 127)`` and ``k`` the first edge
   holding ``m1``; the row sign ``t`` is the syndrome bit XOR the sign bits of
   all ``Q_e`` (sign bit 1 for ``Q_e < 0``). Then ``R_e = (t XOR sign(Q_e)) ?
-  -M_e : M_e`` with ``M_e = min(max((e == k ? m2 : m1) - 1, 0), 7)``, and
-  ``L_e = sat(Q_e + R_e)``.
+  -M_e : M_e`` with ``M_e = min(max((e == k ? m2 : m1) - c, 0), 7)``, and
+  ``L_e = sat(Q_e + R_e)``. The offset ``c`` is the frame's min-sum offset
+  (register 0x44, 0 to 3; fixed at 1 up to release 1.3).
 - The hard decision of a bit is 1 when L is negative.
 - An iteration ends decoding with success when, in every row, the XOR of the
   new hard decisions equals the syndrome bit, and no hard decision changed
@@ -423,7 +442,7 @@ table job's header carries n in bits 15:0, which the core does not need.
    * - word
      - bits
    * - 0
-     - [31:28] job, [27:20] tag, [19:14] iteration cap, [6:0] channel magnitude
+     - [31:28] job, [27:20] tag, [19:14] iteration cap, [8:7] min-sum offset XOR 1, [6:0] channel magnitude
    * - 1
      - [27:14] S, [13:0] P
    * - 2
@@ -432,6 +451,12 @@ table job's header carries n in bits 15:0, which the core does not need.
      - [27:14] B, [13:0] A
    * - 4
      - [13:0] A_inv
+
+Bits [8:7] of word 0 carry the frame's min-sum offset XOR 1, so the value 0
+means offset 1. Releases up to 1.3 send zeros there and their cores ignore
+bits [13:7]; a 1.4 core driven with zeros in bits [8:7] decodes with offset 1,
+as a 1.3 core does. A core takes the offset of each frame job and each reveal
+job, and a core reset sets its copy back to 1.
 
 Frame and syndrome words are the packet's 64-bit words split low half first,
 so bit ``b`` of 32-bit word ``n`` is bit ``32 n + b``. Reveal words carry the
