@@ -454,6 +454,30 @@ from the netlist, so the netlist must fit it:
 
 The first floorplan run of each 1.3 netlist gives its measured figure.
 
+Release 1.4 changes the RTL after the freeze, as an ECO on the routed 1.3
+databases (section Release 1.4). The reason is a missing function, not a
+report: the min-sum offset was fixed at 1, so it could not follow the
+channel magnitude that the upstream sets in the rate table. The change is a
+patch in eco/ (register 0x44, the offset in the frame records and job word
+0 bits [8:7], the core's job register, a copy in each lane and the lanes'
+candidate), and the frozen RTL stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - new flops
+     - start cells moved or resized
+   * - ldpc_core
+     - 1,725.44 x 1,950.48 um, as 1.3
+     - 34
+     - none
+   * - seashore_ldpc
+     - 4,415.20 x 4,405.42 um, as 1.3
+     - 14
+     - none
+
 Release 1.2
 -----------
 
@@ -1186,6 +1210,208 @@ to take it if the grid, the pins and global route came up clean, and
 otherwise keep the platform's, as 1.2 did. They did, and both levels are
 laid out with the kit's technology and cell LEF (section Library revisions,
 runs/outline-13-1.rst).
+
+Release 1.4
+-----------
+
+Release 1.4 makes the min-sum offset a register (0x44, 0 to 3, reset 1), as
+a functional ECO on the routed 1.3 databases of both levels. 1.3 subtracts
+a fixed 1 from every check-message magnitude, while the channel magnitude
+that scales the posteriors can be set from 1 to 127 in each rate-table
+entry, so the upstream could not match the offset to the scale it chose.
+The function is given in doc/interface.rst (Configuration registers, Job
+header words and Decoding). This section gives how it is built into the
+signed-off block.
+
+Function and encoding
+~~~~~~~~~~~~~~~~~~~~~
+
+The offset travels as offset XOR 1 everywhere inside the block: in the
+register itself, in the two staging-slot records, in the four per-core
+frame records, in bits [8:7] of job header word 0 and in the core's job
+register and lane copies. Every new flop therefore resets to 0, and at the
+reset offset carries zeros exactly where 1.3 has constant zeros (job word 0
+bits [13:7] are zero in 1.3 and the 1.3 core ignores them). A 1.3 top
+driving a 1.4 core, and the unit benches that send zeros there, still mean
+offset 1.
+
+The lane's candidate magnitude becomes ``min(max(|Q| - c, 0), 7)``. The
+clip is monotonic for every c from 0 to 3, so comparing candidates instead
+of ``|Q|`` still gives the messages of the decoding rule, ties included. It
+saturates at ``|Q| >= 7 + c``; a one-edge row still gets a min2 of 7.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - new flops
+     - clocked by
+   * - seashore_ldpc
+     - 14: the register (2), two slot records (2 x 2), four core records
+       (4 x 2)
+     - the register on the ungated tree; each record behind the clock gate
+       of its own slot or core, as the other bits of that record
+   * - ldpc_core
+     - 34: the job register (2) and a copy in each of the 16 lanes (32)
+     - the job register as the load controller's other header fields; the
+       copies as the lane registers beside them
+
+The parser's frame record is combinational and gains no flop. The field is
+added under names of its own rather than by widening the packed record, whose
+bit indices would otherwise shift and rename up to 750 flops. With the
+lanes' candidate logic we expect a few hundred new cells in the core and
+well under a hundred at the top, under 1% of either level. The core's
+ports, pins and abstract do not change; its timing views do.
+
+The 2-bit copy in each lane keeps the candidate path at one cycle. Without
+it, the two job-register flops near the load controller would fan out over
+about 1,700 um of the lane band straight into the candidate and
+compare-select, the shape of 1.3's worst register path. With it, the long
+wire is a register-to-register path with a whole cycle, and the candidate
+path only gains the subtraction of a local 2-bit value.
+
+The ECO
+~~~~~~~
+
+The frozen design is 1.3: its RTL and scripts stay as they are, and make
+rebuilds its databases from them. The RTL and test changes are patches in
+eco/, which make applies to a copy in build/eco_src. We build in this order:
+core 1.3, top 1.3, core ECO, top ECO, each ECO in a folder of its own
+(build/ldpc_core_eco, build/seashore_ldpc_eco). The top ECO reads the core
+ECO's timing views and GDS.
+
+No tool computes the functional patch, so we compute it:
+
+1. Synthesize the patched copy with the released synthesis script and
+   settings.
+2. Compare, register by register, the function of each D input, each clock
+   gate's enable and each output port between the routed 1.3 netlist and the
+   patched netlist, in terms of leaves that match by name (register outputs,
+   input ports, macro and core outputs). The comparison is a wide random
+   simulation (scripts/eco_patch.py). Registers whose function differs, and
+   the new registers, form the changed set.
+3. Copy the fan-in cones of the changed set from the patched netlist into
+   the routed database. A cone stops at a leaf and at any net whose function
+   equals that of a live net of the database, which is reused. Each changed
+   register's D input moves to its new cone.
+4. Remove the gates that no longer drive anything, repeatedly, hold and
+   repair buffers of the old cones included.
+
+The equivalence checker then proves the whole ECO netlist equal to the
+patched RTL, so a wrong match in step 2 or 3 cannot pass.
+
+The stage script (eco/offset_eco.tcl) then works on the routed database:
+
+- Clock. Each new flop is clocked where the patched netlist clocks it. It
+  joins a leaf net of that branch that has fewer than the tree's 8 sinks,
+  nearest its placed position. Where no leaf of the branch has room within
+  reach, one leaf buffer is added under that branch and listed under the
+  clock_tree except. The arrival at every existing sink of a touched leaf
+  is measured before and after and must move by less than 10 ps, as in 1.2.
+- Placement. Every existing cell is held in place (LOCKED) through detailed
+  placement, and fill is taken out first, so new cells go only into sites
+  that fill held. Each new cell starts at the centre of its drivers and
+  loads. Removed cells and added flops are listed under the [frozen] table's
+  except.
+- Scan. New flops are scan flops, each stitched into the chain of its
+  nearest existing flop of the same clock domain, right after it. The
+  chain map, the scan shift check and the chain lengths are renewed; every
+  chain stays under 3,500 flops.
+- Repair. repair_design, then setup and hold repair with the routed
+  repair's 0.1 ns hold margin, on the new cells only, since every existing
+  cell is held. The offset paths (job register to lane copies, lane copy
+  through the candidate and compare-select into min1 and min2) are timed at
+  placement, with the candidate path, before anything is routed.
+- Routing. Incremental global route and detailed route of the nets whose
+  pins changed, antenna repair, fill and supply connection. The router can
+  move wires of untouched nets that it passes. Those are counted, and their
+  timing change is bounded by the check of 1.2 (setup and hold met, no
+  register's clock arrival moved by 10 ps or more).
+
+Proofs
+~~~~~~
+
+Each level has two, and each must exit 0:
+
+- The ECO netlist equals the patched RTL (scan enable held at 0, scan
+  outputs removed from both sides, every clock listed).
+- The patched RTL with the offset held at its reset value (the 0x44 write
+  enable tied off at the top, ld_data[8:7] tied to zero at the core) equals
+  1.3's RTL, every 1.3 register matched and every new register constant
+  zero. This shows that the patch changes nothing but the offset, including
+  the decode of addresses 0x45 to 0x47.
+
+Tests
+~~~~~
+
+The locked testbench is not patched. It judges 1.4 at the reset offset,
+which none of its case sets or probes changes. The offset tests are a run of
+their own (tb/offset_tb.sv, added by the eco/ patch), written from
+doc/interface.rst by an author other than the RTL patch's, with case sets
+from the patched reference model:
+
+- legal writes of 0x44, and illegal ones (bit 2 set, addresses 0x45 to 0x47);
+- frames decoded at offsets 0, 2 and 3 against the model;
+- a reveal restart that keeps its frame's offset;
+- a write of 0x44 while frames are staged and while a frame waits for
+  reveal data;
+- each reset (core reset, link reset alone, memory BIST).
+
+Unit benches that drive the decoder directly are patched to drive the
+offset. Sign-off's bench, coverage and mutants judge the patched RTL with
+the locked bench and the offset run, which the ECO configurations name as an
+extra bench. The core's control mutants stand exactly at their 70% bar in
+1.3, so a new survivor there gets a better test at once. CI applies the
+patch and runs bench, coverage and mutants on the ECO configurations in
+place of 1.3's, whose RTL and bench are frozen, and lock and design on every
+configuration.
+
+Sign-off and release
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - layout
+     - runs
+   * - signoff/ldpc_core_eco.toml
+     - build/ldpc_core_eco, on the kit's 0.1.4
+     - whole, of record
+   * - signoff/ldpc_core_eco_013.toml
+     - the same, on 0.1.3
+     - timing
+   * - signoff/seashore_ldpc_eco.toml
+     - build/seashore_ldpc_eco, with the core ECO's views
+     - whole, of record
+   * - signoff/seashore_ldpc_eco_013.toml
+     - the same, on 0.1.3
+     - timing
+
+Each has the level's locked limits, a [frozen] table against 1.3's final
+DEF that keeps clock_tree, placement, pins, pin_order and outline (logic is
+the ECO's to change) with their except lists, and 1.3's goals: core_clk at
+most 10.0 ns, the die (the top at most 19,500,000 um2) and, at the top,
+throughput of at least 111.7 Mb/s at the reset offset. The own checks run on
+the ECO layouts as for 1.3: flat timing on both revisions in func, shift and
+bist at slow and fast, clock slew, scan shift through every chain, reset
+outputs, drop and current density at 1.25 times the peak power, TM2.bR,
+floorplan and scan targets.
+
+Outline, keep-out, supply grid, taps, pins and pin order do not change.
+Power, drop and density are taken again. make signoff builds 1.3 and then
+the ECO to give 1.4; 1.3 stays buildable from its commit. The hand-off is
+1.4's.
+
+If the ECO cannot close inside the frozen layout, the fixes are tried in
+this order: repair of the new cells with more room (fill sites cleared
+around the lanes' candidate cells), a second leaf buffer or a register of
+the offset in each lane's own clock leaf, and last a resynthesis of only the
+lanes' candidate cones for delay. A miss after three such attempts stands in
+signoff/pending with its best figure, and 1.3 stays the signed-off release.
 
 Budgets
 -------
