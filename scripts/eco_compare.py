@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--final", required=True, help="arrivals of the ECO layout")
     parser.add_argument("--log", required=True, help="eco_check log of the ECO layout")
     parser.add_argument("--bound", type=float, default=0.010, help="largest change of a clock arrival, ns")
+    parser.add_argument("--added", help="cells that the ECO added, a name first on each line")
     args = parser.parse_args()
 
     start = read_arrivals(args.start)
@@ -56,8 +57,20 @@ def main():
     added = sorted(set(final) - set(start))
     for mode, pin in missing:
         failed.append(f"{mode} {pin}: no clock arrival in the ECO layout")
+    added_cells = set()
+    if args.added:
+        if not os.path.isfile(args.added):
+            stop(f"{args.added}: missing")
+        with open(args.added) as handle:
+            added_cells = {line.split()[0] for line in handle if line.strip()}
+    new_registers = 0
     for mode, pin in added:
-        failed.append(f"{mode} {pin}: a register clock pin that the start layout lacks")
+        if pin.rsplit("/", 1)[0] in added_cells:
+            new_registers += 1
+        else:
+            failed.append(f"{mode} {pin}: a register clock pin that the start layout lacks")
+    if new_registers:
+        print(f"{new_registers} clock pins of registers that the ECO added")
 
     for mode in sorted({key[0] for key in start}):
         keys = [key for key in start if key[0] == mode and key in final]

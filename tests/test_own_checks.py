@@ -89,6 +89,27 @@ def test_chain_map_needs_every_top_chain(top_log):
     assert code == 1 and "SCAN CHAIN MAP FAIL" in text, text
 
 
+def test_chain_map_adds_eco_inserts():
+    out = f"{WORK}/eco_lengths.args"
+    code, text = script("scan_chain_map.py", "--level", "ldpc_core", "--core-log", f"{STUBS}/stub_core_stitch.log",
+                        "--core-eco-log", f"{CASES}/scan_eco/core_eco.log", "--out", out)
+    assert code == 0, text
+    plain = subprocess.run([sys.executable, "scripts/scan_chain_map.py", "--level", "ldpc_core", "--core-log",
+                            f"{STUBS}/stub_core_stitch.log", "--out", f"{WORK}/plain.args"], cwd=ROOT, capture_output=True,
+                           text=True)
+    before = dict(item.lstrip("+").split("=") for item in pathlib.Path(f"{WORK}/plain.args").read_text().split())
+    after = dict(item.lstrip("+").split("=") for item in pathlib.Path(out).read_text().split())
+    assert plain.returncode == 0 and int(after["length_0"]) == int(before["length_0"]) + 2, (before, after)
+    assert int(after["length_1"]) == int(before["length_1"]) + 1, (before, after)
+
+
+@pytest.mark.parametrize("eco_log", ["bad_chain.log", "no_report.log", "absent.log"])
+def test_chain_map_refuses_bad_eco_reports(eco_log):
+    code, text = script("scan_chain_map.py", "--level", "ldpc_core", "--core-log", f"{STUBS}/stub_core_stitch.log",
+                        "--core-eco-log", f"{CASES}/scan_eco/{eco_log}", "--out", f"{WORK}/unused.args")
+    assert code == 1 and "SCAN CHAIN MAP FAIL" in text, text
+
+
 # SCAN SHIFT
 @pytest.mark.parametrize("netlist, passes", [("stub_core.v", True), ("stub_core_broken.v", False)])
 def test_scan_shift_partition(netlist, passes):
@@ -154,6 +175,19 @@ def test_clock_slew(constraints, passes, says):
 
 
 # ECO CLOCK ARRIVALS AND TIMING
+def test_eco_compare_new_registers():
+    final = f"{WORK}/final_added.txt"
+    added = f"{WORK}/cells_added.txt"
+    text = pathlib.Path(f"{CASES}/eco/final_close.txt").read_text()
+    pathlib.Path(final).write_text(text + "func u_new/CLK 1.005 1.110\n")
+    pathlib.Path(added).write_text("u_new sg13g2_sdfrbpq_1\n")
+    arguments = ["--start", f"{CASES}/eco/start.txt", "--final", final, "--log", f"{CASES}/eco/check_clean.log"]
+    code, text = script("eco_compare.py", *arguments)
+    assert code == 1 and "a register clock pin that the start layout lacks" in text, text
+    code, text = script("eco_compare.py", *arguments, "--added", added)
+    assert code == 0 and "1 clock pins of registers that the ECO added" in text, text
+
+
 @pytest.mark.parametrize("final, log, says", [
     ("final_close.txt", "check_clean.log", "ECO CHECK PASS"),
     ("final_moved.txt", "check_clean.log", "late arrival moved +20.00 ps"),
