@@ -173,7 +173,8 @@ write changes only frames whose header comes after it, including frames
 already waiting in staging or for reveal data, which keep the values they
 took. The min-sum offset returns to 1 on a core reset. A link reset alone
 and memory BIST keep it, as they keep the other registers. A value of 0x44
-with any bit above bit 1 set is illegal. Addresses 0x45 to 0x4F are unknown.
+with any bit above bit 1 set is illegal. Addresses 0x45 to 0x4F are unknown,
+as are all others not listed.
 
 Releases up to 1.3 subtract a fixed offset of 1 and have no register 0x44.
 They answer a write to 0x44 with ``BAD_CONFIG``, as for any unknown address.
@@ -456,7 +457,7 @@ Bits [8:7] of word 0 carry the frame's min-sum offset XOR 1, so the value 0
 means offset 1. Releases up to 1.3 send zeros there and their cores ignore
 bits [13:7]; a 1.4 core driven with zeros in bits [8:7] decodes with offset 1,
 as a 1.3 core does. A core takes the offset of each frame job and each reveal
-job, and a core reset sets its copy back to 1.
+job from its header, and decodes that job with it.
 
 Frame and syndrome words are the packet's 64-bit words split low half first,
 so bit ``b`` of 32-bit word ``n`` is bit ``32 n + b``. Reveal words carry the
