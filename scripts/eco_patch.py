@@ -1386,7 +1386,9 @@ class Patch:
         master_model = self.old.models[master]
         pins = {}
         notes = {}
-        neighbours = self.neighbours(name)
+        clock_pin = sorted(model.clock_pins)
+        clock_source = trace_source(self.new, instance.conns.get(clock_pin[0], '')) if clock_pin else None
+        neighbours = self.ranked_neighbours(name, clock_source)
         outputs = {}
         for output in model.outputs:
             if output in instance.conns:
@@ -1425,8 +1427,6 @@ class Patch:
             if 'Q' not in outputs:
                 raise EcoError(f'{plain_name(name)}: scan flop without Q')
             pins['SCD'] = outputs['Q']
-        clock_pin = sorted(model.clock_pins)
-        clock_source = trace_source(self.new, instance.conns.get(clock_pin[0], '')) if clock_pin else None
         reset_source = None
         if model.reset_pins:
             reset_source = trace_source(self.new, instance.conns.get(sorted(model.reset_pins)[0], ''))
@@ -1437,12 +1437,41 @@ class Patch:
                 'kind': model.kind, 'clock_source': clock_source, 'reset_source': reset_source,
                 'clock_pins': clock_pin, 'leaves': self.neighbour_leaves(clock_source, neighbours)}
 
+    def old_clock_groups(self):
+        if not hasattr(self, 'clock_groups'):
+            self.clock_groups = defaultdict(list)
+            for name, instance in sorted(self.old.states.items()):
+                for pin in sorted(instance.model.clock_pins):
+                    (kind, source), inversions, _ = trace_source(self.old, instance.conns.get(pin, ''))
+                    self.clock_groups[(kind, source, inversions % 2)].append(name)
+        return self.clock_groups
+
+    def ranked_neighbours(self, name, clock_source):
+        """Logic neighbours on the same clock first, then registers behind the same gate, then the rest."""
+        logic = self.neighbours(name)
+        if clock_source is None:
+            return logic
+        same = [neighbour for neighbour in logic if any(
+            same_source(clock_source, trace_source(self.old, self.old.netlist.instances[neighbour].conns.get(pin, '')),
+                        self.matching)
+            for pin in self.old.netlist.instances[neighbour].model.clock_pins)]
+        siblings = []
+        (kind, source), inversions, _ = clock_source
+        if kind != 'port':
+            old_source = {'gate': self.matching.gates, 'state': self.matching.states}.get(kind, {}).get(source, source)
+            siblings = self.old_clock_groups().get((kind, old_source, inversions % 2), [])
+        ranked = []
+        for neighbour in same + siblings + logic:
+            if neighbour not in ranked:
+                ranked.append(neighbour)
+        return ranked
+
     def neighbour_leaves(self, clock_source, neighbours):
         """Clock leaf nets of old neighbours on the same clock source, with their sink counts."""
         leaves = {}
         if clock_source is None:
             return leaves
-        for neighbour in neighbours:
+        for neighbour in neighbours[:64]:
             instance = self.old.netlist.instances[neighbour]
             for pin in instance.model.clock_pins:
                 net = instance.conns.get(pin)
@@ -1720,6 +1749,9 @@ def patch_report(patch, points, timings, options):
                         old.netlist.instances[old_gate].model.outputs[0]) if old_gate else None
                 elif kind == 'port':
                     source_net = old.netlist.port_nets.get(name)
+                elif kind in ('cell', 'state') and name in old.netlist.instances:
+                    source_instance = old.netlist.instances[name]
+                    source_net = source_instance.conns.get(source_instance.model.outputs[0])
                 else:
                     source_net = None
                 clock_sources[key] = {'old_leaf_nets': clock_leaves(old, source_net, patch.clock_cells)
