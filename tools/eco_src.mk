@@ -74,3 +74,11 @@ $(ECO_TOP_SYNTH)/seashore_ldpc.v: $(ECO_TOP_SYNTH)/synth.key
 
 eco-src-clean:
 	rm -rf $(ECO_SRC_DIR)
+
+# UNIT TESTBENCHES
+# The unit targets of tools/unit.mk, run in the patched copy.
+ECO_UNITS ?= unit-decoder unit-core
+
+.PHONY: eco-unit
+eco-unit: $(ECO_SRC_DONE)
+	$(MAKE) --no-print-directory -C $(ECO_SRC_DIR) -f $(CURDIR)/tools/unit.mk $(ECO_UNITS) UNIT_BUILD=unit
