@@ -274,7 +274,7 @@ def classify_cell(group, library_types, box):
             model.clock_pins.add(name)
     flops = group.find('ff')
     latches = group.find('latch')
-    if box:
+    if box or group.find('memory') or group.attrs.get('is_macro_cell', '').strip() == 'true':
         model.kind = 'box'
         return model
     if 'clock_gating_integrated_cell' in group.attrs:
@@ -1828,12 +1828,20 @@ def patch_report(patch, points, timings, options):
 
 # OPTIONS
 
+SCAN_PORTS = ['scan_out*']
+SCAN_PINS = ['*/scan_in*', '*/scan_en']
+
+
 class Options:
     def __init__(self, arguments):
         self.patterns = arguments.patterns
         self.seed = arguments.seed
-        self.port_patterns = arguments.ignore_port or []
-        self.pin_patterns = arguments.ignore_pin or []
+        self.port_patterns = list(arguments.ignore_port or [])
+        self.pin_patterns = list(arguments.ignore_pin or [])
+        # Scan insertion drives these in the layout, while synthesis ties them off.
+        if not arguments.compare_scan:
+            self.port_patterns += [pattern for pattern in SCAN_PORTS if pattern not in self.port_patterns]
+            self.pin_patterns += [pattern for pattern in SCAN_PINS if pattern not in self.pin_patterns]
         self.scan_enable = getattr(arguments, 'scan_enable', 'scan_en')
         self.scan_masters = dict(item.split('=', 1) for item in getattr(arguments, 'scan_master', None) or [])
         self.rules = []
@@ -2023,16 +2031,22 @@ def run_check(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Functional ECO patch by register-matched cone copy.')
+    parser = argparse.ArgumentParser(
+        description='Functional ECO patch by register-matched cone copy.',
+        epilog='Without a command, the options are those of patch, or of check where --check ECO.v stands for --eco.')
     commands = parser.add_subparsers(dest='command', required=True)
     for name in ('patch', 'check'):
         command = commands.add_parser(name)
         command.add_argument('--new', required=True, help='synthesized netlist of the changed RTL')
         command.add_argument('--lib', action='append', required=True, help='standard-cell Liberty')
-        command.add_argument('--box-lib', action='append', help='Liberty of a macro or partition, read for its pins')
+        command.add_argument('--box-lib', action='append',
+                             help='Liberty of a macro or partition, read for its pins (a view with a memory group or '
+                                  'is_macro_cell is taken as one from --lib too)')
         command.add_argument('--top', help='top module name')
         command.add_argument('--ignore-port', action='append', help='output ports left out of the comparison (glob)')
         command.add_argument('--ignore-pin', action='append', help='INSTANCE/PIN left out of the comparison (glob)')
+        command.add_argument('--compare-scan', action='store_true',
+                             help='compare scan_out ports and the scan_in and scan_en pins of macros too')
         command.add_argument('--patterns', type=int, default=16384)
         command.add_argument('--json', help='report file')
     patch = commands.choices['patch']
@@ -2045,7 +2059,15 @@ def main():
     check.add_argument('--eco', required=True, help='netlist written from the patched database')
     check.add_argument('--report', help='the patch report, for the removed cells')
     check.add_argument('--seed', type=int, default=2)
-    arguments = parser.parse_args()
+    words = sys.argv[1:]
+    if words and words[0] not in commands.choices and words[0] not in ('-h', '--help'):
+        if '--check' in words:
+            position = words.index('--check')
+            words[position] = '--eco'
+            words.insert(0, 'check')
+        else:
+            words.insert(0, 'patch')
+    arguments = parser.parse_args(words)
     if arguments.command == 'patch' and not arguments.json:
         parser.error('patch needs --json')
     try:

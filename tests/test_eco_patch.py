@@ -12,7 +12,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / 'scripts' / 'eco_patch.py'
 CASES = ROOT / 'tests' / 'cases' / 'eco_patch'
 LIBS = ['--lib', str(CASES / 'cells.lib'), '--box-lib', str(CASES / 'box.lib')]
-IGNORED = ['--ignore-port', 'scan_out*']
+IGNORED = []
 
 spec = importlib.util.spec_from_file_location('eco_patch', SCRIPT)
 eco_patch = importlib.util.module_from_spec(spec)
@@ -166,3 +166,26 @@ def test_cell_without_a_model_is_an_error(tmp_path):
                  '--patterns', '256', '--tcl', str(tmp_path / 'patch.tcl'), '--json', str(tmp_path / 'patch.json'))
     assert result.returncode == 2
     assert 'cannot model sg13g2_ebufn_2' in result.stderr
+
+
+def test_flag_form_and_macro_views_in_lib(tmp_path):
+    libs = ['--lib', str(CASES / 'cells.lib'), '--lib', str(CASES / 'box.lib')]
+    result = run('--old', str(CASES / 'old.v'), '--new', str(CASES / 'new.v'), *libs, '--patterns', '1024',
+                 '--tcl', str(tmp_path / 'flag.tcl'), '--json', str(tmp_path / 'flag.json'))
+    assert result.returncode == 0, result.stderr
+    assert patch(tmp_path).returncode == 0
+    assert (tmp_path / 'flag.tcl').read_text() == (tmp_path / 'patch.tcl').read_text()
+    result = run('--check', str(CASES / 'old.v'), '--new', str(CASES / 'new.v'), *libs, '--patterns', '1024')
+    assert result.returncode == 1
+    assert 'r0_reg[0]$_DFF_PN0_/D differs' in result.stdout
+
+
+def test_scan_outputs_are_left_alone_by_default(tmp_path):
+    result = run('patch', '--old', str(CASES / 'old.v'), '--new', str(CASES / 'new.v'), *LIBS, '--compare-scan',
+                 '--patterns', '1024', '--tcl', str(tmp_path / 'scan.tcl'), '--json', str(tmp_path / 'scan.json'))
+    assert result.returncode == 0, result.stderr
+    assert json.loads((tmp_path / 'scan.json').read_text())['changed_ports'] == ['port scan_out']
+    assert patch(tmp_path).returncode == 0
+    report = json.loads((tmp_path / 'patch.json').read_text())
+    assert report['changed_ports'] == []
+    assert 'output ports matching scan_out* are not compared' in report['rules']

@@ -8,6 +8,7 @@ library (eco_patch_box) {
     downto : true;
   }
   cell (table_box) {
+    is_macro_cell : true;
     pin (CLK) { direction : input; clock : true; }
     bus (DIN) { bus_type : word; direction : input; }
     bus (DOUT) { bus_type : word; direction : output; }
