@@ -1544,10 +1544,11 @@ class Patch:
 # TCL
 
 TCL_HEAD = r'''# Functional ECO patch: sourced with ::block and ::db set to the routed database.
-set eco_supply [dict create]
-foreach net [$::block getNets] {
-  if {[$net isSpecial] && [$net getSigType] in {POWER GROUND}} {
-    dict lappend eco_supply [$net getSigType] $net
+# Every variable is global, since flow hooks source their scripts inside a proc.
+set ::eco_supply [dict create]
+foreach ::eco_net [$::block getNets] {
+  if {[$::eco_net isSpecial] && [$::eco_net getSigType] in {POWER GROUND}} {
+    dict lappend ::eco_supply [$::eco_net getSigType] $::eco_net
   }
 }
 

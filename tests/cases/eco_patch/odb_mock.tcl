@@ -314,6 +314,10 @@ interp alias {} mock_block {} mock::block
 interp alias {} mock_db {} mock::db
 set ::block mock_block
 set ::db mock_db
-source $patch
+# The flow sources its hooks inside a proc, so the patch must not lean on top-level variables.
+proc apply_patch {path} {
+  source $path
+}
+apply_patch $patch
 mock::write_verilog $verilog
 puts "mock: added [llength $::eco_added_insts], removed [llength $::eco_removed_insts], diodes [llength $::eco_removed_diodes]"
