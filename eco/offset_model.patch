@@ -67,7 +67,7 @@
      a, b = draw_permutation(rng)
      index = model.sequence_indices(model.inverse_mod(a), b)
  
-@@ -202,7 +203,166 @@
+@@ -202,7 +203,169 @@
      return tables
  
  
@@ -226,7 +226,10 @@
 +- Kind 3 (frame 4), drawn at 2.5 %: the whole reconciliation differs at
 +  every offset, and at one offset a reveal round mends the frame.
 +
-+The configuration file leaves register 0x44 out.
++The configuration file leaves register 0x44 out. The set comes from the
++release 1.4 model, which eco/offset_model.patch makes: ``make offset-cases``
++writes it from the patched copy, and ``make offset-cases-check`` fails where
++the committed files differ from it.
 +""")
 +    return lines
 +
@@ -235,7 +238,7 @@
      """First-decode frame success rate at 5 % on the configured rate-table entry."""
      magnitude, shortened, punctured = CONFIG.rate_entry(ERROR_RATE_Q)
      rng = np.random.default_rng(seed)
-@@ -210,10 +370,10 @@
+@@ -210,10 +373,10 @@
      for _ in range(count):
          a, b, transmitted, received, syndrome_bits = draw_frame(rng, layers, ERROR_RATE_Q / 1024)
          llr = model.initial_llr(received, model.inverse_mod(a), b, punctured, shortened, 0, magnitude)
@@ -248,7 +251,7 @@
            f"{np.mean(iterations):.2f} iterations on average")
  
  
-@@ -222,6 +382,8 @@
+@@ -222,6 +385,8 @@
      parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
      parser.add_argument("--measure", type=int, metavar="FRAMES", help="only measure the frame success rate")
      parser.add_argument("--entry", help="rate-table entry to measure instead, as magnitude,S,P")
@@ -257,7 +260,7 @@
      arguments = parser.parse_args()
      root = Path(arguments.out)
  
-@@ -229,7 +391,10 @@
+@@ -229,7 +394,10 @@
      if arguments.measure:
          if arguments.entry:
              CONFIG.rate_table[3] = tuple(int(field) for field in arguments.entry.split(","))
@@ -269,7 +272,7 @@
          return
      words = model.table_words(layers)
  
-@@ -286,6 +451,8 @@
+@@ -286,6 +454,8 @@
  - ``last_without_end``: six layer ends, but the last entry has none
  """)
  
