@@ -578,3 +578,136 @@ made when this table was written.
        +1.953 ns at 10.0 ns.
      - The top's sign-off: about +2.3 ns at slow in the 1.3 top's slack
        run, and the whole run top-signoff-13-1 (to come).
+
+Release 1.4
+-----------
+
+The plan of release 1.4 (doc/plan.rst, Release 1.4) was reviewed as the
+change to the plan was made, which gave R14-1 to R14-5. It then had one
+review by a reviewer who had no part in it and had only the requirements,
+the plan and the specification, which gave R14-6 to R14-10. Runs marked "to
+come" had not been made when this table was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14-1
+     - 12 of the top's 14 new flops sit behind the record clock gates. With
+       0x44 = 2, frame A's header fills slot 0; with 0x44 = 3, frame B's
+       header pulses slot 1's gate. A slot-0 offset flop on slot 1's leaf,
+       or on an ungated leaf, then holds 3, so frame A decodes with the
+       later offset. A leaf already at the tree's 8 sinks has no room.
+     - serious
+     - Each new flop is clocked where the patched netlist clocks it (the
+       ECO reads the clock source of every new register from the patched
+       netlist and joins a leaf under that source), on a leaf with room, or
+       under one added leaf buffer of that branch, listed under the
+       clock_tree except. The arrival change at every existing register is
+       measured.
+     - The ECO netlist proof at the top; the offset run's ``reveal`` run
+       (staged frames keep their header's offset over a later write); the
+       [frozen] check of the top's ECO configuration (to come).
+   * - R14-2
+     - Nothing proved that 1.4 at the reset offset equals 1.3. A patch that
+       decodes ``config_address[7:2] == 6'h11`` takes 0x45 to 0x47 and still
+       passes both netlist proofs and the locked bench, which probes only
+       0x77 as an unknown address.
+     - serious
+     - The offset travels as offset XOR 1, so the reset value is carried as
+       zeros where 1.3 has zeros. The patched RTL with the offset held at
+       reset is proved equal to 1.3's RTL at each level, every 1.3 register
+       matched and the new ones constant. The offset run writes 0x45 to 0x47
+       and 0x44 with bit 2 set.
+     - The reset-offset proofs at both levels (tools/eco_proof.mk); the
+       offset run's ``registers`` run.
+   * - R14-3
+     - The ECO repaired hold only, while its copied cones come from
+       synthesis, which this project closes only through placement repair,
+       and two offset flops near the load controller would fan out over
+       about 1,700 um into the candidate and compare-select path, the shape
+       of 1.3's worst register path.
+     - serious
+     - A 2-bit copy of the offset in each lane, loaded from the job
+       register. repair_design, setup and hold repair of the new cells, on
+       global-route parasitics of the new nets and again on the extracted
+       layout. The offset paths are timed before routing.
+     - The ECO's timing at placement and after repair, and the sign-off
+       timing and electrical checks of the ECO configurations (to come).
+   * - R14-4
+     - The plan ran the ECO's bench on a patched copy of the locked bench,
+       which the lock does not protect, with no author named, so the RTL's
+       designers could judge their own change.
+     - serious
+     - The locked bench stays unpatched and judges 1.4 at the reset offset.
+       The offset tests are a run of their own (tb/offset_tb.sv, added by
+       eco/offset_run.patch), written from doc/interface.rst by an author
+       other than the RTL patch's.
+     - The ECO configurations' bench with the locked bench and the offset
+       run.
+   * - R14-5
+     - CI ran bench, coverage and mutants on 1.3's configurations only, so a
+       landing whose patch no longer applies, or whose patched RTL fails,
+       passes CI.
+     - serious
+     - CI builds the patched copy and runs bench, coverage and mutants on
+       the ECO configurations in place of 1.3's, and lock and design on
+       every configuration.
+     - .ci/run on a clean clone (to come).
+   * - R14-6
+     - An extra bench counts for coverage and mutants but not at a release,
+       so at a release only the locked bench judges the offset logic, and
+       it never writes 0x44. A control mutant in the patch (the job
+       register's load stuck) would survive there, and the core stands at
+       14 of 20 control mutants in 1.3, so one more survivor fails the bar.
+     - serious
+     - The release draw was run early on the patched sources with the
+       locked bench alone (the ECO configurations without the offset run,
+       which is what a release counts). Where a drawn mutant lies in the
+       patch and survives, the locked bench cannot be given a better test,
+       and the release would stay open on it.
+     - Function runs of both ECO configurations with the locked bench alone
+       (runs/eco-14-function-1.rst, to come).
+   * - R14-7
+     - Tying off only the 0x44 write enable at the top cannot pass: a
+       write of 2 to 0x44 gets BAD_CONFIG from 1.3 and none from 1.4.
+       Tying the address decode instead hides an alias such as
+       ``[7:2] == 6'h11``.
+     - minor
+     - The proof constrains the input, applied alike to both sides: a
+       configuration word addressed to 0x44 is seen as an unknown address
+       by both designs, and every other address stays free, so any alias of
+       0x44 shows as a difference. The offset run also writes 0x45 to 0x47.
+     - The reset-offset proof at the top, seen to fail once on a copy that
+       decodes ``[7:2] == 6'h11``.
+   * - R14-8
+     - Tying ld_data[8:7] to zero on every load word also zeroes P, R, A,
+       A_inv, frame and syndrome bits and table shifts, so a patch that
+       loads the job register on every header word would pass.
+     - minor
+     - The offset case set's frames carry non-zero bits [8:7] in their
+       other header words and data, so such a patch decodes them at the
+       wrong offset in the offset run.
+     - The offset run's ``decode`` and ``reveal`` runs.
+   * - R14-9
+     - "Every new flop resets to 0" conflicts with "clocked as the bits
+       beside them", which have no reset, and the interface's "a core reset
+       sets its copy back to 1" cannot be seen at any port.
+     - minor
+     - The register, the slot and core records and the core's job register
+       have an asynchronous reset to 0. The lane copies have none, like the
+       lane registers beside them; each is loaded from the job register
+       every cycle. The interface states the offset per job instead.
+     - The reset-offset proof at the core; the reset-outputs run on the ECO
+       netlists (to come).
+   * - R14-10
+     - CI never synthesizes or proves the 1.4 RTL, so a patch that fails
+       synthesis or the reset-offset proof lands green.
+     - minor
+     - (to be decided with CI's time)
+     - (to come)

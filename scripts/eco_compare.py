@@ -62,7 +62,8 @@ def main():
         if not os.path.isfile(args.added):
             stop(f"{args.added}: missing")
         with open(args.added) as handle:
-            added_cells = {line.split()[0] for line in handle if line.strip()}
+            # The layout's names escape brackets; timing reports do not.
+            added_cells = {line.split()[0].replace("\\", "") for line in handle if line.strip()}
     new_registers = 0
     for mode, pin in added:
         if pin.rsplit("/", 1)[0] in added_cells:

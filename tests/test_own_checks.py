@@ -179,8 +179,8 @@ def test_eco_compare_new_registers():
     final = f"{WORK}/final_added.txt"
     added = f"{WORK}/cells_added.txt"
     text = pathlib.Path(f"{CASES}/eco/final_close.txt").read_text()
-    pathlib.Path(final).write_text(text + "func u_new/CLK 1.005 1.110\n")
-    pathlib.Path(added).write_text("u_new sg13g2_sdfrbpq_1\n")
+    pathlib.Path(final).write_text(text + "func u_new[0]/CLK 1.005 1.110\n")
+    pathlib.Path(added).write_text("u_new\\[0\\] sg13g2_sdfrbpq_1\n")
     arguments = ["--start", f"{CASES}/eco/start.txt", "--final", final, "--log", f"{CASES}/eco/check_clean.log"]
     code, text = script("eco_compare.py", *arguments)
     assert code == 1 and "a register clock pin that the start layout lacks" in text, text

@@ -1,0 +1,126 @@
+include = "signoff/ldpc_core.limits.toml"
+design = "designs/ldpc_core_eco.json"
+patience = 2
+
+# Release 1.4: the min-sum offset as a functional ECO on the routed 1.3
+# layout, signed off on the kit's standard-cell Liberty and LEF, revision
+# 0.1.4 (doc/plan.rst, section Release 1.4).
+[vars]
+eco = "build/ldpc_core_eco"
+cell_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+cell_lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef"
+
+[files]
+synth = "$eco/synth/ldpc_core.v"
+def = "$eco/ldpc_core_final.def"
+gds = "$eco/ldpc_core_final.gds"
+
+[platform]
+lef = ["$cell_lef/sg13g2_tech.lef", "$cell_lef/sg13g2_stdcell.lef"]
+
+# The ECO keeps every start cell in place and adds cells only in sites that
+# fill held; logic is the ECO's to change. Fill is left out of placement.
+[frozen]
+start = "build/ldpc_core/ldpc_core_final.def"
+keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$cell_lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$cell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# The speed grade: core_clk at 100 MHz
+[[goal]]
+figure = "period_core_clk_ns"
+max = 10.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_core_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ldpc_core_bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["core_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# The offset run of release 1.4: register 0x44 and frames decoded at every
+# offset, from the patched copy (doc/plan.rst, section Release 1.4). It
+# counts for bench, coverage and mutants, though not at a release.
+[[extra_bench]]
+top = "offset_tb"
+files = [
+  "build/eco_src/rtl/seashore_pkg.sv",
+  "build/eco_src/rtl/seashore_ldpc.sv",
+  "build/eco_src/rtl/async_fifo.sv",
+  "build/eco_src/rtl/bist_control.sv",
+  "build/eco_src/rtl/clock_mux.sv",
+  "build/eco_src/rtl/dispatcher.sv",
+  "build/eco_src/rtl/frame_staging.sv",
+  "build/eco_src/rtl/jtag_tap.sv",
+  "build/eco_src/rtl/link_rx.sv",
+  "build/eco_src/rtl/link_tx.sv",
+  "build/eco_src/rtl/packet_parser.sv",
+  "build/eco_src/rtl/recon_controller.sv",
+  "build/eco_src/rtl/reset_sync.sv",
+  "build/eco_src/rtl/result_arbiter.sv",
+  "build/eco_src/rtl/skid_buffer.sv",
+  "build/eco_src/rtl/stage_bist.sv",
+  "build/eco_src/rtl/sync_2ff.sv",
+  "build/eco_src/tb/offset_tb.sv"
+]
+plusargs = ["+test=registers", "+test=decode", "+test=reveal", "+test=resets"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+# Peak power: the window in which all four cores decode back to back, from
+# the fourth frame released into a core to the release of the last one, as
+# the workload run prints it (doc/plan.rst, section Power).
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
