@@ -26,15 +26,22 @@ ci-tests:
 	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_flow.py tests/test_own_checks.py tests/test_core_clk_period.py model
 
 # SIGN-OFF ON THE SOURCES
-# Every configuration is read first. Both levels run the same
-# bench, so they run side by side. Mutants start
-# once the bench passes at a level, since every run must pass unmutated.
-CI_LEVELS := seashore_ldpc ldpc_core
+# Every configuration is read first, and lock and design run on each. The
+# frozen 1.3 RTL and bench do not change, so bench, coverage and mutants run
+# on the release 1.4 configurations alone, on the patched copy. Both levels
+# run the same bench, so they run side by side. Mutants start once the bench
+# passes at a level, since every run must pass unmutated.
+CI_LEVELS := seashore_ldpc_eco ldpc_core_eco
+CI_OTHER_CONFIGS := ldpc_core ldpc_core_013 ldpc_core_eco_013 seashore_ldpc seashore_ldpc_013 seashore_ldpc_eco_013
 CI_BENCH_PASSED = python3 -c "import json, sys; sys.exit(json.load(open('$(1)/report.json'))['checks']['bench']['status'] != 'pass')"
 
 ci-signoff:
 	@mkdir -p $(CI_DIR)/signoff $(CI_DIR)/mutants
 	for config in signoff/*.toml; do printf '%s: ' $$config; signoff validate $$config || exit 1; done
+	$(MAKE) --no-print-directory eco-src
+	for config in $(CI_OTHER_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only lock,design -j $(CI_JOBS) --out $(CI_DIR)/signoff/$$config || exit 1; \
+	done
 	pids=""; for level in $(CI_LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff/$$level \
 	    > $(CI_DIR)/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \

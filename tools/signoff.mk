@@ -8,19 +8,22 @@ OWN_TIMEOUT ?= 3600
 OWN_MODES := func shift bist
 OWN_CORNERS := slow fast
 
-# Release 1.3 is laid out and signed off on the kit's standard-cell Liberty
-# and LEF (0.1.4), and timed on the platform's Liberty (0.1.3) as well.
-SIGNOFF_CORE_RUN ?= $(SIGNOFF_DIR)/ldpc_core
-SIGNOFF_TOP_RUN ?= $(SIGNOFF_DIR)/seashore_ldpc
-SIGNOFF_CORE_OLD_RUN ?= $(SIGNOFF_DIR)/ldpc_core_013
-SIGNOFF_TOP_OLD_RUN ?= $(SIGNOFF_DIR)/seashore_ldpc_013
+# Release 1.4 is the ECO of the 1.3 layouts, signed off on the kit's
+# standard-cell Liberty and LEF (0.1.4) and timed on the platform's Liberty
+# (0.1.3) as well. SIGNOFF_RELEASE=1.3 signs off the 1.3 layouts instead.
+SIGNOFF_RELEASE ?= 1.4
+signoff_name = $(1)$(if $(filter 1.4,$(SIGNOFF_RELEASE)),_eco)
+SIGNOFF_CORE_RUN ?= $(SIGNOFF_DIR)/$(call signoff_name,ldpc_core)
+SIGNOFF_TOP_RUN ?= $(SIGNOFF_DIR)/$(call signoff_name,seashore_ldpc)
+SIGNOFF_CORE_OLD_RUN ?= $(SIGNOFF_DIR)/$(call signoff_name,ldpc_core)_013
+SIGNOFF_TOP_OLD_RUN ?= $(SIGNOFF_DIR)/$(call signoff_name,seashore_ldpc)_013
 
 OWN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OWN_SRAMS := 1024x64 2048x64 512x32
 OWN_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) \
   $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 # The core's views of the revision of record.
-OWN_CORE_VIEWS ?= $(CORE_DIR)/abstract
+OWN_CORE_VIEWS ?= $(if $(filter 1.4,$(SIGNOFF_RELEASE)),$(ECO_CORE_DIR)/views_0.1.4,$(CORE_DIR)/abstract)
 OWN_TOP_LEFS ?= $(OWN_LEFS) $(OWN_CORE_VIEWS)/ldpc_core.lef
 
 # Flat timing runs on each revision of the standard cells' Liberty, the
@@ -42,6 +45,10 @@ OWN_CORE_DEF ?= $(SIGNOFF_CORE_RUN)/layout/final.def
 OWN_TOP_DEF ?= $(SIGNOFF_TOP_RUN)/layout/final.def
 OWN_CORE_STITCH_LOG ?= $(CORE_LOGS)/3_3_place_gp.log
 OWN_TOP_STITCH_LOG ?= $(TOP_LOGS)/3_3_place_gp.log
+# The ECOs' logs, whose new flops join the chains of the 1.3 stitching.
+OWN_CORE_ECO_LOG ?= $(if $(filter 1.4,$(SIGNOFF_RELEASE)),$(ECO_CORE_DIR)/logs/base/5_4_eco.log)
+OWN_TOP_ECO_LOG ?= $(if $(filter 1.4,$(SIGNOFF_RELEASE)),$(ECO_TOP_DIR)/logs/base/5_4_eco.log)
+OWN_ECO_LOGS = $(if $(OWN_CORE_ECO_LOG),--core-eco-log $(OWN_CORE_ECO_LOG)) $(if $(OWN_TOP_ECO_LOG),--top-eco-log $(OWN_TOP_ECO_LOG))
 
 # Four-state runs take the final netlists, or the synthesized ones while no
 # final netlist exists.
@@ -61,18 +68,26 @@ own_verdict = grep -q '^$(2) PASS' $(1) && echo "$(2) PASS" || { echo "$(2) FAIL
 # output folder: the whole run of record on 0.1.4 and a timing run on 0.1.3
 # at each level. Every step runs, and make fails at the end if any of them
 # failed.
+# Release 1.4 builds 1.3 first, which must come out as signed off
+# (runs/release-13.sha256), then the ECO of each level.
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory core-clean top-clean; \
+	$(MAKE) --no-print-directory core-clean top-clean eco-clean eco-src-clean; \
 	$(MAKE) --no-print-directory core-final core-abstract core-views-013 || failed="$$failed core-build"; \
 	$(MAKE) --no-print-directory top-gds || failed="$$failed top-build"; \
-	signoff run signoff/ldpc_core.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_RUN) \
+	if [ "$(SIGNOFF_RELEASE)" = 1.4 ]; then \
+	  sha256sum -c runs/release-13.sha256 || failed="$$failed release-1.3-differs"; \
+	  $(MAKE) --no-print-directory eco-src core-eco-synth top-eco-synth || failed="$$failed eco-synthesis"; \
+	  $(MAKE) --no-print-directory core-eco core-eco-views || failed="$$failed core-eco"; \
+	  $(MAKE) --no-print-directory top-eco || failed="$$failed top-eco"; \
+	fi; \
+	signoff run signoff/$(call signoff_name,ldpc_core).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_RUN) \
 	  || failed="$$failed core-signoff"; \
-	signoff run signoff/ldpc_core_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_OLD_RUN) \
+	signoff run signoff/$(call signoff_name,ldpc_core)_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_OLD_RUN) \
 	  || failed="$$failed core-timing-0.1.3"; \
-	signoff run signoff/seashore_ldpc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_RUN) \
+	signoff run signoff/$(call signoff_name,seashore_ldpc).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_RUN) \
 	  || failed="$$failed top-signoff"; \
-	signoff run signoff/seashore_ldpc_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_OLD_RUN) \
+	signoff run signoff/$(call signoff_name,seashore_ldpc)_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_OLD_RUN) \
 	  || failed="$$failed top-timing-0.1.3"; \
 	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
@@ -136,7 +151,7 @@ own-reset-outputs:
 own-scan-shift:
 	@mkdir -p $(OWN_DIR)/scan_shift
 	@python3 scripts/scan_chain_map.py --level seashore_ldpc --core-log $(OWN_CORE_STITCH_LOG) \
-	  --top-log $(OWN_TOP_STITCH_LOG) --out $(OWN_DIR)/scan_shift/lengths.args || { echo "SCAN SHIFT FAIL"; exit 1; }
+	  --top-log $(OWN_TOP_STITCH_LOG) $(OWN_ECO_LOGS) --out $(OWN_DIR)/scan_shift/lengths.args || { echo "SCAN SHIFT FAIL"; exit 1; }
 	@printf '%s\n' $(OWN_CELL_MODELS) $(OWN_SIM_CORE) $(OWN_SIM_TOP) scripts/scan_shift_tb.sv > $(OWN_DIR)/scan_shift/files.f
 	@echo "netlists: $(OWN_SIM_TOP) $(OWN_SIM_CORE)"
 	@timeout $(OWN_TIMEOUT) poppy sim -f $(OWN_DIR)/scan_shift/files.f -nospecify --top scan_shift_tb --seed 1 \
@@ -148,7 +163,7 @@ own-scan-shift:
 own-scan-shift-core:
 	@mkdir -p $(OWN_DIR)/scan_shift_core
 	@python3 scripts/scan_chain_map.py --level ldpc_core --core-log $(OWN_CORE_STITCH_LOG) \
-	  --out $(OWN_DIR)/scan_shift_core/lengths.args || { echo "SCAN SHIFT FAIL"; exit 1; }
+	  $(if $(OWN_CORE_ECO_LOG),--core-eco-log $(OWN_CORE_ECO_LOG)) --out $(OWN_DIR)/scan_shift_core/lengths.args || { echo "SCAN SHIFT FAIL"; exit 1; }
 	@printf '%s\n' $(OWN_CELL_MODELS) $(OWN_SIM_CORE) scripts/scan_shift_tb.sv > $(OWN_DIR)/scan_shift_core/files.f
 	@echo "netlist: $(OWN_SIM_CORE)"
 	@timeout $(OWN_TIMEOUT) poppy sim -f $(OWN_DIR)/scan_shift_core/files.f -nospecify +define+CORE_LEVEL --top scan_shift_tb \
