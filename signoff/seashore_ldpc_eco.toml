@@ -25,6 +25,7 @@ lef = ["$cell_lef/sg13g2_tech.lef", "$cell_lef/sg13g2_stdcell.lef"]
 [frozen]
 start = "build/seashore_ldpc/seashore_ldpc_final.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the ECO adds the offset flops and leaf buffers to the clock tree and removes the gates of the replaced cones"
 
 [[corner]]
 name = "slow_1p08V_125C"
