@@ -219,6 +219,30 @@ foreach register [dict get $edit new_registers] {
     error "eco: no leaf of branch $root_name for $name"
   }
   lassign [pin_point [$inst findITerm CLK]] x y
+
+  # A flop behind a clock gate goes beside its branch's nearest leaf when
+  # its data put it far from that branch: a record flop placed by its data
+  # alone was 770 um from its gate's leaves, and its clock wire failed hold
+  # by 1.8 ns.
+  set nearest_leaf ""
+  set nearest_leaf_distance 1e30
+  foreach leaf [dict get $leaves $root_name] {
+    set driver [tree_driver [lindex $leaf 0]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [pin_point $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $nearest_leaf_distance} {
+      set nearest_leaf $driver
+      set nearest_leaf_distance $distance
+    }
+  }
+  if {[dict get $register clock_source kind] ne "port" && $nearest_leaf ne "" && $nearest_leaf_distance > 150000} {
+    $inst setLocation {*}[[$nearest_leaf getInst] getLocation]
+    lassign [pin_point [$inst findITerm CLK]] x y
+  }
+
   set best ""
   set best_distance 1e30
   foreach leaf [dict get $leaves $root_name] {
@@ -240,17 +264,30 @@ foreach register [dict get $edit new_registers] {
   }
 
   # A leaf more than 150 um away gets a new leaf buffer under the parent of
-  # the nearest full leaf, placed beside that leaf's buffer, so that the
-  # parent's route hardly changes and the longer wire lies on the new leaf,
-  # which only new flops see. The new buffer is a buf_4, the tree's
-  # smallest leaf buffer: a copy of a buf_16 leaf (16 fF at its input) made
-  # the parents' other leaves up to 36 ps later.
+  # the nearest leaf whose parent has room, placed beside that leaf's
+  # buffer, so that the parent's route hardly changes and the longer wire
+  # lies on the new leaf, which only new flops see. The new buffer is a
+  # buf_4 (or inv_4), the tree's smallest leaf driver: a copy of a buf_16
+  # leaf (16 fF at its input) made the parents' other leaves up to 36 ps
+  # later.
   if {$best eq "" || $best_distance > 150000} {
+    # The parent must stay within the Liberty fanout limit of 8, which binds
+    # the tree's nets too.
     set nearest ""
     set nearest_distance 1e30
     foreach leaf [dict get $leaves $root_name] {
       set driver [tree_driver [lindex $leaf 0]]
       if {$driver eq "NULL"} {
+        continue
+      }
+      set parent [[[$driver getInst] findITerm A] getNet]
+      set loads 0
+      foreach iterm [$parent getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads >= 8} {
         continue
       }
       lassign [pin_point $driver] dx dy
@@ -264,11 +301,18 @@ foreach register [dict get $edit new_registers] {
       error "eco: branch $root_name has no leaf buffer to copy for $name"
     }
     set model [$nearest getInst]
-    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_4] clkbuf_eco_[incr leaf_buffers]]
+    # The top's tree is built of inverter pairs, so the new leaf keeps the
+    # polarity of the leaf it copies.
+    if {[string match sg13g2_inv_* [[$model getMaster] getName]]} {
+      lassign {sg13g2_inv_4 Y} leaf_master leaf_output
+    } else {
+      lassign {sg13g2_buf_4 X} leaf_master leaf_output
+    }
+    set buffer [odb::dbInst_create $::block [$::db findMaster $leaf_master] clkbuf_eco_[incr leaf_buffers]]
     [$buffer findITerm A] connect [[$model findITerm A] getNet]
     set best [odb::dbNet_create $::block clknet_eco_$leaf_buffers]
     $best setSigType CLOCK
-    [$buffer findITerm X] connect $best
+    [$buffer findITerm $leaf_output] connect $best
     $buffer setLocation {*}[$model getLocation]
     $buffer setPlacementStatus PLACED
     lappend new_cells $buffer
@@ -360,8 +404,8 @@ foreach register [dict get $edit new_registers] {
 close $chain_report
 
 # Each insert lengthens the chain whose scan output it reaches, through
-# scan inputs, lockup latches, scan-path buffers and, at the top, the
-# partitions' own chains.
+# scan inputs, lockup latches, scan-path buffers and inverter pairs and, at
+# the top, the partitions' own chains.
 proc chain_of {inst} {
   set stack [list [[$inst findITerm Q] getNet]]
   set seen {}
@@ -391,6 +435,8 @@ proc chain_of {inst} {
         set next [[$load findITerm "scan_out\[$core_chain\]"] getNet]
       } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
         set next [[$load findITerm X] getNet]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        set next [[$load findITerm Y] getNet]
       }
       if {$next ne "" && $next ne "NULL"} {
         lappend stack $next
@@ -435,6 +481,7 @@ check_placement -verbose
 # +0.62 ns where the routed layout gave -1.16 ns. Untouched nets keep their
 # estimate from placement.
 source $::env(HOLD_MODES_TCL)
+set ::eco_modes_loaded 1
 proc new_cell_names {} {
   set names {}
   foreach inst [$::block getInsts] {

@@ -25,6 +25,73 @@ lef = ["$cell_lef/sg13g2_tech.lef", "$cell_lef/sg13g2_stdcell.lef"]
 [frozen]
 start = "build/seashore_ldpc/seashore_ldpc_final.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
+# except: written by scripts/eco_except.py from the ECO's cell lists
+except = [
+  "clkbuf_eco_1",
+  "clkbuf_eco_2",
+  "u_controller.g_record\\[0\\].offset\\[0\\]$_DFF_PP0_",
+  "u_controller.g_record\\[0\\].offset\\[1\\]$_DFF_PP0_",
+  "u_controller.g_record\\[1\\].offset\\[0\\]$_DFF_PP0_",
+  "u_controller.g_record\\[1\\].offset\\[1\\]$_DFF_PP0_",
+  "u_controller.g_record\\[2\\].offset\\[0\\]$_DFF_PP0_",
+  "u_controller.g_record\\[2\\].offset\\[1\\]$_DFF_PP0_",
+  "u_controller.g_record\\[3\\].offset\\[0\\]$_DFF_PP0_",
+  "u_controller.g_record\\[3\\].offset\\[1\\]$_DFF_PP0_",
+  "u_controller.offset_register\\[0\\]$_DFFE_PP0P_",
+  "u_controller.offset_register\\[1\\]$_DFFE_PP0P_",
+  "u_staging.g_record\\[0\\].offset\\[0\\]$_DFF_PP0_",
+  "u_staging.g_record\\[0\\].offset\\[1\\]$_DFF_PP0_",
+  "u_staging.g_record\\[1\\].offset\\[0\\]$_DFF_PP0_",
+  "u_staging.g_record\\[1\\].offset\\[1\\]$_DFF_PP0_",
+  "_15856_",
+  "_15861_",
+  "_15862_",
+  "_15863_",
+  "_15879_",
+  "_15880_",
+  "_15881_",
+  "_15882_",
+  "_15893_",
+  "_15894_",
+  "_15895_",
+  "_15899_",
+  "_15900_",
+  "_15925_",
+  "_15926_",
+  "_16429_",
+  "_16430_",
+  "_16431_",
+  "_16432_",
+  "_16433_",
+  "_16434_",
+  "_16435_",
+  "_16436_",
+  "_16563_",
+  "_16564_",
+  "_16565_",
+  "_16566_",
+  "_16567_",
+  "_16568_",
+  "_16569_",
+  "_16570_",
+  "_16688_",
+  "_16689_",
+  "_16690_",
+  "_16691_",
+  "_16692_",
+  "_16693_",
+  "_16694_",
+  "_16695_",
+  "_17948_",
+  "_17950_",
+  "hold6920",
+  "hold6986",
+  "rebuffer3387",
+  "rebuffer3388",
+  "rebuffer5988",
+  "rebuffer5996",
+]
+# except: end
 reason = "the ECO adds the offset flops and leaf buffers to the clock tree and removes the gates of the replaced cones"
 
 [[corner]]
