@@ -81,6 +81,19 @@ define eco_edit
 	tail -12 $(4)/eco_patch.log
 endef
 
+# The [frozen] except lists of each level's ECO configurations must name the
+# cells that its ECO added to the clock tree and removed: eco-except checks
+# them, and eco-except-write writes them after a change of the ECO.
+.PHONY: eco-except eco-except-write
+eco-except eco-except-write: $(ECO_TOP_FINAL_GDS)
+	for level in ldpc_core seashore_ldpc; do \
+	  folder=build/$${level}_eco; \
+	  for config in signoff/$${level}_eco.toml signoff/$${level}_eco_013.toml; do \
+	    python3 scripts/eco_except.py $(if $(filter eco-except,$@),--check) --config $$config \
+	      --added $$folder/eco_reports/cells_added.txt --removed $$folder/eco_reports/cells_removed.txt || exit 1; \
+	  done; \
+	done
+
 ECO_CORE_MACRO_LIBS = $(foreach size,1024x64 2048x64 512x32,$(ECO_SRAM_LIB)/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 ECO_TOP_MACRO_LIBS = $(ECO_SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(ECO_CORE_DIR)/views_0.1.4/ldpc_core_slow.lib
@@ -122,7 +135,9 @@ $(ECO_CORE_FINAL_GDS): $(ECO_CORE_DIR)/eco.key
 
 # Timing views of the ECO core on each revision, one corner a session, from
 # the constraints without the driving cell, as for 1.3. The abstract must be
-# the one the 1.3 top was laid out with.
+# the one the 1.3 top was laid out with, but for the antenna figures of pins
+# whose nets gained gates (scan_en, which the new scan flops load), which
+# are listed.
 $(ECO_CORE_DIR)/views.done: $(ECO_CORE_FINAL_GDS) $(CORE_FLOW)/abstract.tcl $(CORE_SDC)
 	for revision in $(ECO_REVISIONS); do \
 	  mkdir -p $(ECO_CORE_DIR)/views_$$revision; \
@@ -139,8 +154,13 @@ $(ECO_CORE_DIR)/views.done: $(ECO_CORE_FINAL_GDS) $(CORE_FLOW)/abstract.tcl $(CO
 	done;)
 	for revision in $(ECO_REVISIONS); do \
 	  grep -h '^read_liberty .*stdcell' $(ECO_CORE_DIR)/views_$$revision/abstract_*.log; \
-	  cmp $(ECO_CORE_DIR)/views_$$revision/ldpc_core.lef $(CORE_DIR)/abstract/ldpc_core.lef \
+	  grep -v ANTENNA $(ECO_CORE_DIR)/views_$$revision/ldpc_core.lef > $(ECO_CORE_DIR)/views_$$revision/abstract_plain.lef; \
+	  grep -v ANTENNA $(CORE_DIR)/abstract/ldpc_core.lef | cmp - $(ECO_CORE_DIR)/views_$$revision/abstract_plain.lef \
 	    || { echo "the ECO changed the core's abstract"; exit 1; }; \
+	  awk '/^  PIN /{pin=$$2} /ANTENNA/{print pin": "$$0}' $(CORE_DIR)/abstract/ldpc_core.lef > $(ECO_CORE_DIR)/views_$$revision/antenna_start.txt; \
+	  awk '/^  PIN /{pin=$$2} /ANTENNA/{print pin": "$$0}' $(ECO_CORE_DIR)/views_$$revision/ldpc_core.lef > $(ECO_CORE_DIR)/views_$$revision/antenna_eco.txt; \
+	  diff $(ECO_CORE_DIR)/views_$$revision/antenna_start.txt $(ECO_CORE_DIR)/views_$$revision/antenna_eco.txt \
+	    | sed -n 's/^> /antenna figure of the ECO core: /p'; \
 	done
 	touch $@
 

@@ -7,7 +7,12 @@
 # setup: the ECO's copied cones come from synthesis without the flow's
 # placement repair.
 
-source $::env(HOLD_MODES_TCL)
+# The ECO script has set the modes up already; a second pass defines the
+# top's modes again and spoils its clocks (a hold of -1.8 ns at a scan input
+# that a fresh session times at +0.105 ns).
+if {![info exists ::eco_modes_loaded]} {
+  source $::env(HOLD_MODES_TCL)
+}
 
 set lef [open $::env(TECH_LEF)]
 set cut_layer ""

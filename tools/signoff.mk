@@ -80,6 +80,7 @@ signoff:
 	  $(MAKE) --no-print-directory eco-src core-eco-synth top-eco-synth || failed="$$failed eco-synthesis"; \
 	  $(MAKE) --no-print-directory core-eco core-eco-views || failed="$$failed core-eco"; \
 	  $(MAKE) --no-print-directory top-eco || failed="$$failed top-eco"; \
+	  $(MAKE) --no-print-directory eco-except || failed="$$failed eco-except-lists"; \
 	fi; \
 	signoff run signoff/$(call signoff_name,ldpc_core).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_RUN) \
 	  || failed="$$failed core-signoff"; \
