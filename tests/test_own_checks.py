@@ -174,6 +174,19 @@ def test_clock_slew(constraints, passes, says):
     assert says in text, text
 
 
+# NETS THAT AN ECO'S ROUTER MOVED
+def test_moved_nets_counts_untouched_nets_only():
+    code, text = script("eco_moved_nets.py", "--start", f"{CASES}/moved_nets/start.def", "--final",
+                        f"{CASES}/moved_nets/final.def", "--touched", f"{CASES}/moved_nets/touched.txt")
+    assert code == 0 and "untouched nets moved by the router: 1 of 2, 1 of them clock nets" in text, text
+
+
+def test_moved_nets_needs_a_nets_section():
+    code, text = script("eco_moved_nets.py", "--start", f"{CASES}/moved_nets/touched.txt", "--final",
+                        f"{CASES}/moved_nets/final.def", "--touched", f"{CASES}/moved_nets/touched.txt")
+    assert code == 1 and "no NETS section" in text, text
+
+
 # ECO CLOCK ARRIVALS AND TIMING
 def test_eco_compare_new_registers():
     final = f"{WORK}/final_added.txt"
