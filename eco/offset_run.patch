@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/offset_tb.rst
-@@ -0,0 +1,109 @@
+@@ -0,0 +1,126 @@
 +Offset run
 +==========
 +
@@ -110,6 +110,23 @@
 +  resets at other moments than those above. The top-level testbench covers
 +  these at the reset offset.
 +- Addresses 0x48 to 0x4F and values with bits other than 2 and 34 set.
++
++Surviving mutants
++-----------------
++
++Sign-off's mutants check of the ECO configurations leaves the survivors that
++"Top-level testbench", section "Surviving mutants", explains for 1.3, and
++one more at the top level: bit 2 of ``min1`` inverted at the flop's output
++in lane 3 of core 1. We found no behaviour at the ports that can differ.
++Every reader of ``min1`` sees the inverted bit, the hold path included, so
++while ``update`` is low the stored bit flips in every cycle and reads back
++true every second cycle. ``update`` comes five cycles after an edge-word
++read, and reads fall on even cycles only, so the updates of one row are
++always an even number of cycles apart. Each of them, the last one that gives
++the row result included, sees the true ``min1``. A monitor in a copy of the
++RTL saw no update gap of odd length in any run of either testbench, and
++lane 3 of core 1 gave the same outputs in every cycle with and without the
++fault.
 --- /dev/null
 +++ b/tb/offset_tb.sv
 @@ -0,0 +1,1111 @@

@@ -130,7 +130,8 @@ do not list it yet), each with its own ``--out``:
   ``!half``, the reveal multiplier's ``!busy``, ``layer_edges`` in S_IDLE and
   a lane's ``update``). The fifth is new: bit 2 of ``min1`` in lane 3 of
   core 1 inverted at its output (ldpc_lane.sv:132 of the patched copy),
-  which neither bench catches.
+  which neither bench catches. It cannot change the block's behaviour, as
+  the section below shows.
 
 A first attempt at the synthesized top in Verilator with the kit's Verilog
 cell models did not reset (no RESYNC after 100 us) and, from a random
@@ -139,11 +140,100 @@ resets had acted. Sign-off's gatesim runs netlists with cell models taken
 from Liberty instead, so the netlist runs above were made on the simulator,
 with the kit's models. Sign-off's gatesim of the offset run is not run.
 
+The surviving min1 mutant
+-------------------------
+
+With the offset run named in both ECO configurations, we ran sign-off's
+mutants check on each, every run with its own output folder::
+
+   signoff run signoff/ldpc_core_eco.toml --only mutants -j 4 --out build/mutant_fix/core_before      # 633 s
+   signoff run signoff/seashore_ldpc_eco.toml --only mutants -j 4 --out build/mutant_fix/top_before   # 1,127 s
+
+The fault is mutant 2 of the top level's draw. The core's draw does not hold
+it::
+
+   survivor 2 (all): ../../var/cache/seashore/build/eco_src/rtl/ldpc_lane.sv:132: u_core1.u_decoder.g_lane[3].u_lane.min1[2] inverted (Yosys's $dff, pin Q, bit 2 of 3)
+
+Core 1 does decode offset frames in every run. A monitor on the load and
+result channels of the four cores, added to a copy of the bench, counted 9
+jobs on core 1 over the four runs, at offsets 0, 2 and 3, two of them
+reveal restarts. Which core gets which frame is therefore not the cause.
+
+In the mutated netlist every reader of ``min1`` gets the inverted bit,
+including the hold multiplexer of the ``update`` enable. While ``update`` is
+low the stored bit flips in every cycle and reads back true every second
+cycle. A lane updates five cycles after each edge-word read, and reads fall
+on even cycles only (Decode engine, section Pipeline), so the updates of one
+row are always an even number of cycles apart. Every one of them compares
+against the true value, the last, which loads the row result, included. The
+fault is therefore equivalent in operation, and no test at the ports can
+catch it. We left the offset run and its case set unchanged and added the
+argument to the run's notes (Offset run, section Surviving mutants).
+
+The argument was checked by simulation. The fault was applied by hand, as
+the mutated netlist has it, in lane 3 of core 1 only, to a copy of the
+patched RTL in build/mutant_fix, with a monitor of that lane:
+
+- In all seven runs of the top-level testbench and all four offset runs, at
+  seeds 1 and 2, updates within a row came 2 cycles apart, or 4 after a
+  hazard stall, and never an odd number of cycles apart. Ahead of a row's
+  first update the gaps were 2, 8, 28 and 30 cycles.
+- A signature of the lane's outputs (extrinsic, posterior, message, hard
+  decision and parity bits) over every cycle was the same with and without
+  the fault in all 22 runs, and every run passed.
+- As a control, the same bit inverted but held between updates (the copy
+  without the flip in the hold path) fails two offset runs, so the runs do
+  reach that lane with values for which the bit matters::
+
+     reveal: FAIL (3966 ms)
+     ERROR 520031.2 ns: tag 33 (frame 3 at offset 2): 5 iterations in decode 1, expected 6; offsets giving this: none
+     resets: FAIL (2755 ms)
+     ERROR 414031.2 ns: tag 36 (frame 0 at offset 2): 4 iterations in decode 0, expected 5; offsets giving this: 0
+
+The bench file tb/offset_tb.sv is the same byte for byte after the change,
+so the checks were not run again, and their figures stand for both columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - draw
+     - before
+     - after
+   * - core ECO
+     - all
+     - 30 of 30 (100 %), 3 equivalent
+     - unchanged
+   * - core ECO
+     - control
+     - 14 of 20 (70 %), 1 equivalent
+     - unchanged
+   * - top ECO
+     - all
+     - 27 of 30 (90 %), 1 equivalent, 3 set aside
+     - unchanged
+   * - top ECO
+     - control
+     - 18 of 20 (90 %), 2 equivalent
+     - unchanged
+
+At both levels the locked testbench alone gives the same percentages, so the
+offset run kills no mutant of these draws that it misses. The core's six
+control survivors and the top's other four are those that Top-level
+testbench, section Surviving mutants, explains for 1.3.
+
+The four offset runs took 14.0 s together on the patched RTL (1.9, 4.3, 5.0
+and 3.3 s) and 13.6 s with the fault applied, all passing, at a load
+average of about 10.
+
 Not run or not checked
 ----------------------
 
-- Sign-off's gatesim with the offset run, and the new surviving mutant
-  above, which is left open.
+- Sign-off's gatesim with the offset run.
 - The routed ECO netlists, which did not exist yet.
-- Faults put into the RTL patch by hand. The bench's own failures above
-  come from the 1.3 RTL and from wrong case sets.
+- Faults put into the RTL patch by hand, other than the two forms of the
+  ``min1`` fault above. The bench's other failures come from the 1.3 RTL
+  and from wrong case sets.
+- A proof that the ``min1`` mutant is equivalent. Sign-off's own proof left
+  it open, and the argument above rests on the engine's read timing and on
+  simulation.
