@@ -1,7 +1,8 @@
 # Checks of every landing: sign-off's quick groups, coverage and mutants on both
 # levels, the project's own tests, the core partition through placement with
 # its gate, equivalence of its placed netlist with the RTL, the early sign-off
-# runs, and the placed top against its floorplan and scan targets.
+# runs, the placed top against its floorplan and scan targets, and the
+# release 1.4 sources: the patched copy's synthesis and reset-offset proofs.
 # A step stops the run at its first failure and its output says what failed.
 
 CI_DIR ?= build/ci
@@ -15,15 +16,17 @@ CI_CORE_LIBS = $(CI_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     2048x64_c2_bm_bist_slow_1p08V_125C.lib 512x32_c2_bm_bist_slow_1p08V_125C.lib)
 CI_CORE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ldpc_core.json'))['files']))")
 
-.PHONY: ci ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top-floorplan
+.PHONY: ci ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top-floorplan ci-eco
 
-ci: ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top-floorplan
-	@echo "ci: 7 passed, 0 failed"
+ci: ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top-floorplan ci-eco
+	@echo "ci: 8 passed, 0 failed"
 
 # OWN TESTS
 ci-tests:
 	python3 scripts/core_clk_period.py --check
-	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_flow.py tests/test_own_checks.py tests/test_core_clk_period.py model
+	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_flow.py tests/test_own_checks.py tests/test_core_clk_period.py \
+	  tests/test_eco_patch.py model
+	$(MAKE) --no-print-directory offset-model-test offset-cases-check
 
 # SIGN-OFF ON THE SOURCES
 # Every configuration is read first, and lock and design run on each. The
@@ -129,3 +132,10 @@ ci-early:
 ci-top-floorplan:
 	python3 scripts/check_floorplan.py --level seashore_ldpc --def $(TOP_PLACED_DEF) --config $(TOP_FLOW)/config.mk \
 	  $(foreach lef,$(CORE_LEFS) $(TOP_CORE_DIR)/ldpc_core.lef,--lef $(lef)) --block ldpc_core=$(CORE_PLACED_DEF)
+
+# RELEASE 1.4 SOURCES
+# The patched copy is synthesized with the released script, and the patched
+# RTL with the offset held at its reset value is proved equal to 1.3's at
+# both levels. The top's proof reads the 1.3 core's view that ci-early built.
+ci-eco:
+	$(MAKE) --no-print-directory core-eco-synth eco-proof-core eco-proof-top

@@ -11,17 +11,20 @@ HANDOFF_FLOW := flow/seashore_ldpc
 
 # The inputs are named by absolute path, so that make never reaches the
 # layout's own rules through them: the hand-off reads the final databases as
-# they are and fails where one is missing. Release 1.3 hands on the flow's
-# final layouts. The top's are named by path, since make reads top.mk after
-# this file and prerequisites are expanded as they are read.
-HANDOFF_TOP_ODB ?= $(abspath build/seashore_ldpc/results/base/6_final.odb)
-HANDOFF_TOP_DEF ?= $(abspath build/seashore_ldpc/seashore_ldpc_final.def)
-HANDOFF_TOP_GDS ?= $(abspath build/seashore_ldpc/seashore_ldpc_final.gds)
-HANDOFF_CORE_ODB ?= $(abspath $(CORE_RESULTS)/6_final.odb)
-HANDOFF_CORE_DEF ?= $(abspath $(CORE_FINAL_DEF))
-HANDOFF_CORE_VIEWS ?= $(abspath $(CORE_DIR)/abstract)
-HANDOFF_TOP_SIGNOFF ?= build/signoff/seashore_ldpc
-HANDOFF_CORE_SIGNOFF ?= build/signoff/ldpc_core
+# they are and fails where one is missing. Release 1.4 hands on the ECO
+# layouts of both levels (HANDOFF_RELEASE=1.3 the flow's final layouts of
+# 1.3). The paths are written out, since make reads top.mk after this file
+# and prerequisites are expanded as they are read.
+HANDOFF_RELEASE ?= 1.4
+handoff_folder = build/$(1)$(if $(filter 1.4,$(HANDOFF_RELEASE)),_eco)
+HANDOFF_TOP_ODB ?= $(abspath $(call handoff_folder,seashore_ldpc)/results/base/6_final.odb)
+HANDOFF_TOP_DEF ?= $(abspath $(call handoff_folder,seashore_ldpc)/seashore_ldpc_final.def)
+HANDOFF_TOP_GDS ?= $(abspath $(call handoff_folder,seashore_ldpc)/seashore_ldpc_final.gds)
+HANDOFF_CORE_ODB ?= $(abspath $(call handoff_folder,ldpc_core)/results/base/6_final.odb)
+HANDOFF_CORE_DEF ?= $(abspath $(call handoff_folder,ldpc_core)/ldpc_core_final.def)
+HANDOFF_CORE_VIEWS ?= $(abspath $(if $(filter 1.4,$(HANDOFF_RELEASE)),build/ldpc_core_eco/views_0.1.4,build/ldpc_core/abstract))
+HANDOFF_TOP_SIGNOFF ?= build/signoff/seashore_ldpc$(if $(filter 1.4,$(HANDOFF_RELEASE)),_eco)
+HANDOFF_CORE_SIGNOFF ?= build/signoff/ldpc_core$(if $(filter 1.4,$(HANDOFF_RELEASE)),_eco)
 
 # EXTRACTION AND LIBRARY CORNERS
 # The parasitics are the sign-off runs' own, one file for each extraction
