@@ -113,7 +113,8 @@ def test_chain_map_refuses_bad_eco_reports(eco_log):
 # SCAN SHIFT
 @pytest.mark.parametrize("netlist, passes", [("stub_core.v", True), ("stub_core_broken.v", False)])
 def test_scan_shift_partition(netlist, passes):
-    code, text = make("own-scan-shift-core", OWN_SIM_CORE=f"{STUBS}/{netlist}", OWN_CORE_STITCH_LOG=f"{STUBS}/stub_core_stitch.log")
+    code, text = make("own-scan-shift-core", OWN_SIM_CORE=f"{STUBS}/{netlist}", OWN_CORE_STITCH_LOG=f"{STUBS}/stub_core_stitch.log",
+                      OWN_CORE_ECO_LOG="")
     assert (code == 0) == passes, text
     assert ("SCAN SHIFT PASS" if passes else "chain 1: ") in text, text
 
@@ -125,7 +126,7 @@ def test_scan_shift_partition(netlist, passes):
     ("stub_core_broken.v", "stub_top_tap_reset.v", False),
 ])
 def test_scan_shift_top(netlist, top, passes):
-    code, text = make("own-scan-shift", OWN_SIM_CORE=f"{STUBS}/{netlist}", OWN_SIM_TOP=f"{STUBS}/{top}",
+    code, text = make("own-scan-shift", OWN_CORE_ECO_LOG="", OWN_TOP_ECO_LOG="", OWN_SIM_CORE=f"{STUBS}/{netlist}", OWN_SIM_TOP=f"{STUBS}/{top}",
                       OWN_CORE_STITCH_LOG=f"{STUBS}/stub_core_stitch.log", OWN_TOP_STITCH_LOG=f"{STUBS}/stub_top_stitch.log")
     assert (code == 0) == passes, text
     assert ("SCAN SHIFT PASS: 10 chains" in text) if passes else ("SCAN SHIFT FAIL: 4 of 10 chains" in text), text
