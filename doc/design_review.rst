@@ -658,7 +658,8 @@ come" had not been made when this table was written.
      - CI builds the patched copy and runs bench, coverage and mutants on
        the ECO configurations in place of 1.3's, and lock and design on
        every configuration.
-     - .ci/run on a clean clone (to come).
+     - .ci/run on a clean clone: bench, coverage and mutants passed on
+       both ECO configurations.
    * - R14-6
      - An extra bench counts for coverage and mutants but not at a release,
        so at a release only the locked bench judges the offset logic, and
@@ -671,8 +672,12 @@ come" had not been made when this table was written.
        which is what a release counts). Where a drawn mutant lies in the
        patch and survives, the locked bench cannot be given a better test,
        and the release would stay open on it.
-     - Function runs of both ECO configurations with the locked bench alone
-       (runs/eco-14-function-1.rst, to come).
+     - Mutant runs of both ECO configurations with the locked bench alone,
+       which is what a release counts: core 30 of 30 and 14 of 20 (70%),
+       top 27 of 30 and 18 of 20, no drawn mutant in the patch left alive;
+       the top's one new survivor (a min1 bit inverted in one lane) is
+       argued equivalent in runs/offset-run-14.rst. The whole runs
+       core-signoff-14-1 and top-signoff-14-1.
    * - R14-7
      - Tying off only the 0x44 write enable at the top cannot pass: a
        write of 2 to 0x44 gets BAD_CONFIG from 1.3 and none from 1.4.
@@ -709,5 +714,8 @@ come" had not been made when this table was written.
      - CI never synthesizes or proves the 1.4 RTL, so a patch that fails
        synthesis or the reset-offset proof lands green.
      - minor
-     - (to be decided with CI's time)
-     - (to come)
+     - CI's step ci-eco synthesizes the patched core with the released
+       script and runs both reset-offset proofs, and CI's own tests run the
+       patched model's tests and the offset case-set check.
+     - .ci/run on a clean clone with an empty HOME: 8 steps passed in
+       1,530 s while a whole sign-off ran beside it.
