@@ -144,15 +144,24 @@ eco-proof-top: $(ECO_SRC_DONE)
 # ROUTED NETLIST AGAINST RTL
 # The netlist is read by laypnr with the level's LEF and written again without
 # its scan outputs, which the RTL ties low. The flow writes its netlists
-# without fill and tap cells. The synthesis stages guide the search.
+# without fill and tap cells. The stages of both syntheses guide the search,
+# since an ECO netlist holds the logic of both.
 ECO_CORE_NETLIST ?= $(ECO_CORE_DIR)/ldpc_core_final.v
 ECO_TOP_NETLIST ?= $(ECO_TOP_DIR)/seashore_ldpc_final.v
 ECO_EQUIV_RTL ?= $(ECO_SRC_DIR)/rtl
-ECO_CORE_STAGES ?= $(ECO_CORE_SYNTH)/stages
-ECO_TOP_STAGES ?= $(ECO_TOP_SYNTH)/stages
+ECO_CORE_STAGES ?= $(ECO_CORE_SYNTH)/stages $(CORE_DIR)/synth/stages
+ECO_TOP_STAGES ?= $(ECO_TOP_SYNTH)/stages $(TOP_DIR)/synth/stages
 ECO_TOP_CORE_LEF ?= build/ldpc_core/abstract/ldpc_core.lef
 ECO_CORE_EQUIV := $(ECO_PROOF_DIR)/core_equiv
 ECO_TOP_EQUIV := $(ECO_PROOF_DIR)/top_equiv
+
+# $(1): folder, $(2): stage folders. The job's hints list is written to
+# $(1)/hints.txt.
+define eco_hints
+	index=0; hints=""; for stages in $(2); do \
+	  cp -r $$stages $(1)/in/stages_$$index; hints="$$hints$${hints:+, }'in/stages_$$index'"; index=$$((index + 1)); \
+	done; echo "hints: [$$hints]" > $(1)/hints.txt
+endef
 
 # $(1): folder, $(2): top, $(3): LEF files, $(4): netlist
 define eco_netlist_copy
@@ -164,7 +173,7 @@ endef
 core-eco-equiv:
 	rm -rf $(ECO_CORE_EQUIV) && mkdir -p $(ECO_CORE_EQUIV)/in
 	$(call eco_netlist_copy,$(ECO_CORE_EQUIV),ldpc_core,$(CORE_LEFS),$(ECO_CORE_NETLIST))
-	cp -r $(ECO_CORE_STAGES) $(ECO_CORE_EQUIV)/in/stages
+	$(call eco_hints,$(ECO_CORE_EQUIV),$(ECO_CORE_STAGES))
 	$(GATESYN) ref --top ldpc_core $(foreach lib,$(ECO_PROOF_CORE_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(ECO_CORE_EQUIV)/in/findings.txt -o $(ECO_CORE_EQUIV)/in/rtl.v \
 	  $(call eco_core_files,$(ECO_EQUIV_RTL)) > $(ECO_CORE_EQUIV)/reference.log 2>&1 \
@@ -173,14 +182,14 @@ core-eco-equiv:
 	  echo "constants: {scan_en: 0}"; \
 	  echo "reset: {core_rst_n: 0}"; \
 	  echo "reset_cycles: 4"; \
-	  echo "hints: ['in/stages']";)
+	  cat $(ECO_CORE_EQUIV)/hints.txt;)
 	$(call eco_run,$(ECO_CORE_EQUIV))
 
 top-eco-equiv:
 	rm -rf $(ECO_TOP_EQUIV) && mkdir -p $(ECO_TOP_EQUIV)/in
 	$(call eco_netlist_copy,$(ECO_TOP_EQUIV),seashore_ldpc,$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(ECO_TOP_CORE_LEF) \
 	  $(TOP_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef,$(ECO_TOP_NETLIST))
-	cp -r $(ECO_TOP_STAGES) $(ECO_TOP_EQUIV)/in/stages
+	$(call eco_hints,$(ECO_TOP_EQUIV),$(ECO_TOP_STAGES))
 	$(GATESYN) ref --top seashore_ldpc $(foreach lib,$(ECO_PROOF_TOP_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(ECO_TOP_EQUIV)/in/findings.txt -o $(ECO_TOP_EQUIV)/in/rtl.v \
 	  $(call eco_top_files,$(ECO_EQUIV_RTL)) > $(ECO_TOP_EQUIV)/reference.log 2>&1 \
@@ -190,5 +199,5 @@ top-eco-equiv:
 	  echo "constants: {scan_en: 0$(comma) test_mode: 0}"; \
 	  echo "reset: {core_rst_n: 0$(comma) link_rst_n: 0$(comma) trst_n: 0}"; \
 	  echo "reset_cycles: 4"; \
-	  echo "hints: ['in/stages']";)
+	  cat $(ECO_TOP_EQUIV)/hints.txt;)
 	$(call eco_run,$(ECO_TOP_EQUIV))
