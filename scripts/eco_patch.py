@@ -1150,6 +1150,8 @@ class Patch:
         self.clock_cells, self.clock_nets = clock_tree_cells(old)
         self.tie_masters = self.find_ties()
         self.build_match_table()
+        self.reuse = True
+        self.forced = []
 
     def find_ties(self):
         masters = {}
@@ -1238,7 +1240,8 @@ class Patch:
                 raise EcoError(f'new net {plain_name(net)} is undriven')
             if driver[0] == 'port':
                 value = signature(self.new, net, self.simulator, self.canonical)
-                self.mapped[net] = ('old', self.best_old_net(value) or self.old.netlist.port_nets[driver[1]])
+                reused = self.best_old_net(value) if self.reuse else None
+                self.mapped[net] = ('old', reused or self.old.netlist.port_nets[driver[1]])
                 stack.pop()
                 continue
             name, pin = driver[1], driver[2]
@@ -1261,7 +1264,7 @@ class Patch:
                 stack.pop()
                 continue
             value = signature(self.new, net, self.simulator, self.canonical)
-            old_net = self.best_old_net(value)
+            old_net = self.best_old_net(value) if self.reuse else None
             if old_net is not None:
                 self.mapped[net] = ('old', old_net)
                 self.reused[old_net] = self.reused.get(old_net, 0) + 1
@@ -1784,7 +1787,11 @@ def patch_report(patch, points, timings, options):
         'new_netlist': new.netlist.path,
         'patterns': options.patterns,
         'seed': options.seed,
-        'rules': patch.matching.rules + options.rules,
+        'rules': patch.matching.rules + options.rules
+                 + ([f'old nets are not reused in place of logic'] if not patch.reuse else [])
+                 + ([f'{len(patch.forced)} registers patched by name although the random comparison '
+                     f'found them unchanged: ' + ', '.join(patch.forced)] if patch.forced else []),
+        'forced_registers': patch.forced,
         'compared': dict(Counter(point.kind for point in points)),
         'changed_registers': [{'name': plain_name(point.name), 'old_name': plain_name(point.old_instance),
                                'pin': point.pin} for point in changed['register']],
@@ -1884,9 +1891,22 @@ def run_patch(arguments):
     matching = Matching(old, new, options)
     simulator = Simulator(options.patterns, options.seed)
     points, changed = compare_points(old, new, matching, options, simulator)
+
+    # Random patterns cannot reach a function that differs only on a rare
+    # input, such as one address decoded with a 33-bit value at zero. Such
+    # registers are named here, from an equivalence check of an earlier
+    # patch, and patched with the rest.
+    forced = [point for point in points if point.kind == 'register' and point not in changed
+              and any(fnmatch.fnmatchcase(plain_name(point.name), pattern) for pattern in arguments.force_changed)]
+    for pattern in arguments.force_changed:
+        if not any(fnmatch.fnmatchcase(plain_name(point.name), pattern) for point in points if point.kind == 'register'):
+            raise EcoError(f'--force-changed {pattern} matches no register')
+    changed = changed + forced
     timings['compare'] = round(time.time() - step, 1)
     step = time.time()
     patch = Patch(old, new, matching, options, simulator)
+    patch.reuse = not arguments.no_reuse
+    patch.forced = [plain_name(point.name) for point in forced]
     patch.build(changed)
     timings['patch'] = round(time.time() - step, 1)
     emit_tcl(patch, arguments.tcl)
@@ -2056,6 +2076,11 @@ def main():
     patch.add_argument('--seed', type=int, default=1)
     patch.add_argument('--scan-enable', default='scan_en', help='scan enable port of the old netlist')
     patch.add_argument('--scan-master', action='append', help='MASTER=SCAN_MASTER for new registers')
+    patch.add_argument('--force-changed', action='append', default=[],
+                       help='registers (glob on the plain name) to patch even where the random comparison finds their '
+                            'next state unchanged')
+    patch.add_argument('--no-reuse', action='store_true',
+                       help='copy every cone back to registers, ports and boxes, reusing no old net by its signature')
     check = commands.choices['check']
     check.add_argument('--eco', required=True, help='netlist written from the patched database')
     check.add_argument('--report', help='the patch report, for the removed cells')

@@ -189,3 +189,22 @@ def test_scan_outputs_are_left_alone_by_default(tmp_path):
     report = json.loads((tmp_path / 'patch.json').read_text())
     assert report['changed_ports'] == []
     assert 'output ports matching scan_out* are not compared' in report['rules']
+
+
+def test_forced_register_is_patched_without_reuse(tmp_path):
+    # r1_reg keeps its next state from old to new, so only the option patches it.
+    kept = 'r1_reg$_DFFE_PN0P_'
+    result = run('patch', '--old', str(CASES / 'old.v'), '--new', str(CASES / 'new.v'), *LIBS, *IGNORED,
+                 '--patterns', '1024', '--no-reuse', '--force-changed', 'r1_reg*',
+                 '--tcl', str(tmp_path / 'patch.tcl'), '--json', str(tmp_path / 'patch.json'))
+    assert result.returncode == 0, result.stderr
+    report = json.loads((tmp_path / 'patch.json').read_text())
+    assert report['forced_registers'] == [kept]
+    assert report['counts']['old_nets_reused'] == 0
+
+
+def test_forced_pattern_that_matches_nothing_is_an_error(tmp_path):
+    result = run('patch', '--old', str(CASES / 'old.v'), '--new', str(CASES / 'new.v'), *LIBS, *IGNORED,
+                 '--patterns', '256', '--force-changed', 'no_such_reg*',
+                 '--tcl', str(tmp_path / 'patch.tcl'), '--json', str(tmp_path / 'patch.json'))
+    assert result.returncode == 2 and 'matches no register' in result.stderr
