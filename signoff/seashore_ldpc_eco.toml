@@ -43,17 +43,93 @@ except = [
   "u_staging.g_record\\[0\\].offset\\[1\\]$_DFF_PP0_",
   "u_staging.g_record\\[1\\].offset\\[0\\]$_DFF_PP0_",
   "u_staging.g_record\\[1\\].offset\\[1\\]$_DFF_PP0_",
+  "_11811_",
+  "_11871_",
+  "_11895_",
+  "_11896_",
+  "_11897_",
+  "_11916_",
+  "_11917_",
+  "_11921_",
+  "_11922_",
+  "_11923_",
+  "_11927_",
+  "_11928_",
+  "_11932_",
+  "_11933_",
+  "_11934_",
+  "_13158_",
+  "_15448_",
+  "_15456_",
+  "_15457_",
+  "_15458_",
+  "_15459_",
+  "_15466_",
+  "_15467_",
+  "_15468_",
+  "_15469_",
+  "_15470_",
+  "_15471_",
+  "_15506_",
+  "_15507_",
+  "_15508_",
+  "_15510_",
+  "_15511_",
+  "_15513_",
+  "_15514_",
+  "_15515_",
+  "_15516_",
+  "_15518_",
+  "_15519_",
+  "_15521_",
+  "_15522_",
+  "_15523_",
+  "_15525_",
+  "_15526_",
+  "_15528_",
+  "_15529_",
+  "_15530_",
+  "_15531_",
+  "_15533_",
+  "_15534_",
+  "_15536_",
+  "_15537_",
+  "_15539_",
+  "_15540_",
+  "_15851_",
+  "_15853_",
+  "_15854_",
+  "_15855_",
   "_15856_",
+  "_15857_",
+  "_15858_",
+  "_15859_",
+  "_15860_",
   "_15861_",
   "_15862_",
   "_15863_",
+  "_15864_",
+  "_15865_",
+  "_15866_",
   "_15879_",
   "_15880_",
   "_15881_",
   "_15882_",
+  "_15884_",
+  "_15885_",
+  "_15886_",
+  "_15887_",
+  "_15888_",
+  "_15889_",
+  "_15890_",
+  "_15891_",
+  "_15892_",
   "_15893_",
   "_15894_",
   "_15895_",
+  "_15896_",
+  "_15897_",
+  "_15898_",
   "_15899_",
   "_15900_",
   "_15925_",
@@ -82,14 +158,41 @@ except = [
   "_16693_",
   "_16694_",
   "_16695_",
+  "_17947_",
   "_17948_",
+  "_17949_",
   "_17950_",
+  "_18793_",
+  "_18794_",
+  "_18795_",
+  "_18796_",
+  "_18797_",
+  "_18798_",
+  "_19087_",
+  "_19139_",
+  "_19140_",
+  "_19141_",
+  "_19142_",
+  "_19143_",
+  "_19144_",
+  "_19145_",
   "hold6920",
   "hold6986",
+  "max_cap5386",
+  "rebuffer2919",
+  "rebuffer3171",
+  "rebuffer3270",
   "rebuffer3387",
   "rebuffer3388",
+  "rebuffer364",
+  "rebuffer4927",
+  "rebuffer4933",
+  "rebuffer5130",
+  "rebuffer5136",
+  "rebuffer5222",
   "rebuffer5988",
   "rebuffer5996",
+  "rebuffer6040",
 ]
 # except: end
 reason = "the ECO adds the offset flops and leaf buffers to the clock tree and removes the gates of the replaced cones"
