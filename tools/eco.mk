@@ -70,11 +70,20 @@ define eco_summary
 	grep -hE '^eco: |eco_repair: (before|after)|DRT-0199|ANT-000[12]' $(1) | grep -v 'start cell .* changed' | tail -24
 endef
 
+# The top's first ECO passed the edit's own check, which compares by random
+# patterns, but sign-off's equivalence found 16 registers of the parser whose
+# next state differs: they see BAD_CONFIG, whose change for address 0x44
+# shows only when a 33-bit value is zero, which random patterns never give.
+# Those registers are named here and patched too, and the top reuses no old
+# net by its signature, since the same blind spot can match a net wrongly.
+ECO_TOP_PATCH_OPTIONS := --no-reuse --force-changed 'u_parser.bad$$*' --force-changed 'u_parser.event_*' \
+  --force-changed 'u_parser.frame_b*'
+
 # $(1): routed 1.3 netlist, $(2): patched netlist, $(3): Liberty of the
-# level's macros and partitions, $(4): output folder
+# level's macros and partitions, $(4): output folder, $(5): options
 define eco_edit
 	@mkdir -p $(4)
-	python3 scripts/eco_patch.py patch --old $(1) --new $(2) \
+	python3 scripts/eco_patch.py patch --old $(1) --new $(2) $(5) \
 	  --lib $(ECO_KIT_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach lib,$(3),--lib $(lib)) \
 	  --tcl $(4)/eco_edit.tcl --json $(4)/eco_edit.json > $(4)/eco_patch.log 2>&1 \
 	  || { tail -30 $(4)/eco_patch.log; exit 1; }
@@ -167,8 +176,8 @@ $(ECO_CORE_DIR)/views.done: $(ECO_CORE_FINAL_GDS) $(CORE_FLOW)/abstract.tcl $(CO
 # TOP
 # The top's 1.3 names are set by top.mk, which make reads after this file.
 .SECONDEXPANSION:
-$(ECO_TOP_DIR)/edit/eco_edit.tcl: $$(TOP_FINAL_GDS) $(ECO_TOP_SYNTH_V) $(ECO_CORE_DIR)/views.done scripts/eco_patch.py
-	$(call eco_edit,$(TOP_RESULTS)/6_final.v,$(ECO_TOP_SYNTH_V),$(ECO_TOP_MACRO_LIBS),$(ECO_TOP_DIR)/edit)
+$(ECO_TOP_DIR)/edit/eco_edit.tcl: $$(TOP_FINAL_GDS) $(ECO_TOP_SYNTH_V) $(ECO_CORE_DIR)/views.done scripts/eco_patch.py tools/eco.mk
+	$(call eco_edit,$(TOP_RESULTS)/6_final.v,$(ECO_TOP_SYNTH_V),$(ECO_TOP_MACRO_LIBS),$(ECO_TOP_DIR)/edit,$(ECO_TOP_PATCH_OPTIONS))
 
 $(ECO_TOP_DIR)/eco.key: $$(TOP_FINAL_GDS) $(ECO_CORE_DIR)/views.done $(ECO_TOP_DIR)/edit/eco_edit.tcl FORCE
 	$(call core_key,$(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(ECO_CORE_FINAL_GDS) $(ECO_TOP_SYNTH_V) $(ECO_TOP_DIR)/edit/eco_edit.tcl \
