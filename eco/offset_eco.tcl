@@ -514,12 +514,19 @@ report_new_paths placed
 
 # REPAIR OF THE NEW CELLS
 # Start cells and the nets that the edit left alone are dont_touch, so the
-# repair can only size and buffer what the ECO added. The setup margin keeps
-# room for the detailed route, which may still go round crowded spots.
+# repair can only size and buffer what the ECO added. The setup margin
+# (ECO_SETUP_MARGIN) keeps room for the detailed route, which may still go
+# round crowded spots. The copied cones come from synthesis with x1 cells:
+# at the top, a nand4_1 on 130 fF had a 2.3 ns slew, and sign-off read that
+# path 0.6 ns later than the flow did, so a level may hold the new nets to a
+# tighter slew (ECO_MAX_SLEW).
 set before [llength [$::block getInsts]]
 global_route -start_incremental
+if {[info exists ::env(ECO_MAX_SLEW)] && $::env(ECO_MAX_SLEW) ne ""} {
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+}
 repair_design
-repair_timing -setup -setup_margin 0.3
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
