@@ -37,7 +37,7 @@ ECO_CORE_ORFS = env SDC_TEST_PINS=free $(MAKE) --no-print-directory -C $(ECO_COR
   OBJECTS_DIR=$(abspath $(ECO_CORE_DIR)/objects/base) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ECO_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_CORE_SYNTH_V)) HOLD_MODES_TCL=$(abspath $(CORE_FLOW)/modes.tcl) \
   CORE_FUNC_SDC=$(abspath $(CORE_SDC)) CORE_SHIFT_SDC=$(abspath constraints/ldpc_core_shift.sdc) \
-  ECO_REPAIR_TCL=$(abspath tools/eco_routed_repair.tcl)
+  ECO_REPAIR_TCL=$(abspath tools/eco_routed_repair.tcl) ECO_SETUP_MARGIN=0.3 ECO_MAX_SLEW=
 
 # The top reads the views of the core's ECO, of the revision that it times.
 eco_top_views = ADDITIONAL_LEFS="$(abspath $(ECO_CORE_DIR)/views_$(1)/ldpc_core.lef) $(TOP_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" \
@@ -52,7 +52,8 @@ ECO_TOP_ORFS = cd $(ECO_TOP_DIR) && env SDC_TEST_PINS=free $(MAKE) --no-print-di
   OBJECTS_DIR=$(abspath $(ECO_TOP_DIR)/objects/base) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ECO_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_TOP_SYNTH_V)) TOP_FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) \
   TOP_FUNC_SDC=$(abspath $(TOP_SDC)) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) \
-  HOLD_MODES_TCL=$(abspath $(TOP_FLOW)/modes.tcl) ECO_REPAIR_TCL=$(abspath tools/eco_routed_repair.tcl)
+  HOLD_MODES_TCL=$(abspath $(TOP_FLOW)/modes.tcl) ECO_REPAIR_TCL=$(abspath tools/eco_routed_repair.tcl) \
+  ECO_SETUP_MARGIN=0.5 ECO_MAX_SLEW=0.75
 
 ECO_INPUTS := eco/offset_eco.tcl scripts/eco_patch.py tools/eco_routed_repair.tcl tools/eco.mk
 
