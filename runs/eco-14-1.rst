@@ -3,9 +3,10 @@ eco-14-1: the release 1.4 offset ECO on the routed 1.3 databases
 
 The ECO of release 1.4 (doc/plan.rst, Release 1.4) ran at both levels on
 copies of the routed 1.3 databases, core first, with ``make core-eco
-core-eco-check core-eco-views top-eco top-eco-check``. The layouts below
-are those of commit 2144281 (the ECO stage as it stands after the trials),
-which the core's rebuild at b5f6e71 reproduced byte for byte. The patched
+core-eco-check core-eco-views top-eco top-eco-check``. The core's layout
+below is that of commit 2144281, which the rebuilds at b5f6e71 and 6b52fd0
+reproduced byte for byte; the top's is that of 17266a8, after the six top
+trials below. The patched
 netlists are the released synthesis of the patched copy (4d81193). Timing
 in the flow is on the kit's Liberty 0.1.4; "fresh extraction" figures come
 from eco/eco_check.tcl, which times the start and the ECO layout each in a
@@ -31,21 +32,22 @@ matching leaves.
    * - registers whose next state changed
      - 320, all in the lanes: min1, min2, min_position and row_min1,
        row_min2, row_position
-     - 18: job word bits 7 and 8 of the four cores' out and spare words
-       and of the dispatcher's stage word
+     - 18 found by the comparison: job word bits 7 and 8 of the four
+       cores' out and spare words and of the dispatcher's stage word; 18
+       more named by hand (top trial 5)
    * - new registers
      - 34: u_control.offset_code[1:0] and a 2-bit offset_copy in each lane
      - 14: u_controller.offset_register[1:0], four core records and two
        slot records of 2 bits
    * - cells copied from the patched netlist
      - 2,096 and 32 tie cells
-     - 63
+     - 752 (63 in the first trials)
    * - old nets reused in place of logic
      - 140
-     - 52
+     - none (52 in the first trials)
    * - dead cells removed
      - 1,383
-     - 47 (two of them hold delay cells)
+     - 150 (47 in the first trials)
 
 The core copies far more than the plan's few hundred cells. The candidate
 feeds every lane's compare-select, whose cones are new functions down to
@@ -101,7 +103,25 @@ Top trials
    57 um away.
 4. The routed repair read hold -1.80 ns at scan_head_7/SCD, where a fresh
    session reads +0.105 ns: the script had set the modes up twice. It now
-   does so once, and the layout of record follows.
+   does so once.
+5. Sign-off's equivalence (in the first whole top run, stopped) and the
+   equivalence checker both found 16 registers of the parser whose next
+   state differs from the patched netlist: u_parser.bad, event_valid,
+   event_code and event_tag. They see BAD_CONFIG, which changes for
+   address 0x44 only when bits 34:2 of the value are zero, and random
+   patterns never give 33 zero bits: the comparison called them unchanged,
+   and the copy of offset_register's cone reused the old BAD_CONFIG net.
+   The offset run failed on that netlist too (legal 0x44 writes refused).
+   The top's edit now names those registers (and frame_b[13:10], which
+   sign-off's RTL check also listed) with ``--force-changed`` and reuses no
+   old net (``--no-reuse``): 752 cells copied, 150 removed.
+6. That layout failed sign-off's setup by 0.064 ns (u_parser.head_index[2]
+   to g_core[2].u_load.out_data[7]), while the flow read +0.55 ns: the
+   copied nand4_1 drove 130 fF at a 2.3 ns slew, and a path of such weak
+   drivers moves with every difference between extractions. The top's
+   repair now holds its new nets to 0.75 ns of slew and aims at 0.5 ns of
+   setup on global-route parasitics. This is the layout of record:
+   sign-off setup +0.556 ns, hold +0.105 ns.
 
 Result
 ------
@@ -117,10 +137,10 @@ Result
      - 21,090
    * - cells added by the edit / by repair / in all
      - 2,162 / 188 at placement, 0 routed / 2,357
-     - 77 / 23 at placement, 11 routed / 111
+     - 766 / 145 at placement, 11 routed / 924
    * - start cells removed / moved or resized
      - 1,383 / 0
-     - 47 / 0
+     - 150 / 0
    * - new leaf buffers
      - 7 (buf_4)
      - 2 (one buf_4, one inv_4)
@@ -129,13 +149,13 @@ Result
      - 10
    * - timing at placement, global route parasitics: before / after repair
      - -0.638 / +0.436 ns
-     - +1.366 / +1.875 ns
+     - +0.073 / +1.957 ns
    * - nets rewired and routed again
      - 3,005
-     - 208
+     - 1,352
    * - untouched nets that the router moved (scripts/eco_moved_nets.py)
      - 410 of 33,212, 29 of them clock nets
-     - 65 of 20,852, 3 of them clock nets
+     - 292 of 20,416, 27 of them clock nets
    * - detailed route violations at the end / antenna violations
      - 0 / 0
      - 0 / 0
@@ -144,22 +164,25 @@ Result
      - +2.702 / +0.105 ns
    * - fresh extraction, ECO: setup / hold
      - +0.452 / +0.104 ns
-     - +2.228 / +0.105 ns
+     - +1.040 / +0.111 ns
    * - register clock arrival change
      - -1.6 to +37.3 ps
-     - -1.2 to +33.6 ps
+     - 0.0 to +31.0 ps
    * - scan chains (start + added)
      - 0: 3,273 + 24, 1: 3,273 + 10
      - 0: 3,302 + 14
-   * - the edit's check on the final netlist
+   * - the edit's check on the final netlist (random patterns)
      - pass, 14,273 points
      - pass
+   * - the equivalence checker, final netlist against the patched RTL
+     - equivalent (exit 0)
+     - equivalent (exit 0)
 
 The new paths at placement, on global route parasitics, are no worse than
-+1.60 ns at the core (lane 12's min2) and +1.87 ns at the top. The core's
-worst path after the ECO is 1.3's own (u_msg read), so setup moved from
-+0.447 to +0.452 ns. At the top, setup fell from +2.702 to +2.228 ns on a
-new path.
++1.60 ns at the core (lane 12's min2). The core's worst path after the ECO
+is 1.3's own (u_msg read), so setup moved from +0.447 to +0.452 ns. At the
+top, setup fell from +2.702 to +1.040 ns on the copied parser and job word
+cones, which reach all four cores' load channels.
 
 The core's abstract is 1.3's but for the antenna figures of scan_en, whose
 net gained the new scan flops: gate area 0.7254 to 0.9386 um2, which only
