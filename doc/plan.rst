@@ -1270,8 +1270,11 @@ scan_en, which the new scan flops load); its timing views do.
 We first expected a few hundred new cells in the core. The ECO copied 2,096
 and removed 1,383 (runs/eco-14-1.rst): the candidate feeds each lane's
 compare-select, so the cones of min1, min2, min_position and the row
-results are new functions back to the lanes' registers. The top copied 63
-cells and removed 47. Both stay well under the cell ceilings.
+results are new functions back to the lanes' registers. The top copied 752
+cells and removed 150: its parser registers that see BAD_CONFIG are patched
+by name and without reuse of old nets, since the random comparison cannot
+see the decode of 0x44 with a 33-bit value at zero (runs/eco-14-1.rst).
+Both stay well under the cell ceilings.
 
 The 2-bit copy in each lane keeps the candidate path at one cycle. Without
 it, the two job-register flops near the load controller would fan out over
@@ -1308,7 +1311,9 @@ No tool computes the functional patch, so we compute it:
    repair buffers of the old cones included.
 
 The equivalence checker then proves the whole ECO netlist equal to the
-patched RTL, so a wrong match in step 2 or 3 cannot pass.
+patched RTL, so a wrong match in step 2 or 3 cannot pass. At the top it did
+not pass at first: step 2 missed the parser registers that report
+BAD_CONFIG, which are now named to the patch.
 
 The stage script (eco/offset_eco.tcl) then works on the routed database:
 
