@@ -35,10 +35,16 @@ $(ECO_TOP_DIR)/eco_check.log: $(ECO_TOP_FINAL_GDS) eco/eco_check.tcl scripts/eco
 	$(call eco_check,$(ECO_TOP_ORFS) $(call eco_libs,0.1.4) $(call eco_top_views,0.1.4),$(ECO_TOP_DIR))
 
 
-# PICTURE
-# The routed top of release 1.2, drawn as the 1.1 one is.
-.PHONY: top-eco-image
+# PICTURES
+# The routed ECO layouts, drawn as the flow's are.
+.PHONY: top-eco-image core-eco-image
 top-eco-image: $(ECO_TOP_DIR)/seashore_ldpc_routed.png
+core-eco-image: $(ECO_CORE_DIR)/ldpc_core_routed.png
+
+$(ECO_CORE_DIR)/ldpc_core_routed.png: $(ECO_CORE_FINAL_GDS) $(CORE_FLOW)/image.tcl
+	env QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(CORE_LEFS)" LAYOUT_DEF=$(abspath $(ECO_CORE_DIR)/ldpc_core_final.def) \
+	  LAYOUT_IMAGE=$(abspath $@) LAYOUT_ROUTED=1 $(OPENROAD) -no_splash -exit $(CORE_FLOW)/image.tcl \
+	  > $(ECO_CORE_DIR)/image_routed.log 2>&1 || { tail -20 $(ECO_CORE_DIR)/image_routed.log; exit 1; }
 
 $(ECO_TOP_DIR)/seashore_ldpc_routed.png: $(ECO_TOP_FINAL_GDS) flow/seashore_ldpc/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_TOP_DIR)/seashore_ldpc_final.def PICTURE_PNG=$@.full.png \
