@@ -535,28 +535,34 @@ eco_log "repair added [expr {[llength [$::block getInsts]] - $before}] cells"
 report_new_paths repaired
 
 # START CELLS UNCHANGED
-set changed 0
-dict for {name cell} $start_cells {
-  if {$cell eq "new" || $name in $removed_cells} {
-    continue
+# Checked here and again after fill. The start cells stay LOCKED and
+# dont_touch until then: the antenna repair and the routed repair legalize
+# again, and with the top's second patch that moved six start cells by up
+# to 2.4 um.
+proc check_start_cells {stage} {
+  set changed 0
+  dict for {name cell} $::start_cells {
+    if {$cell eq "new" || $name in $::removed_cells} {
+      continue
+    }
+    lassign $cell master location orient status touch
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      eco_log "start cell $name removed ($stage)"
+      incr changed
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      eco_log "start cell $name changed to [[$inst getMaster] getName] at [$inst getLocation] ($stage)"
+      incr changed
+    }
   }
-  lassign $cell master location orient status touch
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    eco_log "start cell $name removed by repair"
-    incr changed
-    continue
+  if {$changed > 0} {
+    error "eco: $changed start cells moved, resized or removed ($stage)"
   }
-  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-    eco_log "start cell $name changed to [[$inst getMaster] getName] at [$inst getLocation]"
-    incr changed
-  }
-  $inst setPlacementStatus $status
-  $inst setDoNotTouch $touch
 }
-if {$changed > 0} {
-  error "eco: $changed start cells moved, resized or removed"
-}
+set ::removed_cells $removed_cells
+check_start_cells repair
 foreach net [$::block getNets] {
   $net setDoNotTouch 0
 }
@@ -601,15 +607,9 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $report_dir/antennas.rpt
 
 # REPAIR ON THE ROUTED LAYOUT
-# On the extracted layout, with the start cells and the nets that the ECO
-# left alone held again: the repair works on what the ECO added and
+# On the extracted layout, with the start cells held and the nets that the
+# ECO left alone held again: the repair works on what the ECO added and
 # rewired, and leaves 1.3's own paths as they were signed off.
-dict for {name cell} $start_cells {
-  set inst [$::block findInst $name]
-  if {$cell ne "new" && $inst ne "NULL"} {
-    $inst setDoNotTouch 1
-  }
-}
 set held_nets 0
 foreach net [$::block getNets] {
   if {![$net isSpecial] && [dict exists $start_nets [$net getName]] && ![dict exists $touched_set [$net getName]]} {
@@ -622,12 +622,6 @@ set ::all_args $route_args
 set before [llength [$::block getInsts]]
 source $::env(ECO_REPAIR_TCL)
 eco_log "routed repair added [expr {[llength [$::block getInsts]] - $before}] cells"
-dict for {name cell} $start_cells {
-  set inst [$::block findInst $name]
-  if {$cell ne "new" && $inst ne "NULL"} {
-    $inst setDoNotTouch [lindex $cell 4]
-  }
-}
 foreach net [$::block getNets] {
   $net setDoNotTouch 0
 }
@@ -636,6 +630,14 @@ foreach net [$::block getNets] {
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+check_start_cells fill
+dict for {name cell} $start_cells {
+  set inst [$::block findInst $name]
+  if {$cell ne "new" && $inst ne "NULL"} {
+    $inst setPlacementStatus [lindex $cell 3]
+    $inst setDoNotTouch [lindex $cell 4]
+  }
+}
 
 # CHANGE LISTS
 # For the sign-off's [frozen] except lists and the run record.
