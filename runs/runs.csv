@@ -46,3 +46,6 @@ own-checks-13-1,0a7c34a,seashore_ldpc,signoff,0.468,0.000,0.091,,,,,"own checks 
 top-signoff-13-1,0a7c34a,seashore_ldpc,signoff,2.733,0.000,0.087,8,0,,,"whole sign-off with --record of the release 1.3 top at 10.0 ns on 0.1.4: SIGNOFF PASS, 30 checks, 63 min (DRC with the extra rules 0 markers, 63 min); goals period 10.0 ns, throughput 116.0 Mb/s at 100 MHz (at least 111.7), die 19,450,810 um2; 230.5 mW; drop 1.013% VDD at u_core3; 21,084 placed cells"
 signoff-clean-13,bc4b523,seashore_ldpc,signoff,2.733,0.000,0.087,8,0,,,"make signoff SIGNOFF_THREADS=14 SIGNOFF_FLAGS=--release from a clean checkout of release 1.3: both levels built from the RTL at 10.0 ns on 0.1.4 (synthesized netlists and final DEFs equal to those of the whole runs), core SIGNOFF PASS (30 checks, --release, record 28 of 28) and top SIGNOFF PASS (31, --release, record 32 of 32), 0.1.3 timing 8 of 8 at both levels (core +0.497 / +0.117, top +2.878 / +0.111 ns), own checks 8 of 8, in 1 h 28 min; core +0.469 / +0.101 ns"
 handoff-13,bc4b523,seashore_ldpc,handoff,,,,,,,,"make handoff in the clean checkout of signoff-clean-13: every view written on the kit's Liberty 0.1.4 at core_clk 10.0 ns and read back, the abstract also with the platform's technology LEF; Liberty within 4.7/2.2/1.8 ps; the broken-view test caught every broken view"
+eco-14-1,2144281,ldpc_core,eco,0.452,0.000,0.104,,0,691666,54.5,"release 1.4 offset ECO on the routed 1.3 core (five trials); 320 registers patched, 34 new; 2,357 cells added, 1,383 removed, none moved; 3,005 nets rewired, 410 untouched moved; clocks moved -1.6 to +37.3 ps (fresh extraction, 0.1.4)"
+eco-14-1,17266a8,seashore_ldpc,eco,1.040,0.000,0.111,,0,,,"release 1.4 offset ECO on the routed 1.3 top (six trials); 36 registers patched (18 by name), 14 new; 924 cells added, 150 removed, none moved; 1,352 nets rewired, 292 untouched moved; clocks moved 0 to +31.0 ps (fresh extraction, 0.1.4)"
+core-signoff-14-1,b5f6e71,ldpc_core,signoff,0.443,0.000,0.101,,0,691666,54.5,"whole sign-off with --record of the 1.4 core ECO on 0.1.4: SIGNOFF PASS, 30 checks, 70 min (DRC with the extra rules 0 markers); frozen with 41 clock-tree cells and 1,383 removed cells excepted; 54.96 mW; 35,966 placed cells; 0.1.3 timing +0.503 / +0.119 ns"

@@ -26,31 +26,31 @@ ldpc_core,synth_cells,27333
 ldpc_core,timed_endpoints,48985
 ldpc_core,wire_length_um,2.13575e+06
 ldpc_core_eco,bench_adversarial_first_iteration_cycles,3210
-ldpc_core_eco,bench_adversarial_first_iteration_cycles_port,3210.6
+ldpc_core_eco,bench_adversarial_first_iteration_cycles_port,3210
 ldpc_core_eco,bench_adversarial_iteration_cycles,3236
-ldpc_core_eco,bench_adversarial_iteration_cycles_port,3245.8
+ldpc_core_eco,bench_adversarial_iteration_cycles_port,3245.4
 ldpc_core_eco,bench_frames_in_window,8
 ldpc_core_eco,bench_iteration_cycles,3074
 ldpc_core_eco,bench_lanes,16
-ldpc_core_eco,bench_load_cycles_estimate,862.2
-ldpc_core_eco,bench_peak_core_idle_pct,2.2
+ldpc_core_eco,bench_load_cycles_estimate,862
+ldpc_core_eco,bench_peak_core_idle_pct,1.9
 ldpc_core_eco,bench_peak_frames_ended,12
-ldpc_core_eco,bench_peak_from_ns,48399.2
-ldpc_core_eco,bench_peak_to_ns,1.24715e+06
-ldpc_core_eco,bench_throughput_mbps,102.4
-ldpc_core_eco,bench_unload_port_cycles,595.8
-ldpc_core_eco,cell_area_um2,678117
+ldpc_core_eco,bench_peak_from_ns,40255.2
+ldpc_core_eco,bench_peak_to_ns,1.09698e+06
+ldpc_core_eco,bench_throughput_mbps,116
+ldpc_core_eco,bench_unload_port_cycles,595.2
+ldpc_core_eco,cell_area_um2,691666
 ldpc_core_eco,core_area_um2,3.28682e+06
 ldpc_core_eco,die_area_um2,3.36544e+06
 ldpc_core_eco,excepted_endpoints,0
 ldpc_core_eco,exceptions,4
-ldpc_core_eco,hold_slack_ns,0.095485
-ldpc_core_eco,period_ns,11.36
-ldpc_core_eco,power_mw,47.2905
-ldpc_core_eco,setup_slack_ns,1.5568
-ldpc_core_eco,synth_cells,27456
-ldpc_core_eco,timed_endpoints,48985
-ldpc_core_eco,wire_length_um,2.11811e+06
+ldpc_core_eco,hold_slack_ns,0.100963
+ldpc_core_eco,period_ns,10
+ldpc_core_eco,power_mw,54.9582
+ldpc_core_eco,setup_slack_ns,0.442991
+ldpc_core_eco,synth_cells,28748
+ldpc_core_eco,timed_endpoints,49227
+ldpc_core_eco,wire_length_um,2.22233e+06
 seashore_ldpc,bench_adversarial_first_iteration_cycles,3210
 seashore_ldpc,bench_adversarial_first_iteration_cycles_port,3210
 seashore_ldpc,bench_adversarial_iteration_cycles,3236
@@ -82,31 +82,32 @@ seashore_ldpc,throughput_16_lanes_mbps,116
 seashore_ldpc,timed_endpoints,35405
 seashore_ldpc,wire_length_um,2.4361e+06
 seashore_ldpc_eco,bench_adversarial_first_iteration_cycles,3210
-seashore_ldpc_eco,bench_adversarial_first_iteration_cycles_port,3210.6
+seashore_ldpc_eco,bench_adversarial_first_iteration_cycles_port,3210
 seashore_ldpc_eco,bench_adversarial_iteration_cycles,3236
-seashore_ldpc_eco,bench_adversarial_iteration_cycles_port,3245.8
+seashore_ldpc_eco,bench_adversarial_iteration_cycles_port,3245.4
 seashore_ldpc_eco,bench_frames_in_window,8
 seashore_ldpc_eco,bench_iteration_cycles,3074
 seashore_ldpc_eco,bench_lanes,16
-seashore_ldpc_eco,bench_load_cycles_estimate,862.2
-seashore_ldpc_eco,bench_peak_core_idle_pct,2.2
+seashore_ldpc_eco,bench_load_cycles_estimate,862
+seashore_ldpc_eco,bench_peak_core_idle_pct,1.9
 seashore_ldpc_eco,bench_peak_frames_ended,12
-seashore_ldpc_eco,bench_peak_from_ns,48399.2
-seashore_ldpc_eco,bench_peak_to_ns,1.24715e+06
-seashore_ldpc_eco,bench_throughput_mbps,102.4
-seashore_ldpc_eco,bench_unload_port_cycles,595.8
-seashore_ldpc_eco,cell_area_um2,434531
+seashore_ldpc_eco,bench_peak_from_ns,40255.2
+seashore_ldpc_eco,bench_peak_to_ns,1.09698e+06
+seashore_ldpc_eco,bench_throughput_mbps,116
+seashore_ldpc_eco,bench_unload_port_cycles,595.2
+seashore_ldpc_eco,cell_area_um2,443652
 seashore_ldpc_eco,core_area_um2,1.16624e+07
 seashore_ldpc_eco,die_area_um2,1.94508e+07
-seashore_ldpc_eco,excepted_endpoints,768
+seashore_ldpc_eco,excepted_endpoints,764
 seashore_ldpc_eco,exceptions,30
-seashore_ldpc_eco,hold_slack_ns,0.103906
+seashore_ldpc_eco,hold_slack_ns,0.105002
 seashore_ldpc_eco,iteration_cycles_16_lanes,3074
-seashore_ldpc_eco,max_delays_ns,37.36
-seashore_ldpc_eco,period_ns,11.36
-seashore_ldpc_eco,power_mw,200.745
-seashore_ldpc_eco,setup_slack_ns,2.86007
-seashore_ldpc_eco,synth_cells,14007
-seashore_ldpc_eco,throughput_16_lanes_mbps,102.4
-seashore_ldpc_eco,timed_endpoints,35407
-seashore_ldpc_eco,wire_length_um,2.33921e+06
+seashore_ldpc_eco,max_delays_ns,26
+seashore_ldpc_eco,period_ns,10
+seashore_ldpc_eco,power_mw,232.58
+seashore_ldpc_eco,setup_slack_ns,0.556387
+seashore_ldpc_eco,synth_cells,14037
+seashore_ldpc_eco,throughput_100mhz_16_lanes_mbps,116
+seashore_ldpc_eco,throughput_16_lanes_mbps,116
+seashore_ldpc_eco,timed_endpoints,35531
+seashore_ldpc_eco,wire_length_um,2.54162e+06
