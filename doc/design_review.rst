@@ -684,21 +684,27 @@ come" had not been made when this table was written.
        Tying the address decode instead hides an alias such as
        ``[7:2] == 6'h11``.
      - minor
-     - The proof constrains the input, applied alike to both sides: a
-       configuration word addressed to 0x44 is seen as an unknown address
-       by both designs, and every other address stays free, so any alias of
-       0x44 shows as a difference. The offset run also writes 0x45 to 0x47.
-     - The reset-offset proof at the top, seen to fail once on a copy that
-       decodes ``[7:2] == 6'h11``.
+     - In the proof's copy of the patched RTL, address 0x44 is decoded as
+       unknown again, as 1.3 decodes it, and the write enable of the
+       register is tied off; every other address keeps the patched decode,
+       so any alias of 0x44 shows as a difference. The offset run also
+       writes 0x45 to 0x47 and 0x44 with bit 2 set.
+     - The reset-offset proof at the top (eco-proof-top, equivalent), which
+       gave no pass on a copy that decodes ``[7:2] == 6'h11`` (exit 2,
+       naming the parser's event registers).
    * - R14-8
      - Tying ld_data[8:7] to zero on every load word also zeroes P, R, A,
        A_inv, frame and syndrome bits and table shifts, so a patch that
        loads the job register on every header word would pass.
      - minor
-     - The offset case set's frames carry non-zero bits [8:7] in their
-       other header words and data, so such a patch decodes them at the
-       wrong offset in the offset run.
-     - The offset run's ``decode`` and ``reveal`` runs.
+     - The proof's copy ties the job register's load enable off instead of
+       ld_data[8:7], so the rest of every load word stays free. That hides
+       a patch that loads the job register on other header words; the
+       offset case set's frames carry non-zero bits [8:7] in their other
+       header words and data, so such a patch decodes them at the wrong
+       offset in the offset run.
+     - The reset-offset proof at the core (eco-proof-core, equivalent); the
+       offset run's ``decode`` and ``reveal`` runs.
    * - R14-9
      - "Every new flop resets to 0" conflicts with "clocked as the bits
        beside them", which have no reset, and the interface's "a core reset
