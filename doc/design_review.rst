@@ -699,10 +699,11 @@ come" had not been made when this table was written.
      - minor
      - The proof's copy ties the job register's load enable off instead of
        ld_data[8:7], so the rest of every load word stays free. That hides
-       a patch that loads the job register on other header words; the
-       offset case set's frames carry non-zero bits [8:7] in their other
-       header words and data, so such a patch decodes them at the wrong
-       offset in the offset run.
+       a patch that loads the job register on other header words. Such a
+       patch decodes a frame at the wrong offset wherever its other header
+       words carry non-zero bits [8:7], which the offset run would show;
+       which of its frames do was not checked, so this stays a weakness of
+       the proof.
      - The reset-offset proof at the core (eco-proof-core, equivalent); the
        offset run's ``decode`` and ``reveal`` runs.
    * - R14-9
