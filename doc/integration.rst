@@ -11,17 +11,83 @@ for the key store on a second stream at the north edge. The interface
 specification gives the ports, packets, registers and resets, and the plan
 derives the floorplan and the budgets.
 
-These notes describe release 1.3, a 100 MHz speed grade of the same RTL.
-core_clk runs at 10.0 ns, where releases 1.1 and 1.2 ran at 11.36 ns. Both
-levels were laid out afresh from the RTL in the 1.1 outlines, on the kit's
-standard-cell Liberty 0.1.4 and the kit's technology and cell LEF (section
-Changes from release 1.2). The core passes a whole sign-off run on 0.1.4 in
-core-signoff-13-1 and the top in top-signoff-13-1, and both levels meet
-timing on the platform's 0.1.3 as well. The project's own checks pass on
-those layouts (own-checks-13-1). Every figure names the run it comes from.
-Release 1.2 stays buildable from commit 0d5e7c8, release 1.1 from commit
-083518a, and release 1.0 from commit 78327ac for a chip that keeps the 1.0
-outline.
+These notes describe release 1.4. It is release 1.3, the 100 MHz speed
+grade, with one function added by an ECO on its routed layouts: the min-sum
+offset of the decoder is a register (0x44), where 1.3 fixes it at 1 (section
+Changes from release 1.3). The core passes a whole sign-off run on the
+kit's Liberty 0.1.4 in core-signoff-14-1 and the top in top-signoff-14-1,
+and both levels meet timing on the platform's 0.1.3 as well; the clean
+run signoff-clean-14 passes both levels under the release bars with every
+own check. Every figure names the
+run it comes from; sections that give no 1.4 figure keep 1.3's, where the
+ECO changed nothing they describe. Release 1.3 stays buildable from commit
+bc4b523, release 1.2 from commit 0d5e7c8, release 1.1 from commit 083518a,
+and release 1.0 from commit 78327ac for a chip that keeps the 1.0 outline.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 adds register 0x44, the min-sum offset (0 to 3, reset 1), as a
+functional ECO on the routed 1.3 databases of both levels (the plan, section
+Release 1.4; the interface specification, section Configuration registers).
+At the reset offset the block decodes exactly as 1.3. A chip that integrates
+1.3 must take the following.
+
+- Function: a legal write to 0x44 is now taken; 1.3 answers it with
+  BAD_CONFIG. Addresses 0x45 to 0x4F stay unknown. Software that never
+  writes 0x44 sees no difference. Each frame keeps the offset that was in
+  force at its header, through every reveal restart.
+- Job header word 0 between the top and its cores carries the frame's
+  offset XOR 1 in bits [8:7], zero at the reset offset as in 1.3. This is
+  inside the block and matters only to a chip that would drive the cores
+  itself.
+- Ports, pins, pin order, outline, keep-out, supply taps and grid are 1.3's.
+  The block's pins are unchanged.
+- Cells and nets: the core gains 2,357 cells and loses 1,383 (35,966
+  placed), the top gains 924 and loses 150; no 1.3 cell moved or changed
+  size. 3,005 nets of the core and 1,352 of the top were rewired and routed
+  again, and the router moved 410 and 292 others as it passed
+  (runs/eco-14-1.rst).
+- Clock trees: 34 new flops in each core and 14 at the top, on nine new
+  leaf buffers (seven in each core, two at the top) and ten existing
+  leaves. The registers of the cores' lane band are clocked up to 37 ps
+  later than in 1.3, the tree's skew in the core grows from 0.110 to
+  0.173 ns, and the top's registers move by up to 31 ps (eco-14-1,
+  core-signoff-14-1).
+- Scan: the chains are 3,297 and 3,283 flops long in each core (3,273 in
+  1.3), and the top's chain 0 gains 14 flops (3,316). All ten top chains
+  stay under 3,500.
+- Timing views: new Liberty models of the block at every corner, written
+  from the ECO layouts; the stand-alone SDC is 1.3's.
+- Timing, power, drop and density: see the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3
+     - 1.4
+     - run
+   * - core setup / hold, 0.1.4
+     - +0.469 / +0.101 ns
+     - +0.443 / +0.101 ns
+     - core-signoff-14-1
+   * - top setup / hold, 0.1.4
+     - +2.733 / +0.087 ns
+     - +0.556 / +0.105 ns
+     - top-signoff-14-1
+   * - power over the peak window, a core / the block
+     - 54.45 / 230.5 mW
+     - 54.96 / 232.6 mW
+     - core-signoff-14-1, top-signoff-14-1
+   * - drop at 1.25x over both levels, VDD / VSS
+     - 1.297% / 0.990%
+     - 1.309% / 0.999%
+     - signoff-clean-14
+   * - worst current density at 1.25x
+     - 22.1%
+     - 22.3% (a Metal1 cell supply pin at the top)
+     - signoff-clean-14
 
 Changes from release 1.2
 ------------------------
