@@ -58,7 +58,10 @@ At the reset offset the block decodes exactly as 1.3. A chip that integrates
   1.3), and the top's chain 0 gains 14 flops (3,316). All ten top chains
   stay under 3,500.
 - Timing views: new Liberty models of the block at every corner, written
-  from the ECO layouts; the stand-alone SDC is 1.3's.
+  from the ECO layouts, within 4.7, 2.2 and 1.8 ps of the routed block at
+  slow, typical and fast; the stand-alone SDC is 1.3's, and func's worst
+  setup on it is now +0.556 ns, on a new path into the cores' load
+  channels (handoff-14).
 - Timing, power, drop and density: see the table below.
 
 .. list-table::
