@@ -612,7 +612,9 @@ come" had not been made when this table was written.
        measured.
      - The ECO netlist proof at the top; the offset run's ``reveal`` run
        (staged frames keep their header's offset over a later write); the
-       [frozen] check of the top's ECO configuration (to come).
+       [frozen] check of the top's ECO configuration (signoff-clean-14,
+       16 added clock-tree cells excepted); the top's ECO netlist proved
+       equal to the patched RTL (eco-14-1).
    * - R14-2
      - Nothing proved that 1.4 at the reset offset equals 1.3. A patch that
        decodes ``config_address[7:2] == 6'h11`` takes 0x45 to 0x47 and still
@@ -638,7 +640,10 @@ come" had not been made when this table was written.
        global-route parasitics of the new nets and again on the extracted
        layout. The offset paths are timed before routing.
      - The ECO's timing at placement and after repair, and the sign-off
-       timing and electrical checks of the ECO configurations (to come).
+       timing and electrical checks of the ECO configurations
+       (signoff-clean-14: core +0.443 ns, top +0.556 ns). The first top
+       trials missed by 0.064 ns at sign-off on copied x1 cells, which a
+       slew limit on the new nets mended (eco-14-1).
    * - R14-4
      - The plan ran the ECO's bench on a patched copy of the locked bench,
        which the lock does not protect, with no author named, so the RTL's
@@ -716,7 +721,7 @@ come" had not been made when this table was written.
        lane registers beside them; each is loaded from the job register
        every cycle. The interface states the offset per job instead.
      - The reset-offset proof at the core; the reset-outputs run on the ECO
-       netlists (to come).
+       netlists (signoff-clean-14, own checks).
    * - R14-10
      - CI never synthesizes or proves the 1.4 RTL, so a patch that fails
        synthesis or the reset-offset proof lands green.
