@@ -37,3 +37,8 @@ fix that followed and the figures before and after.
 Figures that rest on an abstract or typical-only view of a block or
 memory are marked as estimates in the notes. The sign-off command keeps its own record of the
 main figures in signoff.csv, written by ``signoff run --record``.
+
+release-13.sha256 holds the SHA-256 of release 1.3's synthesized netlists
+and final DEFs as signoff-clean-13 built them, written by ``sha256sum`` over
+those files; ``make signoff`` checks 1.3's rebuild against it before it
+builds release 1.4's ECO on top.
