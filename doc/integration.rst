@@ -15,8 +15,8 @@ These notes describe release 1.4. It is release 1.3, the 100 MHz speed
 grade, with one function added by an ECO on its routed layouts: the min-sum
 offset of the decoder is a register (0x44), where 1.3 fixes it at 1 (section
 Changes from release 1.3). The core passes a whole sign-off run on the
-kit's Liberty 0.1.4 in core-signoff-14-1 and the top in top-signoff-14-1,
-and both levels meet timing on the platform's 0.1.3 as well; the clean
+kit's Liberty 0.1.4 in core-signoff-14-1 and the top in top-signoff-14-2,
+each with the kit's extra DRC rules, and both levels meet timing on the platform's 0.1.3 as well; the clean
 run signoff-clean-14 passes both levels under the release bars with every
 own check. Every figure names the
 run it comes from; sections that give no 1.4 figure keep 1.3's, where the
@@ -656,6 +656,13 @@ viaTop1Array the DEFs cite, and libraries.txt names that file too. The
 abstract names layers but no via rule, so it reads with either copy of the
 technology LEF, and the hand-off reads its views back with both, the kit's
 and the platform's.
+
+The GDS of both levels of release 1.4 passed the kit's DRC deck with its
+extra rules for designs over 10,000 cells, which a release run leaves out:
+the core in core-signoff-14-1 and the top, with the cores and SRAMs as
+black boxes, in top-signoff-14-2 (862 rules, no marker). The kit's density
+rules were not run at either level, since the block carries filler cells
+but no metal fill; fill and its density check are the chip's.
 
 The SPEF files are sign-off's, which extracts once with the kit's nominal
 rules and applies each corner's resistance and capacitance factors when it

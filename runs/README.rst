@@ -41,4 +41,7 @@ main figures in signoff.csv, written by ``signoff run --record``.
 release-13.sha256 holds the SHA-256 of release 1.3's synthesized netlists
 and final DEFs as signoff-clean-13 built them, written by ``sha256sum`` over
 those files; ``make signoff`` checks 1.3's rebuild against it before it
-builds release 1.4's ECO on top.
+builds release 1.4's ECO on top. release-14.sha256 holds the same for
+release 1.4's patched netlists and ECO DEFs, as signoff-clean-14 and
+top-signoff-14-2 built them; ``sha256sum -c runs/release-14.sha256`` checks
+a build of 5c3b3d9 against it.

@@ -52,3 +52,4 @@ core-signoff-14-1,b5f6e71,ldpc_core,signoff,0.443,0.000,0.101,,0,691666,54.5,"wh
 top-signoff-14-1,1e17b34,seashore_ldpc,signoff,0.556,0.000,0.105,,,443652,,"the 1.4 top ECO on 0.1.4, judged in parts: two whole runs cut short (setup -0.064 ns on trial 5's layout; views rebuilt under the second), then --record runs of every check but drc, lvs and a few layout checks on the layout of record, all passing; 232.6 mW with the cores, drop 1.023% VDD; 0.1.3 timing +0.750 / +0.111 ns; the kit's extra DRC rules not run on the 1.4 top"
 signoff-clean-14,5c3b3d9,seashore_ldpc,signoff,0.556,0.000,0.105,,0,,,"make signoff SIGNOFF_THREADS=14 SIGNOFF_FLAGS=--release from a clean checkout of release 1.4: 1.3 rebuilt byte for byte, both ECOs rebuilt byte for byte as eco-14-1, core SIGNOFF PASS (31 checks, --release, record 28 of 28) and top SIGNOFF PASS (32, --release, record 32 of 32, frozen and levels included), 0.1.3 timing 8 of 8 at both levels (core +0.503 / +0.119, top +0.750 / +0.111 ns), own checks 8 of 8, in 1 h 22 min; core +0.443 / +0.101 ns; drop 1.309% / 0.999% at 1.25x"
 handoff-14,5c3b3d9,seashore_ldpc,handoff,,,,,,,,"make handoff in the clean checkout of signoff-clean-14: every view of release 1.4 written from the ECO layouts on the kit's Liberty 0.1.4 at core_clk 10.0 ns and read back, also with the platform's technology LEF; Liberty within 4.7/2.2/1.8 ps; the broken-view test caught every broken view"
+top-signoff-14-2,555073b,seashore_ldpc,signoff,0.556,0.000,0.105,,0,443652,,"one whole run with --record of the 1.4 top ECO on 0.1.4 (design of 5c3b3d9), the kit's extra DRC rules included: SIGNOFF PASS, 31 checks, 1 h 9 min alone on the machine; DRC 862 rules, 0 markers; largest process 11.7 GB; figures as signoff-clean-14; layouts checked against release-14.sha256"
