@@ -52,3 +52,5 @@ core-signoff-14-1,b5f6e71,ldpc_core,signoff,0.443,0.000,0.101,,0,691666,54.5,"wh
 top-signoff-14-1,1e17b34,seashore_ldpc,signoff,0.556,0.000,0.105,,,443652,,"the 1.4 top ECO on 0.1.4, judged in parts: two whole runs cut short (setup -0.064 ns on trial 5's layout; views rebuilt under the second), then --record runs of every check but drc, lvs and a few layout checks on the layout of record, all passing; 232.6 mW with the cores, drop 1.023% VDD; 0.1.3 timing +0.750 / +0.111 ns; the kit's extra DRC rules not run on the 1.4 top"
 signoff-clean-14,5c3b3d9,seashore_ldpc,signoff,0.556,0.000,0.105,,0,,,"make signoff SIGNOFF_THREADS=14 SIGNOFF_FLAGS=--release from a clean checkout of release 1.4: 1.3 rebuilt byte for byte, both ECOs rebuilt byte for byte as eco-14-1, core SIGNOFF PASS (31 checks, --release, record 28 of 28) and top SIGNOFF PASS (32, --release, record 32 of 32, frozen and levels included), 0.1.3 timing 8 of 8 at both levels (core +0.503 / +0.119, top +0.750 / +0.111 ns), own checks 8 of 8, in 1 h 22 min; core +0.443 / +0.101 ns; drop 1.309% / 0.999% at 1.25x"
 handoff-14,5c3b3d9,seashore_ldpc,handoff,,,,,,,,"make handoff in the clean checkout of signoff-clean-14: every view of release 1.4 written from the ECO layouts on the kit's Liberty 0.1.4 at core_clk 10.0 ns and read back, also with the platform's technology LEF; Liberty within 4.7/2.2/1.8 ps; the broken-view test caught every broken view"
+hold-15-1,555073b,ldpc_core,final,,,,,,,,"hold padding of the 1.4 ECO core classified by endpoint (make hold-classes; func, shift and bist at slow and fast, 0.1.4): 2,278 cells, 17,774 um2; scan hops between two gated branches 1,417, SRAM inputs 750, input ports 49; 1,322 of the routed repair's 1,534 cells serve endpoints that meet 0.10 ns with all padding bypassed (placement estimate less its offset); no layout changed"
+hold-15-1,555073b,seashore_ldpc,final,,,,,,,,"hold padding of the 1.4 ECO top classified by endpoint (make hold-classes, core's 0.1.4 views): 2,310 cells, 22,914 um2; scan hops 1,087, D within one tree 378, staging SRAM inputs 316, D between trees in shift 270, output ports in shift 164, input ports 85; no padding at partition pins; 918 of the routed repair's 1,118 cells serve endpoints that meet 0.10 ns bypassed; no layout changed"
