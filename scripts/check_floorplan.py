@@ -493,8 +493,9 @@ def scan_enable_nets(design, passing, output_net):
     return found
 
 
-def trace_chains(design, masters, count_inside=None):
-    """Each chain from its scan_in port: (port, flops, last flop, end or fault)."""
+def trace_chains(design, masters, count_inside=None, members=None):
+    """Each chain from its scan_in port: (port, flops, last flop, end or fault). Where members is a
+    dict, it gets each flop passed with its port and place in the chain."""
     flops, passing, gates = chain_roles(masters)
     sinks = {}
     for net, connections in design.nets.items():
@@ -547,6 +548,8 @@ def trace_chains(design, masters, count_inside=None):
             elif kind == "flop":
                 count += 1
                 last = step
+                if members is not None:
+                    members[step] = (port, count)
                 net = output_net.get((step, flops[design.components[step][0]][1]))
             else:
                 instance, pin = step

@@ -64,7 +64,9 @@ export PDN_TCL = $(DESIGN_HOME)/ldpc_core/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/ldpc_core/scan_stitch.tcl
+# Spare clusters go in after global placement and source the scan stitch,
+# which takes their flops into the chains.
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/ldpc_core/spares.tcl
 
 # CLOCK TREE
 # The root needs no distance between buffers: at the tree builder's least

@@ -51,7 +51,9 @@ export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))regions.tcl
 export PRE_IO_PLACEMENT_TCL    = $(dir $(DESIGN_CONFIG))pins.tcl
-export POST_GLOBAL_PLACE_TCL   = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
+# Spare clusters go in after global placement and source the scan stitch,
+# which takes their flops into the chains.
+export POST_GLOBAL_PLACE_TCL   = $(dir $(DESIGN_CONFIG))spares.tcl
 # Extracted wires loaded a staging SRAM output and a capture register 6% and
 # 7% over their limits with 10% kept in hand, so repair keeps 25%.
 export CAP_MARGIN              = 25
