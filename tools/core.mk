@@ -28,7 +28,8 @@ CORE_VIEWS_013 := $(CORE_DIR)/views_0.1.3
 
 CORE_FLOORPLAN_INPUTS := $(CORE_NETLIST) $(CORE_SDC) $(CORE_CLK_PERIOD_TCL) $(CORE_FLOW)/config.mk \
   $(addprefix $(CORE_FLOW)/,floorplan.tcl tracks.tcl fastroute.tcl scan_swap.tcl macros.tcl pins.tcl rows.tcl pdn.tcl)
-CORE_PLACE_INPUTS := $(CORE_DIR)/floorplan.key $(CORE_FLOW)/config.mk $(CORE_FLOW)/scan_stitch.tcl
+CORE_PLACE_INPUTS := $(CORE_DIR)/floorplan.key $(CORE_FLOW)/config.mk $(CORE_FLOW)/spares.tcl flow/spare_clusters.tcl \
+  $(CORE_FLOW)/scan_stitch.tcl
 
 # The flow leaves test_mode and scan_en free, so repair also sees the shift paths.
 CORE_ORFS = env SDC_TEST_PINS=free $(MAKE) --no-print-directory -C $(CORE_DIR) \

@@ -51,7 +51,8 @@ TOP_FINAL_GDS := $(TOP_DIR)/seashore_ldpc_final.gds
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(CORE_CLK_PERIOD_TCL) $(TOP_FLOW_VIEW) tools/top.mk $(TOP_FLOW)/config.mk $(TOP_CORE_FILES) \
   $(addprefix $(TOP_FLOW)/,floorplan.tcl tracks.tcl fastroute.tcl macros.tcl keepout.tcl rows.tcl pdn.tcl taps.tcl \
     tm2_check.tcl scan_swap.tcl clock_roots.tcl)
-TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.key $(addprefix $(TOP_FLOW)/,pins.tcl regions.tcl scan_stitch.tcl)
+TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.key $(addprefix $(TOP_FLOW)/,pins.tcl regions.tcl spares.tcl scan_stitch.tcl) \
+  flow/spare_clusters.tcl
 TOP_CTS_INPUTS := $(TOP_DIR)/place.key $(TOP_SHIFT_SDC) $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl modes.tcl sram_clock_lead.tcl)
 TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.key $(addprefix $(TOP_FLOW)/,grt_prepare.tcl antenna.tcl modes.tcl) tools/routed_hold_eco.tcl
 
