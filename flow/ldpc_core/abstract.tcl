@@ -16,3 +16,12 @@ set corner $::env(CORNERS)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ldpc_core_$corner $::env(ABSTRACT_DIR)/ldpc_core_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/ldpc_core.lef
+
+# REGISTER LATENCY
+# The top hangs each core's clock pin so that the core's registers are
+# clocked with its own, which needs their mean latency from the clock pin.
+if {$corner eq "slow"} {
+  set handle [open $::env(ABSTRACT_DIR)/ldpc_core_clock.tcl w]
+  puts $handle [format "set ldpc_core_register_latency %.4f" [mean_clock_arrival core_clk]]
+  close $handle
+}

@@ -8,109 +8,41 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] .. clock_branch.tcl]
 
-proc clock_arrival {pin_name corner} {
-  with_output_to_variable report [list report_arrival -scene $corner -digits 4 [get_pins $pin_name]]
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
-    utl::error FLW 930 "No rising core_clk arrival at $pin_name"
-  }
-  expr {($early + $late) / 2}
+# REGISTER TREE DELAY
+# A branch from the clock port reaches u_post_hi no earlier than about
+# 0.83 ns at slow, which leaves it 0.2 ns short of the lead that frees its
+# inputs of hold padding. Buffers between the port and the register tree
+# hold the registers back by about 0.25 ns instead, and the SRAMs' branches
+# may leave the tree above them. The top allows for the longer latency,
+# which the core's views report.
+set register_delay 0.25
+set root_net [[$block findBTerm core_clk] getNet]
+set undelayed [mean_clock_arrival core_clk slow]
+set delay_buffers {}
+while {[mean_clock_arrival core_clk slow] - $undelayed < $register_delay - 0.03 && [llength $delay_buffers] < 4} {
+  set root_net [delay_clock_net $root_net core_clk_root_delay_[llength $delay_buffers]]
+  lappend delay_buffers [[net_driver $root_net] getInst]
+  estimate_parasitics -placement
 }
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
+foreach buffer $delay_buffers {
+  set_dont_touch [$buffer getName]
 }
-
-# A tree buffer left without loads goes, and so does its net.
-proc remove_unloaded_buffer {net} {
-  set driver [net_driver $net]
-  if {$driver eq "" || [llength [$net getITerms]] > 1 || [$net getBTerms] ne ""} {
-    return
-  }
-  set inst [$driver getInst]
-  set input_net [[$inst findITerm A] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  remove_unloaded_buffer $input_net
-}
-
-proc pin_location {object} {
-  if {[catch {$object getAvgXY} location]} {
-    set box [$object getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  lrange $location 1 2
-}
-
-# The pin of a net nearest to a point, where a branch can leave it.
-proc nearest_pin {net x y} {
-  set best ""
-  set best_distance 1e18
-  foreach object [concat [$net getITerms] [$net getBTerms]] {
-    lassign [pin_location $object] pin_x pin_y
-    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$distance < $best_distance} {
-      set best [list $pin_x $pin_y]
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-# Buffers from a tree net to a load, at most spacing apart, first along x and
-# then along y, so that a branch to an SRAM pin stays over the logic band.
-proc add_branch {block master name net from to spacing} {
-  lassign $from from_x from_y
-  lassign $to to_x to_y
-  set along_x [expr {abs($to_x - $from_x)}]
-  set length [expr {$along_x + abs($to_y - $from_y)}]
-  set count [expr {int(ceil(double($length) / $spacing)) + 1}]
-  set buffers {}
-  set input_net $net
-  for {set index 0} {$index < $count} {incr index} {
-    set distance [expr {$count > 1 ? double($length) * $index / ($count - 1) : 0}]
-    if {$distance <= $along_x} {
-      set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * $distance}]
-      set y $from_y
-    } else {
-      set x $to_x
-      set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($distance - $along_x)}]
-    }
-    set buffer [odb::dbInst_create $block $master ${name}_buffer_$index]
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $input_net
-    set input_net [odb::dbNet_create $block ${name}_$index]
-    $input_net setSigType CLOCK
-    [$buffer findITerm X] connect $input_net
-    lappend buffers $buffer
-  }
-  list $buffers $input_net
-}
-
-proc remove_branch {buffers} {
-  foreach buffer $buffers {
-    set output [[$buffer findITerm X] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-  }
-}
+utl::info FLW 935 [format "Register tree delayed by %d buffers: mean arrival %.3f ns at slow, %.3f ns without them" \
+  [llength $delay_buffers] [mean_clock_arrival core_clk slow] $undelayed]
 
 # EARLY SRAM CLOCKS
 # Hold into the SRAM inputs is worst at slow (about 1 ns of hold time), and
 # the SRAM reads bind the period, so each SRAM is clocked ahead of the
-# registers by the lead that its macro is given in sram_clock_lead.tcl. The
-# macros and their clock pins are found by query. The clock pins get a
-# buffered branch of their own, which leaves the tree at the net, from the
-# SRAM's old leaf up to the root, that brings them nearest that time at slow.
+# registers by at least the lead that its macro is given in
+# sram_clock_lead.tcl. The macros and their clock pins are found by query.
+# The clock pins get a buffered branch of their own, which leaves the tree at
+# the net, from the SRAM's old leaf up to the root, that brings them latest
+# within that lead at slow, or nearest it where no net reaches it.
 source [file join $::env(DESIGN_HOME) ldpc_core sram_clock_lead.tcl]
-set branch_spacing [expr {600 * $dbu}]
-set branch_master [$db findMaster sg13g2_buf_8]
+set branch_spacing [expr {800 * $dbu}]
+set branch_master [$db findMaster sg13g2_buf_16]
 set register_arrival [mean_clock_arrival core_clk slow]
 utl::info FLW 931 [format "Registers' mean clock arrival at slow %.3f ns" $register_arrival]
 
@@ -148,16 +80,7 @@ foreach name $srams {
   set before [clock_arrival $name/$reference slow]
   set pin_xy [pin_location $clock_pin]
 
-  set tree_nets {}
-  set net $leaf_net
-  while {$net ne "NULL"} {
-    lappend tree_nets $net
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
+  set tree_nets [tree_ancestors $leaf_net]
 
   foreach pin $clock_pins {
     [$inst findITerm $pin] disconnect
@@ -171,7 +94,8 @@ foreach name $srams {
       [$inst findITerm $pin] connect $sram_net
     }
     estimate_parasitics -placement
-    set error [expr {abs([clock_arrival $name/$reference slow] - $target)}]
+    set arrival [clock_arrival $name/$reference slow]
+    set error [expr {$arrival <= $target ? $target - $arrival : 1000 + $arrival - $target}]
     if {$error < $best_error} {
       set best $net
       set best_error $error
@@ -194,6 +118,11 @@ foreach name $srams {
     [expr {$register_arrival - $after}] [dict get $sram_clock_lead $master]]
 }
 detailed_placement
+
+# SCAN ORDER
+source [file join [file dirname [info script]] .. scan_order.tcl]
+scan_order_by_leaf
+estimate_parasitics -placement
 
 # REPAIR
 # Both corners are loaded, so hold is repaired at slow and fast together.

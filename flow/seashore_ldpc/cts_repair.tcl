@@ -2,16 +2,131 @@
 # The port delays count from the registers' mean clock arrival once the tree
 # exists, so the constraints are read again, in both modes.
 source [file join [file dirname [info script]] modes.tcl]
-
-# STAGING SRAM CLOCKS
-# The SRAMs' data input hold is worst at the slow corner, so their clock
-# pins are scheduled ahead of the core_clk registers there, by the lead that
-# sram_clock_lead.tcl gives their macro. They
-# join the tree net whose slow arrival comes nearest that time, with room
-# for two more loads and near by, and the choice is made again once from the
-# arrival that the pins then see.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# CORE CLOCK PINS
+# The tree builder counts a core's clock pin as a sink with the latency that
+# the view's clock tree paths give, which lies between the core's SRAMs and
+# its registers, so the cores' registers came out up to 0.19 ns after the
+# top's. Each core's clock pin gets a buffered branch of its own instead,
+# from the tree net that brings the core's registers nearest the top's mean
+# arrival at slow, given the register latency that the core's views report.
+# Where no net brings them that early, buffers between the clock mux and
+# the register tree hold the top's registers back, and the branches may
+# leave the tree above them.
+source [file join [file dirname [info script]] .. clock_branch.tcl]
+source $::env(CORE_CLOCK_TCL)
+set ::core_branch_spacing [expr {800 * $dbu}]
+set ::core_branch_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::branch_serial 0
+set cores [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "ldpc_core" ? $inst : ""}
+}] {}]
+
+# Tries every net from the pin's leaf up to the root and returns the one
+# whose branch comes nearest the target, with the pin's arrival; the pin is
+# left off the tree.
+proc best_core_branch {inst target} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set clock_pin [$inst findITerm core_clk]
+  set pin_xy [pin_location $clock_pin]
+  if {[$clock_pin getNet] ne "NULL"} {
+    set ::core_leaf($name) [$clock_pin getNet]
+  }
+  set tree_nets [tree_ancestors $::core_leaf($name)]
+  if {![llength $tree_nets]} {
+    utl::error FLW 948 "$name/core_clk is not on a buffered tree net"
+  }
+  $clock_pin disconnect
+  set best {}
+  foreach net $tree_nets {
+    lassign [add_branch $block $::core_branch_master [string map {. _} $name]_clock[incr ::branch_serial] $net \
+      [nearest_pin $net {*}$pin_xy] $pin_xy $::core_branch_spacing] buffers branch_net
+    $clock_pin connect $branch_net
+    estimate_parasitics -placement
+    set arrival [clock_arrival $name/core_clk slow]
+    if {![llength $best] || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $net $arrival]
+    }
+    $clock_pin disconnect
+    remove_branch $buffers
+  }
+  return $best
+}
+
+set root_net $::sram_clock_net
+set delay_buffers {}
+set latest 1e9
+while 1 {
+  set register_mean [mean_clock_arrival core_clk slow]
+  set core_target [expr {$register_mean - $ldpc_core_register_latency}]
+  set late {}
+  foreach inst $cores {
+    lassign [best_core_branch $inst $core_target] net arrival
+    [$inst findITerm core_clk] connect $::core_leaf([$inst getName])
+    lappend late [expr {$arrival - $core_target}]
+  }
+  estimate_parasitics -placement
+  utl::info FLW 950 [format "Register tree delayed by %d buffers: mean arrival %.3f ns at slow; the cores' registers can come %s ns after it" \
+    [llength $delay_buffers] $register_mean [join [lmap value $late {format %+.3f $value}] " "]]
+  if {[llength $delay_buffers] && [tcl::mathfunc::max {*}$late] > $latest - 0.01} {
+    set last [lindex $delay_buffers end]
+    set root_net [[$last findITerm A] getNet]
+    remove_buffers [list [$last getName]]
+    set delay_buffers [lrange $delay_buffers 0 end-1]
+    estimate_parasitics -placement
+    set register_mean [mean_clock_arrival core_clk slow]
+    set core_target [expr {$register_mean - $ldpc_core_register_latency}]
+    break
+  }
+  set latest [tcl::mathfunc::max {*}$late]
+  if {$latest <= 0.03 || [llength $delay_buffers] >= 6} {
+    break
+  }
+  set root_net [delay_clock_net $root_net core_clk_root_delay_[llength $delay_buffers]]
+  lappend delay_buffers [[net_driver $root_net] getInst]
+  estimate_parasitics -placement
+}
+foreach buffer $delay_buffers {
+  set_dont_touch [$buffer getName]
+}
+
+# In shift tck drives the link_clk tree as well, so it gets as many buffers
+# at its mux and the two trees' registers stay as far apart as before.
+set link_net [[[$block findInst u_link_clock_mux.u_cell] findITerm X] getNet]
+for {set index 0} {$index < [llength $delay_buffers]} {incr index} {
+  set link_net [delay_clock_net $link_net link_clk_root_delay_$index]
+  set_dont_touch [[net_driver $link_net] getInst]
+}
+estimate_parasitics -placement
+
+# Each core's branch loads the nets of the others, so a second pass chooses
+# again with all of them in place.
+foreach inst [concat $cores $cores] {
+  set name [$inst getName]
+  set clock_pin [$inst findITerm core_clk]
+  set before [clock_arrival $name/core_clk slow]
+  lassign [best_core_branch $inst $core_target] best
+  set pin_xy [pin_location $clock_pin]
+  lassign [add_branch $block $::core_branch_master [string map {. _} $name]_clock[incr ::branch_serial] $best \
+    [nearest_pin $best {*}$pin_xy] $pin_xy $::core_branch_spacing] buffers branch_net
+  $clock_pin connect $branch_net
+  remove_unloaded_buffer $::core_leaf($name)
+  estimate_parasitics -placement
+  set after [clock_arrival $name/core_clk slow]
+  utl::info FLW 949 [format "%s clock from %s over %d buffers: pin %.3f ns before, %.3f ns now at slow, registers %+.3f ns from the top's mean" \
+    $name [$best getName] [llength $buffers] $before $after [expr {$after + $ldpc_core_register_latency - $register_mean}]]
+}
+detailed_placement
+
+# STAGING SRAM CLOCKS
+# Hold into the SRAMs' data inputs needs their clock pins ahead of the
+# core_clk registers, by at least the lead that sram_clock_lead.tcl gives
+# their macro. They join the tree net with room for two more loads that
+# arrives latest within that lead at slow and lies near by, and the choice
+# is made again once from the arrival that the pins then see.
 set sram_lead [dict get $::sram_clock_lead $::sram_masters]
 set fanout_most 6
 
@@ -89,7 +204,8 @@ proc best_candidate {candidates target} {
   set best ""
   foreach candidate $candidates {
     lassign $candidate net arrival distance
-    set score [expr {abs($arrival - $target) + 0.0004 * $distance}]
+    set short [expr {$arrival <= $target ? $target - $arrival : 1000 + $arrival - $target}]
+    set score [expr {$short + 0.0004 * $distance}]
     if {$best eq "" || $score < [lindex $best 0]} {
       set best [list $score $net $arrival $distance]
     }
@@ -188,6 +304,11 @@ for {set delays 0} {$delays <= 16} {incr delays} {
   }
   estimate_parasitics -placement
 }
+
+# SCAN ORDER
+source [file join [file dirname [info script]] .. scan_order.tcl]
+scan_order_by_leaf
+estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper
