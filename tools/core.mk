@@ -110,7 +110,7 @@ $(CORE_PLACED_DEF): $(CORE_DIR)/place.key $(CORE_FLOORPLAN_DEF)
 # CLOCK TREE
 # The tree, the early SRAM clocks, and setup and hold repair at both corners.
 $(CORE_DIR)/cts.key: $(CORE_DIR)/place.key FORCE
-	$(call core_key,$(CORE_DIR)/place.key $(CORE_FLOW)/cts_repair.tcl $(CORE_FLOW)/sram_clock_lead.tcl,)
+	$(call core_key,$(CORE_DIR)/place.key $(CORE_FLOW)/cts_repair.tcl $(CORE_FLOW)/sram_clock_lead.tcl flow/scan_order.tcl flow/clock_branch.tcl,)
 
 $(CORE_CTS_ODB): $(CORE_DIR)/cts.key $(CORE_PLACED_DEF)
 	$(CORE_ORFS) do-cts

@@ -52,7 +52,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(CORE_CLK_PERIOD_TCL) $(TOP_F
   $(addprefix $(TOP_FLOW)/,floorplan.tcl tracks.tcl fastroute.tcl macros.tcl keepout.tcl rows.tcl pdn.tcl taps.tcl \
     tm2_check.tcl scan_swap.tcl clock_roots.tcl)
 TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.key $(addprefix $(TOP_FLOW)/,pins.tcl regions.tcl scan_stitch.tcl)
-TOP_CTS_INPUTS := $(TOP_DIR)/place.key $(TOP_SHIFT_SDC) $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl modes.tcl sram_clock_lead.tcl)
+TOP_CTS_INPUTS := $(TOP_DIR)/place.key $(TOP_SHIFT_SDC) $(TOP_CORE_DIR)/ldpc_core_clock.tcl flow/scan_order.tcl flow/clock_branch.tcl $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl modes.tcl sram_clock_lead.tcl)
 TOP_ROUTE_INPUTS := $(TOP_DIR)/cts.key $(addprefix $(TOP_FLOW)/,grt_prepare.tcl antenna.tcl modes.tcl) tools/routed_hold_eco.tcl
 
 # Up to placement the stages read the constraints with test_mode and scan_en
@@ -67,7 +67,7 @@ TOP_ORFS = cd $(TOP_DIR) && env SDC_TEST_PINS=free $(MAKE) --no-print-directory 
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
   TOP_FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) TOP_FUNC_SDC=$(abspath $(TOP_SDC)) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
   TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_hold_eco.tcl) \
-  HOLD_MODES_TCL=$(abspath $(TOP_FLOW)/modes.tcl) \
+  HOLD_MODES_TCL=$(abspath $(TOP_FLOW)/modes.tcl) CORE_CLOCK_TCL=$(abspath $(TOP_CORE_DIR)/ldpc_core_clock.tcl) \
   $(TOP_VIEW_OVERRIDES)
 
 TOP_LAYPNR = $(LAYPNR) -no_splash -threads $(TOP_THREADS) -exit
