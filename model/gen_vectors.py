@@ -1,6 +1,7 @@
 """Writes the case sets of tests/cases/ from the reference model."""
 
 import argparse
+import dataclasses
 import os
 from pathlib import Path
 
@@ -32,13 +33,13 @@ def draw_permutation(rng):
             return a, int(rng.integers(model.FRAME_BITS))
 
 
-def draw_frame(rng, layers, error_rate, extra_errors=None):
+def draw_frame(rng, layers, error_rate, extra_errors=None, entry=None):
     """Transmitter and receiver frames for one header.
 
     Shortened positions are 0 at both ends and punctured ones hold a random
     receiver bit. extra_errors flips that share of the first reveal block.
     """
-    magnitude, shortened, punctured = CONFIG.rate_entry(ERROR_RATE_Q)
+    magnitude, shortened, punctured = CONFIG.rate_entry(ERROR_RATE_Q) if entry is None else entry
     a, b = draw_permutation(rng)
     index = model.sequence_indices(model.inverse_mod(a), b)
 
@@ -202,7 +203,169 @@ def bad_tables(layers):
     return tables
 
 
-def measure(layers, count, seed=99):
+# OFFSET CASE SET
+# A larger channel magnitude at a lower error rate than the main set, since
+# at magnitude 3 every offset above 1 fails every main frame. Records start
+# with the frame's kind and hold the results at offsets 0 to 3 in turn.
+OFFSET_Q = 26                       # 2.5 % in units of 1/1024, rate-table entry 1
+OFFSET_ENTRY = (4, 4900, 32)
+OFFSET_CONFIG = model.Config(rate_table={1: OFFSET_ENTRY}, reveal_rounds=1)
+OFFSET_CONFIG_ENTRIES = [1]
+OFFSETS = range(model.OFFSET_MAX + 1)
+OFFSET_ROUNDS = OFFSET_CONFIG.reveal_rounds + 1
+OFFSET_RESULT_WORDS = OFFSET_ROUNDS + 144
+OFFSET_RECORD_WORDS = 1 + 1 + 144 + 36 + 144 + len(OFFSETS) * OFFSET_RESULT_WORDS
+
+KIND_PROBE = 1
+KIND_REVEAL = 2
+KIND_PLAIN = 3
+
+
+def offset_config(offset):
+    return dataclasses.replace(OFFSET_CONFIG, min_sum_offset=offset)
+
+
+def offset_rounds(layers, frame):
+    a, b, transmitted, received, syndrome_bits = frame
+    return [model.reconcile(layers, offset_config(offset), OFFSET_Q, a, b, received, syndrome_bits, transmitted)
+            for offset in OFFSETS]
+
+
+def outcome(rounds):
+    return tuple((result.success, result.iterations) for result in rounds)
+
+
+def restart_outcomes(layers, frame):
+    """Decode after the first reveal round at every offset, whatever the first decode took."""
+    a, b, transmitted, received, syndrome_bits = frame
+    magnitude, shortened, punctured = OFFSET_ENTRY
+    start = punctured + shortened
+    where = model.positions(a, b)[start:start + OFFSET_CONFIG.reveal_block]
+    stored = np.array(received, dtype=np.uint8)
+    stored[where] = transmitted[where]
+    llr = model.initial_llr(stored, model.inverse_mod(a), b, punctured, shortened,
+                            OFFSET_CONFIG.reveal_block, magnitude)
+    results = [model.decode(layers, syndrome_bits, llr, OFFSET_CONFIG.iteration_cap, offset) for offset in OFFSETS]
+    return [(result.success, result.iterations) for result in results]
+
+
+def probe_frames(layers, count=2):
+    """First decode succeeds at every offset, in a different number of iterations at each."""
+    frames = []
+    for attempt in range(200):
+        rng = np.random.default_rng([attempt, 5])
+        frame = draw_frame(rng, layers, 0.015, entry=OFFSET_ENTRY)
+        results = offset_rounds(layers, frame)
+        iterations = {rounds[0].iterations for rounds in results}
+        if all(len(rounds) == 1 and rounds[0].success for rounds in results) and len(iterations) == len(OFFSETS):
+            frames.append(frame)
+        if len(frames) == count:
+            return frames
+    raise RuntimeError("no frames that every offset decodes differently")
+
+
+def offset_reveal_frames(layers, count=2):
+    """First decode fails at offsets 2 and 3; a restart gives a different result at every offset."""
+    frames = []
+    for attempt in range(400):
+        rng = np.random.default_rng([attempt, 6])
+        frame = draw_frame(rng, layers, 0.02, extra_errors=0.3, entry=OFFSET_ENTRY)
+        results = offset_rounds(layers, frame)
+        restarts = restart_outcomes(layers, frame)
+        if all(not results[offset][0].success for offset in (2, 3)) and len(set(restarts)) == len(OFFSETS):
+            frames.append(frame)
+        if len(frames) == count:
+            return frames
+    raise RuntimeError("no frames whose reveal restart tells the offsets apart")
+
+
+def plain_frames(layers, count=1):
+    """Frames at the set's error rate whose whole reconciliation differs at every offset."""
+    frames = []
+    for attempt in range(400):
+        rng = np.random.default_rng([attempt, 7])
+        frame = draw_frame(rng, layers, OFFSET_Q / 1024, entry=OFFSET_ENTRY)
+        results = offset_rounds(layers, frame)
+        if len({outcome(rounds) for rounds in results}) == len(OFFSETS) and any(
+                len(rounds) > 1 and rounds[-1].success for rounds in results):
+            frames.append(frame)
+        if len(frames) == count:
+            return frames
+    raise RuntimeError("no frames that every offset reconciles differently")
+
+
+def offset_record(kind, tag, layers, stalls, frame):
+    a, b, transmitted, received, syndrome_bits = frame
+    header = (3 << 60) | (tag << 52) | (OFFSET_Q << 42) | (a << 28) | (model.inverse_mod(a) << 14) | b
+    record = [kind, header]
+    record += model.bits_to_words(received)
+    record += model.bits_to_words(syndrome_bits)
+    record += model.bits_to_words(transmitted)
+
+    results = offset_rounds(layers, frame)
+    for rounds in results:
+        assert len(rounds) <= OFFSET_ROUNDS
+        for number in range(OFFSET_ROUNDS):
+            if number >= len(rounds):
+                record.append(0)
+                continue
+            result = rounds[number]
+            word = (1 << 63) | (int(result.success) << 62) | (result.iterations << 56) | (min(stalls, 255) << 48)
+            word |= (result.reveal_start << 34) | (result.reveal_count << 20) | (result.status << 16)
+            record.append(word)
+        last = rounds[-1]
+        record += model.bits_to_words(last.bits) if last.success else [0] * 144
+    assert len(record) == OFFSET_RECORD_WORDS
+    return record, results
+
+
+def write_offset_set(root, layers):
+    folder = root / "offset"
+    folder.mkdir(parents=True, exist_ok=True)
+    words = model.table_words(layers)
+    write_words(folder / "table.hex", [len(words)] + words)
+    config = OFFSET_CONFIG.words(OFFSET_CONFIG_ENTRIES)
+    write_words(folder / "config.hex", [len(config)] + config)
+
+    frames = [(KIND_PROBE, frame) for frame in probe_frames(layers)]
+    frames += [(KIND_REVEAL, frame) for frame in offset_reveal_frames(layers)]
+    frames += [(KIND_PLAIN, frame) for frame in plain_frames(layers)]
+    stalls = max(cycle_model.simulate(layers, 2).stalls)
+    records, lines = [], []
+    for tag, (kind, frame) in enumerate(frames):
+        record, results = offset_record(kind, tag, layers, stalls, frame)
+        records += record
+        steps = " | ".join(", ".join(f"{'ok' if r.success else 'fail'} {r.iterations}" for r in rounds)
+                           for rounds in results)
+        lines.append(f"  frame {tag} (kind {kind}): {steps}")
+    write_words(folder / "frames.hex", [len(frames)] + records)
+    write_readme(folder, "Offset case set", """
+Frames for the min-sum offset tests on the shipped code table, with rate-table
+entry 1 at channel magnitude 4 (S = 4,900, P = 32), an iteration cap of 10 and
+one reveal round. Frame headers carry q = 26 (2.5 %). Each record starts with
+the frame's kind, then the header, the received frame, the syndrome and the
+transmitter's frame as in the other sets. The results at offsets 0, 1, 2 and
+3 follow in turn, each as two decode words (one for each decode, zero where
+none ran) and the corrected frame of a successful last decode (zero words
+otherwise).
+
+- Kind 1 (frames 0 and 1), drawn at 1.5 %: the first decode succeeds at every
+  offset, in a different number of iterations at each.
+- Kind 2 (frames 2 and 3), drawn at 2 % with 30 % errors in the first reveal
+  block: the first decode fails at offsets 2 and 3, and the decode after the
+  reveal round gives a different result at each offset.
+- Kind 3 (frame 4), drawn at 2.5 %: the whole reconciliation differs at
+  every offset, and at one offset a reveal round mends the frame.
+
+The configuration file leaves register 0x44 out. The set comes from the
+model with the min-sum offset of release 1.4: ``make offset-cases`` writes
+it, and ``make offset-cases-check`` fails where the committed files differ
+from it.
+""")
+    return lines
+
+
+def measure(layers, count, seed=99, offset=model.OFFSET):
     """First-decode frame success rate at 5 % on the configured rate-table entry."""
     magnitude, shortened, punctured = CONFIG.rate_entry(ERROR_RATE_Q)
     rng = np.random.default_rng(seed)
@@ -210,10 +373,10 @@ def measure(layers, count, seed=99):
     for _ in range(count):
         a, b, transmitted, received, syndrome_bits = draw_frame(rng, layers, ERROR_RATE_Q / 1024)
         llr = model.initial_llr(received, model.inverse_mod(a), b, punctured, shortened, 0, magnitude)
-        result = model.decode(layers, syndrome_bits, llr, CONFIG.iteration_cap)
+        result = model.decode(layers, syndrome_bits, llr, CONFIG.iteration_cap, offset)
         good += result.success and np.array_equal(result.bits, transmitted)
         iterations.append(result.iterations)
-    print(f"magnitude {magnitude} S {shortened} P {punctured}: {good} of {count} frames decoded, "
+    print(f"magnitude {magnitude} S {shortened} P {punctured} offset {offset}: {good} of {count} frames decoded, "
           f"{np.mean(iterations):.2f} iterations on average")
 
 
@@ -222,6 +385,8 @@ def main():
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     parser.add_argument("--measure", type=int, metavar="FRAMES", help="only measure the frame success rate")
     parser.add_argument("--entry", help="rate-table entry to measure instead, as magnitude,S,P")
+    parser.add_argument("--offset", type=int, default=model.OFFSET, help="min-sum offset to measure at")
+    parser.add_argument("--only-offset", action="store_true", help="write only the offset case set")
     arguments = parser.parse_args()
     root = Path(arguments.out)
 
@@ -229,7 +394,10 @@ def main():
     if arguments.measure:
         if arguments.entry:
             CONFIG.rate_table[3] = tuple(int(field) for field in arguments.entry.split(","))
-        measure(layers, arguments.measure)
+        measure(layers, arguments.measure, offset=model.check_offset(arguments.offset))
+        return
+    if arguments.only_offset:
+        print("offset\n" + "\n".join(write_offset_set(root, layers)))
         return
     words = model.table_words(layers)
 
@@ -285,6 +453,8 @@ of ``table.hex``, and must be refused with TABLE_ERROR:
 - ``block_twice``: block 3 twice in one layer, with shifts 5 and 29
 - ``last_without_end``: six layer ends, but the last entry has none
 """)
+
+    print("offset\n" + "\n".join(write_offset_set(root, layers)))
 
 
 if __name__ == "__main__":

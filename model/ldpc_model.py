@@ -14,7 +14,9 @@ SYNDROME_WORDS = SYNDROME_BITS // 64
 
 LLR_MAX = 127
 MESSAGE_MAX = 7
-OFFSET = 1
+OFFSET = 1                          # min-sum offset at reset, and the fixed one up to release 1.3
+OFFSET_MAX = 3
+OFFSET_REGISTER = 0x44
 
 MAX_ENTRIES = 64
 MAX_DEGREE = 16
@@ -97,12 +99,24 @@ def saturate(values):
     return np.clip(values, -LLR_MAX, LLR_MAX)
 
 
+def check_offset(offset):
+    if not 0 <= offset <= OFFSET_MAX:
+        raise ValueError(f"min-sum offset {offset} outside 0 to {OFFSET_MAX}")
+    return offset
+
+
+def offset_legal(value):
+    """A write of register 0x44 is taken only when no bit above bit 1 is set."""
+    return value >> 2 == 0
+
+
 def row_update(posterior, message, syndrome_bits, offset=OFFSET):
     """Update one layer's rows.
 
     posterior and message are (d, rows) arrays of L and R_old in table order,
     syndrome_bits has one bit per row. Returns (R_new, L_new).
     """
+    check_offset(offset)
     q = saturate(posterior.astype(np.int32) - message)
     magnitude = np.minimum(np.abs(q), LLR_MAX)
 
@@ -134,6 +148,7 @@ class DecodeResult:
 
 
 def decode(layers, syndrome_bits, llr, iteration_cap, offset=OFFSET):
+    check_offset(offset)
     posterior = np.array(llr, dtype=np.int32)
     syndrome_bits = np.asarray(syndrome_bits, dtype=np.uint8)
     indices = [np.stack([column_indices(block, shift) for block, shift in edges]) for edges in layers]
@@ -195,6 +210,10 @@ class Config:
     reveal_rounds: int = 2
     reveal_block: int = 256
     reveal_timeout: int = 1024
+    min_sum_offset: int = OFFSET
+
+    def __post_init__(self):
+        check_offset(self.min_sum_offset)
 
     def rate_entry(self, q):
         """(magnitude, S, P) for error rate q in units of 1/1024."""
@@ -210,6 +229,10 @@ class Config:
         words.append((0x41 << 56) | self.reveal_rounds)
         words.append((0x42 << 56) | self.reveal_block)
         words.append((0x43 << 56) | self.reveal_timeout)
+
+        # Left out at its reset value, so that sets made for 1.3 do not change.
+        if self.min_sum_offset != OFFSET:
+            words.append((OFFSET_REGISTER << 56) | self.min_sum_offset)
         return words
 
 
@@ -224,7 +247,11 @@ class Round:
 
 
 def reconcile(layers, config, q, a, b, received, syndrome_bits, transmitted):
-    """Run a frame through every decode and reveal round; one Round per decode."""
+    """Run a frame through every decode and reveal round; one Round per decode.
+
+    Every decode, reveal restarts included, takes the configuration's
+    min-sum offset, the one in force at the frame's header.
+    """
     magnitude, shortened, punctured = config.rate_entry(q)
     a_inv = inverse_mod(a)
     order = positions(a, b)
@@ -234,7 +261,7 @@ def reconcile(layers, config, q, a, b, received, syndrome_bits, transmitted):
 
     while True:
         llr = initial_llr(stored, a_inv, b, punctured, shortened, revealed, magnitude)
-        result = decode(layers, syndrome_bits, llr, config.iteration_cap)
+        result = decode(layers, syndrome_bits, llr, config.iteration_cap, config.min_sum_offset)
         if result.success:
             rounds.append(Round(True, result.iterations, 0, 0, 0, result.bits))
             return rounds

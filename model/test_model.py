@@ -1,3 +1,4 @@
+import dataclasses
 import functools
 from pathlib import Path
 
@@ -44,6 +45,67 @@ def test_offset_zero_breaks_the_pinned_rows():
     message, posterior = model.row_update(HAND_POSTERIOR, HAND_MESSAGE, HAND_SYNDROME, offset=0)
     assert message.tolist() != HAND_NEW_MESSAGE.tolist()
     assert posterior.tolist() != HAND_NEW_POSTERIOR.tolist()
+
+
+# Row 0 at every offset: m1 = 3 on edge 1, m2 = 5, row sign 1. Row 1 saturates
+# and keeps its messages, since m1 = 0 and m2 = 127.
+HAND_ROW_0 = {
+    0: ([-3, 5, -3], [2, 2, 7]),
+    1: ([-2, 4, -2], [3, 1, 8]),
+    2: ([-1, 3, -1], [4, 0, 9]),
+    3: ([0, 2, 0], [5, -1, 10]),
+}
+
+
+@pytest.mark.parametrize("offset", [0, 1, 2, 3])
+def test_hand_worked_rows_at_every_offset(offset):
+    message, posterior = model.row_update(HAND_POSTERIOR, HAND_MESSAGE, HAND_SYNDROME, offset=offset)
+    assert message[:, 0].tolist() == HAND_ROW_0[offset][0]
+    assert posterior[:, 0].tolist() == HAND_ROW_0[offset][1]
+    assert message[:, 1].tolist() == HAND_NEW_MESSAGE[:, 1].tolist()
+    assert posterior[:, 1].tolist() == HAND_NEW_POSTERIOR[:, 1].tolist()
+
+
+@pytest.mark.parametrize("offset", [0, 1, 2, 3])
+def test_message_floor_and_saturation(offset):
+    # Edge 1 takes m1 = v less the offset, floored at 0 and saturating at v = 7 + offset.
+    magnitudes = np.arange(0, 16)
+    posterior = np.vstack([magnitudes, np.full(magnitudes.shape, 100)])
+    message, _ = model.row_update(posterior, np.zeros_like(posterior), np.zeros(magnitudes.shape, dtype=int), offset)
+    assert np.abs(message[1]).tolist() == [min(max(v - offset, 0), 7) for v in magnitudes.tolist()]
+    assert np.abs(message[1][magnitudes >= 7 + offset]).tolist() == [7] * int((magnitudes >= 7 + offset).sum())
+    assert np.abs(message[0]).tolist() == [7] * len(magnitudes)
+
+
+def test_default_offset_is_one():
+    assert model.OFFSET == 1 and model.Config().min_sum_offset == 1
+    layers = shipped()
+    bits, syndrome_bits = random_frame(layers, 17)
+    bits[::97] ^= 1
+    llr = model.initial_llr(bits, 1, 0, 0, 0, 0, 3)
+    default = model.decode(layers, syndrome_bits, llr, 4)
+    explicit = model.decode(layers, syndrome_bits, llr, 4, offset=1)
+    assert default.iterations == explicit.iterations
+    assert np.array_equal(default.posterior, explicit.posterior)
+
+
+@pytest.mark.parametrize("offset", [-1, 4, 7])
+def test_offsets_outside_the_register_are_refused(offset):
+    with pytest.raises(ValueError):
+        model.row_update(HAND_POSTERIOR, HAND_MESSAGE, HAND_SYNDROME, offset=offset)
+    with pytest.raises(ValueError):
+        model.Config(min_sum_offset=offset)
+
+
+def test_offset_register_values():
+    assert [model.offset_legal(value) for value in (0, 1, 2, 3)] == [True] * 4
+    assert [model.offset_legal(value) for value in (4, 5, 7, 1 << 34)] == [False] * 4
+
+
+def test_offset_register_written_only_off_reset():
+    assert all(word >> 56 != model.OFFSET_REGISTER for word in model.Config().words())
+    words = model.Config(min_sum_offset=2).words()
+    assert words[-1] == (0x44 << 56) | 2
 
 
 def test_single_edge_row_takes_min2_as_127():
@@ -244,3 +306,80 @@ def test_main_vectors_match_the_model():
     assert (result >> 56) & 0x3F == rounds[0].iterations
     if rounds[0].success:
         assert record[326:470] == model.bits_to_words(rounds[0].bits)
+
+
+def test_every_main_frame_at_offset_one():
+    words = read_words(CASES / "main" / "frames.hex")
+    config = dataclasses.replace(gen_vectors.CONFIG, min_sum_offset=1)
+    for index in range(words[0]):
+        record = words[1 + index * gen_vectors.RECORD_WORDS:1 + (index + 1) * gen_vectors.RECORD_WORDS]
+        header = record[0]
+        q, a, b = (header >> 42) & 0xFF, (header >> 28) & 0x3FFF, header & 0x3FFF
+        received = model.words_to_bits(record[1:145])
+        syndrome_bits = model.words_to_bits(record[145:181])
+        transmitted = model.words_to_bits(record[181:325])
+        rounds = model.reconcile(shipped(), config, q, a, b, received, syndrome_bits, transmitted)
+        for number, result in enumerate(rounds):
+            word = record[325 + 145 * number]
+            assert ((word >> 62) & 1, (word >> 56) & 0x3F) == (result.success, result.iterations)
+            assert (word >> 34) & 0x3FFF == result.reveal_start and (word >> 20) & 0x3FFF == result.reveal_count
+            if result.success:
+                assert record[326 + 145 * number:470 + 145 * number] == model.bits_to_words(result.bits)
+        assert record[325 + 145 * len(rounds)] == 0
+
+
+def offset_records():
+    words = read_words(CASES / "offset" / "frames.hex")
+    size = gen_vectors.OFFSET_RECORD_WORDS
+    assert len(words) - 1 == words[0] * size
+    return [words[1 + index * size:1 + (index + 1) * size] for index in range(words[0])]
+
+
+def test_offset_vectors_match_the_model():
+    table = read_words(CASES / "offset" / "table.hex")
+    assert table[1:] == model.table_words(shipped())
+    config = read_words(CASES / "offset" / "config.hex")
+    assert config[1:] == gen_vectors.OFFSET_CONFIG.words(gen_vectors.OFFSET_CONFIG_ENTRIES)
+    assert all(word >> 56 != model.OFFSET_REGISTER for word in config[1:])
+
+    for record in offset_records():
+        header = record[1]
+        q, a, b = (header >> 42) & 0xFF, (header >> 28) & 0x3FFF, header & 0x3FFF
+        frame = (a, b, model.words_to_bits(record[182:326]), model.words_to_bits(record[2:146]),
+                 model.words_to_bits(record[146:182]))
+        assert q == gen_vectors.OFFSET_Q
+        assert np.array_equal(model.syndrome(shipped(), frame[2]), frame[4])
+        results = gen_vectors.offset_rounds(shipped(), frame)
+        for offset, rounds in enumerate(results):
+            base = 326 + offset * gen_vectors.OFFSET_RESULT_WORDS
+            for number, result in enumerate(rounds):
+                word = record[base + number]
+                assert ((word >> 62) & 1, (word >> 56) & 0x3F) == (result.success, result.iterations)
+            expected = model.bits_to_words(rounds[-1].bits) if rounds[-1].success else [0] * 144
+            assert record[base + gen_vectors.OFFSET_ROUNDS:base + gen_vectors.OFFSET_RESULT_WORDS] == expected
+
+        # every kind tells the four offsets apart in its own way
+        outcomes = [gen_vectors.outcome(rounds) for rounds in results]
+        assert len(set(outcomes)) == 4
+        if record[0] == gen_vectors.KIND_PROBE:
+            assert all(len(rounds) == 1 and rounds[0].success for rounds in results)
+        if record[0] == gen_vectors.KIND_REVEAL:
+            assert len(set(gen_vectors.restart_outcomes(shipped(), frame))) == 4
+
+
+def test_reveal_restart_keeps_the_offset():
+    # The reveal frames' restarts differ at every offset, so a restart at
+    # any offset but the frame's own would give another result.
+    reveal = [record for record in offset_records() if record[0] == gen_vectors.KIND_REVEAL]
+    assert reveal
+    for record in reveal:
+        header = record[1]
+        a, b = (header >> 28) & 0x3FFF, header & 0x3FFF
+        frame = (a, b, model.words_to_bits(record[182:326]), model.words_to_bits(record[2:146]),
+                 model.words_to_bits(record[146:182]))
+        restarts = gen_vectors.restart_outcomes(shipped(), frame)
+        for offset in (2, 3):
+            rounds = model.reconcile(shipped(), gen_vectors.offset_config(offset), gen_vectors.OFFSET_Q, a, b,
+                                     frame[3], frame[4], frame[2])
+            assert not rounds[0].success
+            assert (rounds[1].success, rounds[1].iterations) == restarts[offset]

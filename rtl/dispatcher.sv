@@ -13,6 +13,7 @@ module dispatcher
   input  logic                ready_slot,
   output logic                view_slot,
   input  frame_record_t       view_record,
+  input  logic [1:0]          view_offset_code,
   input  logic                view_table_valid,
   input  logic [1:0]          view_table,
   input  logic [6:0]          view_table_entries,
@@ -141,7 +142,7 @@ module dispatcher
         issue_pending = 1'b1;
         issue_memory  = item >= 9'd5;
         issue_last    = item == 9'(STAGE_WORDS + 4);
-        issue_word    = job_word(JOB_FRAME, view_record, 14'd0, 14'd0, item[2:0]);
+        issue_word    = job_word(JOB_FRAME, view_record, view_offset_code, 14'd0, 14'd0, item[2:0]);
       end
       default: ;
     endcase

@@ -12,6 +12,7 @@ module frame_staging
   output logic                frame_slot,
   input  logic                frame_open,
   input  frame_record_t       frame_record,
+  input  logic [1:0]          frame_offset_code,
   input  logic                frame_commit,
   input  logic                frame_abort,
   output logic [1:0]          table_slot,
@@ -29,6 +30,7 @@ module frame_staging
   output logic                ready_slot,
   input  logic                view_slot,
   output frame_record_t       view_record,
+  output logic [1:0]          view_offset_code,
   output logic                view_table_valid,
   output logic [1:0]          view_table,
   output logic [6:0]          view_table_entries,
@@ -61,6 +63,7 @@ module frame_staging
 
   slot_state_t [1:0] slot_state;
   frame_record_t slot_record [2];
+  logic [1:0]    slot_offset [2];               // min-sum offset XOR 1
   logic [1:0][1:0] slot_table;
   logic [1:0]    slot_table_valid;
   logic          filling_slot;
@@ -180,12 +183,26 @@ module frame_staging
       value <= frame_record;
 
     assign slot_record[s] = value;
+
+    // Unlike the record, the offset has a reset, so that it holds the reset
+    // offset's zeros from reset on.
+    logic [1:0] offset;
+
+    always_ff @(posedge record_clock or negedge rst_n) begin
+      if (!rst_n)
+        offset <= '0;
+      else
+        offset <= frame_offset_code;
+    end
+
+    assign slot_offset[s] = offset;
   end
 
   assign ready      = (slot_state[0] == SLOT_READY) || (slot_state[1] == SLOT_READY);
   assign ready_slot = (slot_state[oldest] == SLOT_READY) ? oldest : ~oldest;
 
   assign view_record        = slot_record[view_slot];
+  assign view_offset_code   = slot_offset[view_slot];
   assign view_table         = slot_table[view_slot];
   assign view_table_valid   = slot_table_valid[view_slot];
   assign view_table_entries = table_length[slot_table[view_slot]];

@@ -109,6 +109,7 @@ module ldpc_core #(
   // DECODE ENGINE
   logic         engine_start;
   logic [5:0]   engine_iter_cap;
+  logic [1:0]   engine_offset_code;
   logic         engine_select;
   /* verilator lint_off UNUSEDSIGNAL */
   logic         engine_busy;          // the select is registered from start and done
@@ -133,6 +134,7 @@ module ldpc_core #(
     .test_mode  (test_mode),
     .start      (engine_start),
     .iter_cap   (engine_iter_cap),
+    .offset_code (engine_offset_code),
     .busy       (engine_busy),
     .done       (engine_done),
     .success    (engine_success),
@@ -222,6 +224,7 @@ module ldpc_core #(
     .magnitude         (magnitude),
     .engine_start      (engine_start),
     .engine_iter_cap   (engine_iter_cap),
+    .engine_offset_code (engine_offset_code),
     .engine_select     (engine_select),
     .engine_done       (engine_done),
     .engine_success    (engine_success),

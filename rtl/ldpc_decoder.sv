@@ -8,6 +8,7 @@ module ldpc_decoder #(
   // job control
   input  logic               start,
   input  logic [5:0]         iter_cap,
+  input  logic [1:0]         offset_code,         // min-sum offset XOR 1
   output logic               busy,
   output logic               done,
   output logic               success,
@@ -290,6 +291,7 @@ module ldpc_decoder #(
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     ldpc_lane u_lane (
       .clk              (clk),
+      .offset_code      (offset_code),
       .capture          (read_stage[3]),
       .rotated          (rotated[8*i+:8]),
       .subtract         (read_stage[4]),

@@ -1,6 +1,7 @@
 // Check-node arithmetic of one row lane: forward compare-select and message and posterior update.
 module ldpc_lane (
   input  logic       clk,
+  input  logic [1:0] offset_code,        // min-sum offset XOR 1, from the job register
   // extrinsic
   input  logic       capture,
   input  logic [7:0] rotated,            // posterior of this row's edge, from the forward rotator
@@ -66,23 +67,38 @@ module ldpc_lane (
     end
   end
 
-  // Candidate magnitude min(max(|Q| - 1, 0), 7). Comparing these instead of |Q|
-  // gives the same messages, ties included, because the clip is monotonic.
+  // The lane keeps its own copy of the offset, so that the job register's
+  // fan-out across the lanes ends in a register and not in the candidate path.
+  // The job register changes only while the engine is idle.
+  logic [1:0] offset_copy;
+  logic [1:0] offset;
+
+  always_ff @(posedge clk)
+    offset_copy <= offset_code;
+
+  assign offset = offset_copy ^ 2'b01;
+
+  // Candidate magnitude min(max(|Q| - offset, 0), 7). Comparing these instead of
+  // |Q| gives the same messages, ties included, because the clip is monotonic.
+  // Every |Q| of 16 or more saturates. Below that, the low four bits are
+  // clipped for each of the five values that offset - sign can take, and the
+  // offset and sign choose one at the end, which keeps the subtraction short.
   logic [6:0] ones_magnitude;            // |Q| - 1 for negative Q, |Q| otherwise
+  logic [2:0] choice;                    // offset + 1 - sign
+  logic [2:0] clipped [5];
   logic [2:0] candidate;
 
   assign ones_magnitude = extrinsic[7] ? ~extrinsic[6:0] : extrinsic[6:0];
+  assign choice         = {1'b0, offset} + 3'd1 - {2'b00, extrinsic[7]};
 
-  always_comb begin
-    if (|ones_magnitude[6:3])
-      candidate = 3'd7;
-    else if (extrinsic[7])
-      candidate = ones_magnitude[2:0];
-    else if (ones_magnitude[2:0] == 3'd0)
-      candidate = 3'd0;
-    else
-      candidate = ones_magnitude[2:0] - 3'd1;
+  for (genvar k = 0; k < 5; k++) begin : g_clip
+    logic [5:0] reduced;
+
+    assign reduced    = {2'b00, ones_magnitude[3:0]} + 6'd1 - 6'(k);
+    assign clipped[k] = reduced[5] ? 3'd0 : (|reduced[4:3] ? 3'd7 : reduced[2:0]);
   end
+
+  assign candidate = |ones_magnitude[6:4] ? 3'd7 : clipped[choice];
 
   // COMPARE-SELECT
   logic [2:0] min1;

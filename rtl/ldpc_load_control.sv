@@ -48,6 +48,7 @@ module ldpc_load_control (
   // engine
   output logic         engine_start,
   output logic [5:0]   engine_iter_cap,
+  output logic [1:0]   engine_offset_code,   // min-sum offset XOR 1
   output logic         engine_select,
   input  logic         engine_done,
   input  logic         engine_success,
@@ -525,6 +526,24 @@ module ldpc_load_control (
   end
 
   assign engine_iter_cap = iter_cap;
+
+  // MIN-SUM OFFSET
+  // Frame and reveal jobs carry the offset XOR 1, so a reset or a header
+  // with zeros there means offset 1. Table jobs leave it as it is.
+  logic [1:0] offset_code;
+  logic       offset_load;
+
+  assign offset_load = (state == S_IDLE) && !bist_request && head_valid
+                       && ((head_data[31:28] == JOB_FRAME) || (head_data[31:28] == JOB_REVEAL));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      offset_code <= 2'd0;
+    else if (offset_load)
+      offset_code <= head_data[8:7];
+  end
+
+  assign engine_offset_code = offset_code;
 
   // U_CTRL WRITES
   logic [31:0] bit_mask;

@@ -26,12 +26,14 @@ module packet_parser
   input  logic [3:0]          reveal_rounds,
   input  logic [13:0]         reveal_block,
   input  logic [15:0]         reveal_timeout,
+  input  logic [1:0]          offset_code,
 
   // staging
   input  logic                frame_slot_free,
   input  logic                frame_slot,
   output logic                frame_open,
   output frame_record_t       frame_record,
+  output logic [1:0]          frame_offset_code,
   output logic                frame_commit,
   output logic                frame_abort,
   input  logic [1:0]          table_slot,
@@ -55,6 +57,7 @@ module packet_parser
   output logic                reveal_done,
   output logic                reveal_unmatched,
   input  frame_record_t       reveal_record,
+  input  logic [1:0]          reveal_offset_code,
   input  logic [13:0]         reveal_old,
   input  logic [13:0]         reveal_total,
 
@@ -160,6 +163,8 @@ module packet_parser
     frame_record.block     = reveal_block;
     frame_record.timeout   = reveal_timeout;
   end
+
+  assign frame_offset_code = offset_code;
 
   assign reveal_tag   = header_tag;
   assign reveal_round = word_data[51:48];
@@ -287,7 +292,8 @@ module packet_parser
 
       S_REVEAL_HEAD: begin
         forward_valid = 1'b1;
-        forward_data  = job_word(JOB_REVEAL, reveal_record, reveal_old, reveal_total, head_index);
+        forward_data  = job_word(JOB_REVEAL, reveal_record, reveal_offset_code, reveal_old, reveal_total,
+                                 head_index);
         forward_last  = 1'b0;
       end
 

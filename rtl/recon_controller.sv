@@ -20,6 +20,7 @@ module recon_controller
   output logic [3:0]          reveal_rounds,
   output logic [13:0]         reveal_block,
   output logic [15:0]         reveal_timeout,
+  output logic [1:0]          offset_code,     // min-sum offset XOR 1
 
   // parser
   input  logic                parser_event_valid,
@@ -37,6 +38,7 @@ module recon_controller
   input  logic                reveal_unmatched,
   input  logic [1:0]          forward_core,
   output frame_record_t       reveal_record,
+  output logic [1:0]          reveal_offset_code,
   output logic [13:0]         reveal_old,
   output logic [13:0]         reveal_total,
   output logic                input_enable,
@@ -47,6 +49,7 @@ module recon_controller
   input  logic                assign_valid,
   input  logic [1:0]          assign_core,
   input  frame_record_t       assign_record,
+  input  logic [1:0]          assign_offset_code,
   input  logic                dispatched,
   input  logic                dispatch_event_valid,
   input  logic [7:0]          dispatch_event_tag,
@@ -82,6 +85,7 @@ module recon_controller
   logic [3:0]  rounds_register;
   logic [13:0] block_register;
   logic [15:0] timeout_register;
+  logic [1:0]  offset_register;         // min-sum offset XOR 1
   logic [14:0] config_sum;
 
   assign config_sum = {1'b0, config_value[27:14]} + {1'b0, config_value[13:0]};
@@ -99,6 +103,8 @@ module recon_controller
                    || (config_value[13:0] > FRAME_BITS);
     else if (config_address == 8'h43)
       config_bad = (config_value[34:16] != '0) || (config_value[15:0] == 16'd0);
+    else if (config_address == 8'h44)
+      config_bad = config_value[34:2] != '0;
   end
 
   logic config_write;
@@ -163,6 +169,21 @@ module recon_controller
   assign reveal_block   = block_register;
   assign reveal_timeout = timeout_register;
 
+  // The offset is held as offset XOR 1, so that its reset value of 1 is
+  // carried as zeros.
+  logic offset_write;
+
+  assign offset_write = config_write && config_address == 8'h44;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      offset_register <= '0;
+    else if (offset_write)
+      offset_register <= config_value[1:0] ^ 2'b01;
+  end
+
+  assign offset_code = offset_register;
+
   // CORE RECORDS
   typedef enum logic [2:0] {
     C_FREE,
@@ -174,6 +195,7 @@ module recon_controller
 
   core_state_t [3:0]      core_state;
   frame_record_t          record [4];
+  logic [1:0]             record_offset [4];   // min-sum offset XOR 1
   logic [3:0][13:0]       revealed_old;
   logic [3:0][13:0]       revealed;
   logic [3:0][13:0]       next_start;
@@ -211,9 +233,10 @@ module recon_controller
     end
   end
 
-  assign reveal_record = record[forward_core];
-  assign reveal_old    = revealed_old[forward_core];
-  assign reveal_total  = revealed[forward_core];
+  assign reveal_record      = record[forward_core];
+  assign reveal_offset_code = record_offset[forward_core];
+  assign reveal_old         = revealed_old[forward_core];
+  assign reveal_total       = revealed[forward_core];
 
   // RESULT DECISION
   // The arbiter's event is registered first, which keeps its round-robin
@@ -550,6 +573,19 @@ module recon_controller
       value <= assign_record;
 
     assign record[i] = value;
+
+    // Unlike the record, the offset has a reset, so that it holds the reset
+    // offset's zeros from reset on.
+    logic [1:0] offset;
+
+    always_ff @(posedge record_clock or negedge rst_n) begin
+      if (!rst_n)
+        offset <= '0;
+      else
+        offset <= assign_offset_code;
+    end
+
+    assign record_offset[i] = offset;
   end
 
   always_comb begin

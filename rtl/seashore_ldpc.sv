@@ -159,10 +159,12 @@ module seashore_ldpc
   logic [3:0]          reveal_rounds;
   logic [13:0]         reveal_block;
   logic [15:0]         reveal_timeout;
+  logic [1:0]          offset_code;          // min-sum offset XOR 1
   logic                frame_slot_free;
   logic                frame_slot;
   logic                frame_open;
   frame_record_t       frame_record;
+  logic [1:0]          frame_offset_code;
   logic                frame_commit;
   logic                frame_abort;
   logic [1:0]          table_slot;
@@ -184,6 +186,7 @@ module seashore_ldpc
   logic                reveal_done;
   logic                reveal_unmatched;
   frame_record_t       reveal_record;
+  logic [1:0]          reveal_offset_code;
   logic [13:0]         reveal_old;
   logic [13:0]         reveal_total;
   logic                forward_valid;
@@ -221,10 +224,12 @@ module seashore_ldpc
     .reveal_rounds     (reveal_rounds),
     .reveal_block      (reveal_block),
     .reveal_timeout    (reveal_timeout),
+    .offset_code       (offset_code),
     .frame_slot_free   (frame_slot_free),
     .frame_slot        (frame_slot),
     .frame_open        (frame_open),
     .frame_record      (frame_record),
+    .frame_offset_code (frame_offset_code),
     .frame_commit      (frame_commit),
     .frame_abort       (frame_abort),
     .table_slot        (table_slot),
@@ -245,7 +250,8 @@ module seashore_ldpc
     .reveal_poison     (reveal_poison),
     .reveal_done       (reveal_done),
     .reveal_unmatched  (reveal_unmatched),
-    .reveal_record     (reveal_record),
+    .reveal_record      (reveal_record),
+    .reveal_offset_code (reveal_offset_code),
     .reveal_old        (reveal_old),
     .reveal_total      (reveal_total),
     .forward_valid     (forward_valid),
@@ -265,6 +271,7 @@ module seashore_ldpc
   logic                staged_slot;
   logic                view_slot;
   frame_record_t       view_record;
+  logic [1:0]          view_offset_code;
   logic                view_table_valid;
   logic [1:0]          view_table;
   logic [6:0]          view_table_entries;
@@ -294,6 +301,7 @@ module seashore_ldpc
     .frame_slot         (frame_slot),
     .frame_open         (frame_open),
     .frame_record       (frame_record),
+    .frame_offset_code  (frame_offset_code),
     .frame_commit       (frame_commit),
     .frame_abort        (frame_abort),
     .table_slot         (table_slot),
@@ -309,6 +317,7 @@ module seashore_ldpc
     .ready_slot         (staged_slot),
     .view_slot          (view_slot),
     .view_record        (view_record),
+    .view_offset_code   (view_offset_code),
     .view_table_valid   (view_table_valid),
     .view_table         (view_table),
     .view_table_entries (view_table_entries),
@@ -393,6 +402,7 @@ module seashore_ldpc
     .ready_slot         (staged_slot),
     .view_slot          (view_slot),
     .view_record        (view_record),
+    .view_offset_code   (view_offset_code),
     .view_table_valid   (view_table_valid),
     .view_table         (view_table),
     .view_table_entries (view_table_entries),
@@ -454,6 +464,7 @@ module seashore_ldpc
     .reveal_rounds        (reveal_rounds),
     .reveal_block         (reveal_block),
     .reveal_timeout       (reveal_timeout),
+    .offset_code          (offset_code),
     .parser_event_valid   (parser_event_valid),
     .parser_event_code    (parser_event_code),
     .parser_event_tag     (parser_event_tag),
@@ -469,6 +480,7 @@ module seashore_ldpc
     .reveal_unmatched     (reveal_unmatched),
     .forward_core         (forward_core),
     .reveal_record        (reveal_record),
+    .reveal_offset_code   (reveal_offset_code),
     .reveal_old           (reveal_old),
     .reveal_total         (reveal_total),
     .input_enable         (input_enable),
@@ -477,6 +489,7 @@ module seashore_ldpc
     .assign_valid         (assign_valid),
     .assign_core          (assign_core),
     .assign_record        (view_record),
+    .assign_offset_code   (view_offset_code),
     .dispatched           (dispatched),
     .dispatch_event_valid (dispatch_event_valid),
     .dispatch_event_tag   (dispatch_event_tag),

@@ -55,11 +55,12 @@ package seashore_pkg;
   // Job header words shared by frame and reveal jobs.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [31:0] job_word(input logic [3:0] job, input frame_record_t record,
+                                           input logic [1:0] offset_code,
                                            input logic [13:0] revealed_old,
                                            input logic [13:0] revealed,
                                            input logic [2:0] index);
     case (index)
-      3'd0:    return {job, record.tag, record.cap, 7'd0, record.magnitude};
+      3'd0:    return {job, record.tag, record.cap, 5'd0, offset_code, record.magnitude};
       3'd1:    return {4'd0, record.shortened, record.punctured};
       3'd2:    return {4'd0, revealed_old, revealed};
       3'd3:    return {4'd0, record.b, record.a};

@@ -40,5 +40,6 @@ main figures in signoff.csv, written by ``signoff run --record``.
 
 release-13.sha256 holds the SHA-256 of release 1.3's synthesized netlists
 and final DEFs as signoff-clean-13 built them, written by ``sha256sum`` over
-those files; ``make signoff`` checks 1.3's rebuild against it before it
-builds release 1.4's ECO on top.
+those files. ``make signoff`` of release 1.4 (5c3b3d9) checked 1.3's
+rebuild against it before it built the ECO on top; from release 1.5 nothing
+reads it.

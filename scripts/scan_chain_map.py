@@ -7,7 +7,6 @@ import sys
 
 CHAIN = re.compile(r"Scan chain (\d+): (\d+) flops(?: at the top \((.*)\))?")
 PARTITION_CHAIN = re.compile(r"(u_core\d+) chain (\d+)")
-ECO_INSERT = re.compile(r"^eco: Scan chain (\d+): \+(\d+) flops by the ECO$", re.M)
 CHAINS = {"ldpc_core": 2, "seashore_ldpc": 10}
 
 
@@ -25,25 +24,11 @@ def read_report(path):
     return chains
 
 
-def read_inserts(path):
-    """{chain: flops} that an ECO's log says it stitched in."""
-    inserts = {}
-    with open(path, errors="replace") as log:
-        text = log.read()
-    if "eco: " not in text:
-        raise OSError(f"{path} holds no ECO report")
-    for match in ECO_INSERT.finditer(text):
-        inserts[int(match[1])] = inserts.get(int(match[1]), 0) + int(match[2])
-    return inserts
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(CHAINS))
     parser.add_argument("--core-log", required=True, help="flow log of the partition with its stitching report")
     parser.add_argument("--top-log", help="flow log of the top with its stitching report")
-    parser.add_argument("--core-eco-log", help="log of the partition's ECO, whose new flops join its chains")
-    parser.add_argument("--top-eco-log", help="log of the top's ECO, whose new flops join its chains")
     parser.add_argument("--out", required=True, help="file for the plusargs")
     arguments = parser.parse_args()
 
@@ -54,18 +39,6 @@ def main():
         core, problems = {}, [f"no partition report: {error}"]
     if not problems and sorted(core) != list(range(CHAINS["ldpc_core"])):
         problems.append(f"{arguments.core_log} reports chains {sorted(core)}, not 0 to {CHAINS['ldpc_core'] - 1}")
-
-    for option, chains, count in ((arguments.core_eco_log, core, CHAINS["ldpc_core"]),):
-        if option and not problems:
-            try:
-                for chain, flops in read_inserts(option).items():
-                    if chain not in chains or chain >= count:
-                        problems.append(f"{option} stitches into chain {chain}, which the partition lacks")
-                    else:
-                        chains[chain] = (chains[chain][0] + flops, chains[chain][1])
-                        print(f"partition chain {chain}: {flops} flops added by the ECO")
-            except OSError as error:
-                problems.append(f"no partition ECO report: {error}")
 
     lengths = {}
     if arguments.level == "ldpc_core":
@@ -81,16 +54,6 @@ def main():
             problems.append(f"{arguments.top_log} reports chains {sorted(top)}, not 0 to 9")
         elif not top and not problems:
             problems.append(f"{arguments.top_log} reports no stitched chain")
-        if arguments.top_eco_log and top:
-            try:
-                for chain, flops in read_inserts(arguments.top_eco_log).items():
-                    if chain not in top:
-                        problems.append(f"{arguments.top_eco_log} stitches into chain {chain}, which the top lacks")
-                    else:
-                        top[chain] = (top[chain][0] + flops, top[chain][1])
-                        print(f"top chain {chain}: {flops} flops added by the ECO")
-            except OSError as error:
-                problems.append(f"no top ECO report: {error}")
         for chain, (flops, contents) in top.items():
             inside = 0
             for partition, partition_chain in PARTITION_CHAIN.findall(contents):

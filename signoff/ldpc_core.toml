@@ -2,9 +2,8 @@ include = "signoff/ldpc_core.limits.toml"
 design = "designs/ldpc_core.json"
 patience = 2
 
-# Release 1.3: the 100 MHz speed grade, laid out from the RTL on the kit's
-# standard-cell Liberty and LEF, revision 0.1.4, and signed off on them
-# (doc/plan.rst, section Release 1.3).
+# Release 1.5: the RTL of release 1.4 laid out afresh at 100 MHz on the
+# kit's standard-cell Liberty and LEF, revision 0.1.4, and signed off on them.
 [vars]
 cell_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
 cell_lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef"
@@ -75,6 +74,33 @@ driver = "sg13g2_buf_8"
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
+
+# The offset run: register 0x44 and frames decoded at every min-sum offset
+# (the plan, section Release 1.4). It counts for bench, coverage and mutants,
+# though not at a release, so make signoff also runs it on the final netlist.
+[[extra_bench]]
+top = "offset_tb"
+files = [
+  "rtl/seashore_pkg.sv",
+  "rtl/seashore_ldpc.sv",
+  "rtl/async_fifo.sv",
+  "rtl/bist_control.sv",
+  "rtl/clock_mux.sv",
+  "rtl/dispatcher.sv",
+  "rtl/frame_staging.sv",
+  "rtl/jtag_tap.sv",
+  "rtl/link_rx.sv",
+  "rtl/link_tx.sv",
+  "rtl/packet_parser.sv",
+  "rtl/recon_controller.sv",
+  "rtl/reset_sync.sv",
+  "rtl/result_arbiter.sv",
+  "rtl/skid_buffer.sv",
+  "rtl/stage_bist.sv",
+  "rtl/sync_2ff.sv",
+  "tb/offset_tb.sv"
+]
+plusargs = ["+test=registers", "+test=decode", "+test=reveal", "+test=resets"]
 
 [[inserted]]
 hold = { scan_en = 0 }

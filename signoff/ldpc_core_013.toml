@@ -2,9 +2,9 @@ include = "signoff/ldpc_core.limits.toml"
 design = "designs/ldpc_core.json"
 patience = 2
 
-# Release 1.3 on the flow platform's standard-cell Liberty, revision 0.1.3,
-# with the same layout and LEF as the configuration of record. Run for
-# timing (doc/plan.rst, section Release 1.3).
+# The layout of record timed on the flow platform's standard-cell Liberty,
+# revision 0.1.3, with the same LEF as the configuration of record. Run for
+# timing only.
 [vars]
 cell_lib = "$FLOW_HOME/platforms/ihp-sg13g2/lib"
 cell_lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef"

@@ -2,10 +2,9 @@ include = "signoff/seashore_ldpc.limits.toml"
 design = "designs/seashore_ldpc.json"
 patience = 8
 
-# Release 1.3: the 100 MHz speed grade, laid out from the RTL on the kit's
-# standard-cell Liberty and LEF, revision 0.1.4, and signed off on them,
-# with the core's views and sign-off run of the same revision
-# (doc/plan.rst, section Release 1.3).
+# Release 1.5: the RTL of release 1.4 laid out afresh at 100 MHz on the
+# kit's standard-cell Liberty and LEF, revision 0.1.4, and signed off on them,
+# with the core's views and sign-off run of the same revision.
 [vars]
 cell_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
 cell_lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef"
@@ -51,7 +50,8 @@ figure = "die_area_um2"
 max = 19500000
 
 # The speed grade: core_clk at 100 MHz, and the bench's throughput at that
-# clock, 98.3 Mb/s scaled by 100/88 (doc/plan.rst, section Release 1.3).
+# clock, 98.3 Mb/s scaled by 100/88 (the plan, section Release 1.3),
+# measured by the workload run at the reset offset.
 [[goal]]
 figure = "period_core_clk_ns"
 max = 10.0
@@ -129,6 +129,14 @@ reason = "memory BIST runs with test_mode low, so the reset synchronizers work a
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, between the TAP's tck branch and the muxed clock trees"
+
+# The offset run: register 0x44 and frames decoded at every min-sum offset
+# (the plan, section Release 1.4). It counts for bench, coverage and mutants,
+# though not at a release, so make signoff also runs it on the final netlist.
+[[extra_bench]]
+top = "offset_tb"
+files = ["tb/offset_tb.sv"]
+plusargs = ["+test=registers", "+test=decode", "+test=reveal", "+test=resets"]
 
 [[inserted]]
 hold = { scan_en = 0 }

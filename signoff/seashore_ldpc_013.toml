@@ -2,10 +2,9 @@ include = "signoff/seashore_ldpc.limits.toml"
 design = "designs/seashore_ldpc.json"
 patience = 8
 
-# Release 1.3 on the flow platform's standard-cell Liberty, revision 0.1.3,
-# with the same layout and LEF as the configuration of record, and the
-# core's views and sign-off run of that revision. Run for timing
-# (doc/plan.rst, section Release 1.3).
+# The layout of record timed on the flow platform's standard-cell Liberty,
+# revision 0.1.3, with the same LEF as the configuration of record and the
+# core's views and sign-off run of that revision. Run for timing only.
 [vars]
 cell_lib = "$FLOW_HOME/platforms/ihp-sg13g2/lib"
 cell_lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef"

@@ -89,32 +89,10 @@ def test_chain_map_needs_every_top_chain(top_log):
     assert code == 1 and "SCAN CHAIN MAP FAIL" in text, text
 
 
-def test_chain_map_adds_eco_inserts():
-    out = f"{WORK}/eco_lengths.args"
-    code, text = script("scan_chain_map.py", "--level", "ldpc_core", "--core-log", f"{STUBS}/stub_core_stitch.log",
-                        "--core-eco-log", f"{CASES}/scan_eco/core_eco.log", "--out", out)
-    assert code == 0, text
-    plain = subprocess.run([sys.executable, "scripts/scan_chain_map.py", "--level", "ldpc_core", "--core-log",
-                            f"{STUBS}/stub_core_stitch.log", "--out", f"{WORK}/plain.args"], cwd=ROOT, capture_output=True,
-                           text=True)
-    before = dict(item.lstrip("+").split("=") for item in pathlib.Path(f"{WORK}/plain.args").read_text().split())
-    after = dict(item.lstrip("+").split("=") for item in pathlib.Path(out).read_text().split())
-    assert plain.returncode == 0 and int(after["length_0"]) == int(before["length_0"]) + 2, (before, after)
-    assert int(after["length_1"]) == int(before["length_1"]) + 1, (before, after)
-
-
-@pytest.mark.parametrize("eco_log", ["bad_chain.log", "no_report.log", "absent.log"])
-def test_chain_map_refuses_bad_eco_reports(eco_log):
-    code, text = script("scan_chain_map.py", "--level", "ldpc_core", "--core-log", f"{STUBS}/stub_core_stitch.log",
-                        "--core-eco-log", f"{CASES}/scan_eco/{eco_log}", "--out", f"{WORK}/unused.args")
-    assert code == 1 and "SCAN CHAIN MAP FAIL" in text, text
-
-
 # SCAN SHIFT
 @pytest.mark.parametrize("netlist, passes", [("stub_core.v", True), ("stub_core_broken.v", False)])
 def test_scan_shift_partition(netlist, passes):
-    code, text = make("own-scan-shift-core", OWN_SIM_CORE=f"{STUBS}/{netlist}", OWN_CORE_STITCH_LOG=f"{STUBS}/stub_core_stitch.log",
-                      OWN_CORE_ECO_LOG="")
+    code, text = make("own-scan-shift-core", OWN_SIM_CORE=f"{STUBS}/{netlist}", OWN_CORE_STITCH_LOG=f"{STUBS}/stub_core_stitch.log")
     assert (code == 0) == passes, text
     assert ("SCAN SHIFT PASS" if passes else "chain 1: ") in text, text
 
@@ -126,7 +104,7 @@ def test_scan_shift_partition(netlist, passes):
     ("stub_core_broken.v", "stub_top_tap_reset.v", False),
 ])
 def test_scan_shift_top(netlist, top, passes):
-    code, text = make("own-scan-shift", OWN_CORE_ECO_LOG="", OWN_TOP_ECO_LOG="", OWN_SIM_CORE=f"{STUBS}/{netlist}", OWN_SIM_TOP=f"{STUBS}/{top}",
+    code, text = make("own-scan-shift", OWN_SIM_CORE=f"{STUBS}/{netlist}", OWN_SIM_TOP=f"{STUBS}/{top}",
                       OWN_CORE_STITCH_LOG=f"{STUBS}/stub_core_stitch.log", OWN_TOP_STITCH_LOG=f"{STUBS}/stub_top_stitch.log")
     assert (code == 0) == passes, text
     assert ("SCAN SHIFT PASS: 10 chains" in text) if passes else ("SCAN SHIFT FAIL: 4 of 10 chains" in text), text
@@ -175,42 +153,8 @@ def test_clock_slew(constraints, passes, says):
     assert says in text, text
 
 
-# NETS THAT AN ECO'S ROUTER MOVED
-def test_moved_nets_counts_untouched_nets_only():
-    code, text = script("eco_moved_nets.py", "--start", f"{CASES}/moved_nets/start.def", "--final",
-                        f"{CASES}/moved_nets/final.def", "--touched", f"{CASES}/moved_nets/touched.txt")
-    assert code == 0 and "untouched nets moved by the router: 1 of 2, 1 of them clock nets" in text, text
-
-
-def test_moved_nets_needs_a_nets_section():
-    code, text = script("eco_moved_nets.py", "--start", f"{CASES}/moved_nets/touched.txt", "--final",
-                        f"{CASES}/moved_nets/final.def", "--touched", f"{CASES}/moved_nets/touched.txt")
-    assert code == 1 and "no NETS section" in text, text
-
-
-# ECO CLOCK ARRIVALS AND TIMING
-def test_eco_compare_new_registers():
-    final = f"{WORK}/final_added.txt"
-    added = f"{WORK}/cells_added.txt"
-    text = pathlib.Path(f"{CASES}/eco/final_close.txt").read_text()
-    pathlib.Path(final).write_text(text + "func u_new[0]/CLK 1.005 1.110\n")
-    pathlib.Path(added).write_text("u_new\\[0\\] sg13g2_sdfrbpq_1\n")
-    arguments = ["--start", f"{CASES}/eco/start.txt", "--final", final, "--log", f"{CASES}/eco/check_clean.log"]
-    code, text = script("eco_compare.py", *arguments)
-    assert code == 1 and "a register clock pin that the start layout lacks" in text, text
-    code, text = script("eco_compare.py", *arguments, "--added", added)
-    assert code == 0 and "1 clock pins of registers that the ECO added" in text, text
-
-
-@pytest.mark.parametrize("final, log, says", [
-    ("final_close.txt", "check_clean.log", "ECO CHECK PASS"),
-    ("final_moved.txt", "check_clean.log", "late arrival moved +20.00 ps"),
-    ("final_missing.txt", "check_clean.log", "no clock arrival in the ECO layout"),
-    ("final_close.txt", "check_hold.log", "FAIL hold -0.0100 ns"),
-    ("final_close.txt", "check_cut.log", "no complete eco_check report"),
-])
-def test_eco_compare(final, log, says):
-    code, text = script("eco_compare.py", "--start", f"{CASES}/eco/start.txt", "--final", f"{CASES}/eco/{final}",
-                        "--log", f"{CASES}/eco/{log}")
-    assert (code == 0) == (says == "ECO CHECK PASS"), text
-    assert says in text, text
+# OFFSET RUN ON THE FINAL NETLISTS
+def test_offset_run_needs_both_netlists():
+    code, text = make("own-offset-run", OFFSET_CORE_NETLIST=f"{WORK}/absent.v", OFFSET_TOP_NETLIST=f"{STUBS}/stub_top.v")
+    assert code != 0, text
+    assert "OFFSET RUN FAIL" in text and "no final netlist" in text, text
