@@ -1,9 +1,9 @@
 # Checks of every landing: sign-off's quick groups, coverage and mutants on both
 # levels, the project's own tests, the core partition through placement with
 # its gate, equivalence of its placed netlist with the RTL, the early sign-off
-# runs, the placed top against its floorplan and scan targets, and the
-# release 1.4 sources: the patched copy's synthesis and reset-offset proofs.
-# A step stops the run at its first failure and its output says what failed.
+# runs, the placed top against its floorplan and scan targets, and the proofs
+# that the RTL equals release 1.4's. A step stops the run at its first failure
+# and its output says what failed.
 
 CI_DIR ?= build/ci
 CI_JOBS ?= 4
@@ -16,32 +16,31 @@ CI_CORE_LIBS = $(CI_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     2048x64_c2_bm_bist_slow_1p08V_125C.lib 512x32_c2_bm_bist_slow_1p08V_125C.lib)
 CI_CORE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ldpc_core.json'))['files']))")
 
-.PHONY: ci ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top-floorplan ci-eco
+.PHONY: ci ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top-floorplan ci-rtl-proof
 
-ci: ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top-floorplan ci-eco
+ci: ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top-floorplan ci-rtl-proof
 	@echo "ci: 8 passed, 0 failed"
 
 # OWN TESTS
 ci-tests:
 	python3 scripts/core_clk_period.py --check
 	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_flow.py tests/test_own_checks.py tests/test_core_clk_period.py \
-	  tests/test_eco_patch.py model
-	$(MAKE) --no-print-directory offset-model-test offset-cases-check
+	  model
+	$(MAKE) --no-print-directory offset-cases-check
 
 # SIGN-OFF ON THE SOURCES
-# Every configuration is read first, and lock and design run on each. The
-# frozen 1.3 RTL and bench do not change, so bench, coverage and mutants run
-# on the release 1.4 configurations alone, on the patched copy. Both levels
-# run the same bench, so they run side by side. Mutants start once the bench
-# passes at a level, since every run must pass unmutated.
-CI_LEVELS := seashore_ldpc_eco ldpc_core_eco
-CI_OTHER_CONFIGS := ldpc_core ldpc_core_013 ldpc_core_eco_013 seashore_ldpc seashore_ldpc_013 seashore_ldpc_eco_013
+# Every configuration is read first, and lock and design run on each. Bench,
+# coverage and mutants run on the configurations of record, whose extra bench
+# is the offset run. Both levels run the same bench, so they run side by
+# side. Mutants start once the bench passes at a level, since every run must
+# pass unmutated.
+CI_LEVELS := seashore_ldpc ldpc_core
+CI_OTHER_CONFIGS := ldpc_core_013 seashore_ldpc_013
 CI_BENCH_PASSED = python3 -c "import json, sys; sys.exit(json.load(open('$(1)/report.json'))['checks']['bench']['status'] != 'pass')"
 
 ci-signoff:
 	@mkdir -p $(CI_DIR)/signoff $(CI_DIR)/mutants
 	for config in signoff/*.toml; do printf '%s: ' $$config; signoff validate $$config || exit 1; done
-	$(MAKE) --no-print-directory eco-src
 	for config in $(CI_OTHER_CONFIGS); do \
 	  signoff run signoff/$$config.toml --only lock,design -j $(CI_JOBS) --out $(CI_DIR)/signoff/$$config || exit 1; \
 	done
@@ -133,9 +132,7 @@ ci-top-floorplan:
 	python3 scripts/check_floorplan.py --level seashore_ldpc --def $(TOP_PLACED_DEF) --config $(TOP_FLOW)/config.mk \
 	  $(foreach lef,$(CORE_LEFS) $(TOP_CORE_DIR)/ldpc_core.lef,--lef $(lef)) --block ldpc_core=$(CORE_PLACED_DEF)
 
-# RELEASE 1.4 SOURCES
-# The patched copy is synthesized with the released script, and the patched
-# RTL with the offset held at its reset value is proved equal to 1.3's at
-# both levels. The top's proof reads the 1.3 core's view that ci-early built.
-ci-eco:
-	$(MAKE) --no-print-directory core-eco-synth eco-proof-core eco-proof-top
+# RTL AGAINST RELEASE 1.4
+# rtl/ is proved equal to release 1.4's patched RTL at both levels.
+ci-rtl-proof:
+	$(MAKE) --no-print-directory rtl-proof-core rtl-proof-top

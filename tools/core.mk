@@ -213,7 +213,7 @@ $(CORE_VIEWS_013)/ldpc_core.lef: $(CORE_DIR)/abstract/ldpc_core.lef
 	grep -v '^set_driving_cell' $(CORE_SDC) > $(@D)/ldpc_core_views.sdc
 	$(call sdc_period,$(@D))
 	for corner in slow fast typ; do \
-	  $(CORE_ORFS) $(call eco_libs,0.1.3) run RUN_SCRIPT=$(abspath $(CORE_FLOW)/abstract.tcl) \
+	  $(CORE_ORFS) $(call revision_libs,0.1.3) run RUN_SCRIPT=$(abspath $(CORE_FLOW)/abstract.tcl) \
 	    RUN_LOG_NAME_STEM=abstract_0.1.3_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final \
 	    ABSTRACT_SDC=$(abspath $(@D))/ldpc_core_views.sdc ABSTRACT_DIR=$(abspath $(@D)) \
 	    > $(abspath $(@D))/abstract_$$corner.log 2>&1 \

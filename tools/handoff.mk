@@ -11,20 +11,17 @@ HANDOFF_FLOW := flow/seashore_ldpc
 
 # The inputs are named by absolute path, so that make never reaches the
 # layout's own rules through them: the hand-off reads the final databases as
-# they are and fails where one is missing. Release 1.4 hands on the ECO
-# layouts of both levels (HANDOFF_RELEASE=1.3 the flow's final layouts of
-# 1.3). The paths are written out, since make reads top.mk after this file
-# and prerequisites are expanded as they are read.
-HANDOFF_RELEASE ?= 1.4
-handoff_folder = build/$(1)$(if $(filter 1.4,$(HANDOFF_RELEASE)),_eco)
-HANDOFF_TOP_ODB ?= $(abspath $(call handoff_folder,seashore_ldpc)/results/base/6_final.odb)
-HANDOFF_TOP_DEF ?= $(abspath $(call handoff_folder,seashore_ldpc)/seashore_ldpc_final.def)
-HANDOFF_TOP_GDS ?= $(abspath $(call handoff_folder,seashore_ldpc)/seashore_ldpc_final.gds)
-HANDOFF_CORE_ODB ?= $(abspath $(call handoff_folder,ldpc_core)/results/base/6_final.odb)
-HANDOFF_CORE_DEF ?= $(abspath $(call handoff_folder,ldpc_core)/ldpc_core_final.def)
-HANDOFF_CORE_VIEWS ?= $(abspath $(if $(filter 1.4,$(HANDOFF_RELEASE)),build/ldpc_core_eco/views_0.1.4,build/ldpc_core/abstract))
-HANDOFF_TOP_SIGNOFF ?= build/signoff/seashore_ldpc$(if $(filter 1.4,$(HANDOFF_RELEASE)),_eco)
-HANDOFF_CORE_SIGNOFF ?= build/signoff/ldpc_core$(if $(filter 1.4,$(HANDOFF_RELEASE)),_eco)
+# they are and fails where one is missing. They are the flow's final layouts
+# of both levels. The paths are written out, since make reads top.mk after
+# this file and prerequisites are expanded as they are read.
+HANDOFF_TOP_ODB ?= $(abspath build/seashore_ldpc/results/base/6_final.odb)
+HANDOFF_TOP_DEF ?= $(abspath build/seashore_ldpc/seashore_ldpc_final.def)
+HANDOFF_TOP_GDS ?= $(abspath build/seashore_ldpc/seashore_ldpc_final.gds)
+HANDOFF_CORE_ODB ?= $(abspath build/ldpc_core/results/base/6_final.odb)
+HANDOFF_CORE_DEF ?= $(abspath build/ldpc_core/ldpc_core_final.def)
+HANDOFF_CORE_VIEWS ?= $(abspath build/ldpc_core/abstract)
+HANDOFF_TOP_SIGNOFF ?= build/signoff/seashore_ldpc
+HANDOFF_CORE_SIGNOFF ?= build/signoff/ldpc_core
 
 # EXTRACTION AND LIBRARY CORNERS
 # The parasitics are the sign-off runs' own, one file for each extraction
@@ -41,7 +38,7 @@ HANDOFF_SRAM_fast := fast_1p32V_m55C
 HANDOFF_TECH_LEF = $(KIT_TECH_LEF)
 HANDOFF_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # $(1): corner, $(2): SRAM sizes
-handoff_libs = $(call eco_cells,$(HANDOFF_REVISION))/sg13g2_stdcell_$(HANDOFF_RC_$(1)).lib \
+handoff_libs = $(call revision_cells,$(HANDOFF_REVISION))/sg13g2_stdcell_$(HANDOFF_RC_$(1)).lib \
   $(foreach size,$(2),$(HANDOFF_SRAM_DIR)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(HANDOFF_SRAM_$(1)).lib)
 handoff_macro_libs = $(HANDOFF_SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(HANDOFF_SRAM_$(1)).lib \
   $(HANDOFF_CORE_VIEWS)/ldpc_core_$(1).lib
@@ -66,7 +63,7 @@ HANDOFF_ORFS = env -u SDC_TEST_PINS $(MAKE) --no-print-directory -C $(HANDOFF_WO
   DESIGN_CONFIG=$(abspath $(HANDOFF_FLOW)/config.mk) WORK_HOME=$(abspath $(HANDOFF_WORK)) \
   RESULTS_DIR=$(abspath $(HANDOFF_WORK))/results LOG_DIR=$(abspath $(HANDOFF_WORK))/logs \
   REPORTS_DIR=$(abspath $(HANDOFF_WORK))/reports OBJECTS_DIR=$(abspath $(HANDOFF_WORK))/objects \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(HANDOFF_THREADS) $(call eco_libs,$(HANDOFF_REVISION)) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(HANDOFF_THREADS) $(call revision_libs,$(HANDOFF_REVISION)) \
   ADDITIONAL_SLOW_LIBS="$(call handoff_macro_libs,slow)" ADDITIONAL_TYP_LIBS="$(call handoff_macro_libs,typ)" \
   ADDITIONAL_FAST_LIBS="$(call handoff_macro_libs,fast)" HANDOFF_FLOW_DIR=$(abspath $(HANDOFF_FLOW))
 HANDOFF_LAYPNR = timeout 1800 $(LAYPNR) -no_splash -threads $(HANDOFF_THREADS) -exit

@@ -8,30 +8,27 @@ OWN_TIMEOUT ?= 3600
 OWN_MODES := func shift bist
 OWN_CORNERS := slow fast
 
-# Release 1.4 is the ECO of the 1.3 layouts, signed off on the kit's
-# standard-cell Liberty and LEF (0.1.4) and timed on the platform's Liberty
-# (0.1.3) as well. SIGNOFF_RELEASE=1.3 signs off the 1.3 layouts instead.
-SIGNOFF_RELEASE ?= 1.4
-signoff_name = $(1)$(if $(filter 1.4,$(SIGNOFF_RELEASE)),_eco)
-SIGNOFF_CORE_RUN ?= $(SIGNOFF_DIR)/$(call signoff_name,ldpc_core)
-SIGNOFF_TOP_RUN ?= $(SIGNOFF_DIR)/$(call signoff_name,seashore_ldpc)
-SIGNOFF_CORE_OLD_RUN ?= $(SIGNOFF_DIR)/$(call signoff_name,ldpc_core)_013
-SIGNOFF_TOP_OLD_RUN ?= $(SIGNOFF_DIR)/$(call signoff_name,seashore_ldpc)_013
+# Both levels are signed off on the kit's standard-cell Liberty and LEF
+# (0.1.4) and timed on the platform's Liberty (0.1.3) as well.
+SIGNOFF_CORE_RUN ?= $(SIGNOFF_DIR)/ldpc_core
+SIGNOFF_TOP_RUN ?= $(SIGNOFF_DIR)/seashore_ldpc
+SIGNOFF_CORE_OLD_RUN ?= $(SIGNOFF_DIR)/ldpc_core_013
+SIGNOFF_TOP_OLD_RUN ?= $(SIGNOFF_DIR)/seashore_ldpc_013
 
 OWN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OWN_SRAMS := 1024x64 2048x64 512x32
 OWN_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) \
   $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 # The core's views of the revision of record.
-OWN_CORE_VIEWS ?= $(if $(filter 1.4,$(SIGNOFF_RELEASE)),$(ECO_CORE_DIR)/views_0.1.4,$(CORE_DIR)/abstract)
+OWN_CORE_VIEWS ?= $(CORE_DIR)/abstract
 OWN_TOP_LEFS ?= $(OWN_LEFS) $(OWN_CORE_VIEWS)/ldpc_core.lef
 
 # Flat timing runs on each revision of the standard cells' Liberty, the
 # first of record; the clock slew check on the first alone.
 OWN_REVISIONS ?= 0.1.4 0.1.3
-OWN_SLOW_LIBS = $(call eco_cells,$(firstword $(OWN_REVISIONS)))/sg13g2_stdcell_slow_1p08V_125C.lib \
+OWN_SLOW_LIBS = $(call revision_cells,$(firstword $(OWN_REVISIONS)))/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
-OWN_FAST_LIBS = $(call eco_cells,$(firstword $(OWN_REVISIONS)))/sg13g2_stdcell_fast_1p32V_m40C.lib \
+OWN_FAST_LIBS = $(call revision_cells,$(firstword $(OWN_REVISIONS)))/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
 OWN_CELL_MODELS = $(OWN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(OWN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(OWN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -45,10 +42,6 @@ OWN_CORE_DEF ?= $(SIGNOFF_CORE_RUN)/layout/final.def
 OWN_TOP_DEF ?= $(SIGNOFF_TOP_RUN)/layout/final.def
 OWN_CORE_STITCH_LOG ?= $(CORE_LOGS)/3_3_place_gp.log
 OWN_TOP_STITCH_LOG ?= $(TOP_LOGS)/3_3_place_gp.log
-# The ECOs' logs, whose new flops join the chains of the 1.3 stitching.
-OWN_CORE_ECO_LOG ?= $(if $(filter 1.4,$(SIGNOFF_RELEASE)),$(ECO_CORE_DIR)/logs/base/5_4_eco.log)
-OWN_TOP_ECO_LOG ?= $(if $(filter 1.4,$(SIGNOFF_RELEASE)),$(ECO_TOP_DIR)/logs/base/5_4_eco.log)
-OWN_ECO_LOGS = $(if $(OWN_CORE_ECO_LOG),--core-eco-log $(OWN_CORE_ECO_LOG)) $(if $(OWN_TOP_ECO_LOG),--top-eco-log $(OWN_TOP_ECO_LOG))
 
 # Four-state runs take the final netlists, or the synthesized ones while no
 # final netlist exists.
@@ -60,7 +53,7 @@ OWN_SIM_TOP = $(call own_or_synth,$(OWN_TOP_NETLIST),$(TOP_NETLIST))
 own_verdict = grep -q '^$(2) PASS' $(1) && echo "$(2) PASS" || { echo "$(2) FAIL, see $(1)"; exit 1; }
 
 .PHONY: signoff own-checks own-flat-timing own-reset-outputs own-scan-shift own-scan-shift-core \
-  own-current-density own-tm2 own-clock-slew own-floorplan own-checks-test
+  own-current-density own-tm2 own-clock-slew own-floorplan own-offset-run own-checks-test
 
 # WHOLE SIGN-OFF
 # Both levels are built from the RTL to GDS, core first, with the core's
@@ -68,27 +61,18 @@ own_verdict = grep -q '^$(2) PASS' $(1) && echo "$(2) PASS" || { echo "$(2) FAIL
 # output folder: the whole run of record on 0.1.4 and a timing run on 0.1.3
 # at each level. Every step runs, and make fails at the end if any of them
 # failed.
-# Release 1.4 builds 1.3 first, which must come out as signed off
-# (runs/release-13.sha256), then the ECO of each level.
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory core-clean top-clean eco-clean eco-src-clean; \
+	$(MAKE) --no-print-directory core-clean top-clean; \
 	$(MAKE) --no-print-directory core-final core-abstract core-views-013 || failed="$$failed core-build"; \
 	$(MAKE) --no-print-directory top-gds || failed="$$failed top-build"; \
-	if [ "$(SIGNOFF_RELEASE)" = 1.4 ]; then \
-	  sha256sum -c runs/release-13.sha256 || failed="$$failed release-1.3-differs"; \
-	  $(MAKE) --no-print-directory eco-src core-eco-synth top-eco-synth || failed="$$failed eco-synthesis"; \
-	  $(MAKE) --no-print-directory core-eco core-eco-views || failed="$$failed core-eco"; \
-	  $(MAKE) --no-print-directory top-eco || failed="$$failed top-eco"; \
-	  $(MAKE) --no-print-directory eco-except || failed="$$failed eco-except-lists"; \
-	fi; \
-	signoff run signoff/$(call signoff_name,ldpc_core).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_RUN) \
+	signoff run signoff/ldpc_core.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_RUN) \
 	  || failed="$$failed core-signoff"; \
-	signoff run signoff/$(call signoff_name,ldpc_core)_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_OLD_RUN) \
+	signoff run signoff/ldpc_core_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_CORE_OLD_RUN) \
 	  || failed="$$failed core-timing-0.1.3"; \
-	signoff run signoff/$(call signoff_name,seashore_ldpc).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_RUN) \
+	signoff run signoff/seashore_ldpc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_RUN) \
 	  || failed="$$failed top-signoff"; \
-	signoff run signoff/$(call signoff_name,seashore_ldpc)_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_OLD_RUN) \
+	signoff run signoff/seashore_ldpc_013.toml --only timing -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP_OLD_RUN) \
 	  || failed="$$failed top-timing-0.1.3"; \
 	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
@@ -97,7 +81,7 @@ signoff:
 own-checks:
 	@passed=0; failed=0; \
 	for check in own-flat-timing own-reset-outputs own-scan-shift-core own-scan-shift own-current-density own-tm2 \
-	  own-clock-slew own-floorplan; do \
+	  own-clock-slew own-floorplan own-offset-run; do \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
@@ -112,7 +96,7 @@ OWN_SRAM_LIBS = $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG1
 own-flat-timing:
 	@failed=0; \
 	for revision in $(OWN_REVISIONS); do \
-	  case $$revision in 0.1.4) cells=$(ECO_KIT_CELLS);; *) cells=$(ECO_PLATFORM_CELLS);; esac; \
+	  case $$revision in 0.1.4) cells=$(KIT_CELL_LIBS);; *) cells=$(PLATFORM_CELL_LIBS);; esac; \
 	  mkdir -p $(OWN_DIR)/flat/$$revision; \
 	  for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
 	    case $$corner in \
@@ -152,7 +136,7 @@ own-reset-outputs:
 own-scan-shift:
 	@mkdir -p $(OWN_DIR)/scan_shift
 	@python3 scripts/scan_chain_map.py --level seashore_ldpc --core-log $(OWN_CORE_STITCH_LOG) \
-	  --top-log $(OWN_TOP_STITCH_LOG) $(OWN_ECO_LOGS) --out $(OWN_DIR)/scan_shift/lengths.args || { echo "SCAN SHIFT FAIL"; exit 1; }
+	  --top-log $(OWN_TOP_STITCH_LOG) --out $(OWN_DIR)/scan_shift/lengths.args || { echo "SCAN SHIFT FAIL"; exit 1; }
 	@printf '%s\n' $(OWN_CELL_MODELS) $(OWN_SIM_CORE) $(OWN_SIM_TOP) scripts/scan_shift_tb.sv > $(OWN_DIR)/scan_shift/files.f
 	@echo "netlists: $(OWN_SIM_TOP) $(OWN_SIM_CORE)"
 	@timeout $(OWN_TIMEOUT) poppy sim -f $(OWN_DIR)/scan_shift/files.f -nospecify --top scan_shift_tb --seed 1 \
@@ -164,7 +148,7 @@ own-scan-shift:
 own-scan-shift-core:
 	@mkdir -p $(OWN_DIR)/scan_shift_core
 	@python3 scripts/scan_chain_map.py --level ldpc_core --core-log $(OWN_CORE_STITCH_LOG) \
-	  $(if $(OWN_CORE_ECO_LOG),--core-eco-log $(OWN_CORE_ECO_LOG)) --out $(OWN_DIR)/scan_shift_core/lengths.args || { echo "SCAN SHIFT FAIL"; exit 1; }
+	  --out $(OWN_DIR)/scan_shift_core/lengths.args || { echo "SCAN SHIFT FAIL"; exit 1; }
 	@printf '%s\n' $(OWN_CELL_MODELS) $(OWN_SIM_CORE) scripts/scan_shift_tb.sv > $(OWN_DIR)/scan_shift_core/files.f
 	@echo "netlist: $(OWN_SIM_CORE)"
 	@timeout $(OWN_TIMEOUT) poppy sim -f $(OWN_DIR)/scan_shift_core/files.f -nospecify +define+CORE_LEVEL --top scan_shift_tb \
@@ -224,6 +208,22 @@ own-floorplan:
 	  --floorplan-def $(CORE_FLOORPLAN_DEF) $(foreach lef,$(OWN_LEFS),--lef $(lef))
 	python3 scripts/check_floorplan.py --level seashore_ldpc --def $(OWN_TOP_DEF) --config $(TOP_FLOW)/config.mk \
 	  $(foreach lef,$(OWN_TOP_LEFS),--lef $(lef)) --block ldpc_core=$(OWN_CORE_DEF)
+
+# OFFSET RUN ON THE FINAL NETLISTS
+# Sign-off runs the offset run on the RTL alone, as an extra bench, so it is
+# run here on each level's final netlist: the core's in all four places under
+# the top's RTL, then the top's with the core's RTL (tools/offset_run.mk).
+own-offset-run:
+	@failed=0; \
+	for netlist in $(OFFSET_CORE_NETLIST) $(OFFSET_TOP_NETLIST); do \
+	  test -s $$netlist || { echo "no final netlist $$netlist"; failed=1; }; \
+	done; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "netlists: $(OFFSET_CORE_NETLIST) $(OFFSET_TOP_NETLIST)"; \
+	  $(MAKE) --no-print-directory offset-run-core-gates || failed=1; \
+	  $(MAKE) --no-print-directory offset-run-gates || failed=1; \
+	fi; \
+	if [ $$failed -eq 0 ]; then echo "OFFSET RUN PASS"; else echo "OFFSET RUN FAIL"; exit 1; fi
 
 # TESTS OF THE OWN CHECKS
 own-checks-test:
