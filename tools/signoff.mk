@@ -81,7 +81,7 @@ signoff:
 own-checks:
 	@passed=0; failed=0; \
 	for check in own-flat-timing own-reset-outputs own-scan-shift-core own-scan-shift own-current-density own-tm2 \
-	  own-clock-slew own-floorplan own-offset-run; do \
+	  own-clock-slew own-floorplan own-offset-run own-spares; do \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
