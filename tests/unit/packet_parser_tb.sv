@@ -153,7 +153,7 @@ module packet_parser_tb;
     .assign_core (assign_core), .assign_record (assign_record), .dispatched (dispatched),
     .dispatch_event_valid (1'b0), .dispatch_event_tag (8'd0), .dispatch_event_ready (),
     .result_done (result_done), .result_core (result_core), .result_outcome (result_outcome),
-    .link_restart (1'b0),
+    .result_stalls (8'd0), .link_open (1'b1), .staged (2'd0),
     .core_tag (core_tag), .core_rounds (core_rounds), .core_poisoned (core_poisoned),
     .released (released), .packet_valid (packet_valid), .packet_data (packet_data),
     .packet_ready (1'b1), .idle (controller_idle)
