@@ -116,18 +116,22 @@ proc tree_ancestors {leaf_net} {
   return $nets
 }
 
-# One buffer between a clock net and all its loads; returns the new net.
-proc delay_clock_net {net name} {
+# One buffer between a clock net and its loads, but for the instances that
+# match keep; returns the new net.
+proc delay_clock_net {net name {keep {}}} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![string match $keep [[$iterm getInst] getName]]} {
       lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
+  }
+  if {![llength $loads]} {
+    utl::error FLW 936 "No load to delay on [$net getName]"
   }
   insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name $name -net_name ${name}_net -load_pins $loads
   set driver ""
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [string match $name* [[$iterm getInst] getName]]} {
       set driver [$iterm getInst]
     }
   }

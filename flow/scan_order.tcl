@@ -92,8 +92,20 @@ proc scan_order_hops {block run} {
   return $crossing
 }
 
+# The clock arrival of a leaf at slow, from its first flop.
+proc scan_order_arrival {inst} {
+  with_output_to_variable report [list report_arrival -scene slow -digits 4 [get_pins [$inst getName]/CLK]]
+  if {[regexp {\) r (-?[0-9.]+):(-?[0-9.]+)} $report -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return 0.0
+}
+
 # Interior flops grouped by leaf, the groups in the order of their mean
-# place in the old run, and each group in its old order.
+# place in the old run. Within each window of a few neighbouring groups the
+# latest leaf goes first, so that most hops between leaves launch on a later
+# clock than they capture on and need no hold padding; each group keeps its
+# old order.
 proc scan_order_segment {block segment} {
   if {[llength $segment] < 4} {
     return $segment
@@ -111,14 +123,22 @@ proc scan_order_segment {block segment} {
     foreach member $members {
       set sum [expr {$sum + [lindex $member 0]}]
     }
-    lappend keyed [list [expr {$sum / [llength $members]}] [lmap member $members {lindex $member 1}]]
+    set names [lmap member $members {lindex $member 1}]
+    lappend keyed [list [expr {$sum / [llength $members]}] $names \
+      [scan_order_arrival [$block findInst [lindex $names 0]]]]
   }
+  set placed [lsort -real -index 0 $keyed]
   set order [list [lindex $segment 0]]
-  foreach group [lsort -real -index 0 $keyed] {
-    lappend order {*}[lindex $group 1]
+  for {set first 0} {$first < [llength $placed]} {incr first $::scan_order_window} {
+    set window [lrange $placed $first [expr {$first + $::scan_order_window - 1}]]
+    foreach group [lsort -real -decreasing -index 2 $window] {
+      lappend order {*}[lindex $group 1]
+    }
   }
   lappend order [lindex $segment end]
 }
+
+set ::scan_order_window 12
 
 proc scan_order_by_leaf {} {
   set block [ord::get_db_block]

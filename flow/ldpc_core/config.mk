@@ -72,7 +72,10 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/ldpc_core/spares.tcl
 # The root needs no distance between buffers: at the tree builder's least
 # (151 um) the tree was 27 to 32 cells deep, without it 7 to 8.
 export CTS_CLUSTER_SIZE = 8
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.25
+# The tree builder spends skew on timing up to its bound. At 0.25 ns the
+# registers' arrivals spread over 0.150 ns in sign-off's figure, and 1.3
+# held 0.110 ns.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.08
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(DESIGN_HOME)/ldpc_core/cts_repair.tcl

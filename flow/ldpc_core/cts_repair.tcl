@@ -10,28 +10,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] .. clock_branch.tcl]
 
-# REGISTER TREE DELAY
-# A branch from the clock port reaches u_post_hi no earlier than about
-# 0.83 ns at slow, which leaves it 0.2 ns short of the lead that frees its
-# inputs of hold padding. Buffers between the port and the register tree
-# hold the registers back by about 0.25 ns instead, and the SRAMs' branches
-# may leave the tree above them. The top allows for the longer latency,
-# which the core's views report.
-set register_delay 0.25
-set root_net [[$block findBTerm core_clk] getNet]
-set undelayed [mean_clock_arrival core_clk slow]
-set delay_buffers {}
-while {[mean_clock_arrival core_clk slow] - $undelayed < $register_delay - 0.03 && [llength $delay_buffers] < 4} {
-  set root_net [delay_clock_net $root_net core_clk_root_delay_[llength $delay_buffers]]
-  lappend delay_buffers [[net_driver $root_net] getInst]
-  estimate_parasitics -placement
-}
-foreach buffer $delay_buffers {
-  set_dont_touch [$buffer getName]
-}
-utl::info FLW 935 [format "Register tree delayed by %d buffers: mean arrival %.3f ns at slow, %.3f ns without them" \
-  [llength $delay_buffers] [mean_clock_arrival core_clk slow] $undelayed]
-
 # EARLY SRAM CLOCKS
 # Hold into the SRAM inputs is worst at slow (about 1 ns of hold time), and
 # the SRAM reads bind the period, so each SRAM is clocked ahead of the

@@ -93,22 +93,15 @@ foreach buffer $delay_buffers {
   set_dont_touch [$buffer getName]
 }
 
-# In shift tck drives the link_clk tree as well, so it gets as many buffers
-# at its mux and the two trees' registers stay as far apart as before.
-set link_net [[[$block findInst u_link_clock_mux.u_cell] findITerm X] getNet]
-for {set index 0} {$index < [llength $delay_buffers]} {incr index} {
-  set link_net [delay_clock_net $link_net link_clk_root_delay_$index]
-  set_dont_touch [[net_driver $link_net] getInst]
-}
-estimate_parasitics -placement
-
-# Each core's branch loads the nets of the others, so a second pass chooses
-# again with all of them in place.
-foreach inst [concat $cores $cores] {
+# Each core's branch loads the nets of the others, so the choice is made
+# again with all of them in place, and once more after another buffer at
+# the root where a core still comes more than 0.04 ns late.
+proc hang_core {inst target} {
+  set block [ord::get_db_block]
   set name [$inst getName]
   set clock_pin [$inst findITerm core_clk]
   set before [clock_arrival $name/core_clk slow]
-  lassign [best_core_branch $inst $core_target] best
+  lassign [best_core_branch $inst $target] best
   set pin_xy [pin_location $clock_pin]
   lassign [add_branch $block $::core_branch_master [string map {. _} $name]_clock[incr ::branch_serial] $best \
     [nearest_pin $best {*}$pin_xy] $pin_xy $::core_branch_spacing] buffers branch_net
@@ -116,10 +109,132 @@ foreach inst [concat $cores $cores] {
   remove_unloaded_buffer $::core_leaf($name)
   estimate_parasitics -placement
   set after [clock_arrival $name/core_clk slow]
+  set late [expr {$after - $target}]
   utl::info FLW 949 [format "%s clock from %s over %d buffers: pin %.3f ns before, %.3f ns now at slow, registers %+.3f ns from the top's mean" \
-    $name [$best getName] [llength $buffers] $before $after [expr {$after + $ldpc_core_register_latency - $register_mean}]]
+    $name [$best getName] [llength $buffers] $before $after $late]
+  return $late
 }
+
+foreach inst $cores {
+  hang_core $inst $core_target
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set late [lmap inst $cores {hang_core $inst $core_target}]
+  if {[tcl::mathfunc::max {*}$late] <= 0.03 || [llength $delay_buffers] >= 8} {
+    break
+  }
+  set root_net [delay_clock_net $root_net core_clk_root_delay_[llength $delay_buffers] u_core*_clock*]
+  lappend delay_buffers [[net_driver $root_net] getInst]
+  set_dont_touch [[lindex $delay_buffers end] getName]
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival core_clk slow]
+  set core_target [expr {$register_mean - $ldpc_core_register_latency}]
+}
+# A core that comes more than 0.06 ns early gets buffers before its pin,
+# since its registers would launch into the top's too soon for hold.
+foreach inst $cores {
+  set name [$inst getName]
+  for {set added 0} {$added < 3} {incr added} {
+    set late [expr {[clock_arrival $name/core_clk slow] + $ldpc_core_register_latency - $register_mean}]
+    if {$late >= -0.06} {
+      break
+    }
+    delay_clock_net [[$inst findITerm core_clk] getNet] [string map {. _} $name]_clock_pin_delay_$added
+    estimate_parasitics -placement
+  }
+  utl::info FLW 952 [format "%s registers %+.3f ns from the top's mean after %d buffers at its pin" $name \
+    [expr {[clock_arrival $name/core_clk slow] + $ldpc_core_register_latency - $register_mean}] $added]
+}
+
+# LINK_CLK TREE DELAY
+# In shift tck drives the link_clk tree as well, and its registers came
+# 0.08 to 0.12 ns ahead of core_clk's at fast, which padded the shift
+# capture paths between the trees (rd_data of the input FIFO above all).
+# Buffers at its mux bring its mean arrival up to core_clk's at slow.
+set link_net [[[$block findInst u_link_clock_mux.u_cell] findITerm X] getNet]
+set register_mean [mean_clock_arrival core_clk slow]
+set link_buffers 0
+while {[mean_clock_arrival link_clk slow] < $register_mean - 0.05 && $link_buffers < 10} {
+  set link_net [delay_clock_net $link_net link_clk_root_delay_$link_buffers]
+  set_dont_touch [[net_driver $link_net] getInst]
+  incr link_buffers
+  estimate_parasitics -placement
+}
+utl::info FLW 951 [format "link_clk tree delayed by %d buffers: mean arrival %.3f ns at slow, core_clk %.3f ns" \
+  $link_buffers [mean_clock_arrival link_clk slow] $register_mean]
+
 detailed_placement
+
+# WEST CAPTURE REGISTERS
+# The registers that capture the west stream came about 0.2 ns after the
+# link_clk mean, which the input budget counts from, and their inputs were
+# padded for hold in func. Each of their leaf buffers moves up the tree to
+# the net that brings them nearest 0.05 ns ahead of the mean at slow.
+proc link_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  if {[regexp {\(link_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  utl::error FLW 953 "No rising link_clk arrival at [get_full_name $pin]"
+}
+
+set capture_target [expr {[mean_clock_arrival link_clk slow] - 0.05}]
+set capture_leaves {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^in_(valid|last|data)} [$bterm getName]]} {
+    continue
+  }
+  set pending [list [$bterm getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net ne "NULL"} {
+          dict set capture_leaves [$clock_net getName] [$inst getName]/CLK
+        }
+      }
+    }
+  }
+}
+if {![dict size $capture_leaves]} {
+  utl::error FLW 955 "No register captures the west stream's input ports"
+}
+dict for {leaf_name sample} $capture_leaves {
+  set leaf_buffer [[net_driver [$block findNet $leaf_name]] getInst]
+  if {![string match sg13g2_buf* [[$leaf_buffer getMaster] getName]]} {
+    continue
+  }
+  set input [$leaf_buffer findITerm A]
+  set original [$input getNet]
+  set before [link_arrival [get_pins $sample]]
+  set best [list $original [expr {abs($before - $capture_target)}] $before]
+  foreach net [lrange [tree_ancestors $original] 1 end] {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [link_arrival [get_pins $sample]]
+    if {abs($arrival - $capture_target) < [lindex $best 1]} {
+      set best [list $net [expr {abs($arrival - $capture_target)}] $arrival]
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+  if {[lindex $best 0] ne $original} {
+    remove_unloaded_buffer $original
+  }
+  estimate_parasitics -placement
+  utl::info FLW 954 [format "Capture leaf %s from %s: %.3f ns before, %.3f ns now at slow, target %.3f ns" \
+    $leaf_name [[lindex $best 0] getName] $before [lindex $best 2] $capture_target]
+}
 
 # STAGING SRAM CLOCKS
 # Hold into the SRAMs' data inputs needs their clock pins ahead of the
@@ -199,12 +314,18 @@ if {![llength $candidates]} {
   utl::error FLW 941 "No tree net below [$::sram_clock_net getName] can feed the staging SRAM clock pins"
 }
 
-# A millimetre of wire is weighed like 0.4 ns of arrival.
+# A millimetre of wire is weighed like 0.4 ns of arrival. Nets over 400 um
+# away count only where no nearer one gives the lead, since an unbuffered
+# clock wire of a millimetre ran through the crowded band beside the SRAMs'
+# pins.
 proc best_candidate {candidates target} {
   set best ""
   foreach candidate $candidates {
     lassign $candidate net arrival distance
     set short [expr {$arrival <= $target ? $target - $arrival : 1000 + $arrival - $target}]
+    if {$distance > 400} {
+      set short [expr {$short + 100}]
+    }
     set score [expr {$short + 0.0004 * $distance}]
     if {$best eq "" || $score < [lindex $best 0]} {
       set best [list $score $net $arrival $distance]
@@ -244,9 +365,11 @@ utl::info FLW 944 [format "SRAM clock kept on %s, %.3f ns ahead" [[lindex $best 
 # RAW TCK BRANCH
 # In shift, the stream registers on the link_clk tree and the test pins'
 # registers on the raw tck branch (TAP, chain ends, lockup latches) are
-# judged in one port skew window of 1 ns. Delay cells at the root of the raw
-# branch hold it back until its mean arrival at slow is within 0.2 ns of the
-# link_clk registers' mean; the clock muxes keep the undelayed tck.
+# judged in one port skew window of 1 ns, and the raw branch launches into
+# core_clk registers (the BIST controller, the chains). Delay cells at the
+# root of the raw branch hold it back until its mean arrival at slow is
+# within 0.1 ns of the core_clk registers' mean, which the link_clk tree now
+# shares; the clock muxes keep the undelayed tck.
 source [file join [file dirname [info script]] clock_roots.tcl]
 
 proc slow_tck_arrival {pin} {
@@ -274,6 +397,7 @@ foreach inst [$block getInsts] {
 set mux_input [[$block findInst u_core_clock_mux.u_cell] findITerm A1]
 set root_net [$mux_input getNet]
 set link_mean [mean_clock_arrival link_clk slow]
+set core_mean [mean_clock_arrival core_clk slow]
 for {set delays 0} {$delays <= 16} {incr delays} {
   set arrivals {}
   foreach pin $raw_pins {
@@ -283,9 +407,9 @@ for {set delays 0} {$delays <= 16} {incr delays} {
     }
   }
   set raw_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  utl::info FLW 943 [format "Raw tck branch: %d delay cells, mean %.3f ns over %d registers and latches, link_clk registers %.3f ns at slow" \
-    $delays $raw_mean [llength $arrivals] $link_mean]
-  if {$raw_mean >= $link_mean - 0.2} {
+  utl::info FLW 943 [format "Raw tck branch: %d delay cells, mean %.3f ns over %d registers and latches, link_clk registers %.3f ns and core_clk %.3f ns at slow" \
+    $delays $raw_mean [llength $arrivals] $link_mean $core_mean]
+  if {$raw_mean >= $core_mean - 0.1} {
     break
   }
   set loads {}
