@@ -118,7 +118,7 @@ proc tree_ancestors {leaf_net} {
 
 # One buffer between a clock net and its loads, but for the instances that
 # match keep; returns the new net.
-proc delay_clock_net {net name {keep {}}} {
+proc delay_clock_net {net name {keep {}} {cell sg13g2_buf_8}} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![string match $keep [[$iterm getInst] getName]]} {
@@ -128,7 +128,7 @@ proc delay_clock_net {net name {keep {}}} {
   if {![llength $loads]} {
     utl::error FLW 936 "No load to delay on [$net getName]"
   }
-  insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name $name -net_name ${name}_net -load_pins $loads
+  insert_buffer -buffer_cell $cell -buffer_name $name -net_name ${name}_net -load_pins $loads
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match $name* [[$iterm getInst] getName]]} {

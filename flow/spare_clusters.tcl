@@ -278,6 +278,10 @@ set halo_y 0
 if {[info exists ::env(MACRO_PLACE_HALO)]} {
   lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 }
+if {![info exists ::spare_sram_clearance]} {
+  set ::spare_sram_clearance 0
+}
+set ::spare_sram_clearance [ord::microns_to_dbu $::spare_sram_clearance]
 set halo_x [ord::microns_to_dbu $halo_x]
 set halo_y [ord::microns_to_dbu $halo_y]
 foreach inst [$block getInsts] {
@@ -294,6 +298,10 @@ foreach inst [$block getInsts] {
     if {$halo ne "NULL"} {
       set grow_x [expr {max($grow_x, [$halo xMin], [$halo xMax])}]
       set grow_y [expr {max($grow_y, [$halo yMin], [$halo yMax])}]
+    }
+    if {[string match RM_* [[$inst getMaster] getName]]} {
+      set grow_x [expr {$grow_x + $::spare_sram_clearance}]
+      set grow_y [expr {$grow_y + $::spare_sram_clearance}]
     }
   }
   spare_block_area [expr {[$box xMin] - $grow_x}] [expr {[$box yMin] - $grow_y}] \

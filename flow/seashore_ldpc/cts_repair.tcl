@@ -118,7 +118,7 @@ proc hang_core {inst target} {
 foreach inst $cores {
   hang_core $inst $core_target
 }
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 2} {incr pass} {
   set late [lmap inst $cores {hang_core $inst $core_target}]
   if {[tcl::mathfunc::max {*}$late] <= 0.03 || [llength $delay_buffers] >= 8} {
     break
@@ -150,12 +150,18 @@ foreach inst $cores {
 # In shift tck drives the link_clk tree as well, and its registers came
 # 0.08 to 0.12 ns ahead of core_clk's at fast, which padded the shift
 # capture paths between the trees (rd_data of the input FIFO above all).
-# Buffers at its mux bring its mean arrival up to core_clk's at slow.
+# Delay cells at its mux, then buffers, bring its mean arrival up to
+# core_clk's at slow; the core_clk tree follows the cores' deeper trees.
 set link_net [[[$block findInst u_link_clock_mux.u_cell] findITerm X] getNet]
 set register_mean [mean_clock_arrival core_clk slow]
 set link_buffers 0
-while {[mean_clock_arrival link_clk slow] < $register_mean - 0.05 && $link_buffers < 10} {
-  set link_net [delay_clock_net $link_net link_clk_root_delay_$link_buffers]
+while {$link_buffers < 12} {
+  set gap [expr {$register_mean - [mean_clock_arrival link_clk slow]}]
+  if {$gap <= 0.05} {
+    break
+  }
+  set cell [expr {$gap > 0.45 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
+  set link_net [delay_clock_net $link_net link_clk_root_delay_$link_buffers {} $cell]
   set_dont_touch [[net_driver $link_net] getInst]
   incr link_buffers
   estimate_parasitics -placement
@@ -354,10 +360,14 @@ foreach attempt {1 2 3} {
   set lead [expr {$register_mean - $pin_arrival}]
   utl::info FLW 942 [format "SRAM clock on %s (driver at %.3f ns, %.0f um away): pins at %.3f ns, %.3f ns ahead of the registers' mean %.3f ns at slow" \
     [$net getName] $arrival $distance $pin_arrival $lead $register_mean]
-  if {![llength $best] || abs($lead - $sram_lead) < abs([lindex $best 1] - $sram_lead)} {
+  if {![llength $best] || ($lead >= $sram_lead && ([lindex $best 1] < $sram_lead || $lead < [lindex $best 1]))
+      || ($lead < $sram_lead && [lindex $best 1] < $sram_lead && $lead > [lindex $best 1])} {
     set best [list $net $lead]
   }
-  set target [expr {$target + $lead - $sram_lead}]
+  if {$lead >= $sram_lead} {
+    break
+  }
+  set target [expr {$target - ($sram_lead - $lead)}]
 }
 hang_srams [lindex $best 0]
 utl::info FLW 944 [format "SRAM clock kept on %s, %.3f ns ahead" [[lindex $best 0] getName] [lindex $best 1]]
@@ -367,9 +377,9 @@ utl::info FLW 944 [format "SRAM clock kept on %s, %.3f ns ahead" [[lindex $best 
 # registers on the raw tck branch (TAP, chain ends, lockup latches) are
 # judged in one port skew window of 1 ns, and the raw branch launches into
 # core_clk registers (the BIST controller, the chains). Delay cells at the
-# root of the raw branch hold it back until its mean arrival at slow is
-# within 0.1 ns of the core_clk registers' mean, which the link_clk tree now
-# shares; the clock muxes keep the undelayed tck.
+# root of the raw branch, and buffers for the last step, hold it back until
+# its mean arrival at slow is within 0.1 ns of the core_clk registers' mean,
+# which the link_clk tree now shares; the clock muxes keep the undelayed tck.
 source [file join [file dirname [info script]] clock_roots.tcl]
 
 proc slow_tck_arrival {pin} {
@@ -418,7 +428,8 @@ for {set delays 0} {$delays <= 16} {incr delays} {
       lappend loads $iterm
     }
   }
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name tck_delay -net_name tck_delayed \
+  set cell [expr {$core_mean - 0.1 - $raw_mean > 0.45 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
+  insert_buffer -buffer_cell $cell -buffer_name tck_delay -net_name tck_delayed \
     -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
   set root_net [[lindex $loads 0] getNet]
   foreach iterm [$root_net getITerms] {

@@ -23,6 +23,9 @@ set spare_cover rows
 # cover, and a cluster moved 15 um on both axes off its grid point stays within
 # the 185 um reach.
 set spare_grid_pitch 280.0
+# The staging SRAMs' pins face crowded wiring: a cluster beside them pushed
+# global route over its tracks there.
+set ::spare_sram_clearance 60.0
 source [file join [file dirname [info script]] .. spare_clusters.tcl]
 
 # SCAN STITCH
