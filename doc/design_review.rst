@@ -731,3 +731,119 @@ come" had not been made when this table was written.
        patched model's tests and the offset case-set check.
      - .ci/run on a clean clone with an empty HOME: 8 steps passed in
        1,530 s while a whole sign-off ran beside it.
+
+Release 1.5
+-----------
+
+The plan of release 1.5 (doc/plan.rst, Release 1.5) was reviewed as it was
+drawn up, which gave R15-1 to R15-5. Once the first measurements and trials
+were in, it had one review by a reviewer who had no part in it and had only
+the requirements and the plan, which gave R15-6 to R15-13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15-1
+     - An extra bench counts for coverage and mutants but not at a release,
+       so in a release run no 1.5 netlist is simulated with 0x44 at 0, 2 or
+       3, and the mutant bar rests on the locked bench alone.
+     - serious
+     - The offset run stays an extra bench, and make signoff also runs it
+       on each level's final netlist as an own check (own-offset-run).
+     - own-offset-run in the clean run; seen to fail on 1.3's netlist and
+       on a missing netlist.
+   * - R15-2
+     - The hold targets could be met by giving margin away (a lower
+       sign-off bar, a repair margin near 0.07 ns), a count rewards delay
+       cells, the shift hops between trees were no class, and slack read on
+       the padded layout cannot show what each class needs.
+     - serious
+     - Sign-off hold at least +0.10 ns everywhere, the routed repair's
+       0.1 ns margin and its reserve kept, the target in count and area,
+       and classes by slack with the padding bypassed.
+     - hold-15-1; the whole runs at both levels.
+   * - R15-3
+     - Spare cells serve no function of the RTL: a spare NOR2 with tied
+       inputs drives a constant that no pin reads.
+     - serious
+     - The plan says why the block carries them; every size figure reports
+       them apart from the function's cells.
+     - The spare check (own-spares) and the size rows of the README.
+   * - R15-4
+     - Spare flops off every chain break full scan at the first metal ECO
+       that uses one.
+     - serious
+     - Spare flops are stitched into the chain beside them, D tied low and
+       reset inactive; chains stay under 3,500.
+     - The spare check's chain membership and the scan shift check through
+       every chain.
+   * - R15-5
+     - The utilization room is about 800 um2, not 16,000 um2, and area
+       recovery would cost setup.
+     - serious
+     - Synthesize and floorplan the 1.4 RTL first and record the figure.
+     - 52.41% at the floorplan, 3,010 um2 under the bound; no recovery.
+   * - R15-6
+     - The top's register delay sits after the clock mux, so in shift it
+       delays the core_clk tree against the link_clk tree and the raw tck
+       branch, which were already ahead; the shift padding between trees
+       grows by 0.15 to 0.17 ns at fast.
+     - serious
+     - The link_clk tree is delayed at its mux until its mean arrival meets
+       core_clk's, and the raw tck branch is aligned to core_clk's mean.
+     - The top's layout (FLW-0951 and FLW-0943 in its clock log) and the
+       padding classes of its final layout.
+   * - R15-7
+     - The top's classes that the plan left alone already spend 79% of its
+       count target and 87% of its area target.
+     - serious
+     - A top trial before the plan is final; the west capture registers and
+       the shift trees get fixes of their own.
+     - The top's trials and final layout, padding by class.
+   * - R15-8
+     - A grid point inside a macro halo gets no cluster, and cells beside
+       it can lie 250 um from every other cluster.
+     - serious
+     - The spare check measures the farthest logic cell on the final
+       layout and fails above 200 um.
+     - own-spares on the 1.5 core: 184.3 um at most.
+   * - R15-9
+     - Nothing held the core's register spread to 0.110 ns.
+     - serious
+     - The tree builder's skew bound goes from 0.25 to 0.08 ns (sign-off
+       read 0.150 ns at 0.25), and sign-off's clock skew figure is
+       compared with 0.110 ns in the run record.
+     - The core's whole run.
+   * - R15-10
+     - The classes' slack rests on the placement estimate, and the core
+       trial was not shown routed.
+     - serious
+     - The trial was routed and its routed repair counted; the figures of
+       record are counted on the final layouts.
+     - The core's trial and final layout (padding counted by instance).
+   * - R15-11
+     - Spare flops clocked from core_clk land in the top's link_clk chain.
+     - serious
+     - None needed: chain 1 takes the core_clk flops that chain 0 cannot
+       hold behind a lockup latch, so the spares sit in its core_clk part,
+       apart from the link_clk flops.
+     - The crossings check and the scan shift check through every chain.
+   * - R15-12
+     - The SRAM lead floors are not shown to be reached, and the script's
+       choice where no net reaches them is not said.
+     - minor
+     - The plan says that the nearest net is taken where none reaches the
+       floor, and the run records give each SRAM's lead.
+     - The core's clock log (FLW-0932).
+   * - R15-13
+     - Several figures used 1.3's netlist (chain length, spare share) or
+       were slightly misstated.
+     - minor
+     - Figures taken again on the 1.5 netlist.
+     - The spare and floorplan checks.

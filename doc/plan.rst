@@ -478,6 +478,28 @@ candidate), and the frozen RTL stays as it is.
      - 14
      - none
 
+Release 1.5 makes 1.4's patch the source (section Release 1.5): rtl/ is
+1.4's patched copy, proved equal to it at both levels, and both levels are
+synthesized with the released scripts and laid out afresh in the 1.1
+outlines. The reason is the respin base that a late metal-only fix needs:
+the function in the source, spare cells and the hold padding recovered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - synthesized cells
+     - starting utilization
+   * - ldpc_core
+     - 1,725.44 x 1,950.48 um, fixed
+     - 28,752 (1.3: 27,337)
+     - 52.41% (623,326 um2 of cells), at most 52.5%
+   * - seashore_ldpc
+     - 4,415.20 x 4,405.42 um, as 1.1
+     - 14,015 (1.3: 14,010)
+     - the band's 80-row floor holds
+
 Release 1.2
 -----------
 
@@ -1430,6 +1452,290 @@ around the lanes' candidate cells), a second leaf buffer or a register of
 the offset in each lane's own clock leaf, and last a resynthesis of only the
 lanes' candidate cones for delay. A miss after three such attempts stands in
 signoff/pending with its best figure, and 1.3 stays the signed-off release.
+
+Release 1.5
+-----------
+
+Release 1.5 is the respin base of the block: the function of 1.4, the same
+period, outlines and locked limits, laid out afresh from the RTL with the
+1.4 patch made source, with spare cells for metal-only ECOs and with the
+hold padding recovered at its causes. 1.4 reached its function by an ECO on
+1.3's routed layouts, so its function lived in patches, its new leaf buffers
+raised the core's tree skew from 0.110 to 0.173 ns, and neither level had a
+spare cell for the next late fix. Each level also carried about 2,300 hold
+padding cells, 7% of the block's placed cells.
+
+Source
+~~~~~~
+
+rtl/ is 1.4's patched RTL, and the model, the unit benches, the offset run
+(tb/offset_tb.sv) and its case sets are in the tree. The eco/ patches and
+the ECO stage leave the head; 1.4 stays buildable from 5c3b3d9 and 1.3 from
+bc4b523. ``make rtl-proof-core`` and ``make rtl-proof-top`` prove rtl/ equal
+to 1.4's patched copy, which make takes from 5c3b3d9 and patches, and
+``make rtl-proof-test`` sees each proof fail on a wrong copy. Sign-off's own
+equivalence then ties the 1.5 netlists to rtl/.
+
+The locked testbench judges 1.5 unchanged, at the reset offset. The offset
+run is an extra bench of both configurations, where it counts for coverage
+and mutants but not at a release, so make signoff also runs it on each
+level's final netlist as an own check (R15-1).
+
+Utilization
+~~~~~~~~~~~
+
+The core keeps the 1.1 die, since the locked 3,367,000 um2 leaves no room to
+grow. Its core area is 3,286,822 um2, so 52.5% allows 626,336 um2 of cells
+beside the SRAMs' 1,099,246 um2. We synthesized the 1.4 RTL with the
+released script (28,752 cells, as the patched synthesis of 1.4) and
+floorplanned it in the 1.1 die: it reads **52.41%** (623,326 um2 of cells,
+every flop counted as a scan flop), 3,010 um2 under the bound, where we had
+expected about 52.48% (R15-5). No area recovery is needed, so synthesis is
+unchanged. Spare cells and hold padding come after the start and are not in
+the figure.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are the one kind of cell in the block that serves no function of
+the RTL. The layout places them for the metal-only ECO that a late fix
+needs, so that such a fix changes only the metal and via masks. They are
+reported apart from the function's cells in every size figure, so that
+they are never read as logic added to reach a size (R15-3).
+
+The mix follows the 1.4 ECO, whose cones added, in the core, 429 a22oi_1,
+393 inv_1, 359 o21ai_1, 232 nand2_1, 166 buf_1 and 162 nor2_1 among 2,357
+cells, and at the top 159 inv_1, 154 buf_1, 99 buf_2, 73 a22oi_1, 65
+nand2_1 and 64 nor2_1 among 924. A cluster holds two each of inv_1,
+nand2_1, nor2_1, a22oi_1 and o21ai_1, one each of a21oi_1, xnor2_1, mux2_1
+and buf_4 (14 gates), two scan flops with reset (sdfrbpq_1) and six tie
+cells, in three abutting rows of 27.36 x 11.34 um.
+
+- flow/spare_clusters.tcl makes the clusters after global placement, on a
+  triangular grid of 280 um pitch, each moved to the least crowded legal
+  spot within 15 um of its grid point and never over a macro, its halo or a
+  blockage. The grid points lie within 162 um of every point they cover, and
+  the clusters within 185 um.
+- Every gate input is tied through the cluster's tie cells, every output is
+  open, and gates, tie cells and tie nets are dont_touch. All cluster cells
+  are FIXED.
+- The two flops are not dont_touch, since that stops the tree builder. Each
+  has D tied low, reset tied inactive, scan enable on the chains' enable,
+  and its clock on the ungated core_clk net nearest the cluster, so that the
+  tree is balanced with them. The scan stitch then puts them into the chain
+  beside them (R15-4). A metal ECO that uses one reconnects D, Q and reset;
+  a spare MUX2 lets it hold its value where it stands in for a gated
+  register.
+- The core's clusters cover its placed cells: 30 clusters, 420 gates,
+  1.46% of its 28,752 synthesized cells, the farthest logic cell 184 um
+  from a cluster.
+  The top's logic lies spread thin over its band, the output column and
+  the west input logic, and repair buffers stand in the output column, so
+  its clusters cover every row: 58 clusters, 812 gates, 5.8% of its 14,015
+  synthesized cells. The 200 um reach, not the count, sets the number; the
+  count only has a floor of 1%.
+- Each core chain grows by 30 flops to 3,320. At the top the spare flops
+  join the core_clk flops; those that chain 0 cannot hold finish chain 1
+  behind its lockup latch, apart from its link_clk flops. Every chain stays
+  under 3,500.
+- scripts/check_spares.py (``make own-spares``) reports the spares by type
+  and level, their tie-offs, their placement and chains and the farthest
+  logic cell from a cluster, and fails on a missing tie, a connected output,
+  a cluster that is not FIXED, a cell out of reach or too few gates. Its test
+  cases show each of those failing.
+
+Hold padding
+~~~~~~~~~~~~
+
+hold-15-1 classified every padding cell of the 1.4 layouts (cells named
+``hold<N>``, counted by instance in the final layout) by the endpoint that it
+serves, and timed each class with its padding bypassed. Slack is the worst
+over func, shift and bist at slow and fast, on the placement estimate less
+its offset to the routed repair's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, class
+     - cells
+     - um2
+     - slack bypassed
+     - bound by
+     - cause, fix
+   * - core, scan hops between gated branches
+     - 1,417
+     - 10,284
+     - +0.074 ns
+     - fast
+     - chains stitched before the tree: 68% of hops cross leaves; chains
+       ordered by leaf after the tree
+   * - core, SRAM A_BIST_DIN and A_BM
+     - 615
+     - 5,689
+     - -0.061 ns
+     - fast, slow
+     - leads short of the padding-free lead (u_post_hi 0.82 ns, u_ctrl
+       0.68 ns at slow); leads as floors, faster branches, registers later
+   * - core, SRAM A_DIN, A_ADDR, A_BIST_ADDR
+     - 135
+     - 989
+     - +0.054 ns
+     - fast
+     - as above
+   * - core, ports and others
+     - 111
+     - 814
+     - +0.029 ns
+     - fast
+     - the routed repair's reserve; unchanged
+   * - top, scan hops
+     - 1,087
+     - 9,678
+     - -0.093 ns
+     - fast
+     - as in the core
+   * - top, D within one tree
+     - 378
+     - 3,405
+     - -0.014 ns
+     - fast
+     - the routed repair's reserve (237 of them meet 0.1 ns bypassed);
+       unchanged
+   * - top, staging SRAM inputs
+     - 316
+     - 3,219
+     - +0.017 ns
+     - fast
+     - lead 0.67 ns at slow; lead 0.95 ns
+   * - top, D between trees, output ports, in shift
+     - 434
+     - 5,161
+     - -0.160 ns
+     - fast, shift
+     - the link_clk tree and raw tck branch 0.08 to 0.12 ns ahead of core_clk
+       in shift; unchanged in 1.5
+   * - top, input ports and others
+     - 95
+     - 1,453
+     - -0.143 ns
+     - fast, func
+     - west capture registers clocked 0.2 ns late; unchanged in 1.5
+
+Most of the routed repair's cells (1,322 of 1,534 in the core, 918 of 1,118
+at the top) serve endpoints that meet 0.1 ns with all padding bypassed: the
+repair keeps a reserve. We keep its 0.1 ns margin and its reserve, since
+sign-off reads 5 to 18 ps below the flow's extraction and the target is
++0.10 ns at sign-off (R15-2); a leaner repair would be a change of its own.
+The fixes act at the causes instead:
+
+- Scan order by leaf (flow/scan_order.tcl). After the tree, every run of
+  direct flop-to-flop hops is put in order again between its two fixed ends,
+  leaf by leaf, groups in the order of their mean place in the old run, and
+  only within one clock root. Ports, partition pins and lockup latches keep
+  their neighbours. In the core's trial the hops across leaves fell from
+  4,401 to 1,081 of 6,546.
+- SRAM leads as floors. Each SRAM's branch leaves the tree at the latest net
+  that still gives at least its lead (core: 1.0 ns for the 512x32, 1.1 ns
+  for the 1024x64 and 2048x64; top: 0.95 ns for the staging 512x32), where
+  1.3 took the net nearest the lead from either side. The leads cover the
+  fast corner, where the lead is 0.45 to 0.51 of the slow one. Branches use
+  buf_16 every 800 um.
+- Tree depth. With the tree builder's skew bound at 0.08 ns (next
+  section) the core's registers sit 1.93 ns after the clock port at slow,
+  0.33 ns later than at 0.25 ns, and a branch from the port gives every SRAM
+  its floor. A first trial at the 0.25 ns bound held the registers back by
+  three buffers at the port instead; the deeper tree makes them needless.
+  Where no net reaches an SRAM's floor, its branch leaves at the net that
+  comes nearest.
+- At the top, the staging SRAMs join a tree net within 400 um where one
+  gives the lead, since an unbuffered clock wire of a millimetre ran
+  through the crowded band beside their pins. The raw tck branch is held
+  back to within 0.1 ns of the core_clk registers' mean, and the link_clk
+  tree at its mux until its mean meets core_clk's, so that in shift, where
+  tck drives all three, the hops between them need no padding (R15-6). The
+  registers that capture the west stream, 0.2 ns after the link_clk mean
+  in 1.4, have their leaf buffers moved up the tree to about 0.05 ns ahead
+  of it.
+
+Targets: padding in each level's final layout at most half of 1.4's in count
+and in area (core 1,139 cells and 8,887 um2, top 1,155 and 11,457 um2, by
+the LEF's cell areas); sign-off hold at least +0.10 ns at fast and slow in
+every mode at each level and flat, on 0.1.4 and 0.1.3; setup at least
++0.3 ns at slow at each level and flat.
+
+In the core's trials on the 1.4 netlist without spares, these fixes left 558
+padding cells of 4,086 um2 (24% and 23% of 1.4's). With the spares, the
+first 1.5 core kept 1,015 cells and 7,782 um2, most of them on scan hops
+between gated leaves that the routed repair pads up to its reserve. Within
+a window of twelve neighbouring leaves the chain now takes the latest leaf
+first, so that most hops between leaves launch on a later clock than they
+capture on.
+
+Clock
+~~~~~
+
+- Core: register arrival spread no wider than 1.3's (0.110 ns, sign-off's
+  clock skew figure). At the tree builder's bound of 0.25 ns the first 1.5
+  core read 0.150 ns, since the builder spends skew on timing up to its
+  bound; the bound is 0.08 ns (R15-9).
+- Core to top: each core's mean register arrival within 0.05 ns of the
+  top's at slow (1.4: 0.023 to 0.161 ns after). The tree builder counts a
+  core's clock pin with the view's clock tree paths, which lie between the
+  core's SRAMs and its registers. The core's views now also give the
+  registers' mean latency at slow (ldpc_core_clock.tcl, taken on the
+  placement estimate, which came within 30 ps of sign-off where the flow's
+  parasitics gave 0.2 ns less), and the top gives each core's clock pin a
+  branch of its own (buf_16 every 800 um) from the tree net that brings the
+  core's registers nearest the top's mean. The choice is made again with
+  every branch in place. Where no net is early enough for a core, buffers
+  between the clock mux and the top's register tree hold the top's
+  registers back; a core more than 0.06 ns early gets a buffer before its
+  pin.
+
+Route
+~~~~~
+
+No overflow at global route at either level before detailed routing, read
+from global route's final congestion report, with the spare clusters placed
+off the densest spots and the padding cut. The 1.4 figures of 3 and 8 tracks
+were the last progress lines of global route's iterations; its final
+reports read 0 in the core and 5 at the top.
+
+Sign-off and build
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - layout
+     - runs
+   * - signoff/ldpc_core.toml
+     - build/ldpc_core, on the kit's 0.1.4
+     - whole, of record
+   * - signoff/ldpc_core_013.toml
+     - the same, on 0.1.3
+     - timing
+   * - signoff/seashore_ldpc.toml
+     - build/seashore_ldpc, with the core's views
+     - whole, of record
+   * - signoff/seashore_ldpc_013.toml
+     - the same, on 0.1.3
+     - timing
+
+The configurations of record keep the locked limits and the goals of 1.3
+and 1.4 (core_clk at most 10.0 ns, the die, throughput at least 111.7 Mb/s)
+and name the offset run as an extra bench. A whole run with ``--record`` at
+each level includes the kit's extra DRC rules, the top's alone on the
+machine. The own checks are those of 1.4 with the offset run on both final
+netlists and the spare check: flat timing on both revisions in func, shift
+and bist at slow and fast, clock slew, scan shift through every chain, reset
+outputs, the offset run, drop and current density at 1.25 times the peak
+power, TM2.bR, floorplan and scan targets, spares. make signoff builds both
+levels from rtl/ and runs them all; CI goes back to the plain configurations.
+
+For the chip, outline, pins, pin order, taps and register map are 1.4's; the
+GDS, the netlists (with spares), the timing views and the power change.
 
 Budgets
 -------
