@@ -25,6 +25,7 @@ ci: ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top
 ci-tests:
 	python3 scripts/core_clk_period.py --check
 	python3 -m pytest -q tests/test_check_floorplan.py tests/test_check_flow.py tests/test_own_checks.py tests/test_core_clk_period.py \
+	  tests/test_check_spares.py \
 	  model
 	$(MAKE) --no-print-directory offset-cases-check
 
