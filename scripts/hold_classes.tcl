@@ -598,8 +598,35 @@ set before [llength [$block getInsts]]
 remove_buffers {*}$names
 set removed [expr {$before - [llength [$block getInsts]]}]
 set left [lsearch -all -inline -not [lmap name $names {expr {[$block findInst $name] ne "NULL" ? $name : ""}}] {}]
-if {$removed != [llength $padding] || [llength $left]} {
-  fail "remove_buffers took out $removed cells and left [llength $left] of the [llength $padding] padding cells"
+
+# A cell that remove_buffers refuses (RSZ-0097) is bypassed here: its loads
+# move to its input net. One whose output reaches a port stops the run.
+foreach name $left {
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]]} {
+    fail "padding cell $name cannot be bypassed"
+  }
+  foreach iterm [$output_net getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input_net
+      $load setDoNotTouch $held
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr removed
+}
+if {[llength $left]} {
+  puts "hold classes $level: [llength $left] padding cells that remove_buffers refused bypassed by hand"
+}
+if {$removed != [llength $padding]} {
+  fail "[llength $padding] padding cells, but $removed taken out"
 }
 puts "hold classes $level: [llength $padding] padding cells bypassed"
 estimate_parasitics -placement

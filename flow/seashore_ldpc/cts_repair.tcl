@@ -146,29 +146,6 @@ foreach inst $cores {
     [expr {[clock_arrival $name/core_clk slow] + $ldpc_core_register_latency - $register_mean}] $added]
 }
 
-# LINK_CLK TREE DELAY
-# In shift tck drives the link_clk tree as well, and its registers came
-# 0.08 to 0.12 ns ahead of core_clk's at fast, which padded the shift
-# capture paths between the trees (rd_data of the input FIFO above all).
-# Delay cells at its mux, then buffers, bring its mean arrival up to
-# core_clk's at slow; the core_clk tree follows the cores' deeper trees.
-set link_net [[[$block findInst u_link_clock_mux.u_cell] findITerm X] getNet]
-set register_mean [mean_clock_arrival core_clk slow]
-set link_buffers 0
-while {$link_buffers < 12} {
-  set gap [expr {$register_mean - [mean_clock_arrival link_clk slow]}]
-  if {$gap <= 0.05} {
-    break
-  }
-  set cell [expr {$gap > 0.45 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
-  set link_net [delay_clock_net $link_net link_clk_root_delay_$link_buffers {} $cell]
-  set_dont_touch [[net_driver $link_net] getInst]
-  incr link_buffers
-  estimate_parasitics -placement
-}
-utl::info FLW 951 [format "link_clk tree delayed by %d buffers: mean arrival %.3f ns at slow, core_clk %.3f ns" \
-  $link_buffers [mean_clock_arrival link_clk slow] $register_mean]
-
 detailed_placement
 
 # WEST CAPTURE REGISTERS
@@ -375,11 +352,10 @@ utl::info FLW 944 [format "SRAM clock kept on %s, %.3f ns ahead" [[lindex $best 
 # RAW TCK BRANCH
 # In shift, the stream registers on the link_clk tree and the test pins'
 # registers on the raw tck branch (TAP, chain ends, lockup latches) are
-# judged in one port skew window of 1 ns, and the raw branch launches into
-# core_clk registers (the BIST controller, the chains). Delay cells at the
-# root of the raw branch, and buffers for the last step, hold it back until
-# its mean arrival at slow is within 0.1 ns of the core_clk registers' mean,
-# which the link_clk tree now shares; the clock muxes keep the undelayed tck.
+# judged in one port skew window of 1 ns. Delay cells at the root of the raw
+# branch, and buffers for the last step, hold it back until its mean arrival
+# at slow is within 0.2 ns of the link_clk registers' mean; the clock muxes
+# keep the undelayed tck.
 source [file join [file dirname [info script]] clock_roots.tcl]
 
 proc slow_tck_arrival {pin} {
@@ -419,7 +395,7 @@ for {set delays 0} {$delays <= 16} {incr delays} {
   set raw_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   utl::info FLW 943 [format "Raw tck branch: %d delay cells, mean %.3f ns over %d registers and latches, link_clk registers %.3f ns and core_clk %.3f ns at slow" \
     $delays $raw_mean [llength $arrivals] $link_mean $core_mean]
-  if {$raw_mean >= $core_mean - 0.1} {
+  if {$raw_mean >= $link_mean - 0.2} {
     break
   }
   set loads {}
@@ -428,7 +404,7 @@ for {set delays 0} {$delays <= 16} {incr delays} {
       lappend loads $iterm
     }
   }
-  set cell [expr {$core_mean - 0.1 - $raw_mean > 0.45 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
+  set cell [expr {$link_mean - 0.2 - $raw_mean > 0.45 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
   insert_buffer -buffer_cell $cell -buffer_name tck_delay -net_name tck_delayed \
     -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
   set root_net [[lindex $loads 0] getNet]
