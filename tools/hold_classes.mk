@@ -1,14 +1,14 @@
 # HOLD PADDING CLASSES
 # scripts/hold_classes.tcl runs in laypnr through the flow's "run" target on
 # each level's final database, with the kit's Liberty 0.1.4 and, at the top,
-# the core's 0.1.4 views. The padding names of the earlier stage databases
+# the core's views as the top's flow reads them. The padding names of the earlier stage databases
 # (scripts/padding_names.tcl) tell which repair put each cell in. The core
 # runs first, because the top reads the core's mean register arrival from
 # its report.
 HOLD_THREADS ?= 4
 HOLD_DIR ?= build/hold_classes
-HOLD_CORE_ODB ?= $(ECO_CORE_RESULTS)/6_final.odb
-HOLD_TOP_ODB ?= $(ECO_TOP_RESULTS)/6_final.odb
+HOLD_CORE_ODB ?= $(CORE_RESULTS)/6_final.odb
+HOLD_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 HOLD_CORE_STAGES ?= $(addprefix $(CORE_RESULTS)/,4_cts.odb 5_1_grt.odb 5_route.odb)
 HOLD_TOP_STAGES ?= $(addprefix $(TOP_RESULTS)/,4_cts.odb 5_1_grt.odb 5_route.odb)
 HOLD_CORE_REPORT := $(HOLD_DIR)/ldpc_core/hold_classes.rpt
@@ -30,7 +30,7 @@ hold_orfs = env SDC_TEST_PINS=held $(MAKE) --no-print-directory -C $(HOLD_DIR)/$
   DESIGN_CONFIG=$(abspath $(2)/config.mk) WORK_HOME=$(abspath $(HOLD_DIR)/$(1)) \
   RESULTS_DIR=$(abspath $(HOLD_DIR)/$(1)/results) LOG_DIR=$(abspath $(HOLD_DIR)/$(1)/logs) \
   REPORTS_DIR=$(abspath $(HOLD_DIR)/$(1)/reports) OBJECTS_DIR=$(abspath $(HOLD_DIR)/$(1)/objects) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(HOLD_THREADS) $(call eco_libs,0.1.4) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(HOLD_THREADS) $(call revision_libs,0.1.4) \
   RUN_SCRIPT=$(abspath scripts/hold_classes.tcl) RUN_LOG_NAME_STEM=hold_classes \
   HOLD_MODES_TCL=$(abspath $(2)/modes.tcl) HOLD_BIST_SDC=$(abspath constraints/$(1)_bist.sdc) \
   HOLD_REPORT=$(abspath $(HOLD_DIR)/$(1)/hold_classes.rpt) \
@@ -51,7 +51,7 @@ hold-classes-core:
 hold-classes-top:
 	test -s $(HOLD_CORE_REPORT) || { echo "no core report $(HOLD_CORE_REPORT): run hold-classes-core first"; exit 1; }
 	$(call hold_names,seashore_ldpc,$(HOLD_TOP_STAGES))
-	$(call hold_orfs,seashore_ldpc,$(TOP_FLOW),$(HOLD_TOP_STAGES)) $(call eco_top_views,0.1.4) \
+	$(call hold_orfs,seashore_ldpc,$(TOP_FLOW),$(HOLD_TOP_STAGES)) \
 	  HOLD_ODB=$(abspath $(HOLD_TOP_ODB)) TOP_FUNC_SDC=$(abspath $(TOP_SDC)) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
 	  HOLD_CORE_REPORT=$(abspath $(HOLD_CORE_REPORT)) run \
 	  > $(HOLD_DIR)/seashore_ldpc/run.log 2>&1 || { tail -20 $(HOLD_DIR)/seashore_ldpc/run.log; exit 1; }
