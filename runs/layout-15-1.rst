@@ -108,24 +108,36 @@ Top
      - link_clk and raw tck aligned with delay cells and buffers
      - 1,163 / 16,132
      - 68
+   * - M4
+     - link_clk and raw tck as in 1.4; the layout of record
+     - 1,079 / 11,672
+     - 50
 
 The core pin branches and register delay raised the top's overflow from
 about 10 to 60 tracks in T1 against T2, in the band west of the staging
 SRAMs, where the staging SRAMs' data nets and the cores' load channels
-cross. With the 1.5 core (latency 1.93 ns) the tree builder itself delays
+cross. With the 1.5 core (latency 1.92 ns) the tree builder itself delays
 the top's registers to 3.18 ns (2.54 ns in 1.4), since it balances them
 with the cores' registers through the views, and the cores come within
 -0.06 to +0.11 ns of the top's mean before any branch. The link_clk tree
 and raw tck branch then sit 0.4 to 1.2 ns ahead of core_clk in shift,
-which M3 aligns at slow. The padding that stays at the top is on register
-inputs (856 cells in M3): the west capture registers from the input ports,
-the output FIFO's read register and the TAP's status synchronizers, at the
-fast corner.
+which M3 aligns at slow. That was wrong for shift: the classification of
+M3's final layout (make hold-classes) put 435 cells on paths from the west
+ports into the capture registers, which the link_clk delay had moved 1.8 ns
+later in shift at slow, and 302 on paths from core_clk into link_clk
+registers. M4 leaves the link_clk tree and raw tck branch as 1.4 had them
+and keeps the rest: 1,079 padding cells and 11,672 um2, 47% of 1.4's count
+and 51% of its area, 215 um2 over the area target. Its largest classes are
+ports into registers (212 cells, func and shift at fast), link_clk into
+core_clk registers in shift (158) and the staging SRAMs' BIST data (122).
+Global route ends with 50 tracks of overflow in M4's final report, where
+1.4's read 5.
 
 What was not run
 ----------------
 
-The top trials were not timed by sign-off but for M3 (top15_quick); no
-trial was run on 0.1.3; the padding by class of 1.5's final layouts is
-counted by the netlist trace above, not by the classification script of
-hold-15-1.
+The top trials were not timed by sign-off but for M3 (``signoff run
+--only slack,electrical,clocks``, all passing); no trial was run on 0.1.3.
+The counts of the trials come from a netlist trace of the final netlists;
+M3, M4 and C4 were also classified with ``make hold-classes`` (hold-15-2),
+whose counts agree.

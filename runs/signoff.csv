@@ -13,18 +13,18 @@ ldpc_core,bench_peak_from_ns,40255.2
 ldpc_core,bench_peak_to_ns,1.09698e+06
 ldpc_core,bench_throughput_mbps,116
 ldpc_core,bench_unload_port_cycles,595.2
-ldpc_core,cell_area_um2,681897
+ldpc_core,cell_area_um2,689222
 ldpc_core,core_area_um2,3.28682e+06
 ldpc_core,die_area_um2,3.36544e+06
 ldpc_core,excepted_endpoints,0
 ldpc_core,exceptions,4
-ldpc_core,hold_slack_ns,0.100886
+ldpc_core,hold_slack_ns,0.145772
 ldpc_core,period_ns,10
-ldpc_core,power_mw,54.447
-ldpc_core,setup_slack_ns,0.469124
-ldpc_core,synth_cells,27333
-ldpc_core,timed_endpoints,48985
-ldpc_core,wire_length_um,2.13575e+06
+ldpc_core,power_mw,55.0068
+ldpc_core,setup_slack_ns,0.865477
+ldpc_core,synth_cells,28748
+ldpc_core,timed_endpoints,49467
+ldpc_core,wire_length_um,2.36397e+06
 ldpc_core_eco,bench_adversarial_first_iteration_cycles,3210
 ldpc_core_eco,bench_adversarial_first_iteration_cycles_port,3210
 ldpc_core_eco,bench_adversarial_iteration_cycles,3236
