@@ -795,17 +795,21 @@ the requirements and the plan, which gave R15-6 to R15-13.
        branch, which were already ahead; the shift padding between trees
        grows by 0.15 to 0.17 ns at fast.
      - serious
-     - The link_clk tree is delayed at its mux until its mean arrival meets
-       core_clk's, and the raw tck branch is aligned to core_clk's mean.
-     - The top's layout (FLW-0951 and FLW-0943 in its clock log) and the
-       padding classes of its final layout.
+     - The register delay goes where the cores' own latency lets the tree
+       reach them. Holding the link_clk tree and the raw tck branch back to
+       core_clk was tried (M3) and made the shift paths from the west ports
+       worse by 1.8 ns, so both stay as in 1.4.
+     - layout-15-1 (M3 against M4), hold-15-2.
    * - R15-7
      - The top's classes that the plan left alone already spend 79% of its
        count target and 87% of its area target.
      - serious
-     - A top trial before the plan is final; the west capture registers and
-       the shift trees get fixes of their own.
-     - The top's trials and final layout, padding by class.
+     - Top trials before the layout of record; the west capture leaves
+       move up the tree. Holding the link_clk tree back to the deeper
+       core_clk tree made the shift paths from the west ports worse and was
+       dropped. The top keeps 1,079 cells and 11,672 um2, 215 um2 over its
+       area target, which stands in signoff/pending (hold-padding-top).
+     - layout-15-1, hold-15-2.
    * - R15-8
      - A grid point inside a macro halo gets no cluster, and cells beside
        it can lie 250 um from every other cluster.
@@ -818,8 +822,9 @@ the requirements and the plan, which gave R15-6 to R15-13.
      - serious
      - The tree builder's skew bound goes from 0.25 to 0.08 ns (sign-off
        read 0.150 ns at 0.25), and sign-off's clock skew figure is
-       compared with 0.110 ns in the run record.
-     - The core's whole run.
+       compared with 0.110 ns in the run record. It reads 0.159 ns, and the
+       miss stands in signoff/pending (core-clock-skew).
+     - core-signoff-15-1.
    * - R15-10
      - The classes' slack rests on the placement estimate, and the core
        trial was not shown routed.
