@@ -795,10 +795,12 @@ the requirements and the plan, which gave R15-6 to R15-13.
        branch, which were already ahead; the shift padding between trees
        grows by 0.15 to 0.17 ns at fast.
      - serious
-     - The register delay goes where the cores' own latency lets the tree
-       reach them. Holding the link_clk tree and the raw tck branch back to
-       core_clk was tried (M3) and made the shift paths from the west ports
-       worse by 1.8 ns, so both stay as in 1.4.
+     - No register delay stands in the layout of record: the tree builder
+       already delays the top's registers with the cores' latency, and the
+       clock script takes back a buffer that brings no core nearer. Holding
+       the link_clk tree and the raw tck branch back to core_clk was tried
+       (M3) and made the shift paths from the west ports worse by 1.8 ns,
+       so both stay as in 1.4.
      - layout-15-1 (M3 against M4), hold-15-2.
    * - R15-7
      - The top's classes that the plan left alone already spend 79% of its
