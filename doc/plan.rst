@@ -1649,13 +1649,13 @@ The fixes act at the causes instead:
   comes nearest.
 - At the top, the staging SRAMs join a tree net within 400 um where one
   gives the lead, since an unbuffered clock wire of a millimetre ran
-  through the crowded band beside their pins. The raw tck branch is held
-  back to within 0.1 ns of the core_clk registers' mean, and the link_clk
-  tree at its mux until its mean meets core_clk's, so that in shift, where
-  tck drives all three, the hops between them need no padding (R15-6). The
-  registers that capture the west stream, 0.2 ns after the link_clk mean
-  in 1.4, have their leaf buffers moved up the tree to about 0.05 ns ahead
-  of it.
+  through the crowded band beside their pins. The registers that capture
+  the west stream, 0.2 ns after the link_clk mean in 1.4, have their leaf
+  buffers moved up the tree to about 0.05 ns ahead of it. The link_clk tree
+  and the raw tck branch stay as in 1.4: holding them back to the core_clk
+  tree, which now follows the cores' deeper trees, moved the capture
+  registers 1.8 ns later in shift and padded the paths from the west ports
+  (layout-15-1, M3; R15-6).
 
 Targets: padding in each level's final layout at most half of 1.4's in count
 and in area (core 1,139 cells and 8,887 um2, top 1,155 and 11,457 um2, by
