@@ -24,6 +24,68 @@ ECO changed nothing they describe. Release 1.3 stays buildable from commit
 bc4b523, release 1.2 from commit 0d5e7c8, release 1.1 from commit 083518a,
 and release 1.0 from commit 78327ac for a chip that keeps the 1.0 outline.
 
+The repository's head holds release 1.5, which lays out 1.4's function
+afresh with spare cells and less hold padding (section Changes from release
+1.4). Both of its levels have passed a whole sign-off run, but it is not yet
+released: its clean-checkout sign-off and its hand-off have not been run,
+and the views of record are 1.4's.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5, not yet released, has the function of 1.4 and is laid out
+afresh from its RTL,
+where 1.4 was an ECO on 1.3's layouts (the plan, section Release 1.5). The
+register map, ports, pins, pin order, outline, keep-out, supply ring, taps
+and constraints are 1.4's. A chip that integrates 1.4 takes the following.
+
+- Layout: every cell is placed and routed anew. The GDS, the netlists, the
+  parasitics and the timing views are new.
+- Spare cells: each level carries clusters of spare gates and spare scan
+  flops for a later metal-only ECO (section Spare cells). They are in the
+  netlists, the GDS and the LVS netlist, and drive nothing.
+- Scan: the chains are ordered by clock leaf after the clock tree, and the
+  spare flops are in them. Chain lengths change (section Test modes); the
+  scan ports and the shift procedure do not.
+- Clocks: the core's tree is built to a tighter skew bound and is deeper
+  (mean register latency 1.940 ns at slow, 1.4: 1.604 ns, core-signoff-15-1),
+  and the top's tree builder delays the top's registers with it
+  (3.42 ns at slow, 1.4: 2.624 ns; top-signoff-15-1). Each core's clock pin has a branch of its
+  own from the top's tree. The SRAMs are clocked 1.14 to 1.28 ns ahead of
+  the core's registers at slow (1.4: 0.68 to 1.02 ns).
+- Hold padding: 988 cells in each core (1.4: 2,278) and 1,079 at the top
+  (1.4: 2,310), 5,031 in the block where 1.4 had 11,422 (hold-15-2).
+- Timing and power: setup +0.865 ns and hold +0.146 ns in the core
+  (core-signoff-15-1), +1.856 ns and +0.108 ns at the top (top-signoff-15-1); power over
+  the peak window 55.01 mW a core; the block's power, flat timing, drop
+  and current density have not been taken on 1.5.
+
+Spare cells
+-----------
+
+Each level carries spare clusters for a metal-only ECO: two each of inv_1,
+nand2_1, nor2_1, a22oi_1 and o21ai_1, one each of a21oi_1, xnor2_1, mux2_1
+and buf_4, two scan flops with reset (sdfrbpq_1) and six tie cells, named
+``spare_<cluster>_<cell>_<n>``. Every standard cell of a level lies within
+200 um of a cluster. The core carries 30 clusters, the top 58.
+
+Every spare gate input is tied through its cluster's tie cells, and every
+output is open. The spare flops have D tied low and reset tied inactive, are
+clocked from the ungated core_clk net nearest them and sit in the scan
+chains. A metal-only ECO that uses spares does the following on the routed
+database of the level:
+
+- cut the tie connections of the spare's inputs that it needs and wire them
+  and its output to the logic that it changes;
+- for a spare flop, rewire D, Q and reset; where it stands in for a gated
+  register, a spare MUX2 feeds its Q back while the enable is low;
+- route the changed nets incrementally and keep every other net, so that
+  only metal and via masks change, then time the level and write its views
+  again.
+
+No cell is placed or moved by such an ECO. The spare report of the final
+layouts (``make own-spares``) lists them by type and cluster.
+
 Changes from release 1.3
 ------------------------
 

@@ -56,3 +56,4 @@ top-signoff-14-2,555073b,seashore_ldpc,signoff,0.556,0.000,0.105,,0,443652,,"one
 hold-15-1,555073b,ldpc_core,final,,,,,,,,"hold padding of the 1.4 ECO core classified by endpoint (make hold-classes; func, shift and bist at slow and fast, 0.1.4): 2,278 cells, 17,774 um2; scan hops between two gated branches 1,417, SRAM inputs 750, input ports 49; 1,322 of the routed repair's 1,534 cells serve endpoints that meet 0.10 ns with all padding bypassed (placement estimate less its offset); no layout changed"
 hold-15-1,555073b,seashore_ldpc,final,,,,,,,,"hold padding of the 1.4 ECO top classified by endpoint (make hold-classes, core's 0.1.4 views): 2,310 cells, 22,914 um2; scan hops 1,087, D within one tree 378, staging SRAM inputs 316, D between trees in shift 270, output ports in shift 164, input ports 85; no padding at partition pins; 918 of the routed repair's 1,118 cells serve endpoints that meet 0.10 ns bypassed; no layout changed"
 core-signoff-15-1,b821620,ldpc_core,signoff,0.865,0.000,0.146,0,0,689222,54.4,"whole sign-off with --record of the 1.5 core (layout C4) on 0.1.4: SIGNOFF PASS, 29 checks, 60 min, DRC with the extra rules 0 markers (862 rules); 35,521 placed cells with 660 spares; hold padding 988 cells, 7,542 um2; clock skew 0.159 ns (target 0.110, pending); 55.01 mW"
+top-signoff-15-1,2736346,seashore_ldpc,signoff,1.856,0.000,0.108,50,,442663,,"whole run with --record of the 1.5 top (M4) on 0.1.4, stopped in DRC after 2 h 6 min (back-end deck still reading the merged GDS): 26 checks passed (slack, clocks, power, ir, routing, bench, gatesim, mutants among them); lvs, drc, levels, goals and record did not report; not signed off"

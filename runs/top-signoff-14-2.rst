@@ -1,5 +1,5 @@
 top-signoff-14-2: the release 1.4 top in one whole run, with the kit's extra DRC rules
-=====================================================================================
+======================================================================================
 
 Release 1.4's top had been judged under ``--release`` in signoff-clean-14
 and in two ``--only`` runs with ``--record`` (top-signoff-14-1), but never
