@@ -1,0 +1,8 @@
+VERSION 5.8 ;
+DESIGN stub ;
+NETS 3 ;
+- a ( u1 A ) ( u2 Y ) ( eco_1 A ) + ROUTED Metal2 ( 0 0 ) ( 120 0 ) ;
+- b ( u3 A ) ( u2 X ) + ROUTED Metal2 ( 0 10 ) ( 100 10 ) ;
+- clknet_leaf_1 ( u4 CLK ) ( b1 X ) + ROUTED Metal3 ( 0 20 ) ( 30 20 ) NEW Metal2 ( 30 20 ) ( 50 20 ) ;
+END NETS
+END DESIGN

@@ -1,0 +1,2 @@
+eco: 14 flops
+eco: Scan chain 5: +1 flops by the ECO
