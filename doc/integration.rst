@@ -591,9 +591,10 @@ trst_n      tck                    100 ns    TAP, MBIST_CTRL, scan chain heads a
 - in_ready is low while either core_rst_n or link_rst_n is asserted, and
   falls at once with core_rst_n.
 - core_rst_n and link_rst_n asserted together act as the power-on reset,
-  after which the upstream starts with a new packet. After either alone, the
-  block drops input up to in_last if a packet was open at the west port, and
-  a north packet that the reset cut ends with out_last and out_abort.
+  after which the upstream starts with a new packet. The key store must be
+  reset with them. After either alone, the block drops input up to in_last
+  if a packet was open at the west port, and a north packet that the reset
+  cut ends with out_last and out_abort.
 - After every core or link reset the block sends RESYNC before it takes any
   input. The chip's reset control must tell the sifting engine of each reset
   of the block, so that it restarts its count of frames sent.

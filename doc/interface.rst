@@ -78,9 +78,11 @@ Releases 1.0 to 1.2 run core_clk at 88 MHz; from release 1.3 it runs at
 100 MHz.
 
 Both streams use valid/ready. A word moves on a rising link_clk edge where
-valid and ready are both high. ``in_last`` and ``out_last`` mark the last word
-of a packet. ``out_abort`` is only meaningful with ``out_last``; when it is
-set the receiver must discard the whole packet (see Resets).
+valid and ready are both high. ``in_valid`` may fall, and ``in_data`` change,
+before the word moves. ``out_valid`` and the north word hold until they move.
+``in_last`` and ``out_last`` mark the last word of a packet. ``out_abort`` is
+only meaningful with ``out_last``; when it is set the receiver must discard
+the whole packet (see Resets).
 
 Input packets
 -------------
@@ -133,7 +135,9 @@ does not fall on payload word 180 is refused with ``BAD_FRAME``; the rest up to
 A configuration payload word writes one register: bits 63:56 are the address
 and bits 34:0 the value. An unknown address or an illegal value is ignored and
 reported once for the packet with status ``BAD_CONFIG``; the other words of the
-packet still take effect.
+packet still take effect. Bits 55:35 of a word are ignored. A packet whose
+payload length differs from n gives ``BAD_CONFIG``, and only its first n words
+take effect.
 
 .. list-table:: Configuration registers
    :header-rows: 1
@@ -172,9 +176,9 @@ and keeps them through every iteration and every reveal restart. A later
 write changes only frames whose header comes after it, including frames
 already waiting in staging or for reveal data, which keep the values they
 took. The min-sum offset returns to 1 on a core reset. A link reset alone
-and memory BIST keep it, as they keep the other registers. A value of 0x44
-with any bit above bit 1 set is illegal. Addresses 0x45 to 0x4F are unknown,
-as are all others not listed.
+and memory BIST keep it, as they keep the other registers. A value with any
+bit set above its field is illegal. Addresses 0x45 to 0x4F are unknown, as
+are all others not listed.
 
 Releases up to 1.3 subtract a fixed offset of 1 and have no register 0x44.
 They answer a write to 0x44 with ``BAD_CONFIG``, as for any unknown address.
@@ -190,8 +194,10 @@ A reveal-data packet carries the revealed bits in sequence order, bit ``i`` of
 the packet (bit ``i mod 64`` of payload word ``i / 64``) being the
 transmitter's value at sequence index ``start + i`` of the matching request.
 It matches a request when tag, round and count are all equal to those of a
-reveal request still waiting. Reveal data that matches nothing is drained and
-counted (status field ``unmatched``); no other status is sent for it.
+reveal request still waiting. If it matches more than one waiting request, it
+goes to one of them, which is free. Reveal data that matches nothing is
+drained and counted (status field ``unmatched``); no other status is sent for
+it.
 
 Output packets
 --------------
@@ -235,7 +241,7 @@ DECODE_FAILED and WATCHDOG status, and zero elsewhere. ``released`` and
      - a staging slot was released; no tag
    * - 1
      - RESYNC
-     - sent once after every reset of core_rst_n or link_rst_n and after memory BIST; counts restart
+     - sent after every reset of core_rst_n or link_rst_n and after memory BIST, one for the resets that come before it is selected; counts restart
    * - 2
      - DECODE_FAILED
      - the frame failed after the last reveal round
@@ -271,7 +277,8 @@ The block has two staging slots. ``released`` counts frame packets that have
 left staging: dispatched to a core, or refused for any reason. The upstream
 keeps ``sent``, the frame packets it has sent, and may send a frame while
 ``sent - released`` (modulo 256) is below 2. A CREDIT status is queued each
-time ``released`` changes; several changes may merge into one packet.
+time ``released`` changes; several changes may merge into one packet. A
+CREDIT may repeat the count of the one before.
 
 Every reset of core_rst_n or link_rst_n, alone or together, and every memory
 BIST run restarts both counts. The block sends RESYNC before it takes any
@@ -280,10 +287,11 @@ frames still staged, modulo 256: zero after a core reset or BIST, which empty
 staging, and 0, 255 or 254 after a link reset alone, which keeps staged
 frames. The upstream, which the chip's reset control tells of the block's
 resets, counts in ``sent`` only the frames it sends after the reset, and takes
-RESYNC as the first report of the new counts. Frames sent before the reset
-that are not staged are lost, including any still in the input FIFO. Because
-the parser takes no input from the reset until RESYNC has been queued, no
-word sent after the reset is taken before RESYNC.
+RESYNC as the first report of the new counts. Packets queued before the reset
+may still leave ahead of RESYNC, with the old counts. Frames sent before the
+reset that are not staged are lost, including any still in the input FIFO.
+Because the parser takes no input from the reset until RESYNC has been
+queued, no word sent after the reset is taken before RESYNC.
 
 A status packet about an input packet (NO_CREDIT, BAD_FRAME, BAD_CONFIG,
 BAD_PACKET, TABLE_ERROR) carries that packet's header tag field; status about
@@ -294,6 +302,8 @@ staging state. They need no credit and do not change ``released``.
 
 - A frame counts as dispatched when its last word has entered the core's
   load register.
+- A frame that arrives with both slots in use gets NO_CREDIT, whatever else
+  is wrong with it.
 - The ``released`` count in a BAD_FRAME, NO_CREDIT or NO_TABLE status already
   includes that frame.
 - A frame whose header was taken while no valid table was in force never
@@ -559,7 +569,9 @@ After a run the block is as after a core reset: staging is empty, tables are
 invalid and RESYNC is sent. The configuration registers keep their values.
 Besides idle cores and staging slots, a start needs the parser between
 packets and the dispatcher empty; the block holds traffic for four cycles
-before it tests for idle.
+before it tests for idle. Once started, a run ends early only on core_rst_n.
+No frame may be sent from the run request until the run's RESYNC; other
+packets wait and are taken after it.
 
 Resets
 ------
@@ -598,8 +610,9 @@ alone makes the parser abandon the packet it was reading: a frame gives
 BAD_FRAME and releases its credit, a table gives TABLE_ERROR, and
 configuration words already applied stay.
 
-A north packet cut by either reset ends with ``out_last`` and ``out_abort`` on
-a filler word, and the key store discards it. After a link reset the rest of
+A north packet cut by either reset alone ends with ``out_last`` and ``out_abort`` on
+a filler word, and the key store discards it. Both resets together send no
+filler word. After a link reset the rest of
 the cut result is discarded and the filler word leaves once the FIFO
 reopens, which can take a few hundred core_clk cycles. ``out_ready`` goes
 straight to the north register's load enable.
