@@ -767,7 +767,9 @@ the requirements and the plan, which gave R15-6 to R15-13.
      - Sign-off hold at least +0.10 ns everywhere, the routed repair's
        0.1 ns margin and its reserve kept, the target in count and area,
        and classes by slack with the padding bypassed.
-     - hold-15-1; the whole runs at both levels.
+     - hold-15-1 and hold-15-2; core-signoff-15-1 (hold +0.146 ns). The
+       top's whole run is open: top-signoff-15-1 read +0.108 ns but did
+       not finish (signoff/pending).
    * - R15-3
      - Spare cells serve no function of the RTL: a spare NOR2 with tied
        inputs drives a constant that no pin reads.
@@ -781,8 +783,8 @@ the requirements and the plan, which gave R15-6 to R15-13.
      - serious
      - Spare flops are stitched into the chain beside them, D tied low and
        reset inactive; chains stay under 3,500.
-     - The spare check's chain membership and the scan shift check through
-       every chain.
+     - The spare check's chain membership (own-spares). The scan shift
+       check has not run on 1.5 and is open (signoff/pending).
    * - R15-5
      - The utilization room is about 800 um2, not 16,000 um2, and area
        recovery would cost setup.
@@ -840,7 +842,9 @@ the requirements and the plan, which gave R15-6 to R15-13.
      - None needed: chain 1 takes the core_clk flops that chain 0 cannot
        hold behind a lockup latch, so the spares sit in its core_clk part,
        apart from the link_clk flops.
-     - The crossings check and the scan shift check through every chain.
+     - The crossings check, passed in top-signoff-15-1, which did not
+       finish. The scan shift check has not run on 1.5 and is open
+       (signoff/pending).
    * - R15-12
      - The SRAM lead floors are not shown to be reached, and the script's
        choice where no net reaches them is not said.

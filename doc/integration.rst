@@ -26,9 +26,12 @@ and release 1.0 from commit 78327ac for a chip that keeps the 1.0 outline.
 
 The repository's head holds release 1.5, which lays out 1.4's function
 afresh with spare cells and less hold padding (section Changes from release
-1.4). Both of its levels have passed a whole sign-off run, but it is not yet
-released: its clean-checkout sign-off and its hand-off have not been run,
-and the views of record are 1.4's.
+1.4). Its core passed a whole sign-off run (core-signoff-15-1). The top's
+only whole run (top-signoff-15-1) passed 26 checks and was stopped in DRC
+after 2 h 6 min, and lvs, drc, levels, goals and record did not report, so
+the top of 1.5 is not signed off. Its clean-checkout sign-off and its
+hand-off have not been run, 1.5 is not yet released, and the views of record
+are 1.4's.
 
 Changes from release 1.4
 ------------------------
@@ -49,16 +52,18 @@ and constraints are 1.4's. A chip that integrates 1.4 takes the following.
   scan ports and the shift procedure do not.
 - Clocks: the core's tree is built to a tighter skew bound and is deeper
   (mean register latency 1.940 ns at slow, 1.4: 1.604 ns, core-signoff-15-1),
-  and the top's tree builder delays the top's registers with it
-  (3.42 ns at slow, 1.4: 2.624 ns; top-signoff-15-1). Each core's clock pin has a branch of its
-  own from the top's tree. The SRAMs are clocked 1.14 to 1.28 ns ahead of
-  the core's registers at slow (1.4: 0.68 to 1.02 ns).
+  and the top's tree builder delays the top's registers with it (3.42 ns
+  at slow, 1.4: 2.624 ns, from the clean-checkout sign-off in
+  top-signoff-15-1, which did not finish). Each core's clock pin has a
+  branch of its own from the top's tree. The SRAMs are clocked 1.14 to
+  1.28 ns ahead of the core's registers at slow (1.4: 0.68 to 1.02 ns).
 - Hold padding: 988 cells in each core (1.4: 2,278) and 1,079 at the top
   (1.4: 2,310), 5,031 in the block where 1.4 had 11,422 (hold-15-2).
 - Timing and power: setup +0.865 ns and hold +0.146 ns in the core
-  (core-signoff-15-1), +1.856 ns and +0.108 ns at the top (top-signoff-15-1); power over
-  the peak window 55.01 mW a core; the block's power, flat timing, drop
-  and current density have not been taken on 1.5.
+  (core-signoff-15-1), +1.856 ns and +0.108 ns at the top
+  (top-signoff-15-1, which did not finish); power over the peak window
+  55.01 mW a core; the block's power, flat timing, drop and current density
+  have not been taken on 1.5.
 
 Spare cells
 -----------
