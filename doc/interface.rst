@@ -570,6 +570,8 @@ invalid and RESYNC is sent. The configuration registers keep their values.
 Besides idle cores and staging slots, a start needs the parser between
 packets and the dispatcher empty; the block holds traffic for four cycles
 before it tests for idle. Once started, a run ends early only on core_rst_n.
+Status packets built before a run are still sent. A CREDIT not yet built is
+dropped, since RESYNC restarts the counts.
 No frame may be sent from the run request until the run's RESYNC; other
 packets wait and are taken after it.
 
