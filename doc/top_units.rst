@@ -248,7 +248,9 @@ A rising edge of the synchronized run request holds the parser and the
 dispatcher for four cycles, then tests for idle: parser between packets, both
 slots and all table copies free, dispatcher empty, every core record free. If
 the block is idle the run starts on all four cores and the staging engine,
-else ``refused`` is set and the hold is released. A core's done level counts
+else ``refused`` is set and the hold is released. A rising edge that comes
+while a run is being set up, running or ending only sets ``refused``, and a
+run that starts after such an edge keeps it set. A core's done level counts
 only after it has been seen low during the run. At the end, staging, the
 table copies and the core table entries are cleared, the counts restart and
 RESYNC is queued. Configuration registers keep their values.

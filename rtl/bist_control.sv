@@ -44,6 +44,7 @@ module bist_control (
   logic       request_seen;
   logic       request_previous;
   logic       rising;
+  logic       late_request;   // rose again before the run started
   logic [3:0] wait_count;
   logic [3:0] core_finished;
   logic [3:0] core_cleared;
@@ -76,6 +77,7 @@ module bist_control (
       busy             <= 1'b0;
       finished         <= 1'b0;
       refused          <= 1'b0;
+      late_request     <= 1'b0;
       core_finished    <= '0;
       core_cleared     <= '0;
       core_failed      <= '0;
@@ -89,9 +91,10 @@ module bist_control (
       case (state)
         B_IDLE: begin
           if (rising) begin
-            hold       <= 1'b1;
-            wait_count <= '0;
-            state      <= B_QUIESCE;
+            hold         <= 1'b1;
+            wait_count   <= '0;
+            late_request <= 1'b0;
+            state        <= B_QUIESCE;
           end
         end
 
@@ -99,6 +102,8 @@ module bist_control (
         // packet or job can start between the test and the run.
         B_QUIESCE: begin
           wait_count <= wait_count + 4'd1;
+          if (rising)
+            late_request <= 1'b1;
           if (wait_count == 4'd3) begin
             if (block_idle) begin
               core_range     <= request_range;
@@ -107,7 +112,7 @@ module bist_control (
               stage_start    <= 1'b1;
               busy           <= 1'b1;
               finished       <= 1'b0;
-              refused        <= 1'b0;
+              refused        <= late_request;
               core_finished  <= '0;
               core_cleared   <= '0;
               core_failed    <= '0;
@@ -160,6 +165,11 @@ module bist_control (
           end
         end
       endcase
+
+      // A request that rises while a run is being set up, running or ending
+      // is refused and changes nothing else.
+      if (rising && state != B_IDLE)
+        refused <= 1'b1;
     end
   end
 
