@@ -141,8 +141,8 @@ the job with success. Otherwise the job ends at the iteration cap.
 
 An iteration is counted from the cycle after the previous iteration's last
 read (or from the job's first read) to the cycle after its own last read. It
-takes 3,072 cycles plus its stalls. When this count reaches 3,300 the job ends
-with ``watchdog`` set.
+takes 48 n cycles plus its stalls, n being the table's entry count. When this
+count reaches 3,300 the job ends with ``watchdog`` set.
 
 Job interface
 -------------

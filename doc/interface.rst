@@ -220,7 +220,8 @@ A corrected frame carries the decoded bits in the same order as the frame
 payload. ``iterations`` is the number of iterations of the decode that
 succeeded and ``rounds`` the reveal rounds used. ``stalls`` is the stall
 count of the longest iteration of the last decode, saturated at 255, so that
-iteration took 3,072 + ``stalls`` cycles; it is set in corrected frames and in
+iteration took 48 n + ``stalls`` cycles for a table of n entries; it is set
+in corrected frames and in
 DECODE_FAILED and WATCHDOG status, and zero elsewhere. ``released`` and
 ``unmatched`` are running counts modulo 256, cleared by core_rst_n.
 

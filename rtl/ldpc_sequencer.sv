@@ -30,7 +30,6 @@ module ldpc_sequencer (
 );
 
   localparam int FETCH_DEPTH = 4;
-  localparam logic [11:0] SLOT_CYCLES  = 12'd3072;
   localparam logic [11:0] CYCLE_LIMIT  = 12'd3300;
 
   // CONTROL MEMORY REQUESTS
@@ -319,7 +318,8 @@ module ldpc_sequencer (
 
   // ITERATION TIMING
   // An iteration is counted from the slot after the previous iteration's last
-  // read to the slot after its own last read, so that it takes 3,072 cycles plus stalls.
+  // read to the slot after its own last read, so that it takes 48 cycles a
+  // table entry plus stalls.
   logic [11:0] span;
   logic [11:0] longest;
 
@@ -345,15 +345,20 @@ module ldpc_sequencer (
 
   assign overrun = span == CYCLE_LIMIT;
 
+  // STALL COUNT
+  logic [11:0] table_cycles;
+  logic [11:0] counted;
+
+  assign table_cycles = ({6'd0, layer_ends[5]} + 12'd1) * 12'd48;
+  assign counted      = overrun ? CYCLE_LIMIT + 12'd1 : longest;
+
   always_comb begin
-    if (overrun)
-      stalls = 8'(CYCLE_LIMIT + 12'd1 - SLOT_CYCLES);
-    else if (longest <= SLOT_CYCLES)
+    if (counted <= table_cycles)
       stalls = '0;
-    else if (longest - SLOT_CYCLES > 12'd255)
+    else if (counted - table_cycles > 12'd255)
       stalls = 8'hff;
     else
-      stalls = 8'(longest - SLOT_CYCLES);
+      stalls = 8'(counted - table_cycles);
   end
 
 endmodule
