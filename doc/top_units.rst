@@ -213,6 +213,12 @@ clock. core_rst_n also enters link_clk through its own synchronizer, which
 clears in_ready in the same moment and holds it low until the core side is
 back.
 
+The TAP is the exception. It is released straight from trst_n, so that it
+follows TMS from the first rising tck edge, as IEEE 1149.1 asks. TMS is held
+at 1 while trst_n rises, and in Test-Logic-Reset every TAP register then
+loads its reset value, so the release may fall anywhere against tck. The
+scan chain ends still take trst_n through the tck synchronizer.
+
 The FIFO pointers have no asynchronous clear. A side in reset holds its
 pointer and drops its up flag. When it leaves reset it clears its pointer,
 waits five cycles and raises the flag again. A side that sees the far side's

@@ -7,7 +7,7 @@ module reset_sync (
 );
 
   logic meta;
-  logic released;
+  (* keep *) logic released;   // kept for readers added in layout
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin

@@ -65,7 +65,6 @@ module seashore_ldpc
   /* verilator lint_on SYNCASYNCNET */
   logic link_reset_n;
   logic core_reset_link_n;
-  logic tap_reset_n;
 
   reset_sync u_core_reset_sync (
     .clk       (core_clock),
@@ -89,14 +88,17 @@ module seashore_ldpc
     .rst_n_out (core_reset_link_n)
   );
 
-  // The TAP is kept off the scan chains, so its reset is not bypassed in
-  // shift and trst_n still resets it there.
+  // The scan chain ends take their reset from this synchronizer. Nothing here
+  // reads it, because the chains are stitched after placement. test_mode does
+  // not bypass it, so trst_n still resets the chain ends in shift.
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_tap_reset_sync (
     .clk       (tck),
     .rst_n_in  (trst_n),
     .test_mode (1'b0),
-    .rst_n_out (tap_reset_n)
+    .rst_n_out ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // WEST PORT AND INPUT FIFO
   logic                 input_push;
@@ -750,9 +752,14 @@ module seashore_ldpc
   logic        stage_bist_done;
   logic [1:0]  stage_bist_fail;
 
+  // The TAP is released straight from trst_n, so that it follows TMS from the
+  // first tck edge. TMS is 1 while trst_n rises, so the state machine and its
+  // registers load their reset values at that edge whatever its timing, and
+  // the status synchronizers sample a foreign level anyway. The TAP is off the
+  // scan chains, and test_mode leaves its reset alone.
   jtag_tap u_tap (
     .tck          (tck),
-    .rst_n        (tap_reset_n),
+    .rst_n        (trst_n),
     .tms          (tms),
     .tdi          (tdi),
     .tdo          (tdo),
