@@ -213,6 +213,12 @@ clock. core_rst_n also enters link_clk through its own synchronizer, which
 clears in_ready in the same moment and holds it low until the core side is
 back.
 
+The TAP is the exception. It is released straight from trst_n, so that it
+follows TMS from the first rising tck edge, as IEEE 1149.1 asks. TMS is held
+at 1 while trst_n rises, and in Test-Logic-Reset every TAP register then
+loads its reset value, so the release may fall anywhere against tck. The
+scan chain ends still take trst_n through the tck synchronizer.
+
 The FIFO pointers have no asynchronous clear. A side in reset holds its
 pointer and drops its up flag. When it leaves reset it clears its pointer,
 waits five cycles and raises the flag again. A side that sees the far side's
@@ -248,7 +254,9 @@ A rising edge of the synchronized run request holds the parser and the
 dispatcher for four cycles, then tests for idle: parser between packets, both
 slots and all table copies free, dispatcher empty, every core record free. If
 the block is idle the run starts on all four cores and the staging engine,
-else ``refused`` is set and the hold is released. A core's done level counts
+else ``refused`` is set and the hold is released. A rising edge that comes
+while a run is being set up, running or ending only sets ``refused``, and a
+run that starts after such an edge keeps it set. A core's done level counts
 only after it has been seen low during the run. At the end, staging, the
 table copies and the core table entries are cleared, the counts restart and
 RESYNC is queued. Configuration registers keep their values.
