@@ -59,9 +59,11 @@ set_output_delay {*}$tck_outside -min 0.0 [get_ports {tdo scan_out[*]}]
 set_output_delay {*}$tck_outside -max 20.0 [get_ports {tdo scan_out[*]}]
 
 # RESETS
-# Each reset is asserted asynchronously and released through a synchronizer
-# in its own domain, so the ports belong to no clock. The bound keeps the
-# wire to the synchronizers short, and hold does not apply.
+# Each reset is asserted asynchronously, so the ports belong to no clock.
+# core_rst_n and link_rst_n are released through a synchronizer in each
+# domain. trst_n is released straight into the TAP, which is safe because TMS
+# is held at 1 while it rises, and through the tck synchronizer into the scan
+# chain ends. The bound keeps these wires short, and hold does not apply.
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n trst_n}] 10.0
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n trst_n}]
 

@@ -575,7 +575,7 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in
-its own domain, as the interface specification (section Resets) describes in
+its own domain (the TAP directly by trst_n), as the interface specification (section Resets) describes in
 full. The minimum lengths assume that every clock runs during the reset,
 because each side of the two FIFOs must see the other go down and clear its
 pointer (the plan, section Resets).

@@ -596,7 +596,8 @@ Resets
      - TAP and its registers
 
 Each reset is asserted asynchronously and released through a synchronizer in
-its own domain. Either of core_rst_n and link_rst_n empties both asynchronous
+its own domain, except the TAP, which trst_n releases directly (IEEE 1149.1
+holds TMS at 1 while it rises). Either of core_rst_n and link_rst_n empties both asynchronous
 FIFOs: the other side stops its reads and writes, clears its pointer in its
 own clock and resumes once both sides are out of reset. ``in_ready`` is low
 while either domain is in reset.

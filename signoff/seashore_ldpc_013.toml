@@ -113,6 +113,20 @@ from = ["u_bist_control.busy", "u_bist_control.finished", "u_bist_control.failed
 reason = "MBIST status levels, each through its own synchronizer into tck"
 
 [[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+modes = ["func"]
+reason = "the TAP's own reset, released straight from trst_n as IEEE 1149.1 asks: TMS is held at 1 while trst_n rises, so every TAP register loads its reset value whatever the release timing against tck"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+modes = ["bist"]
+reason = "as in functional mode: the TAP is released straight from trst_n with TMS held at 1"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "link_rst_n", "trst_n"]
 modes = ["func"]
