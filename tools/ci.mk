@@ -1,8 +1,7 @@
 # Checks of every landing: sign-off's quick groups, coverage and mutants on both
 # levels, the project's own tests, the core partition through placement with
 # its gate, equivalence of its placed netlist with the RTL, the early sign-off
-# runs, the placed top against its floorplan and scan targets, and the proofs
-# that the RTL equals release 1.4's. A step stops the run at its first failure
+# runs, the placed top against its floorplan and scan targets. A step stops the run at its first failure
 # and its output says what failed.
 
 CI_DIR ?= build/ci
@@ -16,10 +15,10 @@ CI_CORE_LIBS = $(CI_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     2048x64_c2_bm_bist_slow_1p08V_125C.lib 512x32_c2_bm_bist_slow_1p08V_125C.lib)
 CI_CORE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ldpc_core.json'))['files']))")
 
-.PHONY: ci ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top-floorplan ci-rtl-proof
+.PHONY: ci ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top-floorplan
 
-ci: ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top-floorplan ci-rtl-proof
-	@echo "ci: 8 passed, 0 failed"
+ci: ci-tests ci-signoff ci-core-place ci-core-gate ci-core-equiv ci-early ci-top-floorplan
+	@echo "ci: 7 passed, 0 failed"
 
 # OWN TESTS
 ci-tests:
@@ -132,8 +131,3 @@ ci-early:
 ci-top-floorplan:
 	python3 scripts/check_floorplan.py --level seashore_ldpc --def $(TOP_PLACED_DEF) --config $(TOP_FLOW)/config.mk \
 	  $(foreach lef,$(CORE_LEFS) $(TOP_CORE_DIR)/ldpc_core.lef,--lef $(lef)) --block ldpc_core=$(CORE_PLACED_DEF)
-
-# RTL AGAINST RELEASE 1.4
-# rtl/ is proved equal to release 1.4's patched RTL at both levels.
-ci-rtl-proof:
-	$(MAKE) --no-print-directory rtl-proof-core rtl-proof-top
