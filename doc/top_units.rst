@@ -52,13 +52,13 @@ Units
      - core_clk
      - controller packets first, then cores in round-robin order, 32-bit words packed low half first
    * - output FIFO
-     - async_fifo (66 bits, 4 entries)
+     - async_fifo (65 bits, 4 entries)
      - core_clk to link_clk
-     - data, last and abort
+     - data and out_last
    * - north port
      - link_tx
      - link_clk
-     - port registers, filler word for a packet cut by a core restart
+     - port registers, packet record, filler word for a packet cut by either reset
    * - TAP
      - jtag_tap
      - tck
@@ -230,16 +230,23 @@ After a one-sided reset:
   port and is cleared only while both resets are asserted, so it survives a
   reset of either side alone. After both resets together nothing is dropped,
   and the upstream must start with a new packet.
-- core reset alone: if a north packet was open at the port, the north port
-  ends it with a filler word carrying ``out_last`` and ``out_abort``, even when
-  ``out_ready`` stays low until the core side is back. RESYNC follows.
+- either reset alone: the north port ends a packet that the key store holds
+  only in part with a filler word carrying ``out_last`` and ``out_abort``.
+  Its record is set when a word without ``out_last`` moves and cleared when a
+  word with ``out_last`` moves. Like the west port's record, it is cleared
+  only while both resets are asserted. The filler is owed when the output
+  FIFO closes while the record is set or the port register holds a word
+  without ``out_last``. It leaves before any other word, RESYNC included, even
+  when ``out_ready`` stays low until the other side is back. A link reset
+  clears the port register, but the FIFO is still closed when the reset ends,
+  so the record owes the filler again. After both resets together no filler
+  is sent.
 - link reset alone: the parser abandons the packet in progress. A frame is
   refused with BAD_FRAME under the old counts, a table is refused with
   TABLE_ERROR, and a reveal job is padded as above. RESYNC follows as
-  described under credit counting. If the arbiter had a packet
-  open, or words in the output FIFO, it drops the rest of that core's result
-  and sends a filler word with ``out_last`` and ``out_abort`` once the FIFO is
-  open again.
+  described under credit counting. If the arbiter had a result open, it drops
+  the rest of that result, and words already in the output FIFO are lost with
+  it.
 
 Memory BIST
 -----------

@@ -1,9 +1,7 @@
 // Output packet builder over the controller's packets and the four result channels.
 module result_arbiter
   import seashore_pkg::*;
-#(
-  parameter int FREE_BITS = 4
-) (
+(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_mode,
@@ -29,13 +27,10 @@ module result_arbiter
 
   // output FIFO
   output logic                 push_valid,
-  output logic [65:0]          push_data,     // {abort, last, data}
+  output logic [64:0]          push_data,     // {last, data}
   input  logic                 push_ready,
-  input  logic                 fifo_open,
-  input  logic [FREE_BITS-1:0] fifo_free
+  input  logic                 fifo_open
 );
-
-  localparam logic [FREE_BITS-1:0] EMPTY_FREE = FREE_BITS'(1 << (FREE_BITS - 1));
 
   typedef enum logic [1:0] {
     A_IDLE,
@@ -50,8 +45,6 @@ module result_arbiter
   logic [31:0] low_word;
   logic        low_valid;
   logic        low_last;
-  logic        abort_pending;
-  logic        fifo_open_q;
 
   // ROUND ROBIN
   logic       have_result;
@@ -91,7 +84,7 @@ module result_arbiter
 
   always_comb begin
     push_valid     = 1'b0;
-    push_data      = {2'b01, packet_data};
+    push_data      = {1'b1, packet_data};
     packet_ready   = 1'b0;
     result_ready   = '0;
     result_done    = 1'b0;
@@ -100,14 +93,11 @@ module result_arbiter
 
     case (state)
       A_IDLE: begin
-        if (idle_turn && abort_pending) begin
-          push_valid = 1'b1;
-          push_data  = {2'b11, 64'd0};
-        end else if (idle_turn && packet_valid) begin
+        if (idle_turn && packet_valid) begin
           push_valid   = 1'b1;
           packet_ready = push_ready;
         end else if (idle_turn && have_result) begin
-          push_data = {2'b00, header_word};
+          push_data = {1'b0, header_word};
           if (status_forward) begin
             push_valid           = 1'b1;
             result_ready[chosen] = push_ready;
@@ -126,11 +116,11 @@ module result_arbiter
         end else begin
           if (low_valid && low_last) begin
             push_valid = 1'b1;
-            push_data  = {2'b01, 32'd0, low_word};
+            push_data  = {1'b1, 32'd0, low_word};
             result_done = push_ready;
           end else if (low_valid) begin
             push_valid            = result_valid[current];
-            push_data             = {1'b0, result_last[current], result_data[current], low_word};
+            push_data             = {result_last[current], result_data[current], low_word};
             result_ready[current] = push_ready;
             result_done           = push_ready && result_valid[current] && result_last[current];
           end else begin
@@ -154,22 +144,10 @@ module result_arbiter
       outcome       <= '0;
       low_valid     <= 1'b0;
       low_last      <= 1'b0;
-      abort_pending <= 1'b0;
-      fifo_open_q   <= 1'b0;
     end else begin
-      fifo_open_q <= fifo_open;
-
-      // A packet cut by a restart of the link side is closed with a filler
-      // word once the FIFO opens again.
-      if (fifo_open_q && !fifo_open && (state == A_BODY || fifo_free != EMPTY_FREE))
-        abort_pending <= 1'b1;
-      else if (idle_turn && abort_pending && push_ready)
-        abort_pending <= 1'b0;
-
       case (state)
         A_IDLE: begin
-          if (idle_turn && !abort_pending && !packet_valid && have_result
-              && (push_ready || !status_forward)) begin
+          if (idle_turn && !packet_valid && have_result && (push_ready || !status_forward)) begin
             current   <= chosen;
             next_turn <= chosen + 2'd1;
             outcome   <= status_outcome;

@@ -665,18 +665,15 @@ module seashore_ldpc
 
   // RESULT ARBITER AND OUTPUT FIFO
   logic                 output_push;
-  logic [65:0]          output_push_data;
+  logic [64:0]          output_push_data;
   logic                 output_push_ready;
   logic                 output_fifo_open;
-  logic [FREE_BITS-1:0] output_fifo_free;
   logic                 output_pop_valid;
-  logic [65:0]          output_pop_data;
+  logic [64:0]          output_pop_data;
   logic                 output_pop_ready;
   logic                 output_pop_open;
 
-  result_arbiter #(
-    .FREE_BITS (FREE_BITS)
-  ) u_arbiter (
+  result_arbiter u_arbiter (
     .clk            (core_clock),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
@@ -698,12 +695,12 @@ module seashore_ldpc
     .push_valid     (output_push),
     .push_data      (output_push_data),
     .push_ready     (output_push_ready),
-    .fifo_open      (output_fifo_open),
-    .fifo_free      (output_fifo_free)
+    .fifo_open      (output_fifo_open)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(
-    .WIDTH      (66),
+    .WIDTH      (65),
     .DEPTH_LOG2 (FIFO_DEPTH_LOG2)
   ) u_output_fifo (
     .test_mode (test_mode),
@@ -713,7 +710,7 @@ module seashore_ldpc
     .wr_data  (output_push_data),
     .wr_ready (output_push_ready),
     .wr_open  (output_fifo_open),
-    .wr_free  (output_fifo_free),
+    .wr_free  (),
     .rd_clk   (link_clock),
     .rd_rst_n (link_reset_n),
     .rd_valid (output_pop_valid),
@@ -721,21 +718,23 @@ module seashore_ldpc
     .rd_ready (output_pop_ready),
     .rd_open  (output_pop_open)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign link_open = word_open && output_fifo_open;
 
   link_tx u_link_tx (
-    .clk       (link_clock),
-    .rst_n     (link_reset_n),
-    .pop_valid (output_pop_valid),
-    .pop_data  (output_pop_data),
-    .pop_ready (output_pop_ready),
-    .fifo_open (output_pop_open),
-    .out_valid (out_valid),
-    .out_last  (out_last),
-    .out_abort (out_abort),
-    .out_data  (out_data),
-    .out_ready (out_ready)
+    .clk        (link_clock),
+    .rst_n      (link_reset_n),
+    .core_rst_n (core_reset_link_n),
+    .pop_valid  (output_pop_valid),
+    .pop_data   (output_pop_data),
+    .pop_ready  (output_pop_ready),
+    .fifo_open  (output_pop_open),
+    .out_valid  (out_valid),
+    .out_last   (out_last),
+    .out_abort  (out_abort),
+    .out_data   (out_data),
+    .out_ready  (out_ready)
   );
 
   // TEST ACCESS AND MEMORY BIST

@@ -55,12 +55,12 @@ module link_fifo_tb;
   /* verilator lint_on PINCONNECTEMPTY */
 
   logic        north_push = 1'b0;
-  logic [65:0] north_push_data = '0;
+  logic [64:0] north_push_data = '0;
   logic        north_push_ready;
   logic        north_open;
   logic [2:0]  north_free;
   logic        pop_valid;
-  logic [65:0] pop_data;
+  logic [64:0] pop_data;
   logic        pop_ready;
   logic        pop_open;
   logic        out_valid;
@@ -69,7 +69,7 @@ module link_fifo_tb;
   logic [63:0] out_data;
   logic        out_ready = 1'b0;
 
-  async_fifo #(.WIDTH(66), .DEPTH_LOG2(2)) u_north_fifo (
+  async_fifo #(.WIDTH(65), .DEPTH_LOG2(2)) u_north_fifo (
     .test_mode (1'b0),
     .wr_clk (core_clk), .wr_rst_n (core_reset_n), .wr_valid (north_push), .wr_data (north_push_data),
     .wr_ready (north_push_ready), .wr_open (north_open), .wr_free (north_free),
@@ -78,7 +78,7 @@ module link_fifo_tb;
   );
 
   link_tx u_link_tx (
-    .clk (link_clk), .rst_n (link_reset_n),
+    .clk (link_clk), .rst_n (link_reset_n), .core_rst_n (core_reset_link_n),
     .pop_valid (pop_valid), .pop_data (pop_data), .pop_ready (pop_ready), .fifo_open (pop_open),
     .out_valid (out_valid), .out_last (out_last), .out_abort (out_abort), .out_data (out_data),
     .out_ready (out_ready)
@@ -205,18 +205,19 @@ module link_fifo_tb;
       if (north_length == 0)
         north_length = 1 + ($urandom % 6);
       north_push      <= north_open && !quiet && ($urandom % 4) != 0;
-      north_push_data <= {1'b0, north_index == north_length - 1, 32'(north_next), 32'(north_index)};
+      north_push_data <= {north_index == north_length - 1, 32'(north_next), 32'(north_index)};
     end
   end
 
   // NORTH RECEIVER
-  // A packet is whole, or ends early in an abort filler.
+  // A packet is whole, or ends early in an abort filler. Like the key store,
+  // the receiver keeps its open packet through a reset of either side alone.
   int receive_packet = 0;
   int receive_index = 0;
   int last_finished = 0;
 
-  always @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always @(posedge link_clk) begin
+    if (!link_rst_n && !core_rst_n) begin
       receive_packet <= 0;
       receive_index  <= 0;
     end else begin
@@ -226,6 +227,8 @@ module link_fifo_tb;
           fillers++;
           if (!out_last || out_data != 64'd0)
             fail("abort word without last or with data");
+          if (receive_index == 0)
+            fail("abort filler with no packet open");
           receive_packet <= 0;
           receive_index  <= 0;
         end else begin
