@@ -114,10 +114,11 @@ Controller
 Each core record holds the frame's parameters, the revealed counts ``R_old``
 and ``R``, the next reveal start ``P + S + R``, the rounds used and the state
 (free, busy, report, waiting, reveal). The arbiter reports each finished
-result. A failed decode becomes a reveal request when rounds remain and
-``start`` is below 9,216, otherwise DECODE_FAILED. The request is matched
-by tag, round and count, and the reveal job is formed from the record and the
-packet's words.
+result with the outcome and stalls of its status word, which it holds from
+the cycle in which it took that word. A failed decode becomes a reveal
+request when rounds remain and ``start`` is below 9,216, otherwise
+DECODE_FAILED. The request is matched by tag, round and count, and the reveal
+job is formed from the record and the packet's words.
 
 - Time-outs are counted in whole units of 1,024 cycles from the cycle the
   request is selected, and expire after ``timeout + 1`` units, so no request

@@ -42,6 +42,7 @@ module result_arbiter
   logic [1:0]  current;
   logic [1:0]  next_turn;
   logic [3:0]  outcome;
+  logic [7:0]  stalls;
   logic [31:0] low_word;
   logic        low_valid;
   logic        low_last;
@@ -71,7 +72,6 @@ module result_arbiter
   assign status_iterations = result_data[chosen][19:14];
   assign status_outcome    = result_data[chosen][3:0];
   assign status_stalls     = result_data[chosen][11:4];
-  assign result_stalls     = status_stalls;
   assign status_forward = status_outcome == OUTCOME_SUCCESS && !core_poisoned[chosen]
                           && !result_last[chosen];
   assign header_word    = {OUTPUT_FRAME, core_tag[chosen], status_iterations,
@@ -90,6 +90,7 @@ module result_arbiter
     result_done    = 1'b0;
     result_core    = current;
     result_outcome = outcome;
+    result_stalls  = stalls;
 
     case (state)
       A_IDLE: begin
@@ -106,6 +107,7 @@ module result_arbiter
             result_done          = result_last[chosen];
             result_core          = chosen;
             result_outcome       = (status_outcome == OUTCOME_SUCCESS) ? 4'hF : status_outcome;
+            result_stalls        = status_stalls;
           end
         end
       end
@@ -142,6 +144,7 @@ module result_arbiter
       current       <= '0;
       next_turn     <= '0;
       outcome       <= '0;
+      stalls        <= '0;
       low_valid     <= 1'b0;
       low_last      <= 1'b0;
     end else begin
@@ -151,6 +154,7 @@ module result_arbiter
             current   <= chosen;
             next_turn <= chosen + 2'd1;
             outcome   <= status_outcome;
+            stalls    <= status_stalls;
             low_valid <= 1'b0;
             low_last  <= 1'b0;
             if (status_forward)
