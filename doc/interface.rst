@@ -590,15 +590,15 @@ Resets
      - cores, staging, parser, controller, counts, core side of both FIFOs
    * - link_rst_n
      - 200 ns
-     - west and north stream registers, link side of both FIFOs
+     - west and north stream registers (not their packet records), link side of both FIFOs
    * - trst_n
      - 100 ns
      - TAP and its registers
 
 Each reset is asserted asynchronously and released through a synchronizer in
 its own domain, except the TAP, which trst_n releases directly (IEEE 1149.1
-holds TMS at 1 while it rises). Either of core_rst_n and link_rst_n empties both asynchronous
-FIFOs: the other side stops its reads and writes, clears its pointer in its
+holds TMS at 1 while it rises). Either of core_rst_n and link_rst_n empties
+both asynchronous FIFOs: the other side stops its reads and writes, clears its pointer in its
 own clock and resumes once both sides are out of reset. ``in_ready`` is low
 while either domain is in reset.
 
@@ -614,12 +614,14 @@ alone makes the parser abandon the packet it was reading: a frame gives
 BAD_FRAME and releases its credit, a table gives TABLE_ERROR, and
 configuration words already applied stay.
 
-A north packet cut by either reset alone ends with ``out_last`` and ``out_abort`` on
-a filler word, and the key store discards it. Both resets together send no
-filler word. After a link reset the rest of
-the cut result is discarded and the filler word leaves once the FIFO
-reopens, which can take a few hundred core_clk cycles. ``out_ready`` goes
-straight to the north register's load enable.
+A north packet of which the key store has taken some words, but not the one
+with ``out_last``, when either reset alone comes ends with ``out_last`` and
+``out_abort`` on a filler word of zero data, and the key store discards it.
+The filler word leaves first, ahead of RESYNC, once the link side is out of
+reset, and a later reset of one side before it is taken does not lose it. A
+word already offered when core_rst_n is asserted is still taken before it.
+The rest of the cut result is discarded. Both resets together send no filler
+word. ``out_ready`` goes straight to the north register's load enable.
 
 trst_n alone does not disturb traffic and does not start BIST. MBIST_CTRL
 takes its new value when the TAP leaves Update-DR. Test-Logic-Reset selects
