@@ -18,6 +18,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# TAP RESET SYNCHRONIZER
+# Nothing in the netlist reads the TAP's reset synchronizer until scan
+# stitching gives its output to the chain ends, so it is held through the
+# removal of dead logic that follows this step.
+foreach inst [$block getInsts] {
+  if {[string match u_tap_reset_sync.* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # AREA OF THE NETLIST
 set cell_area 0.0
 set sram_area 0.0
