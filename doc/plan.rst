@@ -500,6 +500,26 @@ the function in the source, spare cells and the hold padding recovered.
      - 14,015 (1.3: 14,010)
      - the band's 80-row floor holds
 
+Release 1.6 changes the RTL after the freeze, for six defects each shown by
+a failing testbench check (section Release 1.6), and lays both levels out
+afresh with the 1.5 flow in the 1.1 outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - synthesized cells
+     - starting utilization
+   * - ldpc_core
+     - 1,725.44 x 1,950.48 um, fixed
+     - 28,316 (1.5: 28,752)
+     - 52.35% (621,329 um2 of cells), at most 52.5%
+   * - seashore_ldpc
+     - 4,415.20 x 4,405.42 um, as 1.1
+     - 14,169 (1.5: 14,057, by synthesis's own count)
+     - the band's 80-row floor holds
+
 Release 1.2
 -----------
 
@@ -1736,6 +1756,51 @@ levels from rtl/ and runs them all; CI goes back to the plain configurations.
 
 For the chip, outline, pins, pin order, taps and register map are 1.4's; the
 GDS, the netlists (with spares), the timing views and the power change.
+
+Release 1.6
+-----------
+
+Release 1.6 mends six defects that were seen at the top's ports with legal
+input, and is otherwise release 1.5: the same period, outlines, locked
+limits, flow, spare cells and sign-off configurations. Each defect comes
+with a testbench check that fails on the 1.5 RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - unit
+     - mend
+   * - a link reset near the end of a corrected frame, or a second reset of
+       either side before the filler word left, lost the filler word, so
+       the key store took RESYNC as the frame's last word
+     - link_tx, result_arbiter
+     - the north port keeps the record of a started packet in a flop that
+       only both resets together clear, as the west port does, and sends the
+       filler from it before any other word; the arbiter only drops the rest
+       of a cut result
+   * - a rising run request during a memory BIST run was not refused
+     - bist_control
+     - a rising edge outside idle sets refused and does nothing else
+   * - stalls counted the cycles beyond 3,072, whatever the table's size
+     - ldpc_sequencer
+     - the cycles beyond 48 per table entry
+   * - DECODE_FAILED after a short reveal whose restart decoded took its
+       stalls from a frame word
+     - result_arbiter
+     - the status word's stalls are held with its outcome
+   * - the TAP ignored TMS at the first two tck edges after trst_n rose
+     - seashore_ldpc
+     - the TAP takes trst_n directly; the chain ends keep the synchronizer
+
+The mends change registers at both levels (the stall count in the core, the
+north port, the arbiter and BIST control at the top), so both levels are laid
+out afresh from the RTL with the 1.5 flow rather than by a metal-only ECO
+on the spares: a layout takes minutes, and a fresh one is judged whole. Its
+only flow change holds the TAP's reset synchronizer through the floorplan's
+dead-logic removal, since nothing in the netlist reads it until scan
+stitching gives it the chain ends. Both levels then take whole sign-off runs
+with ``--record`` and the own checks, as for 1.5.
 
 Budgets
 -------
