@@ -255,14 +255,28 @@ from fixed seeds, and a README in each folder says so. Every file holds one
      - none. 65 entries, five and seven layers, 17 edges in a layer, an empty
        table, block 24, shift 384, block 3 twice (shifts 5 and 29), last entry
        without layer end
+   * - entries_63, entries_33
+     - 63 entries (layers of 16, 16, 16, 2, 1 and 12 edges) and 33 entries
+       (10, 1, 10, 1, 10 and 1)
+     - 3 with a random syndrome at caps of 2, 1 and 3, no reveal rounds, each
+       ending with DECODE_FAILED
+   * - short_reveal
+     - shipped
+     - 2 frames, each sent twice, whose restart after one reveal round knows
+       every bit (P = 0, S = 9,216 - c, a reveal block of 9,216). The first
+       copy gets whole reveal data and decodes in one iteration. The second
+       gets data one word short and ends with DECODE_FAILED
 
-Shortened positions are 0 in both frames. Punctured positions carry the
+A reveal packet that is short is padded with zero bits, and the model
+reports the decode after it as DECODE_FAILED whatever its outcome. Shortened
+positions are 0 in both frames. Punctured positions carry the
 transmitter's bit in its frame and a random bit in the receiver's. Received
 positions are flipped with probability q / 1024.
 
 ``table.hex`` holds the entry count and the base-matrix entry words.
-``config.hex`` holds the count and the configuration words (rate-table entry
-3, iteration cap 10, reveal rounds 2, reveal block 256, time-out 1,024).
+``config.hex`` holds the count and the configuration words: rate-table entry
+3, iteration cap, reveal rounds, reveal block and time-out (10, 2, 256 and
+1,024 where the set's README gives no other values).
 ``frames.hex`` holds the frame count and then one record of 1,050 words a
 frame.
 
@@ -305,6 +319,9 @@ frame.
    * - [19:16]
      - final status if the frame ends here without success (2, DECODE_FAILED),
        else 0
+   * - [15:0]
+     - payload words of the reveal data sent for this decode's request, where
+       fewer than ceil(count / 64), else 0
 
 The stall figure holds only for a core that follows the schedule above, so
 the testbench treats it as an upper bound of 228 (3,300 - 3,072). Success,

@@ -55,7 +55,7 @@ def draw_frame(rng, layers, error_rate, extra_errors=None, entry=None):
     return a, b, transmitted, received, model.syndrome(layers, transmitted)
 
 
-def frame_record(tag, layers, stalls, frame):
+def frame_record(tag, layers, stalls, frame, config=CONFIG, reveal_words=None):
     a, b, transmitted, received, syndrome_bits = frame
     header = (3 << 60) | (tag << 52) | (ERROR_RATE_Q << 42) | (a << 28) | (model.inverse_mod(a) << 14) | b
     record = [header]
@@ -63,7 +63,7 @@ def frame_record(tag, layers, stalls, frame):
     record += model.bits_to_words(syndrome_bits)
     record += model.bits_to_words(transmitted)
 
-    rounds = model.reconcile(layers, CONFIG, ERROR_RATE_Q, a, b, received, syndrome_bits, transmitted)
+    rounds = model.reconcile(layers, config, ERROR_RATE_Q, a, b, received, syndrome_bits, transmitted, reveal_words)
     for number in range(ROUNDS_KEPT):
         if number >= len(rounds):
             record += [0] * 145
@@ -71,6 +71,7 @@ def frame_record(tag, layers, stalls, frame):
         result = rounds[number]
         word = (1 << 63) | (int(result.success) << 62) | (result.iterations << 56) | (min(stalls, 255) << 48)
         word |= (result.reveal_start << 34) | (result.reveal_count << 20) | (result.status << 16)
+        word |= result.reveal_words
         record.append(word)
         record += model.bits_to_words(result.bits) if result.success else [0] * 144
     assert len(record) == RECORD_WORDS
@@ -92,17 +93,19 @@ def write_readme(folder, title, text):
         f"hex, and its first line is the count of the words or records that follow.\n")
 
 
-def write_set(root, name, words, frames, layers, title, text):
+def write_set(root, name, words, frames, layers, title, text, config=CONFIG, settings=None):
+    """settings gives each frame's configuration and reveal words, where they differ from config."""
     folder = root / name
     folder.mkdir(parents=True, exist_ok=True)
     write_words(folder / "table.hex", [len(words)] + words)
-    config = CONFIG.words(CONFIG_ENTRIES)
-    write_words(folder / "config.hex", [len(config)] + config)
+    config_words = config.words(CONFIG_ENTRIES)
+    write_words(folder / "config.hex", [len(config_words)] + config_words)
 
     stalls = max(cycle_model.simulate(layers, 2).stalls)
     records, summary = [], []
     for tag, frame in enumerate(frames):
-        record, rounds = frame_record(tag % 256, layers, stalls, frame)
+        frame_config, reveal_words = settings[tag] if settings else (config, None)
+        record, rounds = frame_record(tag % 256, layers, stalls, frame, frame_config, reveal_words)
         records += record
         summary.append(rounds)
     write_words(folder / "frames.hex", [len(frames)] + records)
@@ -201,6 +204,78 @@ def bad_tables(layers):
     for name, table in tables.items():
         assert model.table_error(table) is not None, name
     return tables
+
+
+# SMALL TABLES
+# Legal tables of fewer than 64 entries, whose iterations take 48 cycles an
+# entry plus their stalls. Frames carry a random syndrome and fail at every
+# cap, and with no reveal rounds each ends with DECODE_FAILED.
+SMALL_DEGREES = {"entries_63": (16, 16, 16, 2, 1, 12), "entries_33": (10, 1, 10, 1, 10, 1)}
+SMALL_CAPS = (2, 1, 3)
+
+
+def small_layers(degrees, seed):
+    rng = np.random.default_rng([seed, 8])
+    return [[(int(block), int(rng.integers(model.CIRCULANT))) for block in rng.permutation(model.BLOCKS)[:degree]]
+            for degree in degrees]
+
+
+def small_table_frames(layers, seed):
+    frames, settings = [], []
+    for number, cap in enumerate(SMALL_CAPS):
+        rng = np.random.default_rng([seed, number, 9])
+        a, b, transmitted, received, _ = draw_frame(rng, layers, ERROR_RATE_Q / 1024)
+        frame = (a, b, transmitted, received, rng.integers(0, 2, model.SYNDROME_BITS).astype(np.uint8))
+        config = dataclasses.replace(CONFIG, iteration_cap=cap, reveal_rounds=0)
+        rounds = model.reconcile(layers, config, ERROR_RATE_Q, a, b, received, frame[4], transmitted)
+        assert len(rounds) == 1 and rounds[0].status == model.DECODE_FAILED and rounds[0].iterations == cap
+        frames.append(frame)
+        settings.append((config, None))
+    return frames, settings
+
+
+# SHORT REVEAL DATA
+# Rate entry 3 leaves only the last c sequence indices received (P 0,
+# S = 9,216 - c) and the reveal block takes them all, so the restart knows
+# every bit and decodes in one iteration. Each frame comes twice: with whole
+# reveal data, and with its last payload word left out. The bits of that word
+# are 0 at the transmitter, so the padded restart decodes the same bits.
+SHORT_REVEAL_BLOCK = model.FRAME_BITS
+
+
+def short_reveal_config(count, cap):
+    return dataclasses.replace(CONFIG, rate_table={3: (3, model.FRAME_BITS - count, 0)}, iteration_cap=cap,
+                               reveal_rounds=1, reveal_block=SHORT_REVEAL_BLOCK)
+
+
+def short_reveal_frames(layers, caps=(1, 2)):
+    frames, settings = [], []
+    for cap in caps:
+        for attempt in range(100):
+            rng = np.random.default_rng([cap, attempt, 10])
+            count = 64 * int(rng.integers(20, 30)) + int(rng.integers(1, 5))
+            words = (count + 63) // 64 - 1
+            shortened = model.FRAME_BITS - count
+            a, b = draw_permutation(rng)
+            index = model.sequence_indices(model.inverse_mod(a), b)
+            transmitted = rng.integers(0, 2, model.FRAME_BITS).astype(np.uint8)
+            transmitted[(index < shortened) | (index >= shortened + 64 * words)] = 0
+            errors = (index >= shortened) & (rng.random(model.FRAME_BITS) < ERROR_RATE_Q / 1024)
+            received = transmitted ^ errors.astype(np.uint8)
+            frame = (a, b, transmitted, received, model.syndrome(layers, transmitted))
+            config = short_reveal_config(count, cap)
+            whole = model.reconcile(layers, config, ERROR_RATE_Q, a, b, received, frame[4], transmitted)
+            short = model.reconcile(layers, config, ERROR_RATE_Q, a, b, received, frame[4], transmitted, {1: words})
+            if [(r.success, r.iterations) for r in whole] != [(False, cap), (True, 1)]:
+                continue
+            assert [(r.success, r.iterations, r.status) for r in short] == [
+                (False, cap, 0), (False, 1, model.DECODE_FAILED)]
+            frames += [frame, frame]
+            settings += [(config, None), (config, {1: words})]
+            break
+        else:
+            raise RuntimeError(f"no frame that fails its first decode at cap {cap}")
+    return frames, settings
 
 
 # OFFSET CASE SET
@@ -434,6 +509,39 @@ the whole posterior loop (3,254 cycles an iteration). The two frames carry 1 %
 and 1.5 % receiver errors.
 """)
     print("adversarial\n" + describe(summary))
+
+    for seed, (name, degrees) in enumerate(SMALL_DEGREES.items()):
+        small = small_layers(degrees, seed)
+        frames, settings = small_table_frames(small, seed)
+        count = sum(degrees)
+        summary = write_set(root, name, model.table_words(small), frames, small,
+                            f"Table of {count} entries", f"""
+A legal table of {count} entries, with layers of {", ".join(str(d) for d in degrees)} edges, so
+an iteration takes {48 * count:,} cycles ({count} entries at 48 cycles) plus its stalls. The
+three frames carry a random syndrome and fail at every iteration cap. With no
+reveal rounds each ends with DECODE_FAILED at its cap, which is the iterations
+field of its first result word: 2, 1 and 3. The testbench writes that cap
+before it sends the frame.
+""", config=dataclasses.replace(CONFIG, reveal_rounds=0), settings=settings)
+        print(name + "\n" + describe(summary))
+
+    frames, settings = short_reveal_frames(layers)
+    summary = write_set(root, "short_reveal", words, frames, layers, "Short reveal case set", """
+Frames on the shipped table whose restart after one reveal round knows every
+bit. Each is sent after a write of rate entry 3 with magnitude 3, P = 0 and
+S = 9,216 - c, where c is the count of its first result word, and of the
+iteration cap, which is that word's iterations field (1 for frames 0 and 1, 2
+for frames 2 and 3). The configuration holds one reveal round and a reveal
+block of 9,216 bits, so the request asks for the last c sequence indices.
+c is 64 k + 1 to 64 k + 4 with k from 20 to 29.
+
+Frames 0 and 1, and 2 and 3, are the same frame. The even one gets whole
+reveal data and its restart decodes in one iteration. The odd one gets
+reveal data one word short, which bits 15:0 of its first result word give.
+The bits of the missing word are 0 at the transmitter, so the padded restart
+decodes the same bits in one iteration and is reported as DECODE_FAILED.
+""", config=settings[0][0], settings=settings)
+    print("short_reveal\n" + describe(summary))
 
     folder = root / "bad_tables"
     folder.mkdir(parents=True, exist_ok=True)

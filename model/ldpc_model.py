@@ -244,24 +244,33 @@ class Round:
     reveal_count: int
     status: int
     bits: np.ndarray
+    reveal_words: int = 0       # payload words sent for this round's request, when short
 
 
-def reconcile(layers, config, q, a, b, received, syndrome_bits, transmitted):
+def reconcile(layers, config, q, a, b, received, syndrome_bits, transmitted, reveal_words=None):
     """Run a frame through every decode and reveal round; one Round per decode.
 
     Every decode, reveal restarts included, takes the configuration's
-    min-sum offset, the one in force at the frame's header.
+    min-sum offset, the one in force at the frame's header. reveal_words maps
+    a reveal round (1 for the first) to the payload words sent for it where
+    that is fewer than ceil(count / 64). The missing bits are padded with 0,
+    and the decode after that round is reported as DECODE_FAILED whatever its
+    outcome.
     """
     magnitude, shortened, punctured = config.rate_entry(q)
     a_inv = inverse_mod(a)
     order = positions(a, b)
     stored = np.array(received, dtype=np.uint8)
     revealed = 0
+    padded = False
     rounds = []
 
     while True:
         llr = initial_llr(stored, a_inv, b, punctured, shortened, revealed, magnitude)
         result = decode(layers, syndrome_bits, llr, config.iteration_cap, config.min_sum_offset)
+        if padded:
+            rounds.append(Round(False, result.iterations, 0, 0, DECODE_FAILED, result.bits))
+            return rounds
         if result.success:
             rounds.append(Round(True, result.iterations, 0, 0, 0, result.bits))
             return rounds
@@ -271,11 +280,18 @@ def reconcile(layers, config, q, a, b, received, syndrome_bits, transmitted):
         if len(rounds) >= config.reveal_rounds or count <= 0:
             rounds.append(Round(False, result.iterations, 0, 0, DECODE_FAILED, result.bits))
             return rounds
-        rounds.append(Round(False, result.iterations, start, count, 0, result.bits))
+        words = (reveal_words or {}).get(len(rounds) + 1)
+        if words is not None and 64 * words >= count:
+            words = None
+        rounds.append(Round(False, result.iterations, start, count, 0, result.bits, words or 0))
 
         # reveal job writes the transmitter's bits into the received-bit store
         where = order[start:start + count]
-        stored[where] = np.asarray(transmitted, dtype=np.uint8)[where]
+        values = np.asarray(transmitted, dtype=np.uint8)[where].copy()
+        if words is not None:
+            values[64 * words:] = 0
+            padded = True
+        stored[where] = values
         revealed += count
 
 

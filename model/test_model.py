@@ -202,6 +202,30 @@ def test_reveal_writes_transmitter_bits():
     assert rounds[1].success and np.array_equal(rounds[1].bits, transmitted)
 
 
+def test_short_reveal_is_padded_and_fails():
+    layers = shipped()
+    transmitted, syndrome_bits = random_frame(layers, 18)
+    order = model.positions(5, 0)
+    transmitted[order[:9216 - 300]] = 0
+    transmitted[order[9216 - 300 + 3 * 64:]] = 0
+    syndrome_bits = model.syndrome(layers, transmitted)
+    received = transmitted.copy()
+    received[order[9216 - 300:9216 - 200]] ^= 1
+    config = model.Config(rate_table={0: (3, 9216 - 300, 0)}, iteration_cap=1, reveal_rounds=2, reveal_block=9216)
+    whole = model.reconcile(layers, config, 0, 5, 0, received, syndrome_bits, transmitted)
+    assert [(r.success, r.iterations, r.status) for r in whole] == [(False, 1, 0), (True, 1, 0)]
+
+    # 3 of 5 words: the 108 missing bits are 0 at the transmitter, so the restart still decodes
+    short = model.reconcile(layers, config, 0, 5, 0, received, syndrome_bits, transmitted, {1: 3})
+    assert [(r.success, r.iterations, r.status) for r in short] == [(False, 1, 0), (False, 1, model.DECODE_FAILED)]
+    assert short[0].reveal_words == 3 and whole[0].reveal_words == 0
+    assert np.array_equal(short[1].bits, whole[1].bits)
+
+    # whole data in as many words changes nothing
+    again = model.reconcile(layers, config, 0, 5, 0, received, syndrome_bits, transmitted, {1: 5})
+    assert [(r.success, r.status, r.reveal_words) for r in again] == [(False, 0, 0), (True, 0, 0)]
+
+
 def test_word_packing_round_trip():
     bits = np.random.default_rng(3).integers(0, 2, 640).astype(np.uint8)
     words = model.bits_to_words(bits)
@@ -272,6 +296,14 @@ def test_adversarial_table_reaches_the_bound():
 def test_engine_pipeline_bound():
     timing = cycle_model.simulate_engine(cycle_model.adversarial_layers(), 3)
     assert timing.cycles[1:] == [3072 + 128 + 6 * 6] * 2
+
+
+@pytest.mark.parametrize("degrees", [(16, 16, 16, 2, 1, 12), (10, 1, 10, 1, 10, 1), (1,) * 6])
+def test_stalls_count_beyond_48_cycles_an_entry(degrees):
+    layers = gen_vectors.small_layers(degrees, 0)
+    for timing in (cycle_model.simulate(layers, 3), cycle_model.simulate_engine(layers, 3)):
+        assert timing.nominal == 48 * sum(degrees)
+        assert timing.stalls == [cycles - 48 * sum(degrees) for cycles in timing.cycles]
 
 
 def test_unlinked_layers_stall_only_in_the_drain():
@@ -383,3 +415,54 @@ def test_reveal_restart_keeps_the_offset():
                                      frame[3], frame[4], frame[2])
             assert not rounds[0].success
             assert (rounds[1].success, rounds[1].iterations) == restarts[offset]
+
+
+def set_records(name):
+    words = read_words(CASES / name / "frames.hex")
+    size = gen_vectors.RECORD_WORDS
+    assert len(words) - 1 == words[0] * size
+    return [words[1 + index * size:1 + (index + 1) * size] for index in range(words[0])]
+
+
+def record_frame(record):
+    header = record[0]
+    return ((header >> 28) & 0x3FFF, header & 0x3FFF, model.words_to_bits(record[181:325]),
+            model.words_to_bits(record[1:145]), model.words_to_bits(record[145:181]))
+
+
+@pytest.mark.parametrize("name", sorted(gen_vectors.SMALL_DEGREES))
+def test_small_table_vectors_match_the_model(name):
+    table = read_words(CASES / name / "table.hex")
+    layers = model.parse_table(table[1:])
+    assert tuple(len(edges) for edges in layers) == gen_vectors.SMALL_DEGREES[name]
+    assert len(table) - 1 == sum(gen_vectors.SMALL_DEGREES[name]) < model.MAX_ENTRIES
+    records = set_records(name)
+    assert [(record[325] >> 56) & 0x3F for record in records] == list(gen_vectors.SMALL_CAPS)
+    for record in records:
+        a, b, transmitted, received, syndrome_bits = record_frame(record)
+        cap = (record[325] >> 56) & 0x3F
+        config = dataclasses.replace(gen_vectors.CONFIG, iteration_cap=cap, reveal_rounds=0)
+        rounds = model.reconcile(layers, config, gen_vectors.ERROR_RATE_Q, a, b, received, syndrome_bits, transmitted)
+        assert len(rounds) == 1 and not rounds[0].success
+        assert (record[325] >> 16) & 0xF == model.DECODE_FAILED
+        assert (record[325] >> 48) & 0xFF == max(cycle_model.simulate(layers, 2).stalls)
+
+
+def test_short_reveal_vectors_match_the_model():
+    assert read_words(CASES / "short_reveal" / "table.hex")[1:] == model.table_words(shipped())
+    records = set_records("short_reveal")
+    assert len(records) == 4
+    for whole, short in zip(records[0::2], records[1::2]):
+        assert whole[1:325] == short[1:325] and whole[0] & ~(0xFF << 52) == short[0] & ~(0xFF << 52)
+        first = whole[325]
+        count, cap = (first >> 20) & 0x3FFF, (first >> 56) & 0x3F
+        assert (first >> 34) & 0x3FFF == model.FRAME_BITS - count and 20 <= (count - 1) // 64 <= 29
+        assert first & 0xFFFF == 0 and short[325] == first | ((count + 63) // 64 - 1)
+        a, b, transmitted, received, syndrome_bits = record_frame(whole)
+        config = gen_vectors.short_reveal_config(count, cap)
+        rounds = model.reconcile(shipped(), config, gen_vectors.ERROR_RATE_Q, a, b, received, syndrome_bits,
+                                 transmitted, {1: short[325] & 0xFFFF})
+        assert [(r.success, r.iterations, r.status) for r in rounds] == [
+            (False, cap, 0), (False, 1, model.DECODE_FAILED)]
+        assert (short[470] >> 16) & 0xF == model.DECODE_FAILED and not (short[470] >> 62) & 1
+        assert (whole[470] >> 62) & 1 and whole[471:615] == model.bits_to_words(transmitted)
