@@ -324,5 +324,6 @@ frame.
        fewer than ceil(count / 64), else 0
 
 The stall figure holds only for a core that follows the schedule above, so
-the testbench treats it as an upper bound of 228 (3,300 - 3,072). Success,
+the testbench treats it as an upper bound of 3,300 - 48 n for a table of n
+entries (228 for 64). Success,
 iterations and the corrected frame must match exactly.
