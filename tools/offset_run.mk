@@ -21,7 +21,7 @@ OFFSET_RTL       = $(OFFSET_RTL_DIR)/seashore_pkg.sv \
 OFFSET_BUILD     = $(OFFSET_RUN_DIR)/$(subst /,_,$(OFFSET_RTL_DIR))
 OFFSET_BIN       = $(OFFSET_BUILD)/verilator/Voffset_tb
 
-OFFSET_CASE_SETS := main zero_error reveal_fix adversarial bad_tables offset
+OFFSET_CASE_SETS := main zero_error reveal_fix adversarial entries_63 entries_33 short_reveal bad_tables offset
 
 .PHONY: offset-model-test offset-record offset-cases offset-cases-check
 .PHONY: offset-run-build offset-run offset-run-one offset-run-sim offset-run-gates offset-run-core-gates
