@@ -195,6 +195,7 @@ module ldpc_decoder_tb;
 
   // REFERENCE DECODER
   int        entries;
+  int        watchdog_stalls;
   int        table_block [64];
   int        table_shift [64];
   bit        table_end [64];
@@ -524,7 +525,7 @@ module ldpc_decoder_tb;
       errors++;
     end else begin
       $display("%s: matches the reference, success %0b after %0d iterations, %0d cycles, longest iteration %0d cycles",
-               name, success, iterations, job_cycles, 3072 + stalls);
+               name, success, iterations, job_cycles, 48 * entries + stalls);
     end
   endtask
 
@@ -620,7 +621,10 @@ module ldpc_decoder_tb;
     make_frame(30, 1'b1);
     load_memories(1'b0);
     run_job(5);
-    if (!watchdog || success || stalls != 8'd229) begin
+
+    // the watchdog's 3,301 cycles less 48 a table entry, saturated to 8 bits
+    watchdog_stalls = 3301 - 48 * entries > 255 ? 255 : 3301 - 48 * entries;
+    if (!watchdog || success || stalls != 8'(watchdog_stalls)) begin
       $display("BENCH FAIL: deadlocking table gave watchdog %0b, success %0b, stalls %0d", watchdog, success, stalls);
       errors++;
     end else begin
