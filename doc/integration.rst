@@ -587,8 +587,9 @@ reset       domain                 minimum   clears
 core_rst_n  core_clk, and its own  200 ns    cores, staging, parser, controller,
             link_clk synchronizer            counts, core side of both FIFOs
             for in_ready
-link_rst_n  link_clk               200 ns    west and north stream registers, link
-                                             side of both FIFOs
+link_rst_n  link_clk               200 ns    west and north stream registers (not
+                                             their packet records), link side of
+                                             both FIFOs
 trst_n      tck                    100 ns    TAP, MBIST_CTRL, scan chain heads and
                                              tails
 ==========  =====================  ========  ==========================================
@@ -598,8 +599,10 @@ trst_n      tck                    100 ns    TAP, MBIST_CTRL, scan chain heads a
 - core_rst_n and link_rst_n asserted together act as the power-on reset,
   after which the upstream starts with a new packet. The key store must be
   reset with them. After either alone, the block drops input up to in_last
-  if a packet was open at the west port, and a north packet that the reset
-  cut ends with out_last and out_abort.
+  if a packet was open at the west port, and a north packet that the key
+  store has started ends with a filler word carrying out_last and
+  out_abort. The filler leaves first, ahead of RESYNC, and a second reset
+  of one side before it has left does not lose it.
 - After every core or link reset the block sends RESYNC before it takes any
   input. The chip's reset control must tell the sifting engine of each reset
   of the block, so that it restarts its count of frames sent.
@@ -651,7 +654,8 @@ pass 96 random bits unchanged after exactly their length (own-checks-13-1,
 ``make own-scan-shift``). No test patterns are part of the hand-off, and the
 documents do not say where they will come from.
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, and
+follows TMS from the first rising tck edge after trst_n rises.
 Test-Logic-Reset selects IDCODE, and boundary scan belongs to the chip's
 pads. tdo is driven 0 outside Shift-IR and Shift-DR rather than released. A
 chip that chains this TAP with another must select tdo itself. The documents
