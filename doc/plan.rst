@@ -1494,7 +1494,9 @@ the ECO stage leave the head; 1.4 stays buildable from 5c3b3d9 and 1.3 from
 bc4b523. ``make rtl-proof-core`` and ``make rtl-proof-top`` prove rtl/ equal
 to 1.4's patched copy, which make takes from 5c3b3d9 and patches, and
 ``make rtl-proof-test`` sees each proof fail on a wrong copy. Sign-off's own
-equivalence then ties the 1.5 netlists to rtl/.
+equivalence then ties the 1.5 netlists to rtl/. Release 1.6 changes rtl/,
+so these proofs run only at 47522d6, and their fragment stays in
+tools/proof-1.5.
 
 The locked testbench judges 1.5 unchanged, at the reset offset. The offset
 run is an extra bench of both configurations, where it counts for coverage
