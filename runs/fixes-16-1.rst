@@ -64,6 +64,9 @@ way for the stall count after the watchdog.
      - 7 passed
      - 7 passed
 
+The simulator ran all seven runs four-state on 1.6 at seed 1 (``make
+bench-sim``): each ends in BENCH PASS.
+
 On 1.5 only workload and reset_sweep pass, and each failure is one of the
 new checks. The unit bench of the decoder fails on the 1.5 sequencer and
 passes on 1.6 in both the simulator and Verilator.
