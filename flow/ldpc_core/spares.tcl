@@ -15,9 +15,10 @@ set spare_mix {
   sg13g2_sdfrbpq_1 2
 }
 set spare_clock_port core_clk
-# The clusters cover the placed cells: the core is full of logic, and in the
-# 1.4 layout no cell that repair or the tree added lay beyond their reach.
-set spare_cover cells
+# The clusters cover every row, not only the placed logic: repair can buffer
+# a long wire through rows that hold no logic, and one such buffer in the
+# empty east rows of the 1.6 core lay 237 um from the nearest cluster.
+set spare_cover rows
 # The grid's points lie within pitch / sqrt(3), 162 um, of every point to
 # cover, and a cluster moved 15 um on both axes off its grid point stays within
 # the 185 um reach.
