@@ -143,11 +143,6 @@ set tap_reset [$block findNet u_tap_reset_sync.released]
 if {$tap_reset eq "NULL"} {
   utl::error FLW 922 "No net u_tap_reset_sync.released for the chain ends' reset"
 }
-foreach inst [$block getInsts] {
-  if {[string match u_tap_reset_sync.* [$inst getName]]} {
-    $inst setDoNotTouch 0
-  }
-}
 
 # FLOPS BY CLOCK DOMAIN
 set domain(core_clk) {}

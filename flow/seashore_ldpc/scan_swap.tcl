@@ -66,3 +66,12 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 902 "Swapped $swapped flops for scan flops, kept $kept on the raw tck branch"
+
+# TAP RESET SYNCHRONIZER
+# The floorplan held it only through the removal of dead logic. Port
+# buffering must be free to put trst_n's buffer in front of it.
+foreach inst [$block getInsts] {
+  if {[string match u_tap_reset_sync.* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
