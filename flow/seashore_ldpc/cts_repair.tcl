@@ -191,6 +191,8 @@ foreach bterm [$block getBTerms] {
 if {![dict size $capture_leaves]} {
   utl::error FLW 955 "No register captures the west stream's input ports"
 }
+# A net takes no more leaves than Liberty's fanout limit allows.
+set leaf_fanout_most 8
 dict for {leaf_name sample} $capture_leaves {
   set leaf_buffer [[net_driver [$block findNet $leaf_name]] getInst]
   if {![string match sg13g2_buf* [[$leaf_buffer getMaster] getName]]} {
@@ -201,6 +203,9 @@ dict for {leaf_name sample} $capture_leaves {
   set before [link_arrival [get_pins $sample]]
   set best [list $original [expr {abs($before - $capture_target)}] $before]
   foreach net [lrange [tree_ancestors $original] 1 end] {
+    if {[llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]] >= $leaf_fanout_most} {
+      continue
+    }
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
