@@ -11,27 +11,50 @@ for the key store on a second stream at the north edge. The interface
 specification gives the ports, packets, registers and resets, and the plan
 derives the floorplan and the budgets.
 
-These notes describe release 1.4. It is release 1.3, the 100 MHz speed
-grade, with one function added by an ECO on its routed layouts: the min-sum
-offset of the decoder is a register (0x44), where 1.3 fixes it at 1 (section
-Changes from release 1.3). The core passes a whole sign-off run on the
-kit's Liberty 0.1.4 in core-signoff-14-1 and the top in top-signoff-14-2,
-each with the kit's extra DRC rules, and both levels meet timing on the platform's 0.1.3 as well; the clean
-run signoff-clean-14 passes both levels under the release bars with every
-own check. Every figure names the
-run it comes from; sections that give no 1.4 figure keep 1.3's, where the
-ECO changed nothing they describe. Release 1.3 stays buildable from commit
-bc4b523, release 1.2 from commit 0d5e7c8, release 1.1 from commit 083518a,
-and release 1.0 from commit 78327ac for a chip that keeps the 1.0 outline.
+These notes describe release 1.6. It has the function of release 1.4, the
+100 MHz speed grade with the min-sum offset register (0x44), with six
+defects at the ports mended (section Changes from release 1.5), and it is
+laid out afresh from its RTL with spare cells, as release 1.5 was. SIGNOFF16
+Every figure names the run it comes from; sections that give no 1.6 figure
+keep those of the release they name, where 1.6 changed nothing they
+describe.
 
-The repository's head holds release 1.5, which lays out 1.4's function
-afresh with spare cells and less hold padding (section Changes from release
-1.4). Its core passed a whole sign-off run (core-signoff-15-1). The top's
-only whole run (top-signoff-15-1) passed 26 checks and was stopped in DRC
-after 2 h 6 min, and lvs, drc, levels, goals and record did not report, so
-the top of 1.5 is not signed off. Its clean-checkout sign-off and its
-hand-off have not been run, 1.5 is not yet released, and the views of record
-are 1.4's.
+Release 1.5 was laid out but never signed off: its core passed a whole
+sign-off run (core-signoff-15-1), while the top's only whole run
+(top-signoff-15-1) passed 26 checks and was stopped in DRC after 2 h 6 min,
+with lvs, drc, levels, goals and record not reported. Release 1.4 stays
+buildable from 5c3b3d9, 1.3 from bc4b523, 1.2 from 0d5e7c8, 1.1 from
+083518a, and 1.0 from 78327ac for a chip that keeps the 1.0 outline.
+
+Changes from release 1.5
+------------------------
+
+Release 1.6 is release 1.5 with six defects mended in the RTL (the plan,
+section Release 1.6). The register map, ports, pins, outline, keep-out,
+supply ring, taps, constraints and spare cells are 1.5's, and a chip that
+integrates 1.4 also takes the changes of section Changes from release 1.4.
+What the ports show differently:
+
+- A north packet that the key store has started and that a reset of either
+  side alone cuts now always ends with a filler word carrying out_last and
+  out_abort, sent before any other word, RESYNC included, once the link side
+  is out of reset. A second reset of either side before the filler has left
+  no longer loses it. The key store must still be reset with both resets
+  together, which send no filler word. A packet of which the key store took
+  no word gets no filler.
+- A rising MBIST run request while a run is being set up, running or
+  ending sets refused (MBIST_STATUS bit 3) and changes nothing else.
+- stalls in corrected frames and DECODE_FAILED counts the cycles beyond 48
+  per table entry, so tables of fewer than 64 entries report their real
+  stalls, and DECODE_FAILED after short reveal data carries the stalls of
+  the restart's longest iteration.
+- The TAP follows TMS from the first rising tck edge after trst_n rises,
+  so an access can start in the first tck cycle after the reset. The chain
+  ends keep the tck synchronizer, so the two tck cycles before the first
+  shift edge still apply (section Resets).
+
+Both levels are laid out again, so the GDS, netlists, parasitics and timing
+views are new. LAYOUT16
 
 Changes from release 1.4
 ------------------------

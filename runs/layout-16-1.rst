@@ -32,7 +32,7 @@ B: core clusters over every row (f808081)
 -----------------------------------------
 
 The core's clusters now cover every row, as the top's always have: 44
-clusters and 616 gates where A had 30 and 420, the farthest logic cell
+clusters and 616 gates where A had 36 and 504, the farthest logic cell
 166.5 um from a cluster. The top was built again on the new core's views.
 Its quick run failed electrical: trst_n met a flop with no buffer between.
 Port buffering had refused trst_n (RSZ-0085) because the synchronizer's
@@ -79,7 +79,7 @@ and own-spares passes at both levels.
      - +2.491 / +0.112 ns
    * - core spares: clusters, gates, farthest logic cell
      - 30, 420, 184.3 um
-     - 30, 420, 236.7 um
+     - 36, 504, 236.7 um
      - 44, 616, 166.5 um
    * - top spares: clusters, gates, farthest logic cell
      - 58, 812, 171.6 um
