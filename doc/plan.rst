@@ -1798,11 +1798,19 @@ with a testbench check that fails on the 1.5 RTL.
 The mends change registers at both levels (the stall count in the core, the
 north port, the arbiter and BIST control at the top), so both levels are laid
 out afresh from the RTL with the 1.5 flow rather than by a metal-only ECO
-on the spares: a layout takes minutes, and a fresh one is judged whole. Its
-only flow change holds the TAP's reset synchronizer through the floorplan's
-dead-logic removal, since nothing in the netlist reads it until scan
-stitching gives it the chain ends. Both levels then take whole sign-off runs
-with ``--record`` and the own checks, as for 1.5.
+on the spares: a layout takes minutes, and a fresh one is judged whole.
+Both levels then take whole sign-off runs with ``--record`` and the own
+checks, as for 1.5. The 1.6 layouts called for three flow changes
+(runs/layout-16-1.rst):
+
+- The top's floorplan holds the TAP's reset synchronizer through dead-logic
+  removal and frees it before port buffering, since nothing in the netlist
+  reads it until scan stitching gives it the chain ends.
+- The core's spare clusters cover every row, as the top's do. In the first
+  1.6 core, repair buffered a long wire through the empty east rows, 237 um
+  from the nearest cluster over the placed cells.
+- A west capture leaf of the top moves up the tree only to a net with fewer
+  than 8 loads, Liberty's fanout limit.
 
 Budgets
 -------
