@@ -756,8 +756,9 @@ the requirements and the plan, which gave R15-6 to R15-13.
      - serious
      - The offset run stays an extra bench, and make signoff also runs it
        on each level's final netlist as an own check (own-offset-run).
-     - own-offset-run in the clean run; seen to fail on 1.3's netlist and
-       on a missing netlist.
+     - own-offset-run in signoff-clean-16, on the 1.6 netlists, which carry
+       the 1.5 flow; seen to fail on 1.3's netlist and on a missing
+       netlist.
    * - R15-2
      - The hold targets could be met by giving margin away (a lower
        sign-off bar, a repair margin near 0.07 ns), a count rewards delay
@@ -768,8 +769,9 @@ the requirements and the plan, which gave R15-6 to R15-13.
        0.1 ns margin and its reserve kept, the target in count and area,
        and classes by slack with the padding bypassed.
      - hold-15-1 and hold-15-2; core-signoff-15-1 (hold +0.146 ns). The
-       top's whole run is open: top-signoff-15-1 read +0.108 ns but did
-       not finish (signoff/pending).
+       1.5 top's whole run did not finish (top-signoff-15-1); on 1.6, which
+       carries the 1.5 flow, both whole runs pass with hold +0.127 ns in
+       the core and +0.112 ns at the top (signoff-clean-16, hold-16-1).
    * - R15-3
      - Spare cells serve no function of the RTL: a spare NOR2 with tied
        inputs drives a constant that no pin reads.
@@ -783,8 +785,9 @@ the requirements and the plan, which gave R15-6 to R15-13.
      - serious
      - Spare flops are stitched into the chain beside them, D tied low and
        reset inactive; chains stay under 3,500.
-     - The spare check's chain membership (own-spares). The scan shift
-       check has not run on 1.5 and is open (signoff/pending).
+     - The spare check's chain membership (own-spares) and the scan shift
+       through all ten chains and the core's two, on 1.6, which carries the
+       1.5 flow (signoff-clean-16). It did not run on 1.5.
    * - R15-5
      - The utilization room is about 800 um2, not 16,000 um2, and area
        recovery would cost setup.
@@ -842,9 +845,9 @@ the requirements and the plan, which gave R15-6 to R15-13.
      - None needed: chain 1 takes the core_clk flops that chain 0 cannot
        hold behind a lockup latch, so the spares sit in its core_clk part,
        apart from the link_clk flops.
-     - The crossings check, passed in top-signoff-15-1, which did not
-       finish. The scan shift check has not run on 1.5 and is open
-       (signoff/pending).
+     - The crossings check and the scan shift through every chain on 1.6,
+       which carries the 1.5 flow (signoff-clean-16). On 1.5 only the
+       crossings check ran, in top-signoff-15-1, which did not finish.
    * - R15-12
      - The SRAM lead floors are not shown to be reached, and the script's
        choice where no net reaches them is not said.

@@ -14,7 +14,10 @@ derives the floorplan and the budgets.
 These notes describe release 1.6. It has the function of release 1.4, the
 100 MHz speed grade with the min-sum offset register (0x44), with six
 defects at the ports mended (section Changes from release 1.5), and it is
-laid out afresh from its RTL with spare cells, as release 1.5 was. SIGNOFF16
+laid out afresh from its RTL with spare cells, as release 1.5 was. From a
+clean checkout of 435017d, ``make signoff`` gave SIGNOFF PASS at both levels in whole runs on the kit's
+Liberty 0.1.4, the kit's extra DRC rules included, with timing on the
+platform's 0.1.3 and every own check passing (signoff-clean-16).
 Every figure names the run it comes from; sections that give no 1.6 figure
 keep those of the release they name, where 1.6 changed nothing they
 describe.
@@ -31,7 +34,7 @@ Changes from release 1.5
 
 Release 1.6 is release 1.5 with six defects mended in the RTL (the plan,
 section Release 1.6). The register map, ports, pins, outline, keep-out,
-supply ring, taps, constraints and spare cells are 1.5's, and a chip that
+supply ring, taps and constraints are 1.5's, and a chip that
 integrates 1.4 also takes the changes of section Changes from release 1.4.
 What the ports show differently:
 
@@ -54,16 +57,32 @@ What the ports show differently:
   shift edge still apply (section Resets).
 
 Both levels are laid out again, so the GDS, netlists, parasitics and timing
-views are new. LAYOUT16
+views are new. What else a chip that had 1.4's views takes:
+
+- Spare cells, as in 1.5: the core carries 44 clusters (616 gates), which
+  now cover every row, and the top 58 (812 gates) (section Spare cells).
+- Clocks: mean register latency at slow 1.598 ns in the core (1.4:
+  1.604 ns) and 3.028 ns at the top (1.4: 2.624 ns). The SRAMs are
+  clocked ahead of the core's registers by their lead floors.
+- Hold padding: 897 cells in each core and 1,512 at the top (1.4: 2,278 and
+  2,310; hold-16-1).
+- Timing and power (signoff-clean-16): setup +0.745 ns and hold +0.127 ns in
+  the core, +2.491 ns and +0.112 ns at the top, flat +0.752 ns and
+  +0.112 ns; power over the peak window 55.33 mW a core and
+  235.4 mW the block; drop at 1.25 times the peak 1.352% (VDD) and
+  1.021% (VSS) over both levels.
+- Scan: chain lengths change (section Test modes); the scan ports and the
+  shift procedure do not.
 
 Changes from release 1.4
 ------------------------
 
-Release 1.5, not yet released, has the function of 1.4 and is laid out
+Release 1.5, which was never released, has the function of 1.4 and is laid out
 afresh from its RTL,
 where 1.4 was an ECO on 1.3's layouts (the plan, section Release 1.5). The
 register map, ports, pins, pin order, outline, keep-out, supply ring, taps
-and constraints are 1.4's. A chip that integrates 1.4 takes the following.
+and constraints are 1.4's. A chip that integrates 1.4 takes the following,
+with 1.6's figures in section Changes from release 1.5 where they differ.
 
 - Layout: every cell is placed and routed anew. The GDS, the netlists, the
   parasitics and the timing views are new.
@@ -95,7 +114,7 @@ Each level carries spare clusters for a metal-only ECO: two each of inv_1,
 nand2_1, nor2_1, a22oi_1 and o21ai_1, one each of a21oi_1, xnor2_1, mux2_1
 and buf_4, two scan flops with reset (sdfrbpq_1) and six tie cells, named
 ``spare_<cluster>_<cell>_<n>``. Every standard cell of a level lies within
-200 um of a cluster. The core carries 30 clusters, the top 58.
+200 um of a cluster. The core carries 44 clusters, the top 58.
 
 Every spare gate input is tied through its cluster's tie cells, and every
 output is open. The spare flops have D tied low and reset tied inactive, are
@@ -655,25 +674,24 @@ In shift, test_mode also forces the clock gates open. Each of the ten chains
 starts in a head flop at its scan_in pin and ends in a tail flop at its
 scan_out pin, both on the TAP's tck branch near the west edge, with lockup
 latches into the muxed trees. Chains 2 to 9 pass through the cores' own
-chains, two in each core. The lengths below are those that own-checks-13-1
-shifted on the 1.3 netlists, and the contents are those that the stitching
-step of the 1.3 top reports at placement (outline-13-1). Both are as in
-every earlier release.
+chains, two in each core. The lengths below are those that signoff-clean-16
+shifted on the 1.6 netlists, and the contents are those that the stitching
+step of the 1.6 top reports at placement. They include the spare flops.
 
 =======  ===========================  ==========  ===========================================
 chain    ports                        flops       contents between head and tail
 =======  ===========================  ==========  ===========================================
 0        scan_in[0], scan_out[0]      3,302       3,300 core_clk flops of the top
-1        scan_in[1], scan_out[1]      972         505 link_clk flops, a lockup latch,
-                                                  465 core_clk flops
-2 to 9   scan_in[2] to [9],           3,275 each  chain 0 or 1 of u_core0 to u_core3, in
+1        scan_in[1], scan_out[1]      1,104       504 link_clk flops, a lockup latch,
+                                                  598 core_clk flops
+2 to 9   scan_in[2] to [9],           3,336 each  chain 0 or 1 of u_core0 to u_core3, in
          scan_out[2] to [9]                       that order
 =======  ===========================  ==========  ===========================================
 
-The longest chain sets the shift length at 3,302 tck cycles, 165.1 us a load
+The longest chain sets the shift length at 3,336 tck cycles, 166.8 us a load
 at 20 MHz. scan_en reaches all its loads behind one buffer at the port, and
 the cores' scan inputs are held low while scan_en is low. All ten chains
-pass 96 random bits unchanged after exactly their length (own-checks-13-1,
+pass 96 random bits unchanged after exactly their length (signoff-clean-16,
 ``make own-scan-shift``). No test patterns are part of the hand-off, and the
 documents do not say where they will come from.
 

@@ -17,18 +17,18 @@ ldpc_core,bench_peak_from_ns,40255.2
 ldpc_core,bench_peak_to_ns,1.09698e+06
 ldpc_core,bench_throughput_mbps,116
 ldpc_core,bench_unload_port_cycles,595.2
-ldpc_core,cell_area_um2,687082
+ldpc_core,cell_area_um2,693538
 ldpc_core,core_area_um2,3.28682e+06
 ldpc_core,die_area_um2,3.36544e+06
 ldpc_core,excepted_endpoints,0
 ldpc_core,exceptions,4
-ldpc_core,hold_slack_ns,0.130511
+ldpc_core,hold_slack_ns,0.126802
 ldpc_core,period_ns,10
-ldpc_core,power_mw,55.0671
-ldpc_core,setup_slack_ns,0.810109
+ldpc_core,power_mw,55.3256
+ldpc_core,setup_slack_ns,0.74455
 ldpc_core,synth_cells,28312
-ldpc_core,timed_endpoints,49515
-ldpc_core,wire_length_um,2.35778e+06
+ldpc_core,timed_endpoints,49579
+ldpc_core,wire_length_um,2.39668e+06
 ldpc_core_eco,bench_adversarial_first_iteration_cycles,3210
 ldpc_core_eco,bench_adversarial_first_iteration_cycles_port,3210
 ldpc_core_eco,bench_adversarial_iteration_cycles,3236
@@ -73,22 +73,22 @@ seashore_ldpc,bench_peak_from_ns,40255.2
 seashore_ldpc,bench_peak_to_ns,1.09698e+06
 seashore_ldpc,bench_throughput_mbps,116
 seashore_ldpc,bench_unload_port_cycles,595.2
-seashore_ldpc,cell_area_um2,441864
+seashore_ldpc,cell_area_um2,445840
 seashore_ldpc,core_area_um2,1.16624e+07
 seashore_ldpc,die_area_um2,1.94508e+07
-seashore_ldpc,excepted_endpoints,1076
+seashore_ldpc,excepted_endpoints,1068
 seashore_ldpc,exceptions,30
-seashore_ldpc,hold_slack_ns,0.109962
+seashore_ldpc,hold_slack_ns,0.112211
 seashore_ldpc,iteration_cycles_16_lanes,3074
 seashore_ldpc,max_delays_ns,26
 seashore_ldpc,period_ns,10
-seashore_ldpc,power_mw,234.243
-seashore_ldpc,setup_slack_ns,1.67932
-seashore_ldpc,synth_cells,14163
+seashore_ldpc,power_mw,235.445
+seashore_ldpc,setup_slack_ns,2.49121
+seashore_ldpc,synth_cells,14038
 seashore_ldpc,throughput_100mhz_16_lanes_mbps,116
 seashore_ldpc,throughput_16_lanes_mbps,116
-seashore_ldpc,timed_endpoints,36027
-seashore_ldpc,wire_length_um,2.52925e+06
+seashore_ldpc,timed_endpoints,36023
+seashore_ldpc,wire_length_um,2.6061e+06
 seashore_ldpc_eco,bench_adversarial_first_iteration_cycles,3210
 seashore_ldpc_eco,bench_adversarial_first_iteration_cycles_port,3210
 seashore_ldpc_eco,bench_adversarial_iteration_cycles,3236
