@@ -10,6 +10,7 @@ set failed 0
 
 # PARASITICS
 # A driver whose net has no load has no wire, so it has nothing to annotate.
+# The spare gates' outputs are open and have no net at all.
 if {[info exists ::env(READBACK_SPEF)]} {
   read_spef $::env(READBACK_SPEF)
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
@@ -24,6 +25,13 @@ if {[info exists ::env(READBACK_SPEF)]} {
       set pin [get_ports -quiet $name]
     }
     set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "NULL"} {
+      set net ""
+    }
+    if {$pin ne "" && $net eq ""} {
+      incr dangling
+      continue
+    }
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
       incr dangling
       continue
@@ -39,7 +47,7 @@ if {[info exists ::env(READBACK_SPEF)]} {
     puts "READBACK FAIL: $partial drivers partly annotated"
     incr failed
   }
-  puts "parasitics: [llength [get_nets *]] nets, $dangling drivers without a load and so without parasitics"
+  puts "parasitics: [llength [get_nets *]] nets, $dangling drivers without a net or a load and so without parasitics"
 }
 
 # CONSTRAINTS
