@@ -22,7 +22,7 @@ clean checkout of cfca611 (1 h 33 min) gave::
    own checks: 9 passed, 1 failed
 
 Both levels passed every sign-off check, the kit's extra DRC rules
-included (the top's DRC took 38 min), and nine own checks passed, but
+included (the top's DRC ended 38 min into its run), and nine own checks passed, but
 own-spares failed in the core. Its clusters covered the cells placed at
 global placement, and repair later buffered a long wire through the empty
 rows at the core's east edge, 237 um from the nearest cluster. Layout A is

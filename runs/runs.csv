@@ -59,12 +59,12 @@ core-signoff-15-1,b821620,ldpc_core,signoff,0.865,0.000,0.146,0,0,689222,54.4,"w
 top-signoff-15-1,2736346,seashore_ldpc,signoff,1.856,0.000,0.108,50,,442663,,"whole run with --record of the 1.5 top (M4) on 0.1.4, stopped in DRC after 2 h 6 min (back-end deck still reading the merged GDS): 26 checks passed (slack, clocks, power, ir, routing, bench, gatesim, mutants among them); lvs, drc, levels, goals and record did not report; not signed off"
 fixes-16-1,cfca611,seashore_ldpc,rtl,,,,,,,,"the six 1.6 port defects: the bench with their checks, in Verilator, fails 5 of 7 runs on the 1.5 RTL (seeds 1 to 3; each failure a new check) and passes 7 of 7 on 1.6 (seeds 1 to 4); four-state simulator 7 of 7 on 1.6; the decoder unit bench fails on the 1.5 sequencer (stalls 229) and passes on 1.6"
 layout-16-1 A,cfca611,ldpc_core,signoff,0.810,0.000,0.131,0,0,687082,54.3,"first 1.6 layout, clean-checkout make signoff with --record: SIGNOFF PASS, 29 checks, extra DRC rules 0 markers; own-spares failed: a repair buffer in the empty east rows 236.7 um from a cluster (36 clusters over the placed cells); not of record"
-layout-16-1 A,cfca611,seashore_ldpc,signoff,1.679,0.000,0.110,71,0,441864,,"first 1.6 layout, the same run: SIGNOFF PASS, 30 checks, DRC with the extra rules 38 min, 0 markers; own checks 9 of 10 (spares failed in the core); hold padding 914 cells, 11,516 um2; not of record"
+layout-16-1 A,cfca611,seashore_ldpc,signoff,1.679,0.000,0.110,71,0,441864,,"first 1.6 layout, the same run: SIGNOFF PASS, 30 checks, DRC with the extra rules done 38 min into the run, 0 markers; own checks 9 of 10 (spares failed in the core); hold padding 914 cells, 11,516 um2; not of record"
 layout-16-1 B,f808081,seashore_ldpc,final,,,,,,,,"core spares over every row (44 clusters, 616 gates, 166.5 um); the top on the new core's views failed electrical: trst_n unbuffered, port buffering refused it (RSZ-0085) while the TAP reset synchronizer was dont_touch"
 layout-16-1 C,f808081,seashore_ldpc,final,1.868,0.000,0.112,,,,,"synchronizer freed after the floorplan, trst_n buffered; electrical failed fanout: a clock net with 10 loads after the west capture leaves moved up the tree"
 layout-16-1 D,435017d,ldpc_core,final,0.745,0.000,0.127,0,,,,"layout of record: quick sign-off (slack, electrical, clocks) passes; clock latency 1.598 ns, skew 0.111 ns; spares 44 clusters, farthest logic cell 166.5 um"
 layout-16-1 D,435017d,seashore_ldpc,final,2.491,0.000,0.112,95,,,,"layout of record: capture leaves only onto nets under the fanout limit; quick sign-off passes; spares farthest logic cell 167.5 um"
 hold-16-1,435017d,ldpc_core,final,,,,,,,,"hold padding of the 1.6 core of record by class: 897 cells, 7,958 um2 (39% / 45% of 1.4's); 631 cells serve endpoints that meet 0.10 ns bypassed"
 hold-16-1,435017d,seashore_ldpc,final,,,,,,,,"hold padding of the 1.6 top of record: 1,512 cells, 16,110 um2 (65% / 70% of 1.4's; 1.6 A 914 / 11,516); register gate to gate and logic between such registers 304 cells, port to register 171; 913 cells serve endpoints that meet 0.10 ns bypassed"
-signoff-clean-16,435017d,ldpc_core,signoff,0.745,0.000,0.127,0,0,693538,54.5,"release 1.6 from a clean checkout, make signoff with --record (1 h 42 min for both levels): SIGNOFF PASS, 29 checks, extra DRC rules 0 markers (38 min); 0.1.3 +0.779 / +0.152; clock skew 0.111 ns; 55.33 mW; spares 166.5 um; chains 2 x 3,334"
-signoff-clean-16,435017d,seashore_ldpc,signoff,2.491,0.000,0.112,95,0,445840,,"the same run: SIGNOFF PASS, 30 checks, extra DRC rules 0 markers (49 min); 0.1.3 +2.572 / +0.114; flat +0.752 / +0.112 (0.1.4); block 235.4 mW; drop 1.352% / 1.021% at 1.25x; density 31.0%; own checks 10 of 10"
+signoff-clean-16,435017d,ldpc_core,signoff,0.745,0.000,0.127,0,0,693538,54.5,"release 1.6 from a clean checkout, make signoff with --record (1 h 42 min for both levels): SIGNOFF PASS, 29 checks, extra DRC rules 0 markers (DRC done 38 min into the run); 0.1.3 +0.779 / +0.152; clock skew 0.111 ns; 55.33 mW; spares 166.5 um; chains 2 x 3,334"
+signoff-clean-16,435017d,seashore_ldpc,signoff,2.491,0.000,0.112,95,0,445840,,"the same run: SIGNOFF PASS, 30 checks, extra DRC rules 0 markers (DRC done 49 min into the run); 0.1.3 +2.572 / +0.114; flat +0.752 / +0.112 (0.1.4); block 235.4 mW; drop 1.352% / 1.021% at 1.25x; density 31.0%; own checks 10 of 10"
