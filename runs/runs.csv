@@ -68,3 +68,4 @@ hold-16-1,435017d,ldpc_core,final,,,,,,,,"hold padding of the 1.6 core of record
 hold-16-1,435017d,seashore_ldpc,final,,,,,,,,"hold padding of the 1.6 top of record: 1,512 cells, 16,110 um2 (65% / 70% of 1.4's; 1.6 A 914 / 11,516); register gate to gate and logic between such registers 304 cells, port to register 171; 913 cells serve endpoints that meet 0.10 ns bypassed"
 signoff-clean-16,435017d,ldpc_core,signoff,0.745,0.000,0.127,0,0,693538,54.5,"release 1.6 from a clean checkout, make signoff with --record (1 h 42 min for both levels): SIGNOFF PASS, 29 checks, extra DRC rules 0 markers (DRC done 38 min into the run); 0.1.3 +0.779 / +0.152; clock skew 0.111 ns; 55.33 mW; spares 166.5 um; chains 2 x 3,334"
 signoff-clean-16,435017d,seashore_ldpc,signoff,2.491,0.000,0.112,95,0,445840,,"the same run: SIGNOFF PASS, 30 checks, extra DRC rules 0 markers (DRC done 49 min into the run); 0.1.3 +2.572 / +0.114; flat +0.752 / +0.112 (0.1.4); block 235.4 mW; drop 1.352% / 1.021% at 1.25x; density 31.0%; own checks 10 of 10"
+handoff-16,435017d,seashore_ldpc,handoff,,,,,,,,"make handoff in the clean checkout of signoff-clean-16: the read-back failed on the 812 spare gates' open outputs (no net, so no parasitics), then passed once a driver with no net counts as unannotated by design (2a25e6e); HANDOFF PASS, models within 7.0 ps; the broken-view test caught every broken view"
