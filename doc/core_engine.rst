@@ -165,7 +165,7 @@ Job interface
    * - iterations
      - the iterations run, or the iteration that overran on a watchdog
    * - stalls
-     - stall cycles of the longest completed iteration, saturated at 255, and 229 on a watchdog
+     - stall cycles of the longest completed iteration, saturated at 255, and 3,301 - 48 n, saturated, on a watchdog
 
 Unit test
 ---------
@@ -199,7 +199,7 @@ and is not cleared between jobs.
      - matches, 3,236 cycles an iteration
    * - a block twice in a layer at equal word offsets
      - any
-     - watchdog after 3,328 cycles, stalls 229
+     - watchdog after 3,328 cycles, stalls 255
    * - a new random table after the watchdog
      - 3% errors
      - matches

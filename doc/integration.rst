@@ -640,11 +640,12 @@ trst_n      tck                    100 ns    TAP, MBIST_CTRL, scan chain heads a
   falls at once with core_rst_n.
 - core_rst_n and link_rst_n asserted together act as the power-on reset,
   after which the upstream starts with a new packet. The key store must be
-  reset with them. After either alone, the block drops input up to in_last
-  if a packet was open at the west port, and a north packet that the key
-  store has started ends with a filler word carrying out_last and
-  out_abort. The filler leaves first, ahead of RESYNC, and a second reset
-  of one side before it has left does not lose it.
+  reset with them. Resets whose low times do not overlap must be at least
+  three link_clk cycles apart. After either alone, the block drops input up
+  to in_last if a packet was open at the west port, and a north packet that
+  the key store has started ends with a filler word carrying out_last and
+  out_abort. The filler leaves first, ahead of RESYNC, and a second reset of
+  one side before it has left does not lose it.
 - After every core or link reset the block sends RESYNC before it takes any
   input. The chip's reset control must tell the sifting engine of each reset
   of the block, so that it restarts its count of frames sent.

@@ -288,11 +288,11 @@ frames still staged, modulo 256: zero after a core reset or BIST, which empty
 staging, and 0, 255 or 254 after a link reset alone, which keeps staged
 frames. The upstream, which the chip's reset control tells of the block's
 resets, counts in ``sent`` only the frames it sends after the reset, and takes
-RESYNC as the first report of the new counts. Packets queued before the reset
-may still leave ahead of RESYNC, with the old counts. Frames sent before the
-reset that are not staged are lost, including any still in the input FIFO.
-Because the parser takes no input from the reset until RESYNC has been
-queued, no word sent after the reset is taken before RESYNC.
+RESYNC as the first report of the new counts. Other packets may leave between
+a reset and its RESYNC, and their counts are to be ignored. Frames sent before
+the reset that are not staged are lost, including any still in the input FIFO.
+Because the parser takes no input from the reset until RESYNC has been queued,
+no word sent after the reset is taken before RESYNC.
 
 A status packet about an input packet (NO_CREDIT, BAD_FRAME, BAD_CONFIG,
 BAD_PACKET, TABLE_ERROR) carries that packet's header tag field; status about
@@ -573,8 +573,9 @@ packets and the dispatcher empty; the block holds traffic for four cycles
 before it tests for idle. Once started, a run ends early only on core_rst_n.
 Status packets built before a run are still sent. A CREDIT not yet built is
 dropped, since RESYNC restarts the counts.
-No frame may be sent from the run request until the run's RESYNC; other
-packets wait and are taken after it.
+No frame may be sent from the run request until the run's RESYNC, or until
+MBIST_STATUS shows the request refused. Other packets are taken before the
+run starts or after its RESYNC.
 
 Resets
 ------
@@ -605,14 +606,16 @@ while either domain is in reset.
 ``in_ready`` falls at once when core_rst_n is asserted, through its own
 link_clk reset synchronizer.
 
-After a reset of one side, input words are dropped up to ``in_last`` only if
-a packet was open at the west port when the reset came. The link side keeps
-that record through a reset of either side alone and clears it only when
-both resets are asserted together, which serves as the power-on reset; after
-that nothing is dropped and the upstream starts a new packet. A link reset
-alone makes the parser abandon the packet it was reading: a frame gives
-BAD_FRAME and releases its credit, a table gives TABLE_ERROR, and
-configuration words already applied stay.
+After a reset of one side, input words are dropped up to ``in_last`` only if a
+packet was open at the west port when the reset came. The link side keeps that
+record through a reset of either side alone and clears it only when both
+resets are asserted together, which serves as the power-on reset; after that
+nothing is dropped and the upstream starts a new packet. Resets are together
+when their low times overlap. Resets that do not overlap must be at least
+three link_clk cycles apart. A link reset alone makes the parser abandon the
+packet it was reading: a frame gives BAD_FRAME and releases its credit, a
+table gives TABLE_ERROR, and configuration words already applied stay, with
+BAD_CONFIG only if one of the words taken was unknown, illegal or beyond n.
 
 A north packet of which the key store has taken some words, but not the one
 with ``out_last``, when either reset alone comes ends with ``out_last`` and
